@@ -1,0 +1,179 @@
+==================================
+Rainbowfish-DDC design review
+==================================
+
+1 Scope
+=======
+
+The implementation plan was reviewed before design work by reading it
+against the requirements. Each finding below gives a concrete failing case,
+its severity, the change made to the design or the reason for none, and the
+test or run that covers it. Test names are runs of the top-level testbench
+(``+test=NAME``), and run names refer to records in runs/.
+
+The findings R1 to R13 come from the first review of the plan. R14 to R18
+come from a second review of the plan, made before the RTL was written, so
+each was settled in the specification and the reference model before the
+units were designed.
+
+2 Findings
+==========
+
+The findings and their resolution are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A retune-only hop swapped the coefficient banks, so the filter ran
+       on an old or never-loaded bank. A coefficient written after arm
+       could land in the bank about to become active.
+     - serious
+     - ARM carries a swap bit. Coefficient writes are refused while armed.
+     - ``hop``: retune-only hop, output matches the model; write while
+       armed answered refused.
+   * - R2
+     - A reset of one domain alone left the coefficient FIFO pointers and
+       the arm exchange out of step, so stale words reached the shadow bank
+       and a later strobe committed mixed configurations.
+     - serious
+     - Every clk_ring to clk_adc crossing is cleared as one unit by either
+       reset. Armed and staged state is dropped and STATUS.XRESET set.
+     - ``resets``, ``reset_sweep``: each reset alone at its minimum length,
+       in every cycle of a FIFO transfer and of the arm exchange.
+   * - R3
+     - The ring could not refuse a write, so a band load during an adc
+       reset was either queued into logic in reset or lost silently.
+     - serious
+     - A write is answered accepted, refused or error in the same word.
+       Writes are refused during an adc reset, while armed and with the
+       FIFO full.
+     - ``resets``, ``hop``: every answer scored against the model.
+   * - R4
+     - One configuration could commit twice (a second strobe during the
+       acknowledgement, a two-cycle strobe), or commit before its lane
+       offsets were ready.
+     - serious
+     - One-shot staged flag, set four cycles after the copy, and an
+       edge-detected strobe. The least lead from arm to strobe is given
+       exactly (edge a + 6).
+     - ``hop``: second strobe 10 cycles after a commit, two-cycle strobe,
+       strobe at a + 5 and a + 6.
+   * - R5
+     - Unwritten SRAM words reached the output and the loops after a
+       reset, and in simulation turned the loop state to X.
+     - serious
+     - Fill counter zeroes reads older than the samples written. The
+       output stays invalid until a swap commit and a full window.
+     - ``d32``: adc reset in mid-traffic at D = 32; gate-level runs from
+       random starts.
+   * - R6
+     - The first zero shifted through a reset synchronizer reset the
+       chains during scan shift.
+     - serious
+     - Reset synchronizers hold their outputs inactive in scan_mode.
+     - Scan shift simulation through every chain with each reset pin held
+       high and low.
+   * - R7
+     - Skew between trees in shift reached 1.1 to 1.5 ns, because the
+       clk_dec multiplexer followed the divider and clk_ring had no target.
+     - serious
+     - The clk_dec multiplexer selects the clk_adc root in shift, scan_clk
+       reaches every root multiplexer, clk_ring gets a 2.7 ns target.
+     - Skew script per domain and mode after the clock tree.
+   * - R8
+     - The plan's regions overfilled the west strip and the east region,
+       and the macro row filled the core width exactly.
+     - serious
+     - Core derived from the synthesized area at 52% and 1.5:1; the
+       floorplan script fails when a macro row no longer fits.
+     - First placement's utilization and congestion by region, in runs/.
+   * - R9
+     - A Gray pointer bounded by one clk_ring period could be sampled out
+       of order, so the writer overwrote unread words.
+     - moderate
+     - Gray buses bounded at 7.042 ns, held data and levels at one
+       destination period.
+     - Timing report of each crossing's bound.
+   * - R10
+     - An asynchronous reset could clear a port word bit by bit inside the
+       receiver's capture window.
+     - moderate
+     - Port valid registers have no asynchronous reset and clear from the
+       reset synchronized on assertion.
+     - Every test: the testbench checks that bb_valid, ring_out_valid and
+       tx_out[96] change only after their clock's edge.
+   * - R11
+     - With every TopMetal1 strap fed along its length, the IR check judged
+       nothing.
+     - moderate
+     - Sources only at the crossings of an assumed chip TopMetal2 grid
+       every 100 um, stated in the integration notes.
+     - signoff ir with those sources.
+   * - R12
+     - The plan quoted the two-port macro's figures for both macros.
+     - minor
+     - Figures per macro; fast-corner macro figures marked as estimates.
+     - First placed timing report of the bank read paths.
+   * - R13
+     - The cell ceiling (62,000) allows twice the planned size.
+     - minor
+     - No change. The ceiling is the specification's; the first synthesis
+       sets NUM_PAIRS and the size is tracked in runs/.
+     - First synthesis count in runs/.
+   * - R14
+     - A node's answer left it as a write with HOP 0, so the next node on
+       the ring took it as a request, and a read response never returned
+       to the host. A bench with one node passes.
+     - serious
+     - The OP field has write and read responses in place of idle (valid
+       covers idle). Responses pass every node unchanged whatever HOP.
+     - ``ring``: responses with any HOP forwarded unchanged, requests with
+       HOP > 0 forwarded with HOP - 1.
+   * - R15
+     - The image canceller sat on clk_dec after the mixer and decimation.
+       Tuned to +f with a strong signal at -f, the image of that signal
+       falls in the channel, but the signal itself has been filtered away,
+       so conj(x) holds no reference to it and the weight stays at 0.
+     - serious
+     - The correction u = v + w conj(v) is applied to the modulator samples
+       ahead of the mixers. The weight is adapted on clk_dec from the
+       mean-removed second moment of the corrected samples, block by block.
+     - ``iq``: strong tone at -f, mismatch in the stimulus, NCO at +f; the
+       weight converges and the outputs match the model.
+   * - R16
+     - ring_rst_n falling just before the committing clk_adc edge cleared
+       the staged state asynchronously inside the active registers' setup
+       window, so a part of the configuration could load.
+     - serious
+     - Each side takes the other domain's reset synchronized on assertion
+       and release and uses it only as a synchronous clear. The staged
+       flag is set four cycles after the copy, later than a reset can be
+       seen.
+     - ``reset_sweep``: ring reset in each cycle around a commit; the
+       commit is complete or absent.
+   * - R17
+     - Resetting the clk_dec divider with adc_rst_n cut a bb_clk pulse
+       short and stopped clk_dec, so bb_valid stayed high through the reset
+       and repeated a sample after it.
+     - serious
+     - The divider has no reset and runs through every reset. bb_valid is
+       cleared synchronously on the running clk_dec.
+     - ``resets``, ``d32``: bb_valid low within one clk_dec period of
+       adc_rst_n falling; the four-state reset simulation gives the divider
+       a known start value.
+   * - R18
+     - A first commit without the swap bit validated output filtered with
+       the never-written active bank, and an adc reset that returned the
+       selection to bank 0 did the same.
+     - serious
+     - After an adc reset bank 0 is active and the output and loops stay
+       off until a commit with the swap bit set.
+     - ``nocommit``: no valid output before a swap commit, none after a
+       retune-only first commit.

@@ -1,0 +1,228 @@
+=============================================
+Rainbowfish-DDC interface specification
+=============================================
+
+1 Ports
+=======
+
+Every digital input is registered at its first flip-flop and every output
+leaves a register. The ports are listed below by edge.
+
+=====================  =====  ======  =========  ===================================================
+Port                   Dir    Width   Clock      Use
+=====================  =====  ======  =========  ===================================================
+clk_adc                in     1                  modulator clock, 142 MHz, west
+adc_rst_n              in     1       async      reset of clk_adc and clk_dec, active low, west
+adc_data               in     64      clk_adc    eight 4+4-bit samples, west
+hop_strobe             in     1       clk_adc    commit strobe, rising edge, west
+bb_clk                 out    1                  clk_dec forwarded, 71 MHz, east
+bb_i, bb_q             out    16      bb_clk     output sample, east
+bb_valid               out    1       bb_clk     output sample valid, east
+clk_ring               in     1                  register ring clock, 10 to 20 MHz, east
+ring_rst_n             in     1       async      reset of clk_ring, active low, east
+ring_in_valid          in     1       clk_ring   ring word valid, east
+ring_in_data           in     32      clk_ring   ring word, east
+ring_out_valid         out    1       clk_ring   ring word valid, east
+ring_out_data          out    32      clk_ring   ring word, east
+clk_tx                 in     1                  TX DAC clock, 125 MHz, north
+tx_rst_n               in     1       async      reset of clk_tx, active low, north
+tx_in                  in     97      clk_tx     TX bus in, valid in bit 96, north
+tx_out                 out    97      clk_tx     TX bus out, two cycles later, south
+scan_clk               in     1                  scan shift clock, 25 MHz, south
+scan_mode              in     1       static     1 in shift and test, 0 in function, south
+scan_en                in     1       scan_clk   shift enable, south
+scan_in                in     8       scan_clk   chain inputs, south
+scan_out               out    8       scan_clk   chain outputs, south
+=====================  =====  ======  =========  ===================================================
+
+adc_data lane k is bits 8k+7 to 8k, with I in bits 8k+3 to 8k and Q in bits
+8k+7 to 8k+4, both signed, and lane 0 the earliest sample. bb_i, bb_q and
+bb_valid change only after a rising edge of bb_clk, and bb_valid is high
+for one bb_clk cycle per output sample. While bb_valid is low, bb_i and
+bb_q hold their last value. ring_out_data is zero while ring_out_valid is
+low. tx_out[96] is the valid bit, and tx_out[95:0] follows tx_in[95:0] two
+clk_tx cycles later whatever the valid bit.
+
+2 Register ring
+===============
+
+2.1 Word format
+---------------
+
+The ring carries one 32-bit word with a valid bit per clk_ring cycle. The
+fields of a word are listed below.
+
+========  ========  ==============================================================
+Bits      Field     Meaning
+========  ========  ==============================================================
+31:28     HOP       hop count of a request; 0 in a response
+27:26     OP        0 write request, 1 read request, 2 write response, 3 read response
+25:16     ADDR      register address
+15:0      DATA      write data, read data, or write status
+========  ========  ==============================================================
+
+2.2 Node behaviour
+------------------
+
+The node samples ring_in at a rising edge of clk_ring and drives ring_out
+from a register at the same edge, so a word passes a node in one cycle.
+
+* A request with HOP not 0 is forwarded with HOP reduced by one.
+* A request with HOP = 0 is taken. The node answers in the same word: a
+  write request becomes a write response whose DATA is the write status, and
+  a read request becomes a read response whose DATA is the register's value.
+  HOP is 0 and ADDR is kept.
+* A response is forwarded unchanged, whatever its HOP, so an answer passes
+  later nodes untouched and returns to the host.
+* A cycle with ring_in_valid low gives a cycle with ring_out_valid low.
+
+The write status values are listed below.
+
+=========  =========  ==================================================================
+DATA       Status     Meaning
+=========  =========  ==================================================================
+0x0001     accepted   the write took effect
+0x0000     refused    nothing changed; the host retries later
+0x0002     error      unmapped or read-only address, or ARM with bit 0 clear; no retry
+=========  =========  ==================================================================
+
+A write is refused, and changes nothing, in the cases below. An error takes
+precedence over a refusal.
+
+* STATUS.ADC_RESET is 1 (every write).
+* STATUS.ARMED is 1 and the target is a shadow register, COEF_ADDR,
+  COEF_DATA, RB_ADDR or ARM.
+* The coefficient FIFO is full and the target is COEF_DATA or RB_ADDR.
+* A read-back is outstanding (RB_ADDR written, RB_READY still 0) and the
+  target is RB_ADDR.
+* A snapshot is outstanding (SNAP written, SNAP_READY still 0) and the
+  target is SNAP.
+
+Reads are always answered with the register's present value, also during a
+reset of clk_adc. A read of an unmapped address returns 0.
+
+3 Registers
+===========
+
+The register map is listed below. Shadow registers (S) are read back as
+written. Unused bits read as 0 and are ignored on write.
+
+=======  ==============  ======  ========  ===================================================================
+Address  Name            Access  Reset     Fields
+=======  ==============  ======  ========  ===================================================================
+0x000    ID              RO      0xDDC3    [15:4] 0xDDC, [3:0] NUM_PAIRS
+0x001    STATUS          RO/W1C  0x0006    see section 3.1
+0x002    ARM             WO      0x0000    [0] arm, must be 1; [1] swap; reads 0
+0x003    COMMIT_COUNT    RO      0x0000    [7:0] commits since the last reset of either domain
+0x004    IGNORED_COUNT   RO      0x0000    [7:0] strobes ignored since the last reset of either domain
+0x010    FREQ_LO         RW, S   0x0000    [15:0] frequency word F, low half
+0x011    FREQ_HI         RW, S   0x0000    [15:0] frequency word F, high half
+0x012    PHASE           RW, S   0x0000    [15:0] start phase P0 / 2^16
+0x013    DECIM           RW, S   0x0000    [4:0] D - 1
+0x014    OUT_SHIFT       RW, S   0x0000    [4:0] S
+0x015    DC_STEP         RW, S   0x0000    [3:0] K, 0 holds the DC estimate
+0x016    IQ_STEP         RW, S   0x0000    [3:0] M, 0 holds the weight
+0x020    HB_COEF1        RW, S   0x0000    [15:0] H1 (distance 1 from the centre), signed, 2^-15
+0x021    HB_COEF2        RW, S   0x0000    [15:0] H2 (distance 3)
+0x022    HB_COEF3        RW, S   0x0000    [15:0] H3 (distance 5)
+0x023    HB_COEF4        RW, S   0x0000    [15:0] H4 (distance 7)
+0x024    HB_COEF5        RW, S   0x0000    [15:0] H5 (distance 9)
+0x025    HB_COEF6        RW, S   0x0000    [15:0] H6 (distance 11)
+0x030    COEF_ADDR       RW      0x0000    [9:8] lane (pair), [7:0] word
+0x031    COEF_DATA       WO      0x0000    [15:0] tap; writes the shadow bank at COEF_ADDR, then COEF_ADDR + 1; reads 0
+0x032    RB_ADDR         RW      0x0000    [9:8] lane, [7:0] word; a write requests a read of the shadow bank
+0x033    RB_DATA         RO      0x0000    [15:0] the word read back
+0x040    SNAP            WO      0x0000    any write requests a snapshot of the loop state; reads 0
+0x041    SNAP_DC_I       RO      0x0000    [15:0] e_I >>> 16
+0x042    SNAP_DC_Q       RO      0x0000    [15:0] e_Q >>> 16
+0x043    SNAP_W_I        RO      0x0000    [15:0] W_I sign-extended
+0x044    SNAP_W_Q        RO      0x0000    [15:0] W_Q sign-extended
+0x045    SNAP_OUTS       RO      0x0000    [15:0] outputs delivered since the last reset of clk_adc, modulo 2^16
+0x046    SNAP_BLOCK      RO      0x0000    [15:0] k of the weight W(k) captured, modulo 2^16
+=======  ==============  ======  ========  ===================================================================
+
+Lane 3 of COEF_ADDR and RB_ADDR addresses no bank lane. A COEF_DATA write
+there is accepted and discarded, and a read-back there returns 0. COEF_ADDR
+counts modulo 1024.
+
+3.1 STATUS
+----------
+
+The STATUS fields are listed below. Levels from clk_adc are seen through a
+two-stage synchronizer.
+
+=====  ===========  ======  =======================================================================
+Bit    Name         Reset   Meaning
+=====  ===========  ======  =======================================================================
+0      ARMED        0       ARM accepted and the commit exchange not complete
+1      ADC_RESET    1       the clk_adc domain is in reset
+2      XRESET       1       the crossings were reset by either reset since this bit was cleared; write 1 to clear
+3      RB_READY     0       RB_DATA holds the word for the last RB_ADDR write
+4      SNAP_READY   0       the SNAP_* registers hold the snapshot for the last SNAP write
+5      BANK         0       the active coefficient bank
+6      FIFO_FULL    0       the coefficient FIFO is full
+7      OUT_EN       0       a commit with the swap bit set has occurred since the last reset of clk_adc
+=====  ===========  ======  =======================================================================
+
+ADC_RESET reads 1 after a ring reset until clk_ring has seen clk_adc out of
+reset: its synchronizer is set by ring_rst_n, so the first answered word
+after a ring reset reads ADC_RESET = 1 and the next reads the level of
+adc_rst_n. A reset of clk_adc clears RB_READY and SNAP_READY with the
+outstanding requests.
+
+4 Hop commit
+============
+
+A configuration is loaded and committed in the order below.
+
+1. Wait until STATUS.ARMED is 0.
+2. Write the shadow registers, and the coefficient words of the shadow bank
+   through COEF_ADDR and COEF_DATA.
+3. Write ARM with bit 0 set, and bit 1 set when the new taps are to become
+   active.
+4. Raise hop_strobe. The configuration commits at the first rising edge of
+   the sampled strobe that finds it staged (section 5 of the specification).
+5. STATUS.ARMED falls when the exchange is complete. COMMIT_COUNT has then
+   counted the commit.
+
+Tap t of a configuration with decimation D lies at word t mod 2D, lane
+t div 2D, for t = 0 to 6D - 1.
+
+5 Outcomes where requests meet
+==============================
+
+The outcomes where requests can meet on one address or resource are listed
+below.
+
+=======================================================  =====================================================================
+Case                                                     Outcome
+=======================================================  =====================================================================
+Read and write of one delay-line address in one cycle    never occurs; the write and read lags are at most 7D - 1 < 256 apart
+Ring write to a shadow register while ARMED              refused, no change
+COEF_DATA while the FIFO is full                         refused, no change
+COEF_DATA or RB_ADDR in order                            served in order of acceptance; a read-back returns the latest write
+Strobe rising edge with a staged configuration           commits at the next clk_adc edge
+Strobe rising edge with none staged                      IGNORED_COUNT + 1, no other change
+Strobe held high for several cycles                      one rising edge, at most one commit
+Two strobes 10 cycles apart after one ARM                the first commits, the second is ignored and counted
+Strobe first sampled at edge a + 5 after the ARM write   ignored and counted; the configuration stays staged
+Strobe first sampled at edge a + 6 or later              commits
+ARM write while ARMED                                    refused
+Ring word while ring_rst_n is low or just released       dropped: not answered, not forwarded
+Ring word while adc_rst_n is low                         answered; every write refused
+First ring word after ring_rst_n                         answered if sampled at or after the second clk_ring edge after the first edge that samples ring_rst_n high
+First vector after adc_rst_n                             vector 0, sampled at the second clk_adc edge after the first edge that samples adc_rst_n high
+First TX word after tx_rst_n                             passed if sampled at or after the second clk_tx edge after the first edge that samples tx_rst_n high
+Old output at a commit                                   delivered if it uses only vectors before the commit vector, else never
+ring_rst_n falling near a committing strobe              the commit happens completely or not at all
+adc_rst_n falling at any time                            bb_valid low from the next clk_dec edge; bb_clk runs on
+SNAP while a snapshot is outstanding                     refused
+=======================================================  =====================================================================
+
+6 Integration notes
+===================
+
+The block is flat, so its timing at its own level is its flat timing. The
+static drop is computed with the grid fed where the chip's TopMetal2 straps,
+assumed every 100 um, cross the block's TopMetal1 straps. The chip must feed
+the block at least that densely. TopMetal2 is left free over the block.

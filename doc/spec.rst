@@ -1,0 +1,507 @@
+=================================
+Rainbowfish-DDC specification
+=================================
+
+1 Design
+========
+
+Rainbowfish-DDC is the digital down-converter that follows the radio's
+quadrature bandpass sigma-delta modulator. It takes eight complex 4+4-bit
+samples per clk_adc cycle (1.136 GS/s at 142 MHz), corrects the modulator's
+I/Q mismatch, mixes the wanted channel to zero frequency, decimates it by
+16 x D (D from 1 to 32), removes residual DC and delivers one 16+16-bit
+complex sample per output cycle to the baseband processor on clk_dec, the
+block's own divide-by-2 clock. It is built in IHP SG13G2 as one flat level,
+``ddc``, which the chip places twice (main and diversity receive paths).
+
+The block also carries the transmit path's 97-bit sample bus through two
+register stages on clk_tx, and a node of the chip's configuration ring on
+clk_ring. Section 2 gives the arithmetic of every unit exactly, so that the
+reference model in ``model/`` and the RTL agree bit for bit. The ports and
+registers are given in the interface specification (doc/interface.rst).
+
+The sizing parameter is ``NUM_PAIRS``, the number of MAC pairs in the channel
+filter. It is 3, which gives 6D taps per output, a coefficient bank of
+3 x 16 = 48 bits and six delay-line macros. Section 7 records the cell count
+that set it.
+
+2 Data path
+===========
+
+2.1 Units and rates
+-------------------
+
+Samples move from west to east through the units below. Rates are in
+complex samples per clk_adc cycle.
+
+=====================  =============================  =========  ============  ==============
+Unit                   Module                         Clock      Rate in/out   Width out
+=====================  =============================  =========  ============  ==============
+Input register         ``adc_input``                  clk_adc    8 / 8         8 x (4+4)
+I/Q correction         ``iq_correct``                 clk_adc    8 / 8         8 x (9+9)
+NCO and mixers         ``nco``, ``mixer``             clk_adc    8 / 8         8 x (15+15)
+CIC, order 4, R = 8    ``cic``                        clk_adc    8 / 1         18+18
+Half-band, R = 2       ``halfband``                   clk_adc    1 / 0.5       16+16
+Channel filter, R = D  ``chfilt``, ``mac_pair``       clk_adc    0.5 / 1/(2D)  16+16
+Weight adaptation      ``iq_canceller``               clk_dec    one per block
+DC loop and output     ``dc_loop``, ``bb_output``     clk_dec    1/(2D)        16+16, valid
+Ring and configuration ``ring_node``, ``cfg_regs``    clk_ring
+Crossings and commit   ``cfg_sync``, ``hop_ctrl``     both
+TX pass-through        ``tx_pipe``                    clk_tx                   97
+=====================  =============================  =========  ============  ==============
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
+(floor division by a power of two). ``sat16(v)`` clamps v to
+[-32768, 32767]. Products and sums are exact unless a shift or a clamp is
+written.
+
+2.2 Vector numbering
+--------------------
+
+A vector is the 64-bit word on adc_data sampled at one rising edge of
+clk_adc. Lane k (0 to 7) is bits 8k+7 to 8k, with I in the low nibble and Q
+in the high nibble, both signed, and lane 0 is the earliest sample in time.
+
+Vector 0 is the one sampled at the second clk_adc edge after the first edge
+that samples adc_rst_n high. Vector t is sampled t edges later. Every
+statement about timing in the data path below is made in vector numbers.
+
+2.3 I/Q correction
+------------------
+
+Each lane's sample v = i + jq is corrected with the complex weight
+w = wr + j wi (12-bit signed each, units of 2^-13):
+
+* u_I = 16 i + ((wr i + wi q + 256) >>> 9)
+* u_Q = 16 q + ((wi i - wr q + 256) >>> 9)
+
+u is 9+9 bits, in units of 1/16 of the modulator's LSB. The weight used for
+vector t is W(k) with k = t >>> 10 (block k is vectors 1024k to 1024k+1023).
+W(0) = W(1) = 0 after a reset of clk_adc. Section 2.8 gives W(k) for k >= 2.
+
+The correction sits ahead of the mixers because the image of a signal at
+-f lies at +f in the modulator's output. After mixing and decimation, the
+signal at -f no longer exists in the channel, and a canceller there has no
+reference from which to remove its image.
+
+2.4 NCO and mixers
+------------------
+
+The NCO keeps a 32-bit phase accumulator A. For every vector t,
+
+* A(t) = P0 if vector t is the commit vector of a configuration (section 5),
+* A(t) = A(t-1) + 8 x F otherwise (modulo 2^32),
+
+where F is the frequency word and P0 = PHASE x 2^16 of the configuration in
+force. After a reset of clk_adc, A, F and P0 are 0 until the first commit.
+The update is a 32-bit add and a load multiplexer, completed in one cycle.
+
+Lane k of vector t uses the phase A(t) + k x F, whose top 10 bits p select
+a quarter-wave table of 256 entries held as logic:
+
+* T(n) = round(511 x sin(2 pi (2n+1) / 2048)) for n = 0 to 255 (round half
+  away from zero).
+* With q = p[9:8] and n = p[7:0]: q = 0 gives (sin, cos) = (T(n), T(255-n)),
+  q = 1 gives (T(255-n), -T(n)), q = 2 gives (-T(n), -T(255-n)) and q = 3
+  gives (-T(255-n), T(n)).
+
+Each mixer forms u x (cos - j sin):
+
+* y_I = (u_I cos + u_Q sin + 8) >>> 4
+* y_Q = (u_Q cos - u_I sin + 8) >>> 4
+
+y is 15+15 bits. The lane-offset multiples k x F for k = 1 to 7 are
+computed when a configuration is staged, before its strobe.
+
+2.5 CIC
+-------
+
+The CIC is the non-recursive polyphase form of ((1 - z^-8) / (1 - z^-1))^4
+with decimation by 8: three stages, each the filter c = (1, 4, 6, 4, 1)
+followed by decimation by 2. Its DC gain is 4096. Let x(8t + k) be mixer lane k of vector t. Then, for
+each rail (I and Q alike):
+
+* s1(4t + j) = sum over i = 0..4 of c(i) x(8t + 2j + 1 - i), j = 0..3
+* s2(2t + j) = sum over i = 0..4 of c(i) s1(4t + 2j + 1 - i), j = 0..1
+* s3(t) = sum over i = 0..4 of c(i) s2(2t + 1 - i)
+* z(t) = (s3(t) + 256) >>> 9
+
+s1, s2 and s3 are 19, 23 and 27 bits wide. z(t) is 18 bits and depends on
+vectors t-3 to t only, so no state survives for long and no integrator can
+wrap.
+
+2.6 Half-band filter
+--------------------
+
+The half-band filter has 23 taps: a fixed centre tap of 1/2, six
+programmable coefficients H1 to H6 (16-bit signed, units of 2^-15) at odd
+distances 1, 3, 5, 7, 9 and 11 from the centre, and zeros elsewhere.
+Its output phase is set by the commit vector c of the configuration in
+force. Output m (m = 0, 1, 2, ...) of that configuration is
+
+* a(m) = 2^14 z(c+2m+11) + sum over i = 1..6 of Hi (z(c+2m+11-(2i-1)) + z(c+2m+11+(2i-1)))
+* h(m) = sat16((a(m) + 2^16) >>> 17)
+
+h(m) exists once z(c+2m+22) does. H1 to H6 are those of the configuration
+committed at c. Outputs h(0) and h(1) contain samples from before the
+commit and are not used.
+
+2.7 Channel filter
+------------------
+
+The channel filter takes x(n) = h(n+2), n = 0, 1, 2, ..., into its delay
+lines and forms, for each output m,
+
+* acc(m) = sum over t = 0..6D-1 of g(t) x(mD + 6D - 1 - t)
+* y(m) = sat16((acc(m) + r) >>> S), with r = 2^(S-1) for S > 0 and r = 0
+  for S = 0,
+
+separately for I and Q with the same real coefficients. D, S and the taps
+are those of the configuration committed at c. Tap t lies in the active
+coefficient bank at word j, lane p (bits 16p+15 to 16p), where
+p = t div 2D and j = t mod 2D. acc is exact (40 bits is enough).
+
+Output y(m) is delivered once x(mD + 6D - 1) exists, one every D samples of
+x, which is one every 2D clk_adc cycles. It is delivered only if a commit
+with the swap bit set has occurred since the last reset of clk_adc, at or
+before c. So after a reset the output stays invalid until the host has
+loaded and swapped in a bank, and no unwritten SRAM word reaches the output
+or the loops.
+
+At the next commit, at vector c', the configuration's sequence ends. Every
+output whose samples all come from vectors before c' is delivered, and no
+output that uses vector c' or a later one. The last vector that y(m) uses is
+T(m) = c + 2mD + 12D + 24, so y(m) is delivered when T(m) <= c' - 1. An
+output still in accumulation when the new configuration reaches the filter
+is completed with its own taps, D and shift, since the first output of the
+new configuration needs 6D new samples. No output mixes two configurations.
+
+2.8 Weight adaptation
+---------------------
+
+For block k, lane 0 of every vector gives the sums over its 1024 vectors
+
+* S1 = sum of u, a complex value of 19+19 bits,
+* S2 = sum of u^2, that is (u_I^2 - u_Q^2) + j (2 u_I u_Q), 28+28 bits.
+
+The mean-removed second moment is
+
+* C_I = (S2_I >>> 10) - ((S1_I^2 - S1_Q^2) >>> 20)
+* C_Q = (S2_Q >>> 10) - ((2 S1_I S1_Q) >>> 20)
+
+and the weight two blocks later is
+
+* W(k+2) = clamp12(W(k+1) - (C >>> M)), rail by rail, with clamp12 to
+  [-2048, 2047],
+
+when the loops are enabled for block k and M = IQ_STEP is not 0, and
+W(k+2) = W(k+1) otherwise. The loops are enabled for block k when a commit
+with the swap bit set has occurred since the last reset of clk_adc at or
+before vector 1024k. M is the IQ_STEP of the last commit at or before vector
+1024k + 1023.
+
+For a circular signal s with mismatch g, v = s + g conj(s), so E[u^2]
+is about 2 (g + w) E|u|^2 and the update drives w to -g. The update takes
+effect for whole blocks, so the model and the RTL agree exactly however long
+the clk_dec arithmetic takes, as long as it finishes within one block.
+
+2.9 DC loop and output
+----------------------
+
+The DC loop keeps a 32-bit estimate e (16 fraction bits) for each rail,
+cleared by a reset of clk_adc. For each delivered output y(m), in order,
+
+* o(m) = sat16(y(m) - ((e + 2^15) >>> 16))
+* e = e + (((y(m) << 16) - e) >>> K) when K = DC_STEP is not 0; e is held when K is 0.
+
+K is the DC_STEP of the configuration that produced y(m). The output o(m)
+leaves on bb_i and bb_q with bb_valid for one clk_dec cycle, in the order of
+m across configurations.
+
+2.10 Throughput
+---------------
+
+At D = 1 the filter delivers one output every two clk_adc cycles, which is
+one per clk_dec cycle and 500 per 1,000 clk_adc cycles. The clk_dec path
+accepts an output in every cycle, so no output is dropped at any D.
+
+3 Memories
+==========
+
+Every SRAM sits behind a wrapper that ties the BIST inputs off, ties A_DLY
+and B_DLY to 1 and holds the macro disabled (MEN = 0) while scan_en is high.
+The eight macros are listed below.
+
+====================================  ====================================  ===============================================
+Instance                              Macro                                 Use
+====================================  ====================================  ===============================================
+``u_coef_bank0``, ``u_coef_bank1``    RM_IHPSG13_1P_256x48_c2_bm_bist       coefficient banks, one active, one shadow
+``u_dline_i0`` to ``u_dline_i2``      RM_IHPSG13_2P_256x16_c2_bm_bist       I delay line of pair 0 to 2
+``u_dline_q0`` to ``u_dline_q2``      RM_IHPSG13_2P_256x16_c2_bm_bist       Q delay line of pair 0 to 2
+====================================  ====================================  ===============================================
+
+After a reset of clk_adc, bank 0 is active and bank 1 is the shadow. A commit
+with the swap bit set exchanges them. Coefficient words from the ring are
+written only into the shadow bank, and only while no commit is on its way
+through the data path. Read-back requests read the shadow bank in order with
+the writes.
+
+Every delay-line macro is written on port A with each new sample x(n) at
+address n mod 256, and pair p reads it on port B at lag 2Dp + j in cycle j of
+an output. The oldest sample still needed is 7D - 1 behind the newest, 223 at
+D = 32, inside 256. A read and a write of one macro in the same cycle never
+use the same address, and the RTL asserts it.
+
+Neither reset clears the macros. A fill counter, cleared by a reset of
+clk_adc and at each commit, counts the samples written since. A delay-line
+read of a sample older than the count returns zero, by clearing its capture
+register, so that no unwritten word is ever loaded into an accumulator. Each
+macro read goes straight into a capture register beside the macro with no
+logic between.
+
+The macro figures at the slow corner are listed below. The kit's fast views
+are characterized at -55 C, so fast-corner figures at macro pins are
+estimates.
+
+=============  =================  =============  ==================  ==================
+Macro          Clock to data out  Address hold   Data and mask hold  Hold, fast corner
+=============  =================  =============  ==================  ==================
+1P 256x48      5.32 ns            0.85 ns        1.02 to 1.08 ns     0.34 to 0.42 ns
+2P 256x16      5.14 ns            0.85 ns        0.81 ns             0.32 to 0.34 ns
+=============  =================  =============  ==================  ==================
+
+4 Clocks, modes and resets
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. The constraints use exactly these names.
+
+=========  =======================================  ==================  ============  ==================
+Clock      Source                                   Period              Sinks, about  Insertion target
+=========  =======================================  ==================  ============  ==================
+clk_adc    port, west                               7.042 ns            4,600 + 14    2.7 ns
+clk_dec    divide-by-2 register off clk_adc         14.084 ns           700           3.0 ns from clk_adc
+bb_clk     clk_dec forwarded to its port, east      14.084 ns
+clk_tx     port, north                              8.0 ns              194           2.7 ns
+clk_ring   port, east                               50.0 ns (at least)  600           2.7 ns
+scan_clk   port, south                              40.0 ns             all in shift
+=========  =======================================  ==================  ============  ==================
+
+clk_adc and clk_dec are related and timed both ways. clk_tx, clk_ring and
+clk_adc are asynchronous to each other. clk_ring may run at any period from
+50 ns to 100 ns, and clk_tx at any period from 8 ns to 16 ns. The divider
+register has no reset and runs through every reset, so bb_clk never carries
+a short pulse and the clk_dec domain is clocked while it is reset.
+
+4.2 Modes
+---------
+
+The two modes are ``func`` (scan_mode = 0, scan_en = 0) and ``shift``
+(scan_mode = 1, scan_en = 1). In shift, a clock multiplexer at the root of
+the clk_adc, clk_tx and clk_ring trees selects scan_clk, and the clk_dec
+multiplexer selects the clk_adc tree's root, so every register shifts on
+scan_clk. In scan_mode every reset synchronizer holds its output inactive.
+
+4.3 Resets
+----------
+
+Each of the three resets is active low, asserted asynchronously and released
+through a two-stage synchronizer in each domain it serves. The table below
+gives what each reset clears and its minimum length, which covers the
+slowest clock that must see it.
+
+=========  =================================================  ===============
+Reset      Clears                                             Minimum length
+=========  =================================================  ===============
+adc_rst_n  clk_adc and clk_dec domains, every crossing        400 ns
+ring_rst_n clk_ring domain, every crossing                    400 ns
+tx_rst_n   clk_tx domain (the valid bit of both stages)       100 ns
+=========  =================================================  ===============
+
+400 ns is four clk_ring periods at the longest period, which covers a
+two-stage synchronizer and one clearing edge with a cycle to spare, and 100
+ns is six clk_tx periods at the longest.
+
+A reset of one domain alone acts as follows.
+
+* adc_rst_n: the data path, the loops and the active configuration return to
+  their reset values. The NCO phase is 0, bank 0 is active and the output is
+  invalid until a commit with the swap bit set. bb_valid falls at the next
+  clk_dec edge and stays low. In clk_ring, the arm, the coefficient FIFO,
+  the read-back and snapshot requests are cleared, STATUS.XRESET is set,
+  every write is refused while STATUS.ADC_RESET is 1, and the shadow
+  registers keep their values. The shadow bank's content is undefined and
+  must be reloaded.
+* ring_rst_n: the clk_ring registers take their reset values and
+  ring_out_valid falls at the next clk_ring edge. In clk_adc, the staged
+  configuration and the FIFO's read side are cleared. The active
+  configuration and the data path run on, so the output continues.
+* tx_rst_n: the valid bit of both stages is cleared at the next clk_tx edges.
+
+The crossings between clk_ring and clk_adc are reset as one unit by either
+reset. Each side takes the other side's reset through a two-stage
+synchronizer on both assertion and release, and uses it only as a
+synchronous clear. A commit therefore happens completely or not at all when
+ring_rst_n falls close to the strobe. The registers that drive
+ring_out_valid, bb_valid and tx_out[96] have no asynchronous reset. They are
+cleared by their domain's reset synchronized on assertion too, so a reset
+never cuts a word at a port.
+
+No port accepts a transfer while the logic behind it is in reset: bb_valid
+stays low, ring words are neither answered nor forwarded, and the TX stages
+pass no valid word.
+
+5 Configuration and hop commit
+==============================
+
+The host writes tuning words, half-band coefficients, D, the output shift
+and the loop steps into shadow registers on clk_ring, and the coefficient
+words through an asynchronous FIFO of four entries with Gray-coded pointers
+into the shadow bank on clk_adc. Writing ARM with bit 0 set freezes the
+shadow registers and the coefficient path and raises the arm level, which
+is synchronized into clk_adc.
+
+In clk_adc, at the first edge at which the synchronized arm level is high
+and the FIFO is empty, the shadow values are copied into staged registers,
+and the lane offsets are computed. Four edges after the copy, the one-shot
+staged flag is set, provided neither reset was seen in between. Let a be
+the first clk_adc edge after the clk_ring edge that takes the ARM write.
+With the FIFO empty, a strobe first sampled high at edge a + 6 or later
+commits the configuration, and one sampled high at edge a + 5 or earlier is
+counted as ignored.
+
+hop_strobe is sampled by the input register. A rising edge of the sampled
+strobe (high now, low at the previous edge) at edge s, with the staged flag
+set, commits at edge s + 1: the NCO loads A = P0 and the new F, the active
+bank is exchanged if ARM's swap bit was set, and the staged flag clears. The
+vector sampled at edge s + 1 is the commit vector c of the new
+configuration. A rising edge with the staged flag clear is counted in
+IGNORED_COUNT and changes nothing, so one configuration never commits twice
+and a strobe held high commits once. From the commit the tuning word reaches
+the mixer output in seven clk_adc cycles: the input register, the commit,
+the lane phase add, two table stages and two mixer stages.
+
+The half-band filter and the channel filter take the staged values when the
+commit reaches them through the pipeline. The commit is acknowledged back to
+clk_ring once the channel filter has taken them. The acknowledgement clears
+the arm level, and the exchange completes when clk_adc has seen the arm
+level fall and clk_ring has seen the acknowledgement fall. Until then
+STATUS.ARMED is 1. The staged values therefore stay unchanged until every
+unit has taken them, and the shadow bank is never written while the old
+active bank may still be read.
+
+The crossings and their timing bounds are listed below.
+
+====================================  ==========================  ===========================================
+Crossing                              Scheme                      Bound
+====================================  ==========================  ===========================================
+arm level, ack level, resets          two-stage synchronizer      one destination period
+shadow values into staged registers   held data, qualified        one destination period (7.042 ns)
+coefficient FIFO pointers             Gray code                   7.042 ns, the shorter period
+coefficient FIFO words                held data, qualified        7.042 ns
+COMMIT_COUNT, IGNORED_COUNT           Gray code                   7.042 ns
+read-back and snapshot data           held data, 4-phase          one destination period
+====================================  ==========================  ===========================================
+
+A Gray-coded bus is bounded by the shorter period so that its bits arrive in
+order. Each bound is a set_max_delay with set_false_path -hold.
+
+6 Transmit pass-through
+=======================
+
+tx_in[96:0] (four 12+12-bit samples and the valid bit 96) passes through two
+register stages on clk_tx to tx_out[96:0]. The stages are scan flip-flops on
+their own tree in a corridor between the front end and the macros, and are
+excluded from retiming. The latency is two clk_tx cycles.
+
+7 Floorplan and size
+====================
+
+7.1 Size
+--------
+
+With NUM_PAIRS = 3 the first synthesis gave the cell count recorded in
+runs/ (run table, first synthesis). The standard cells and the eight macros
+at 52% starting utilization set the core, 1.5 times wider than tall.
+
+7.2 Regions
+-----------
+
+The floorplan follows the data flow from west to east. The macros sit in two
+rows along the north and south edges of the eastern three quarters, with
+their pins towards the middle, and the two coefficient banks stand back to
+back in the middle.
+
+* The front end (input register, I/Q correction, NCO, mixers, CIC) fills the
+  west strip at full height, with the modulator pins at mid-height on the
+  west edge.
+* The half-band filter lies between the macro rows west of the coefficient
+  banks.
+* The I multipliers and accumulators lie in the north band under the I
+  delay lines, and the Q side in the south band over the Q delay lines.
+* The clk_dec logic, the output register, the ring node and the
+  configuration registers lie east of the coefficient banks, beside the east
+  pins.
+* The TX pass-through occupies a corridor 50 um wide between the front end
+  and the first macros, free of macros, with its two register stages at
+  mid-height. The TX bus never crosses an SRAM.
+
+Macros have a 20 um halo. Pins on the north and south edges stay west of the
+macro rows. The floorplan script derives every position from the macros'
+LEF sizes and the core, and fails if a macro row no longer fits.
+
+8 Power grid
+============
+
+The standard-cell rows are fed by Metal1 rails, with Metal5 straps east-west
+and TopMetal1 straps north-south, which are also the block's supply pins.
+TopMetal2 is left to the chip. Over each SRAM, Metal5 straps cross its VDD!,
+VDDARRAY! and VSS! pins on Metal4, and VDDARRAY! joins VDD. The static drop
+is judged with the grid fed only where the chip's TopMetal2 straps, assumed
+every 100 um, cross the block's TopMetal1 straps.
+
+9 Clock trees and scan
+======================
+
+The clk_adc tree starts at the west pin and is balanced over the die. The
+SRAM clock pins are brought in about 0.3 ns before the registers around
+them, within the 0.6 ns skew limit. The divider is clocked from an upper
+level of the clk_adc tree, and clk_dec is defined on a clock buffer after the
+divider register. The clk_tx tree is local to the corridor and the clk_ring
+tree to the east region.
+
+Every flip-flop is a scan flip-flop. There are eight chains: five on
+clk_adc and one each on clk_dec, clk_ring and clk_tx, so that no chain
+crosses between trees. Chains are ordered by placement, and none ends on a
+synchronizer's first stage. Clock gates (``clk_gate``, on sg13g2_slgcp_1
+with its test enable from scan_mode) gate the clk_dec data path on output
+valid and the shadow register banks on their write enables.
+
+10 Timing
+=========
+
+The limits of the specification are summarized below.
+
+==========================================  ============================================
+Item                                        Figure
+==========================================  ============================================
+Setup uncertainty                           3% of each period (211 ps on clk_adc)
+Hold uncertainty                            50 ps
+Corners                                     slow 1.08 V 125 C; typical; fast 1.32 V -40 C
+Derate                                      5% early and late
+adc_data, hop_strobe                        input delay 3.2 ns max, 0.3 ns min
+tx_in, tx_out                               4.0 ns in, 4.0 ns out
+bb_i, bb_q, bb_valid                        5.6 ns against bb_clk at its pin
+ring_in, ring_out                           20 ns in, 20 ns out
+Skew                                        0.6 ns per domain and at clk_adc to clk_dec crossings
+Insertion delay                             2.7 ns clk_adc, clk_tx, clk_ring; 3.0 ns clk_dec
+Hold buffers                                under 8% of standard-cell area
+Static IR drop                              3% per rail
+==========================================  ============================================
+
+The paths expected to bind at the slow corner are the phase-accumulator
+update, the macro reads into their capture registers, the 16 x 16
+multipliers (two stages each) and the clk_adc to clk_dec transfers, whose
+hold is hardest at the fast corner.

@@ -1,0 +1,62 @@
+// ==========================================================================
+// sram_dline.sv  Delay-line macro wrapper, write A and read B
+// ==========================================================================
+
+module sram_dline (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [15:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [15:0] read_data
+);
+
+  logic write_port_enable;
+  logic read_port_enable;
+
+  assign write_port_enable = write_enable & ~scan_en;
+  assign read_port_enable  = read_enable & ~scan_en;
+
+  // port A output is not used
+  /* verilator lint_off PINCONNECTEMPTY */
+  RM_IHPSG13_2P_256x16_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (write_port_enable),
+    .A_WEN       (1'b1),
+    .A_REN       (1'b0),
+    .A_ADDR      (write_address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (),
+    .A_BM        (16'hffff),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'h00),
+    .A_BIST_DIN  (16'h0000),
+    .A_BIST_BM   (16'h0000),
+    .B_CLK       (clk),
+    .B_MEN       (read_port_enable),
+    .B_WEN       (1'b0),
+    .B_REN       (1'b1),
+    .B_ADDR      (read_address),
+    .B_DIN       (16'h0000),
+    .B_DLY       (1'b1),
+    .B_DOUT      (read_data),
+    .B_BM        (16'h0000),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'h00),
+    .B_BIST_DIN  (16'h0000),
+    .B_BIST_BM   (16'h0000)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule
