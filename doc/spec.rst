@@ -345,9 +345,13 @@ reset. Each side takes the other side's reset through a two-stage
 synchronizer on both assertion and release, and uses it only as a
 synchronous clear. A commit therefore happens completely or not at all when
 ring_rst_n falls close to the strobe. The registers that drive
-ring_out_valid, bb_valid and tx_out[96] have no asynchronous reset. They are
-cleared by their domain's reset synchronized on assertion too, so a reset
-never cuts a word at a port.
+ring_out_valid, bb_valid and tx_out[96] have no asynchronous reset, so a
+reset never cuts a word at a port. Their input is gated by the domain's
+reset synchronizer output, which is asserted asynchronously, so the valid
+bit falls at the first edge after the reset falls, and by the reset
+synchronized on assertion, which holds it low until release. A reset that
+falls inside the setup window of that edge can leave the valid bit
+undecided for that one cycle, while the data bits are loaded as usual.
 
 No port accepts a transfer while the logic behind it is in reset: bb_valid
 stays low, ring words are neither answered nor forwarded, and the TX stages
@@ -390,7 +394,9 @@ the arm level, and the exchange completes when clk_adc has seen the arm
 level fall and clk_ring has seen the acknowledgement fall. Until then
 STATUS.ARMED is 1. The staged values therefore stay unchanged until every
 unit has taken them, and the shadow bank is never written while the old
-active bank may still be read.
+active bank may still be read. A ring reset does not end this wait, so
+after a ring reset between a commit and its acknowledgement, the next copy
+is made only once the channel filter has taken the earlier configuration.
 
 The crossings and their timing bounds are listed below.
 

@@ -48,22 +48,22 @@ module cfg_regs #(
   // ------------------------------------------------------------------------
   // Register map
   // ------------------------------------------------------------------------
-  localparam logic [9:0] ADDR_ID        = 10'h000;
-  localparam logic [9:0] ADDR_STATUS    = 10'h001;
-  localparam logic [9:0] ADDR_ARM       = 10'h002;
-  localparam logic [9:0] ADDR_COMMITS   = 10'h003;
-  localparam logic [9:0] ADDR_IGNORED   = 10'h004;
-  localparam logic [9:0] ADDR_COEF_ADDR = 10'h030;
-  localparam logic [9:0] ADDR_COEF_DATA = 10'h031;
-  localparam logic [9:0] ADDR_RB_ADDR   = 10'h032;
-  localparam logic [9:0] ADDR_RB_DATA   = 10'h033;
-  localparam logic [9:0] ADDR_SNAP      = 10'h040;
-  localparam logic [9:0] ADDR_SNAP_DC_I = 10'h041;
-  localparam logic [9:0] ADDR_SNAP_DC_Q = 10'h042;
-  localparam logic [9:0] ADDR_SNAP_W_I  = 10'h043;
-  localparam logic [9:0] ADDR_SNAP_W_Q  = 10'h044;
-  localparam logic [9:0] ADDR_SNAP_OUTS = 10'h045;
-  localparam logic [9:0] ADDR_SNAP_BLK  = 10'h046;
+  localparam logic [9:0] ADDR_ID         = 10'h000;
+  localparam logic [9:0] ADDR_STATUS     = 10'h001;
+  localparam logic [9:0] ADDR_ARM        = 10'h002;
+  localparam logic [9:0] ADDR_COMMITS    = 10'h003;
+  localparam logic [9:0] ADDR_IGNORED    = 10'h004;
+  localparam logic [9:0] ADDR_COEF_ADDR  = 10'h030;
+  localparam logic [9:0] ADDR_COEF_DATA  = 10'h031;
+  localparam logic [9:0] ADDR_RB_ADDR    = 10'h032;
+  localparam logic [9:0] ADDR_RB_DATA    = 10'h033;
+  localparam logic [9:0] ADDR_SNAP       = 10'h040;
+  localparam logic [9:0] ADDR_SNAP_DC_I  = 10'h041;
+  localparam logic [9:0] ADDR_SNAP_DC_Q  = 10'h042;
+  localparam logic [9:0] ADDR_SNAP_W_I   = 10'h043;
+  localparam logic [9:0] ADDR_SNAP_W_Q   = 10'h044;
+  localparam logic [9:0] ADDR_SNAP_OUTS  = 10'h045;
+  localparam logic [9:0] ADDR_SNAP_BLOCK = 10'h046;
 
   localparam int NUM_SHADOW = 13;
 
@@ -109,6 +109,7 @@ module cfg_regs #(
   logic [9:0]  coef_addr;
   logic [9:0]  rb_addr;
   logic        xreset;
+  logic        adc_seen;
 
   // ------------------------------------------------------------------------
   // Decode and write status
@@ -128,7 +129,7 @@ module cfg_regs #(
   assign is_snap      = (req_addr == ADDR_SNAP);
 
   assign writable  = shadow_hit || is_status || is_arm || is_coef_addr || is_coef_data || is_rb_addr || is_snap;
-  assign adc_reset = !adc_clear_n;
+  assign adc_reset = !(adc_clear_n && adc_seen);
   assign frozen    = armed && (shadow_hit || is_coef_addr || is_coef_data || is_rb_addr || is_arm);
 
   assign error = !writable || (is_arm && !req_data[0]);
@@ -212,10 +213,20 @@ module cfg_regs #(
     end
   end
 
+  // adc_seen restarts at 0 with a ring reset, so the first word answered
+  // after it reads ADC_RESET = 1 and is refused if it is a write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_seen <= 1'b0;
+    end else begin
+      adc_seen <= adc_clear_n;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       xreset <= 1'b1;
-    end else if (adc_reset) begin
+    end else if (!adc_clear_n) begin
       xreset <= 1'b1;
     end else if (write_ok && is_status && req_data[2]) begin
       xreset <= 1'b0;
@@ -238,20 +249,20 @@ module cfg_regs #(
   always_comb begin
     read_value = '0;
     case (req_addr)
-      ADDR_ID:        read_value = ID_VALUE;
-      ADDR_STATUS:    read_value = status_word;
-      ADDR_COMMITS:   read_value = {8'd0, commit_count};
-      ADDR_IGNORED:   read_value = {8'd0, ignored_count};
-      ADDR_COEF_ADDR: read_value = {6'd0, coef_addr};
-      ADDR_RB_ADDR:   read_value = {6'd0, rb_addr};
-      ADDR_RB_DATA:   read_value = rb_word;
-      ADDR_SNAP_DC_I: read_value = snap_word[15:0];
-      ADDR_SNAP_DC_Q: read_value = snap_word[31:16];
-      ADDR_SNAP_W_I:  read_value = snap_word[47:32];
-      ADDR_SNAP_W_Q:  read_value = snap_word[63:48];
-      ADDR_SNAP_OUTS: read_value = snap_word[79:64];
-      ADDR_SNAP_BLK:  read_value = snap_word[95:80];
-      default:        read_value = '0;
+      ADDR_ID:         read_value = ID_VALUE;
+      ADDR_STATUS:     read_value = status_word;
+      ADDR_COMMITS:    read_value = {8'd0, commit_count};
+      ADDR_IGNORED:    read_value = {8'd0, ignored_count};
+      ADDR_COEF_ADDR:  read_value = {6'd0, coef_addr};
+      ADDR_RB_ADDR:    read_value = {6'd0, rb_addr};
+      ADDR_RB_DATA:    read_value = rb_word;
+      ADDR_SNAP_DC_I:  read_value = snap_word[15:0];
+      ADDR_SNAP_DC_Q:  read_value = snap_word[31:16];
+      ADDR_SNAP_W_I:   read_value = snap_word[47:32];
+      ADDR_SNAP_W_Q:   read_value = snap_word[63:48];
+      ADDR_SNAP_OUTS:  read_value = snap_word[79:64];
+      ADDR_SNAP_BLOCK: read_value = snap_word[95:80];
+      default:         read_value = '0;
     endcase
 
     for (int index = 0; index < NUM_SHADOW; index++) begin

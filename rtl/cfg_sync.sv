@@ -221,7 +221,8 @@ module cfg_sync (
     end
   end
 
-  // Held while readback_full is up, so it is not reset by either reset
+  // No reset, so that an adc reset cannot change the word while clk_ring
+  // may be capturing it. The snapshot word is held the same way.
   always_ff @(posedge clk_adc) begin
     if (readback_local) begin
       readback_hold <= '0;
@@ -268,7 +269,7 @@ module cfg_sync (
         rb_pending <= 1'b0;
       end
 
-      if (push && push_read) begin
+      if (!adc_clear_n || (push && push_read)) begin
         rb_ready <= 1'b0;
       end else if (readback_capture) begin
         rb_ready <= 1'b1;
@@ -306,9 +307,9 @@ module cfg_sync (
     if (!rst_ring_n) begin
       snap_ready <= 1'b0;
       snap_word  <= '0;
-    end else if (snap_set) begin
+    end else if (!adc_clear_n || snap_set) begin
       snap_ready <= 1'b0;
-    end else if (snapshot_capture && adc_clear_n) begin
+    end else if (snapshot_capture) begin
       snap_ready <= 1'b1;
       snap_word  <= snapshot_hold;
     end
@@ -391,18 +392,16 @@ module cfg_sync (
   assign ring_commit_count  = gray_to_binary(commit_gray_ring);
   assign ring_ignored_count = gray_to_binary(ignored_gray_ring);
 
-  // Not reset by the ring reset, so STATUS shows the live bank and output
-  // enable from the first word answered after it.
   sync_2ff u_bank_sync (
     .clk   (clk_ring),
-    .rst_n (1'b1),
+    .rst_n (rst_ring_n),
     .d     (bank_adc),
     .q     (ring_bank)
   );
 
   sync_2ff u_out_en_sync (
     .clk   (clk_ring),
-    .rst_n (1'b1),
+    .rst_n (rst_ring_n),
     .d     (out_en_adc),
     .q     (ring_out_en)
   );

@@ -46,32 +46,43 @@ module chfilt (
   // Configuration
   // --------------------------------------------------------------------------
 
+  // A configuration arrives with x(0) but is applied only once every window
+  // of the old one has issued its reads, because those windows finish with
+  // the old taps, D and shift. Its own windows wait until then.
   logic        take;
+  logic        apply;
+  logic        config_waiting;
   logic [4:0]  decim;
   logic [5:0]  window_last;
   logic [7:0]  lag_offset [NUM_PAIRS];
   logic [4:0]  out_shift;
   logic [3:0]  out_dc_step;
   output_tag_t config_tag;
+  logic [4:0]  due_count;
+  logic        read_valid;
+  logic        read_last;
 
   assign take        = hb_valid & hb_first;
+  assign apply       = (take | config_waiting) & (due_count == 5'd0) & (~read_valid | read_last);
   assign window_last = {decim, 1'b1};
-  assign config_tag  = '{deliver: out_en, dc_step: out_dc_step, shift: out_shift};
+  assign config_tag  = {out_en, out_dc_step, out_shift};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decim       <= 5'd0;
-      out_shift   <= 5'd0;
-      out_dc_step <= 4'd0;
-      out_en      <= 1'b0;
-      active_bank <= 1'b0;
-      cfg_taken   <= 1'b0;
+      config_waiting <= 1'b0;
+      decim          <= 5'd0;
+      out_shift      <= 5'd0;
+      out_dc_step    <= 4'd0;
+      out_en         <= 1'b0;
+      active_bank    <= 1'b0;
+      cfg_taken      <= 1'b0;
       for (int p = 0; p < NUM_PAIRS; p++) begin
         lag_offset[p] <= 8'(2 * p);
       end
     end else begin
-      cfg_taken <= take;
-      if (take) begin
+      config_waiting <= (take | config_waiting) & ~apply;
+      cfg_taken      <= apply;
+      if (apply) begin
         decim       <= stg_decim;
         out_shift   <= stg_shift;
         out_dc_step <= stg_dc_step;
@@ -88,9 +99,9 @@ module chfilt (
   // Sample writes and output triggers
   // --------------------------------------------------------------------------
 
-  // countdown is the number of samples still to come before the newest sample
-  // of the next output, so a sample that arrives with it at zero completes an
-  // output window. x(0) loads 6D - 2.
+  // countdown reaches zero on the newest sample of every output, so x(0)
+  // loads 6D - 2 and each trigger reloads D - 1. Until the new configuration
+  // is applied, its D is still the staged one.
   logic        write_enable;
   logic [7:0]  write_address;
   logic [15:0] write_sample_i;
@@ -100,11 +111,13 @@ module chfilt (
   logic [7:0]  fill_next;
   logic [7:0]  countdown;
   logic [7:0]  first_countdown;
+  logic [4:0]  stream_decim;
   logic        trigger;
 
-  assign arrival_address = take ? 8'd0 : write_address + 8'd1;
+  assign arrival_address = write_address + 8'd1;
   assign fill_next       = (fill_count == 8'hff) ? fill_count : fill_count + 8'd1;
   assign first_countdown = 8'd6 * {3'b000, stg_decim} + 8'd4;
+  assign stream_decim    = config_waiting ? stg_decim : decim;
   assign trigger         = hb_valid & ~hb_first & (countdown == 8'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,15 +128,16 @@ module chfilt (
       countdown     <= 8'd5;
     end else begin
       write_enable <= hb_valid;
-      if (take) begin
-        write_address <= 8'd0;
-        fill_count    <= 8'd1;
-        countdown     <= first_countdown;
-      end else if (hb_valid) begin
+      if (hb_valid) begin
         write_address <= arrival_address;
-        fill_count    <= fill_next;
+      end
+      if (take) begin
+        fill_count <= 8'd1;
+        countdown  <= first_countdown;
+      end else if (hb_valid) begin
+        fill_count <= fill_next;
         if (trigger) begin
-          countdown <= {3'b000, decim};
+          countdown <= {3'b000, stream_decim};
         end else begin
           countdown <= countdown - 8'd1;
         end
@@ -137,26 +151,84 @@ module chfilt (
   end
 
   // --------------------------------------------------------------------------
+  // Window queue
+  // --------------------------------------------------------------------------
+
+  // Windows due under the applied configuration are counted, and the next one
+  // to start is described by its newest sample's address and the fill count
+  // at that sample. Windows of one configuration lie exactly D samples apart.
+  // Triggers of a waiting configuration are held apart until it is applied.
+  logic        due_trigger;
+  logic        waiting_trigger;
+  logic        window_start;
+  logic [4:0]  due_remaining;
+  logic [7:0]  due_base;
+  logic [7:0]  due_fill;
+  logic [8:0]  due_fill_step;
+  logic [7:0]  decim_step;
+  logic [4:0]  waiting_count;
+  logic [7:0]  waiting_base;
+  logic [7:0]  waiting_fill;
+
+  assign due_trigger     = trigger & ~config_waiting;
+  assign waiting_trigger = trigger & config_waiting;
+  assign window_start    = (due_count != 5'd0) & (~read_valid | read_last);
+  assign due_remaining   = due_count - 5'(window_start);
+  assign decim_step      = {3'b000, decim} + 8'd1;
+  assign due_fill_step   = {1'b0, due_fill} + {1'b0, decim_step};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_count     <= 5'd0;
+      waiting_count <= 5'd0;
+    end else begin
+      if (apply) begin
+        due_count <= waiting_count + 5'(trigger);
+      end else begin
+        due_count <= due_remaining + 5'(due_trigger);
+      end
+      if (take || apply) begin
+        waiting_count <= 5'd0;
+      end else if (waiting_trigger) begin
+        waiting_count <= waiting_count + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (apply) begin
+      if (waiting_count == 5'd0) begin
+        due_base <= arrival_address;
+        due_fill <= fill_next;
+      end else begin
+        due_base <= waiting_base;
+        due_fill <= waiting_fill;
+      end
+    end else if (due_trigger && due_remaining == 5'd0) begin
+      due_base <= arrival_address;
+      due_fill <= fill_next;
+    end else if (window_start) begin
+      due_base <= due_base + decim_step;
+      due_fill <= due_fill_step[8] ? 8'hff : due_fill_step[7:0];
+    end
+    if (waiting_trigger && waiting_count == 5'd0) begin
+      waiting_base <= arrival_address;
+      waiting_fill <= fill_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Read schedule
   // --------------------------------------------------------------------------
 
-  // A window reads word j of the coefficient bank and lag 2Dp + j of pair p
-  // in cycle j. A configuration taken at x(0) cuts the window in progress,
-  // because x(0) goes to address 0 and could meet one of its reads.
-  logic        window_pending;
-  logic [7:0]  pending_base;
-  logic [7:0]  pending_fill;
   logic [7:0]  window_fill;
-  logic        window_start;
   logic        window_continue;
   logic        next_read_valid;
   logic [5:0]  next_read_index;
   logic [7:0]  next_lag [NUM_PAIRS];
   logic [7:0]  next_fill;
 
-  logic        read_valid;
   logic        read_first;
-  logic        read_last;
   logic [5:0]  read_index;
   logic [7:0]  read_lag [NUM_PAIRS];
   logic [7:0]  read_address [NUM_PAIRS];
@@ -164,11 +236,10 @@ module chfilt (
   logic        read_bank;
   output_tag_t read_tag;
 
-  assign window_start    = window_pending & ~take & (~read_valid | read_last);
-  assign window_continue = read_valid & ~read_last & ~take;
+  assign window_continue = read_valid & ~read_last;
   assign next_read_valid = window_start | window_continue;
   assign next_read_index = window_start ? 6'd0 : read_index + 6'd1;
-  assign next_fill       = window_start ? pending_fill : window_fill;
+  assign next_fill       = window_start ? due_fill : window_fill;
 
   always_comb begin
     for (int p = 0; p < NUM_PAIRS; p++) begin
@@ -178,31 +249,20 @@ module chfilt (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_pending <= 1'b0;
-      read_valid     <= 1'b0;
-      read_first     <= 1'b0;
-      read_last      <= 1'b0;
+      read_valid <= 1'b0;
+      read_first <= 1'b0;
+      read_last  <= 1'b0;
     end else begin
-      if (take) begin
-        window_pending <= 1'b0;
-      end else if (trigger) begin
-        window_pending <= 1'b1;
-      end else if (window_start) begin
-        window_pending <= 1'b0;
-      end
       read_valid <= next_read_valid;
       read_first <= window_start;
       read_last  <= next_read_valid & (next_read_index == window_last);
     end
   end
 
+  // read addresses and zero flags
   always_ff @(posedge clk) begin
-    if (trigger) begin
-      pending_base <= arrival_address;
-      pending_fill <= fill_next;
-    end
     if (window_start) begin
-      window_fill <= pending_fill;
+      window_fill <= due_fill;
     end
     read_index <= next_read_index;
     read_bank  <= active_bank;
@@ -211,33 +271,40 @@ module chfilt (
       read_lag[p]  <= next_lag[p];
       read_zero[p] <= next_lag[p] >= next_fill;
       if (window_start) begin
-        read_address[p] <= pending_base - lag_offset[p];
+        read_address[p] <= due_base - lag_offset[p];
       end else begin
         read_address[p] <= read_address[p] - 8'd1;
       end
     end
   end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
+  // address, span and queue checks
+  logic [8:0] window_span;
+
+  assign window_span = {1'b0, write_address - due_base} + 9'd7 * {1'b0, decim_step};
+
+  always @(posedge clk) begin
     if (write_enable && read_valid) begin
       for (int p = 0; p < NUM_PAIRS; p++) begin
         assert (write_address != read_address[p])
           else $error("delay line %0d read and written at address %0d", p, write_address);
       end
     end
-    if (trigger && window_pending && !window_start) begin
-      $error("output window overrun");
+    if (rst_n && window_start) begin
+      assert (window_span < 9'd256)
+        else $error("delay line overrun: window %0d samples behind the newest", write_address - due_base);
+    end
+    if (rst_n) begin
+      assert (!(due_trigger && due_remaining == 5'd31) && !(waiting_trigger && waiting_count == 5'd31))
+        else $error("window queue overflow");
     end
   end
-`endif
 
   // --------------------------------------------------------------------------
   // Coefficient banks
   // --------------------------------------------------------------------------
 
-  // Each bank's controls are registered, taking the filter's next read when
-  // the bank is active and the host's request when it is the shadow.
+  // filter or host per bank
   logic        host_write;
   logic        host_read;
   logic        bank_enable [2];
@@ -315,10 +382,10 @@ module chfilt (
   // Read-back
   // --------------------------------------------------------------------------
 
-  // stages: macro access, macro output, capture
-  logic       readback_valid [3];
-  logic [1:0] readback_lane [3];
-  logic       readback_bank [3];
+  // three read-back stages
+  logic        readback_valid [3];
+  logic [1:0]  readback_lane [3];
+  logic        readback_bank [3];
   logic [47:0] readback_word;
 
   assign readback_word = coef_capture[readback_bank[2]];
@@ -488,12 +555,17 @@ module chfilt (
   // MAC pairs
   // --------------------------------------------------------------------------
 
-  logic [47:0] coef_word;
-  logic [39:0] acc_i [NUM_PAIRS];
-  logic [39:0] acc_q [NUM_PAIRS];
-  logic        acc_done [NUM_PAIRS];
+  // The rounding constant r starts the accumulation of pair 0, in the cycle
+  // after the first operand.
+  logic [47:0]        coef_word;
+  output_tag_t        product_tag;
+  logic signed [39:0] round_bias;
+  logic signed [39:0] acc_i [NUM_PAIRS];
+  logic signed [39:0] acc_q [NUM_PAIRS];
+  logic [2:0]         acc_done;
 
-  assign coef_word = coef_capture[capture_bank];
+  assign coef_word  = coef_capture[capture_bank];
+  assign round_bias = (product_tag.shift == 5'd0) ? 40'sd0 : 40'sd1 <<< (product_tag.shift - 5'd1);
 
   mac_pair u_mac_pair0 (
     .clk           (clk),
@@ -504,6 +576,7 @@ module chfilt (
     .coef          (coef_word[15:0]),
     .sample_i      (sample_capture_i[0]),
     .sample_q      (sample_capture_q[0]),
+    .acc_start     (round_bias),
     .acc_i         (acc_i[0]),
     .acc_q         (acc_q[0]),
     .acc_done      (acc_done[0])
@@ -518,6 +591,7 @@ module chfilt (
     .coef          (coef_word[31:16]),
     .sample_i      (sample_capture_i[1]),
     .sample_q      (sample_capture_q[1]),
+    .acc_start     (40'sd0),
     .acc_i         (acc_i[1]),
     .acc_q         (acc_q[1]),
     .acc_done      (acc_done[1])
@@ -532,38 +606,23 @@ module chfilt (
     .coef          (coef_word[47:32]),
     .sample_i      (sample_capture_i[2]),
     .sample_q      (sample_capture_q[2]),
+    .acc_start     (40'sd0),
     .acc_i         (acc_i[2]),
     .acc_q         (acc_q[2]),
     .acc_done      (acc_done[2])
   );
 
-  // tag through the three MAC stages
-  output_tag_t partial_tag;
-  output_tag_t product_tag;
-  output_tag_t acc_tag;
-
-  always_ff @(posedge clk) begin
-    partial_tag <= capture_tag;
-    product_tag <= partial_tag;
-    acc_tag     <= product_tag;
-  end
-
   // --------------------------------------------------------------------------
-  // Pair sum, rounding, shift and saturation
+  // Pair sum, shift and saturation
   // --------------------------------------------------------------------------
 
-  logic               sum_valid;
+  output_tag_t        acc_tag;
   output_tag_t        sum_tag;
+  logic               sum_valid;
   logic signed [39:0] sum_i;
   logic signed [39:0] sum_q;
   logic signed [39:0] pair_total_i;
   logic signed [39:0] pair_total_q;
-
-  logic               round_valid;
-  output_tag_t        round_tag;
-  logic signed [39:0] round_bias;
-  logic signed [39:0] rounded_i;
-  logic signed [39:0] rounded_q;
   logic signed [39:0] shifted_i;
   logic signed [39:0] shifted_q;
 
@@ -576,9 +635,8 @@ module chfilt (
     end
   end
 
-  assign round_bias = (sum_tag.shift == 5'd0) ? 40'sd0 : 40'sd1 <<< (sum_tag.shift - 5'd1);
-  assign shifted_i  = rounded_i >>> round_tag.shift;
-  assign shifted_q  = rounded_q >>> round_tag.shift;
+  assign shifted_i = sum_i >>> sum_tag.shift;
+  assign shifted_q = sum_q >>> sum_tag.shift;
 
   function automatic logic [15:0] saturate16(input logic signed [39:0] value);
     if (value > 40'sd32767) begin
@@ -591,29 +649,26 @@ module chfilt (
   endfunction
 
   always_ff @(posedge clk) begin
-    sum_tag   <= acc_tag;
-    sum_i     <= pair_total_i;
-    sum_q     <= pair_total_q;
-    round_tag <= sum_tag;
-    rounded_i <= sum_i + round_bias;
-    rounded_q <= sum_q + round_bias;
+    product_tag <= capture_tag;
+    acc_tag     <= product_tag;
+    sum_tag     <= acc_tag;
+    sum_i       <= pair_total_i;
+    sum_q       <= pair_total_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid   <= 1'b0;
-      round_valid <= 1'b0;
-      fo_i        <= 16'h0000;
-      fo_q        <= 16'h0000;
-      fo_dc_step  <= 4'd0;
-      fo_toggle   <= 1'b0;
+      sum_valid  <= 1'b0;
+      fo_i       <= 16'h0000;
+      fo_q       <= 16'h0000;
+      fo_dc_step <= 4'd0;
+      fo_toggle  <= 1'b0;
     end else begin
-      sum_valid   <= acc_done[0];
-      round_valid <= sum_valid;
-      if (round_valid && round_tag.deliver) begin
+      sum_valid <= &acc_done;
+      if (sum_valid && sum_tag.deliver) begin
         fo_i       <= saturate16(shifted_i);
         fo_q       <= saturate16(shifted_q);
-        fo_dc_step <= round_tag.dc_step;
+        fo_dc_step <= sum_tag.dc_step;
         fo_toggle  <= ~fo_toggle;
       end
     end

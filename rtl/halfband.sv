@@ -34,13 +34,15 @@ module halfband (
   logic [4:0]       settle;
   logic             switch_now;
   logic             start;
-  logic [3:0]       live;
-  logic [3:0]       first_pipe;
+  logic [4:0]       live;
+  logic [4:0]       first_pipe;
   logic [5:0][15:0] coefficient;
   logic [2:0][15:0] chosen;
-  logic [2:0][7:0]  booth_one;
-  logic [2:0][7:0]  booth_two;
-  logic [2:0][7:0]  booth_negative;
+  logic [2:0][7:0]  plus_one;
+  logic [2:0][7:0]  minus_one;
+  logic [2:0][7:0]  plus_two;
+  logic [2:0][7:0]  minus_two;
+  logic [2:0][7:0]  negative;
   logic [WIDTH-1:0] sign_row;
 
   // ------------------------------------------------------------------------
@@ -80,10 +82,10 @@ module halfband (
       if (switch_now)
         running <= 1'b1;
 
-      live       <= {live[2:0], start};
-      first_pipe <= {first_pipe[2:0], switch_now};
-      hb_valid   <= live[3];
-      hb_first   <= first_pipe[3];
+      live       <= {live[3:0], start};
+      first_pipe <= {first_pipe[3:0], switch_now};
+      hb_valid   <= live[4];
+      hb_first   <= first_pipe[4];
     end
   end
 
@@ -91,29 +93,43 @@ module halfband (
   // Coefficients and Booth digits
   // ------------------------------------------------------------------------
 
-  // The first product of h(2) is formed the cycle after the switch, after
-  // the last product of the old configuration.
+  // The coefficients change one sample before the switch, when the last
+  // product of the old configuration has long been formed. The digits of
+  // the half needed next are registered a cycle ahead of the products.
   always_ff @(posedge clk) begin
-    if (switch_now)
+    if (pending && settle == 5'd1)
       coefficient <= stg_hb_coef;
   end
 
+  // Digits leave as one-hot selects of +p, -p, +2p and -2p. A zero digit
+  // selects nothing, also when its top bit is set.
   for (genvar m = 0; m < 3; m++) begin : g_booth
     logic [16:0] padded;
 
-    assign chosen[m] = live[1] ? coefficient[m+3] : coefficient[m];
+    assign chosen[m] = live[0] ? coefficient[m+3] : coefficient[m];
     assign padded    = {chosen[m], 1'b0};
 
     for (genvar i = 0; i < 8; i++) begin : g_digit
-      assign booth_one[m][i]      = padded[2*i+1] ^ padded[2*i];
-      assign booth_two[m][i]      = (padded[2*i+2] & ~padded[2*i+1] & ~padded[2*i]) | (~padded[2*i+2] & padded[2*i+1] & padded[2*i]);
-      assign booth_negative[m][i] = padded[2*i+2];
+      logic one;
+      logic two;
+
+      assign one = padded[2*i+1] ^ padded[2*i];
+      assign two = (padded[2*i+2] & ~padded[2*i+1] & ~padded[2*i]) | (~padded[2*i+2] & padded[2*i+1] & padded[2*i]);
+
+      always_ff @(posedge clk) begin
+        plus_one[m][i]  <= one & ~padded[2*i+2];
+        minus_one[m][i] <= one & padded[2*i+2];
+        plus_two[m][i]  <= two & ~padded[2*i+2];
+        minus_two[m][i] <= two & padded[2*i+2];
+      end
+
+      assign negative[m][i] = minus_one[m][i] | minus_two[m][i];
     end
   end
 
   // The +1 of the top digit of each product has no free low bit in a later
   // row, so the three of them are counted into bits 15:14.
-  assign sign_row = {22'd0, booth_negative[0][7] & booth_negative[1][7] | booth_negative[0][7] & booth_negative[2][7] | booth_negative[1][7] & booth_negative[2][7], booth_negative[0][7] ^ booth_negative[1][7] ^ booth_negative[2][7], 14'd0};
+  assign sign_row = {22'd0, negative[0][7] & negative[1][7] | negative[0][7] & negative[2][7] | negative[1][7] & negative[2][7], negative[0][7] ^ negative[1][7] ^ negative[2][7], 14'd0};
 
   // ------------------------------------------------------------------------
   // Rails
@@ -152,15 +168,17 @@ module halfband (
     end
 
     // tap pairs, H1 to H3 while z(T) is the input, H4 to H6 a cycle later
+    // Both sums are formed and the choice comes last, which keeps the
+    // heavily loaded select out of the adders.
     for (genvar m = 0; m < 3; m++) begin : g_pair
-      logic [17:0] near;
-      logic [17:0] far;
+      logic [18:0] inner_sum;
+      logic [18:0] outer_sum;
 
-      assign near = live[0] ? even_line[2-m] : even_line[4-m];
-      assign far  = live[0] ? even_line[9+m] : even_line[5+m];
+      assign inner_sum = {even_line[4-m][17], even_line[4-m]} + {even_line[5+m][17], even_line[5+m]};
+      assign outer_sum = {even_line[2-m][17], even_line[2-m]} + {even_line[9+m][17], even_line[9+m]};
 
       always_ff @(posedge clk) begin
-        pair[m] <= {near[17], near} + {far[17], far};
+        pair[m] <= live[0] ? outer_sum : inner_sum;
       end
     end
 
@@ -171,16 +189,14 @@ module halfband (
       assign multiple = {{2{pair[m][18]}}, pair[m]};
 
       for (genvar i = 0; i < 8; i++) begin : g_row
-        logic [20:0] size;
         logic [20:0] bits;
 
-        assign size = booth_two[m][i] ? {multiple[19:0], 1'b0} : booth_one[m][i] ? multiple : 21'd0;
-        assign bits = size ^ {21{booth_negative[m][i]}};
+        assign bits = ({21{plus_one[m][i]}} & multiple) | ({21{minus_one[m][i]}} & ~multiple) | ({21{plus_two[m][i]}} & {multiple[19:0], 1'b0}) | ({21{minus_two[m][i]}} & ~{multiple[19:0], 1'b0});
 
         if (i == 0) begin : g_first
           assign rows[8*m+i] = WIDTH'({~bits[20], bits[19:0]});
         end else begin : g_later
-          assign rows[8*m+i] = (WIDTH'({~bits[20], bits[19:0]}) << (2 * i)) | (WIDTH'(booth_negative[m][i-1]) << (2 * i - 2));
+          assign rows[8*m+i] = (WIDTH'({~bits[20], bits[19:0]}) << (2 * i)) | (WIDTH'(negative[m][i-1]) << (2 * i - 2));
         end
       end
     end
@@ -201,14 +217,16 @@ module halfband (
       total_carry <= tree_carry;
     end
 
-    // final add in two steps, carry of bits 16:0 first
+    // final add in two steps, carry of bits 16:0 first, then saturation
     always_ff @(posedge clk) begin
       high_sum   <= total_sum[37:17];
       high_carry <= total_carry[37:17];
       low_carry  <= 1'(({1'b0, total_sum[16:0]} + {1'b0, total_carry[16:0]}) >> 17);
     end
 
-    assign shifted = high_sum + high_carry + 21'(low_carry);
+    always_ff @(posedge clk) begin
+      shifted <= high_sum + high_carry + 21'(low_carry);
+    end
 
     // saturation
     always_comb begin

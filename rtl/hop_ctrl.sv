@@ -159,8 +159,8 @@ module hop_ctrl (
   // ------------------------------------------------------------------------
   // Busy and acknowledge
   // ------------------------------------------------------------------------
-  // cfg_busy ignores the ring reset: the staged values must hold until the
-  // channel filter has taken them, whatever happens to clk_ring.
+  // cfg_busy ignores the ring reset, because the staged values must hold
+  // until the channel filter has taken them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_busy <= 1'b0;

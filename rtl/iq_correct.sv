@@ -37,7 +37,7 @@ module iq_correct (
   logic [13:0]        real_both;
   logic [13:0]        imag_term;
   logic [13:0]        imag_both;
-  logic signed [11:0] imag_weight;
+  logic signed [12:0] imag_weight;
 
   // ------------------------------------------------------------------------
   // Input delay
@@ -70,19 +70,21 @@ module iq_correct (
 
   // u 512 = sum over the bits b of i and q of 2^b (R i_b + W_I q_b) + 256
   // on the I rail, and likewise on the Q rail, where R = W_R + 8192 folds in
-  // the 16 v term and the top bit weighs -8. The four multiples each bit pair
-  // can select are loaded as the first vector of a block enters the multiply
-  // stage. All of them lie in 4096 to 12287.
+  // the 16 v term and the top bit weighs -8. The multiples each bit pair can
+  // select are stored less 264, and the top row enters inverted. The offsets
+  // then add up to exactly the rounding 256, so no constant row is needed.
+  // The multiples are loaded as the first vector of a block enters the
+  // multiply stage.
   assign weight_i = 14'($signed(w_new_i));
   assign weight_q = 14'($signed(w_new_q));
 
   always_ff @(posedge clk) begin
     if (first_pipe[0]) begin
-      real_term   <= weight_i + 14'd8192;
-      real_both   <= weight_i + weight_q + 14'd8192;
-      imag_term   <= 14'd8192 - weight_i;
-      imag_both   <= 14'd8192 - weight_i + weight_q;
-      imag_weight <= w_new_q;
+      real_term   <= weight_i + 14'd7928;
+      real_both   <= weight_i + weight_q + 14'd7928;
+      imag_term   <= 14'd7928 - weight_i;
+      imag_both   <= 14'd7928 - weight_i + weight_q;
+      imag_weight <= 13'($signed(w_new_q)) - 13'sd264;
     end
   end
 
@@ -107,20 +109,20 @@ module iq_correct (
           2'b01:   row_i[b] = {1'b0, real_term};
           2'b10:   row_i[b] = 15'(imag_weight);
           2'b11:   row_i[b] = {1'b0, real_both};
-          default: row_i[b] = '0;
+          default: row_i[b] = -15'sd264;
         endcase
 
         case ({in_q[b], in_i[b]})
           2'b01:   row_q[b] = 15'(imag_weight);
           2'b10:   row_q[b] = {1'b0, imag_term};
           2'b11:   row_q[b] = {1'b0, imag_both};
-          default: row_q[b] = '0;
+          default: row_q[b] = -15'sd264;
         endcase
       end
     end
 
-    assign total_i = 18'($signed(row_i[0])) + (18'($signed(row_i[1])) <<< 1) + (18'($signed(row_i[2])) <<< 2) - (18'($signed(row_i[3])) <<< 3) + 18'sd256;
-    assign total_q = 18'($signed(row_q[0])) + (18'($signed(row_q[1])) <<< 1) + (18'($signed(row_q[2])) <<< 2) - (18'($signed(row_q[3])) <<< 3) + 18'sd256;
+    assign total_i = 18'($signed(row_i[0])) + (18'($signed(row_i[1])) <<< 1) + (18'($signed(row_i[2])) <<< 2) + (18'($signed(~row_i[3])) <<< 3);
+    assign total_q = 18'($signed(row_q[0])) + (18'($signed(row_q[1])) <<< 1) + (18'($signed(row_q[2])) <<< 2) + (18'($signed(~row_q[3])) <<< 3);
 
     always_ff @(posedge clk) begin
       u_i[lane] <= 9'(total_i >>> 9);

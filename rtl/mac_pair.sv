@@ -11,71 +11,110 @@ module mac_pair (
   input  logic signed [15:0] coef,
   input  logic signed [15:0] sample_i,
   input  logic signed [15:0] sample_q,
+  input  logic signed [39:0] acc_start,
   output logic signed [39:0] acc_i,
   output logic signed [39:0] acc_q,
   output logic               acc_done
 );
 
+  typedef struct packed {
+    logic [39:0] sum;
+    logic [39:0] carry;
+  } carry_save_t;
+
+  function automatic carry_save_t compress(input logic [39:0] x, input logic [39:0] y, input logic [39:0] z);
+    carry_save_t result;
+    result.sum   = x ^ y ^ z;
+    result.carry = {(x[38:0] & y[38:0]) | (x[38:0] & z[38:0]) | (y[38:0] & z[38:0]), 1'b0};
+    return result;
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Partial products
+  // Booth digits of the coefficient
   // --------------------------------------------------------------------------
 
-  // Each 16 x 16 product is split on the sample's byte boundary so that the
-  // first stage holds two 16 x 8 products and the second adds them.
-  logic signed [23:0] coef_wide;
-  logic signed [23:0] high_i;
-  logic signed [23:0] high_q;
-  logic signed [23:0] low_i;
-  logic signed [23:0] low_q;
-  logic signed [23:0] partial_high_i;
-  logic signed [23:0] partial_high_q;
-  logic signed [23:0] partial_low_i;
-  logic signed [23:0] partial_low_q;
-  logic               partial_valid;
-  logic               partial_first;
-  logic               partial_last;
+  logic [16:0] coef_bits;
+  logic [7:0]  digit_one;
+  logic [7:0]  digit_two;
+  logic [7:0]  digit_negative;
 
-  assign coef_wide = 24'(coef);
-  assign high_i    = 24'(signed'(sample_i[15:8]));
-  assign high_q    = 24'(signed'(sample_q[15:8]));
-  assign low_i     = {16'h0000, sample_i[7:0]};
-  assign low_q     = {16'h0000, sample_q[7:0]};
+  assign coef_bits = {coef, 1'b0};
 
-  always_ff @(posedge clk) begin
-    partial_high_i <= coef_wide * high_i;
-    partial_high_q <= coef_wide * high_q;
-    partial_low_i  <= coef_wide * low_i;
-    partial_low_q  <= coef_wide * low_q;
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      digit_one[k]      = coef_bits[2 * k] ^ coef_bits[2 * k + 1];
+      digit_two[k]      = (coef_bits[2 * k +: 3] == 3'b011) | (coef_bits[2 * k +: 3] == 3'b100);
+      digit_negative[k] = coef_bits[2 * k + 2];
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Products
+  // Partial products in carry-save form
   // --------------------------------------------------------------------------
 
-  logic signed [31:0] product_i;
-  logic signed [31:0] product_q;
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
+  // Each row holds its digit's multiple with the sign bit inverted, which
+  // adds 2^16 at the row's weight. The constant row takes those offsets back
+  // out modulo 2^40 and also carries the +1 of every negative digit.
+  localparam logic [39:0] SIGN_OFFSET = 40'hff_aaab_0000;
+
+  function automatic carry_save_t multiply(input logic [15:0] sample, input logic [7:0] one,
+                                           input logic [7:0] two, input logic [7:0] negative);
+    logic [39:0] rows [9];
+    logic [39:0] negative_bits;
+    logic [16:0] multiple;
+    logic [16:0] row;
+    carry_save_t level1_low;
+    carry_save_t level1_middle;
+    carry_save_t level1_high;
+    carry_save_t level2_low;
+    carry_save_t level2_high;
+    carry_save_t level3;
+
+    negative_bits = 40'd0;
+    for (int k = 0; k < 8; k++) begin
+      multiple = one[k] ? 17'(signed'(sample)) : two[k] ? {sample, 1'b0} : 17'd0;
+      row      = negative[k] ? ~multiple : multiple;
+      rows[k]  = 40'({~row[16], row[15:0]}) << (2 * k);
+      negative_bits[2 * k] = negative[k];
+    end
+    rows[8] = SIGN_OFFSET | negative_bits;
+
+    level1_low    = compress(rows[0], rows[1], rows[2]);
+    level1_middle = compress(rows[3], rows[4], rows[5]);
+    level1_high   = compress(rows[6], rows[7], rows[8]);
+    level2_low    = compress(level1_low.sum, level1_low.carry, level1_middle.sum);
+    level2_high   = compress(level1_middle.carry, level1_high.sum, level1_high.carry);
+    level3        = compress(level2_low.sum, level2_low.carry, level2_high.sum);
+    return compress(level3.sum, level3.carry, level2_high.carry);
+  endfunction
+
+  carry_save_t product_i;
+  carry_save_t product_q;
+  logic        product_valid;
+  logic        product_first;
+  logic        product_last;
 
   always_ff @(posedge clk) begin
-    product_i <= (32'(partial_high_i) <<< 8) + 32'(partial_low_i);
-    product_q <= (32'(partial_high_q) <<< 8) + 32'(partial_low_q);
+    product_i <= multiply(sample_i, digit_one, digit_two, digit_negative);
+    product_q <= multiply(sample_q, digit_one, digit_two, digit_negative);
   end
 
   // --------------------------------------------------------------------------
   // Accumulators
   // --------------------------------------------------------------------------
 
+  // acc_start is added to the first product, so it must be presented one
+  // cycle after operand_first.
+  carry_save_t step_i;
+  carry_save_t step_q;
+
+  assign step_i = compress(product_first ? acc_start : acc_i, product_i.sum, product_i.carry);
+  assign step_q = compress(product_first ? acc_start : acc_q, product_q.sum, product_q.carry);
+
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      if (product_first) begin
-        acc_i <= 40'(product_i);
-        acc_q <= 40'(product_q);
-      end else begin
-        acc_i <= acc_i + 40'(product_i);
-        acc_q <= acc_q + 40'(product_q);
-      end
+      acc_i <= step_i.sum + step_i.carry;
+      acc_q <= step_q.sum + step_q.carry;
     end
   end
 
@@ -85,20 +124,14 @@ module mac_pair (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_valid <= 1'b0;
-      partial_first <= 1'b0;
-      partial_last  <= 1'b0;
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last  <= 1'b0;
       acc_done      <= 1'b0;
     end else begin
-      partial_valid <= operand_valid;
-      partial_first <= operand_first;
-      partial_last  <= operand_last;
-      product_valid <= partial_valid;
-      product_first <= partial_first;
-      product_last  <= partial_last;
+      product_valid <= operand_valid;
+      product_first <= operand_first;
+      product_last  <= operand_last;
       acc_done      <= product_valid & product_last;
     end
   end

@@ -16,19 +16,22 @@ package bench_pkg;
   localparam int MAX_SNAP_DC  = 16384;
   localparam int MAX_SNAP_W   = 256;
 
-  // every case file holds at least one word, so a first word still equal
-  // to this after reading shows a missing or empty file
+  // Every case file holds at least one word, so a first word still equal to
+  // this after reading shows a missing or empty file.
   localparam logic [31:0] UNREAD = 32'hdead_beef;
 
   // ------------------------------------------------------------------------
   // Time base
   // ------------------------------------------------------------------------
 
-  // inputs change INPUT_DELAY after their clock edge; outputs are read
-  // SAMPLE_DELAY after it and may move only within OUTPUT_SKEW of it
-  localparam longint INPUT_DELAY  = 1000;
-  localparam longint SAMPLE_DELAY = 500;
-  localparam longint OUTPUT_SKEW  = 400;
+  // Inputs change INPUT_DELAY after their clock edge and outputs are read
+  // SAMPLE_DELAY after it. An output that moves later than OUTPUT_SKEW after
+  // its edge is a hazard. The cases keep reset edges MIN_CLEARANCE away from
+  // the clock edges that sample them.
+  localparam longint INPUT_DELAY   = 1000;
+  localparam longint SAMPLE_DELAY  = 500;
+  localparam longint OUTPUT_SKEW   = 400;
+  localparam longint MIN_CLEARANCE = 200;
 
   longint adc_period = 7042;
   longint run_edges  = 0;
@@ -37,20 +40,18 @@ package bench_pkg;
     return adc_period / 2 + index * adc_period;
   endfunction
 
-  // first clk_adc edge strictly after a moment
+  // first clk_adc edge after a moment
   function automatic longint adc_edge_after(longint moment);
     if (moment < adc_period / 2) return 0;
     return (moment - adc_period / 2) / adc_period + 1;
   endfunction
 
-  // distance from a moment to the nearest clk_adc edge
+  // distance to the nearest clk_adc edge
   function automatic longint adc_clearance(longint moment);
     longint offset = (moment - adc_period / 2) % adc_period;
     if (offset < 0) offset += adc_period;
     return (offset < adc_period - offset) ? offset : adc_period - offset;
   endfunction
-
-  localparam longint MIN_CLEARANCE = 200;
 
   // ------------------------------------------------------------------------
   // Strobe schedule
@@ -67,7 +68,7 @@ package bench_pkg;
   int error_count;
   int printed_count;
 
-  // end-of-run verdicts pass always_print so that the limit never hides them
+  // End-of-run verdicts set always_print, so the print limit never hides them.
   function automatic void fail(string unit, string message, bit always_print = 1'b0);
     error_count++;
     if (always_print) begin

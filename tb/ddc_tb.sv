@@ -182,7 +182,7 @@ module ddc_tb;
       return 1'b0;
     end
 
-    // two fills with different patterns show where adc.hex really ends
+    // Two fills with different patterns show where adc.hex really ends.
     foreach (adc_words[index]) adc_words[index] = 64'h5a5a_5a5a_5a5a_5a5a;
     foreach (adc_check[index]) adc_check[index] = 64'ha5a5_a5a5_a5a5_a5a5;
     $readmemh(case_path("adc.hex"), adc_words);
@@ -214,7 +214,7 @@ module ddc_tb;
     return 1'b1;
   endfunction
 
-  // latest period event at or before a moment
+  // period in force at a moment
   function automatic longint period_at(int kind, longint moment, longint initial_period);
     longint period = initial_period;
     for (int record = 0; record < event_count; record++) begin
@@ -299,8 +299,8 @@ module ddc_tb;
     adc_rst_n = 1'b1;
   endtask
 
-  // a reset edge close to a rising edge of its own clock leaves the first
-  // edge that samples it ambiguous, and the case relies on that edge
+  // A reset edge close to a rising edge of its own clock makes the first edge
+  // that samples it ambiguous, and the expected results depend on that edge.
   function automatic void check_clearance(string what, longint last_edge, longint next_edge);
     longint clearance = ($time - last_edge < next_edge - $time) ? $time - last_edge : next_edge - $time;
     if (clearance < MIN_CLEARANCE) begin
@@ -308,7 +308,7 @@ module ddc_tb;
     end
   endfunction
 
-  // reset starts 1000 ps after the first ring edge later than the given moment
+  // starts after the first ring edge past the moment
   task automatic pulse_ring_reset(longint after, longint length);
     do @(posedge clk_ring); while ($time <= after);
     #(INPUT_DELAY);

@@ -38,9 +38,8 @@ module output_scoreboard (
   int          branch_b     [MAX_OUTPUTS+1];
   bit          loaded;
 
-  // an alternative block {3, na, nb} is followed by na records of one
-  // outcome and nb of the other; the last record of the first outcome
-  // jumps past both
+  // An alternative record {3, na, nb} is followed by na records of one outcome
+  // and nb of the other. The last record of the first outcome jumps past both.
   function automatic bit load_expected();
     int after;
 
@@ -123,7 +122,7 @@ module output_scoreboard (
            && record_i[record] == value_i && record_q[record] == value_q;
   endfunction
 
-  // the record a reader would call current: the first required one
+  // first required record still open
   function automatic int current_record();
     int best = -1;
     foreach (active[index]) begin
@@ -153,8 +152,8 @@ module output_scoreboard (
     add_position(active, record_next[record]);
   endfunction
 
-  // nearest record, along the list and into its alternatives, that fits an
-  // output; path holds the records passed over on the way
+  // The search follows the list into both outcomes of an alternative. path
+  // returns the records passed over on the way to the one found.
   function automatic int find_later(logic [15:0] value_i, logic [15:0] value_q, ref int path [$]);
     int frontier [$];
     int following [$];
@@ -222,7 +221,7 @@ module output_scoreboard (
       return;
     end
 
-    // a record kept after the last mismatch gives way when it fails again
+    // A record kept open after the last mismatch gives way when it fails again.
     if (held_record >= 0 && active.size() > 1) begin
       foreach (active[index]) begin
         if (active[index] == held_record) begin
@@ -272,7 +271,7 @@ module output_scoreboard (
       return;
     end
 
-    // keep the record due as well, in case the output was an extra one
+    // The record due stays open as well, in case the output was an extra one.
     fail("scoreboard", $sformatf("corrupted or extra output %0d: expected record %0d %s, seen %s",
                                  observed - 1, current, complex_text(record_i[current], record_q[current]), seen));
     restart_after(current);
@@ -297,7 +296,7 @@ module output_scoreboard (
   longint best_last;
   int     best_count;
 
-  // a commit strobe or an adc reset starts a new steady-state segment
+  // steady-state segments
   always @(adc_edge) begin
     if (hop_strobe || !adc_rst_n) disturbance_edge = adc_edge;
   end

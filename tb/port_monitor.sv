@@ -33,8 +33,8 @@ module port_monitor (
   always @(posedge clk_ring) last_ring_edge = $time;
   always @(posedge clk_tx)   last_tx_edge   = $time;
 
-  // the check waits 1 ps so that a clock edge in the same time step counts
-  // whatever order the simulator runs the two processes in
+  // Each check waits 1 ps, so a clock edge in the same time step counts in
+  // whatever order the simulator runs the two processes.
   function automatic void check_skew(string port_name, longint moment, longint edge_time, string clock_name);
     if (moment > 0 && moment - edge_time > OUTPUT_SKEW) begin
       fail("ports", $sformatf("%s changed %0d ps after the last rising edge of %s", port_name, moment - edge_time, clock_name));
@@ -84,7 +84,7 @@ module port_monitor (
   int adc_resets;
   int ring_resets;
 
-  // bb_valid low one clk_dec period after adc_rst_n falls, until release
+  // bb_valid during adc_rst_n
   initial begin
     forever begin
       if (adc_rst_n) @(negedge adc_rst_n);
@@ -101,7 +101,7 @@ module port_monitor (
     end
   end
 
-  // ring_out_valid low from the first clk_ring edge after ring_rst_n falls
+  // ring_out_valid during ring_rst_n
   initial begin
     forever begin
       if (ring_rst_n) @(negedge ring_rst_n);

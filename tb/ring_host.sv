@@ -112,7 +112,7 @@ module ring_host (
 
   always @(posedge clk_ring) edge_times.push_back($time);
 
-  // every ring word must answer a request of this host
+  // words nobody asked for
   always @(posedge clk_ring) begin
     longint this_edge;
     #(SAMPLE_DELAY);
@@ -130,8 +130,8 @@ module ring_host (
   // Bus cycles
   // ------------------------------------------------------------------------
 
-  // cursor: the ring edge that took the previous word; the next word is
-  // driven 1000 ps after it
+  // The cursor is the ring edge that took the previous word. The next word is
+  // driven INPUT_DELAY after it.
   longint cursor;
   longint cursor_time;
 
@@ -159,8 +159,8 @@ module ring_host (
     end
   endtask
 
-  // first ring edge later than clk_adc edge `adc_index`, waiting for it
-  // when it lies ahead; reports a strict wait the previous word overran
+  // The next word goes to the first ring edge after clk_adc edge adc_index.
+  // A strict wait fails when an earlier word already took a later edge.
   task automatic wait_for_adc_edge(int index, longint adc_index, bit strict);
     longint moment;
     int     first_after;
@@ -202,13 +202,13 @@ module ring_host (
     return text;
   endfunction
 
-  function automatic void score_answer(int op_index, int kind, logic [31:0] sent, logic answer_valid,
+  function automatic void score_answer(int index, int kind, logic [31:0] sent, logic answer_valid,
                                        logic [31:0] answer, logic [31:0] mask);
     logic [31:0] expected;
     int          other;
 
     if (response_index >= MAX_RESPONSE) begin
-      fail("ring", $sformatf("op %0d: resp.hex has no entry %0d", op_index, response_index));
+      fail("ring", $sformatf("op %0d: resp.hex has no entry %0d", index, response_index));
       return;
     end
     expected = response_words[response_index];
@@ -216,7 +216,7 @@ module ring_host (
 
     if (!answer_valid) begin
       fail("ring", $sformatf("missing answer to op %0d (%s, word %08h): expected %08h",
-                             op_index, op_name(kind), sent, expected));
+                             index, op_name(kind), sent, expected));
     end else if ((answer & mask) != (expected & mask)) begin
       other = -1;
       for (int offset = -4; offset <= 4; offset++) begin
@@ -228,13 +228,13 @@ module ring_host (
       end
       if (have_answer && answer == last_answer) begin
         fail("ring", $sformatf("duplicated answer to op %0d (%s, word %08h): %08h repeats the previous answer, expected %08h",
-                               op_index, op_name(kind), sent, answer, expected));
+                               index, op_name(kind), sent, answer, expected));
       end else if (other >= 0) begin
         fail("ring", $sformatf("reordered answer to op %0d (%s, word %08h): %08h is response %0d, expected response %0d %08h",
-                               op_index, op_name(kind), sent, answer, other, response_index, expected));
+                               index, op_name(kind), sent, answer, other, response_index, expected));
       end else begin
         fail("ring", $sformatf("corrupted answer to op %0d (%s, word %08h): expected %08h, seen %08h (%s differ)",
-                               op_index, op_name(kind), sent, expected & mask, answer & mask,
+                               index, op_name(kind), sent, expected & mask, answer & mask,
                                field_difference(expected & mask, answer & mask)));
       end
     end
@@ -245,20 +245,17 @@ module ring_host (
     response_index++;
   endfunction
 
-  // header of a read answer outside resp.hex
-  function automatic bit check_read_answer(int op_index, int kind, logic [9:0] address, logic answer_valid,
+  // read answers outside resp.hex
+  function automatic bit check_read_answer(int index, int kind, logic [9:0] address, logic answer_valid,
                                            logic [31:0] answer);
     if (!answer_valid) begin
-      fail("ring", $sformatf("missing answer to a read of %03h in op %0d (%s)", address, op_index, op_name(kind)));
+      fail("ring", $sformatf("missing answer to a read of %03h in op %0d (%s)", address, index, op_name(kind)));
       return 1'b0;
     end
     if (answer[31:16] != {4'd0, RING_READ_RESPONSE, address}) begin
       fail("ring", $sformatf("corrupted answer to a read of %03h in op %0d (%s): %08h",
-                             address, op_index, op_name(kind), answer));
+                             address, index, op_name(kind), answer));
       return 1'b0;
-    end
-    if (have_answer && answer == last_answer && kind != OP_POLL) begin
-      note("ring", $sformatf("op %0d answer %08h equals the previous one", op_index, answer));
     end
     last_answer = answer;
     have_answer = 1'b1;
@@ -268,7 +265,6 @@ module ring_host (
   // ------------------------------------------------------------------------
   // Operations
   // ------------------------------------------------------------------------
-
 
   task automatic snap_check(int index, logic [31:0] outs_range, logic [31:0] block_range);
     logic [9:0]  addresses [6] = '{ADDRESS_SNAP_OUTS, ADDRESS_SNAP_BLOCK, ADDRESS_SNAP_DC_I,
@@ -280,8 +276,8 @@ module ring_host (
 
     for (int read = 0; read < 6; read++) begin
       exchange(request(RING_READ, addresses[read], 16'h0), answer_valid, answer);
-      usable     &= check_read_answer(index, OP_SNAP_CHECK, addresses[read], answer_valid, answer);
-      values[read] = answer[15:0];
+      usable       &= check_read_answer(index, OP_SNAP_CHECK, addresses[read], answer_valid, answer);
+      values[read]  = answer[15:0];
     end
     answers_scored++;
     if (!usable) return;

@@ -26,14 +26,16 @@ module tx_checker (
   // Reference pipeline
   // ------------------------------------------------------------------------
 
-  // the reset synchronizer asserts at once and releases after two edges,
-  // and its output clears the valid bit of both stages at the next edge
+  // The reference reset synchronizer asserts at once and releases after two
+  // edges. Its output clears the valid bit of both stages at the next edge.
   logic        sync_first;
   logic        sync_second;
   logic        reset_fell;
   logic [96:0] stage1;
   logic [96:0] stage2;
   logic [96:0] stage3;
+  logic        dropped1;
+  logic        dropped2;
   longint      edges_seen;
   int          words_checked;
   int          valid_words;
@@ -58,9 +60,11 @@ module tx_checker (
     end
     clear = !sync_second;
 
-    stage3 = stage2;
-    stage2 = {stage1[96] && !clear, stage1[95:0]};
-    stage1 = {tx_in[96] && !clear, tx_in[95:0]};
+    stage3   = stage2;
+    dropped2 = dropped1 || (stage1[96] && clear);
+    stage2   = {stage1[96] && !clear, stage1[95:0]};
+    dropped1 = tx_in[96] && clear;
+    stage1   = {tx_in[96] && !clear, tx_in[95:0]};
     if (clear && tx_in[96]) cleared_words++;
 
     sync_second = sync_first;
@@ -92,7 +96,7 @@ module tx_checker (
     end
     if (tx_out[96] !== stage2[96]) begin
       fail("tx", $sformatf("tx_out[96] at clk_tx edge %0d is %b, expected %b%s", edges_seen - 1, tx_out[96], stage2[96],
-                           stage2[96] ? "" : " (cleared by tx_rst_n)"));
+                           dropped2 ? " (cleared by tx_rst_n)" : ""));
     end
   endfunction
 
