@@ -246,9 +246,9 @@ written only into the shadow bank, and only while no commit is on its way
 through the data path. Read-back requests read the shadow bank in order with
 the writes.
 
-Every delay-line macro is written on port A with each new sample x(n) at
-address n mod 256, and pair p reads it on port B at lag 2Dp + j in cycle j of
-an output. The oldest sample still needed is 7D - 1 behind the newest, 223 at
+Every delay-line macro is written on port A with each new sample at the
+next address modulo 256, running on across configurations, and pair p reads
+it on port B at lag 2Dp + j in cycle j of an output. The oldest sample still needed is 7D - 1 behind the newest, 223 at
 D = 32, inside 256. A read and a write of one macro in the same cycle never
 use the same address, and the RTL asserts it.
 
@@ -256,8 +256,8 @@ Neither reset clears the macros. A fill counter, cleared by a reset of
 clk_adc and at each commit, counts the samples written since. A delay-line
 read of a sample older than the count returns zero, by clearing its capture
 register, so that no unwritten word is ever loaded into an accumulator. Each
-macro read goes straight into a capture register beside the macro with no
-logic between.
+macro read goes straight into a capture register beside the macro, with only
+that synchronous clear in front of the delay-line capture registers.
 
 The macro figures at the slow corner are listed below. The kit's fast views
 are characterized at -55 C, so fast-corner figures at macro pins are

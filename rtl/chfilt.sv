@@ -154,10 +154,9 @@ module chfilt (
   // Window queue
   // --------------------------------------------------------------------------
 
-  // Windows due under the applied configuration are counted, and the next one
-  // to start is described by its newest sample's address and the fill count
-  // at that sample. Windows of one configuration lie exactly D samples apart.
-  // Triggers of a waiting configuration are held apart until it is applied.
+  // The next due window is kept as its newest sample's address and the fill
+  // count there, and the ones queued behind it follow D samples apart.
+  // Triggers of a waiting configuration are counted apart until it is applied.
   logic        due_trigger;
   logic        waiting_trigger;
   logic        window_start;
@@ -283,8 +282,10 @@ module chfilt (
 
   assign window_span = {1'b0, write_address - due_base} + 9'd7 * {1'b0, decim_step};
 
+  // The checks read rst_n as data, so they stay quiet while reset is held.
+  /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
-    if (write_enable && read_valid) begin
+    if (rst_n && write_enable && read_valid) begin
       for (int p = 0; p < NUM_PAIRS; p++) begin
         assert (write_address != read_address[p])
           else $error("delay line %0d read and written at address %0d", p, write_address);
@@ -292,13 +293,16 @@ module chfilt (
     end
     if (rst_n && window_start) begin
       assert (window_span < 9'd256)
-        else $error("delay line overrun: window %0d samples behind the newest", write_address - due_base);
+        else $error("delay line overrun, window %0d samples behind the newest", write_address - due_base);
     end
     if (rst_n) begin
       assert (!(due_trigger && due_remaining == 5'd31) && !(waiting_trigger && waiting_count == 5'd31))
         else $error("window queue overflow");
+      assert (!(take && config_waiting))
+        else $error("configuration taken while another waits");
     end
   end
+  /* verilator lint_on SYNCASYNCNET */
 
   // --------------------------------------------------------------------------
   // Coefficient banks
@@ -648,6 +652,7 @@ module chfilt (
     return value[15:0];
   endfunction
 
+  // tags and pair sums
   always_ff @(posedge clk) begin
     product_tag <= capture_tag;
     acc_tag     <= product_tag;

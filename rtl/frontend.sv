@@ -157,7 +157,9 @@ module frontend (
 
   // The commit vector leaves the mixers five edges after the commit edge,
   // seven edges after the input register took the strobe.
-  assert property (@(posedge clk) y_mark == commit_delay[5]);
+  always_ff @(posedge clk) begin
+    assert (y_mark === commit_delay[5]) else $error("commit vector late or early at the mixer output");
+  end
 `endif
 
 endmodule

@@ -38,11 +38,9 @@ module halfband (
   logic [4:0]       first_pipe;
   logic [5:0][15:0] coefficient;
   logic [2:0][15:0] chosen;
-  logic [2:0][7:0]  plus_one;
-  logic [2:0][7:0]  minus_one;
-  logic [2:0][7:0]  plus_two;
-  logic [2:0][7:0]  minus_two;
-  logic [2:0][7:0]  negative;
+  logic [2:0][7:0]  booth_one;
+  logic [2:0][7:0]  booth_two;
+  logic [2:0][7:0]  booth_negative;
   logic [WIDTH-1:0] sign_row;
 
   // ------------------------------------------------------------------------
@@ -101,8 +99,6 @@ module halfband (
       coefficient <= stg_hb_coef;
   end
 
-  // Digits leave as one-hot selects of +p, -p, +2p and -2p. A zero digit
-  // selects nothing, also when its top bit is set.
   for (genvar m = 0; m < 3; m++) begin : g_booth
     logic [16:0] padded;
 
@@ -110,26 +106,17 @@ module halfband (
     assign padded    = {chosen[m], 1'b0};
 
     for (genvar i = 0; i < 8; i++) begin : g_digit
-      logic one;
-      logic two;
-
-      assign one = padded[2*i+1] ^ padded[2*i];
-      assign two = (padded[2*i+2] & ~padded[2*i+1] & ~padded[2*i]) | (~padded[2*i+2] & padded[2*i+1] & padded[2*i]);
-
       always_ff @(posedge clk) begin
-        plus_one[m][i]  <= one & ~padded[2*i+2];
-        minus_one[m][i] <= one & padded[2*i+2];
-        plus_two[m][i]  <= two & ~padded[2*i+2];
-        minus_two[m][i] <= two & padded[2*i+2];
+        booth_one[m][i]      <= padded[2*i+1] ^ padded[2*i];
+        booth_two[m][i]      <= (padded[2*i+2] & ~padded[2*i+1] & ~padded[2*i]) | (~padded[2*i+2] & padded[2*i+1] & padded[2*i]);
+        booth_negative[m][i] <= padded[2*i+2];
       end
-
-      assign negative[m][i] = minus_one[m][i] | minus_two[m][i];
     end
   end
 
   // The +1 of the top digit of each product has no free low bit in a later
   // row, so the three of them are counted into bits 15:14.
-  assign sign_row = {22'd0, negative[0][7] & negative[1][7] | negative[0][7] & negative[2][7] | negative[1][7] & negative[2][7], negative[0][7] ^ negative[1][7] ^ negative[2][7], 14'd0};
+  assign sign_row = {22'd0, booth_negative[0][7] & booth_negative[1][7] | booth_negative[0][7] & booth_negative[2][7] | booth_negative[1][7] & booth_negative[2][7], booth_negative[0][7] ^ booth_negative[1][7] ^ booth_negative[2][7], 14'd0};
 
   // ------------------------------------------------------------------------
   // Rails
@@ -189,14 +176,16 @@ module halfband (
       assign multiple = {{2{pair[m][18]}}, pair[m]};
 
       for (genvar i = 0; i < 8; i++) begin : g_row
+        logic [20:0] size;
         logic [20:0] bits;
 
-        assign bits = ({21{plus_one[m][i]}} & multiple) | ({21{minus_one[m][i]}} & ~multiple) | ({21{plus_two[m][i]}} & {multiple[19:0], 1'b0}) | ({21{minus_two[m][i]}} & ~{multiple[19:0], 1'b0});
+        assign size = booth_two[m][i] ? {multiple[19:0], 1'b0} : booth_one[m][i] ? multiple : 21'd0;
+        assign bits = size ^ {21{booth_negative[m][i]}};
 
         if (i == 0) begin : g_first
           assign rows[8*m+i] = WIDTH'({~bits[20], bits[19:0]});
         end else begin : g_later
-          assign rows[8*m+i] = (WIDTH'({~bits[20], bits[19:0]}) << (2 * i)) | (WIDTH'(negative[m][i-1]) << (2 * i - 2));
+          assign rows[8*m+i] = (WIDTH'({~bits[20], bits[19:0]}) << (2 * i)) | (WIDTH'(booth_negative[m][i-1]) << (2 * i - 2));
         end
       end
     end

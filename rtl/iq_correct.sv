@@ -27,24 +27,20 @@ module iq_correct (
   output logic            st_toggle
 );
 
-  logic [63:0]        held [2];
-  logic [2:0]         mark_pipe;
-  logic [2:0]         first_pipe;
-  logic [2:0]         last_pipe;
-  logic [13:0]        weight_i;
-  logic [13:0]        weight_q;
-  logic [13:0]        real_term;
-  logic [13:0]        real_both;
-  logic [13:0]        imag_term;
-  logic [13:0]        imag_both;
-  logic signed [12:0] imag_weight;
+  logic [63:0]      held [2];
+  logic [2:0]       mark_pipe;
+  logic [2:0]       first_pipe;
+  logic [2:0]       last_pipe;
+  logic [14:0]      weight_i;
+  logic [14:0]      weight_q;
+  logic [4:0][14:0] multiple;
+  logic [4:0][8:0]  low_multiple;
+  logic [4:0][8:0]  high_multiple;
 
   // ------------------------------------------------------------------------
   // Input delay
   // ------------------------------------------------------------------------
 
-  // The raw vector waits here, where it is narrowest, so that u meets the
-  // sine and cosine of its own vector at the mixers.
   always_ff @(posedge clk) begin
     held[0] <= vec;
     held[1] <= held[0];
@@ -73,18 +69,24 @@ module iq_correct (
   // the 16 v term and the top bit weighs -8. The multiples each bit pair can
   // select are stored less 264, and the top row enters inverted. The offsets
   // then add up to exactly the rounding 256, so no constant row is needed.
-  // The multiples are loaded as the first vector of a block enters the
-  // multiply stage.
-  assign weight_i = 14'($signed(w_new_i));
-  assign weight_q = 14'($signed(w_new_q));
+  assign weight_i = 15'($signed(w_new_i));
+  assign weight_q = 15'($signed(w_new_q));
 
+  assign multiple[0] = weight_i + 15'd7928;
+  assign multiple[1] = weight_i + weight_q + 15'd7928;
+  assign multiple[2] = 15'd7928 - weight_i;
+  assign multiple[3] = 15'd7928 - weight_i + weight_q;
+  assign multiple[4] = weight_q - 15'd264;
+
+  // The sum is split at bit 9. The low bits of a vector are added one cycle
+  // ahead of its high bits, so each half has its own copy of the multiples,
+  // loaded as the first vector of a block reaches that half.
   always_ff @(posedge clk) begin
-    if (first_pipe[0]) begin
-      real_term   <= weight_i + 14'd7928;
-      real_both   <= weight_i + weight_q + 14'd7928;
-      imag_term   <= 14'd7928 - weight_i;
-      imag_both   <= 14'd7928 - weight_i + weight_q;
-      imag_weight <= 13'($signed(w_new_q)) - 13'sd264;
+    for (int k = 0; k < 5; k++) begin
+      if (blk_first)
+        low_multiple[k] <= multiple[k][8:0];
+      if (first_pipe[0])
+        high_multiple[k] <= multiple[k][14:6];
     end
   end
 
@@ -93,40 +95,70 @@ module iq_correct (
   // ------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    logic [3:0]               in_i;
-    logic [3:0]               in_q;
-    logic [3:0][14:0]         row_i;
-    logic [3:0][14:0]         row_q;
-    logic signed [17:0]       total_i;
-    logic signed [17:0]       total_q;
+    logic [3:0]      early_i;
+    logic [3:0]      early_q;
+    logic [3:0]      late_i;
+    logic [3:0]      late_q;
+    logic [3:0][8:0] low_i;
+    logic [3:0][8:0] low_q;
+    logic [3:0][8:0] high_i;
+    logic [3:0][8:0] high_q;
+    logic [1:0]      low_carry_i;
+    logic [1:0]      low_carry_q;
+    logic [1:0]      carry_i;
+    logic [1:0]      carry_q;
 
-    assign in_i = held[1][8*lane +: 4];
-    assign in_q = held[1][8*lane+4 +: 4];
+    assign early_i = held[0][8*lane +: 4];
+    assign early_q = held[0][8*lane+4 +: 4];
+    assign late_i  = held[1][8*lane +: 4];
+    assign late_q  = held[1][8*lane+4 +: 4];
 
+    // rows of one bit pair, the low half from the early copy of the vector
     for (genvar b = 0; b < 4; b++) begin : g_bit
       always_comb begin
-        case ({in_q[b], in_i[b]})
-          2'b01:   row_i[b] = {1'b0, real_term};
-          2'b10:   row_i[b] = 15'(imag_weight);
-          2'b11:   row_i[b] = {1'b0, real_both};
-          default: row_i[b] = -15'sd264;
+        case ({early_q[b], early_i[b]})
+          2'b01:   low_i[b] = low_multiple[0];
+          2'b10:   low_i[b] = low_multiple[4];
+          2'b11:   low_i[b] = low_multiple[1];
+          default: low_i[b] = 9'd248;
         endcase
 
-        case ({in_q[b], in_i[b]})
-          2'b01:   row_q[b] = 15'(imag_weight);
-          2'b10:   row_q[b] = {1'b0, imag_term};
-          2'b11:   row_q[b] = {1'b0, imag_both};
-          default: row_q[b] = -15'sd264;
+        case ({early_q[b], early_i[b]})
+          2'b01:   low_q[b] = low_multiple[4];
+          2'b10:   low_q[b] = low_multiple[2];
+          2'b11:   low_q[b] = low_multiple[3];
+          default: low_q[b] = 9'd248;
+        endcase
+
+        case ({late_q[b], late_i[b]})
+          2'b01:   high_i[b] = high_multiple[0];
+          2'b10:   high_i[b] = high_multiple[4];
+          2'b11:   high_i[b] = high_multiple[1];
+          default: high_i[b] = 9'h1fb;
+        endcase
+
+        case ({late_q[b], late_i[b]})
+          2'b01:   high_q[b] = high_multiple[4];
+          2'b10:   high_q[b] = high_multiple[2];
+          2'b11:   high_q[b] = high_multiple[3];
+          default: high_q[b] = 9'h1fb;
         endcase
       end
     end
 
-    assign total_i = 18'($signed(row_i[0])) + (18'($signed(row_i[1])) <<< 1) + (18'($signed(row_i[2])) <<< 2) + (18'($signed(~row_i[3])) <<< 3);
-    assign total_q = 18'($signed(row_q[0])) + (18'($signed(row_q[1])) <<< 1) + (18'($signed(row_q[2])) <<< 2) + (18'($signed(~row_q[3])) <<< 3);
+    // carry out of bits 8:0
+    assign low_carry_i = 2'((11'(low_i[0]) + 11'({low_i[1][7:0], 1'b0}) + 11'({low_i[2][6:0], 2'b00}) + 11'({~low_i[3][5:0], 3'b000})) >> 9);
+    assign low_carry_q = 2'((11'(low_q[0]) + 11'({low_q[1][7:0], 1'b0}) + 11'({low_q[2][6:0], 2'b00}) + 11'({~low_q[3][5:0], 3'b000})) >> 9);
 
     always_ff @(posedge clk) begin
-      u_i[lane] <= 9'(total_i >>> 9);
-      u_q[lane] <= 9'(total_q >>> 9);
+      carry_i <= low_carry_i;
+      carry_q <= low_carry_q;
+    end
+
+    // bits 17:9, which are u
+    always_ff @(posedge clk) begin
+      u_i[lane] <= 9'($signed(high_i[0][8:3])) + 9'($signed(high_i[1][8:2])) + 9'($signed(high_i[2][8:1])) + ~high_i[3] + 9'(carry_i);
+      u_q[lane] <= 9'($signed(high_q[0][8:3])) + 9'($signed(high_q[1][8:2])) + 9'($signed(high_q[2][8:1])) + ~high_q[3] + 9'(carry_q);
     end
   end
 

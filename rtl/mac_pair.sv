@@ -79,6 +79,7 @@ module mac_pair (
     end
     rows[8] = SIGN_OFFSET | negative_bits;
 
+    // nine rows to two
     level1_low    = compress(rows[0], rows[1], rows[2]);
     level1_middle = compress(rows[3], rows[4], rows[5]);
     level1_high   = compress(rows[6], rows[7], rows[8]);

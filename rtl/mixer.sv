@@ -25,16 +25,14 @@ module mixer (
 
   logic mark_product;
 
-  // Radix-4 Booth digits of one table magnitude, with the sign of the
-  // table value folded into each digit's negate bit
-  function automatic logic [4:0][2:0] booth_digits(input logic [8:0] size, input logic negative);
-    logic [10:0] padded;
-    padded = {1'b0, size, 1'b0};
-    for (int i = 0; i < 5; i++) begin
-      booth_digits[i][0] = padded[2*i+1] ^ padded[2*i];
-      booth_digits[i][1] = (padded[2*i+2] & ~padded[2*i+1] & ~padded[2*i]) | (~padded[2*i+2] & padded[2*i+1] & padded[2*i]);
-      booth_digits[i][2] = padded[2*i+2] ^ negative;
-    end
+  // Radix-4 Booth digit from three magnitude bits, with the sign of the
+  // table value folded into the digit's negate bit
+  function automatic logic [2:0] booth_digit(input logic [2:0] window, input logic negative);
+    logic one;
+    logic two;
+    one = window[1] ^ window[0];
+    two = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+    return {window[2] ^ negative, two, one};
   endfunction
 
   // Partial product of u, sign extension replaced by an inverted top bit
@@ -47,6 +45,8 @@ module mixer (
   endfunction
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic [10:0]                cosine_padded;
+    logic [10:0]                sine_padded;
     logic [4:0][2:0]            cosine_digit;
     logic [4:0][2:0]            sine_digit;
     logic [4:0][2:0]            minus_sine_digit;
@@ -63,31 +63,33 @@ module mixer (
     logic [14:0]                carry_q;
     logic                       low_q;
 
-    assign cosine_digit     = booth_digits(cosine_size[lane], cosine_negative[lane]);
-    assign sine_digit       = booth_digits(sine_size[lane], sine_negative[lane]);
-    assign minus_sine_digit = booth_digits(sine_size[lane], ~sine_negative[lane]);
+    assign cosine_padded = {1'b0, cosine_size[lane], 1'b0};
+    assign sine_padded   = {1'b0, sine_size[lane], 1'b0};
 
     // u_I cos + u_Q sin and u_Q cos - u_I sin, with each digit's +1 placed
     // in the free low bits of the next row
-    always_comb begin
-      for (int i = 0; i < 5; i++) begin
-        rows_i[i]   = booth_row(u_i[lane], cosine_digit[i], i);
-        rows_i[i+5] = booth_row(u_q[lane], sine_digit[i], i);
-        rows_q[i]   = booth_row(u_q[lane], cosine_digit[i], i);
-        rows_q[i+5] = booth_row(u_i[lane], minus_sine_digit[i], i);
-        if (i > 0) begin
-          rows_i[i]   = rows_i[i] | (WIDTH'(cosine_digit[i-1][2]) << (2 * i - 2));
-          rows_i[i+5] = rows_i[i+5] | (WIDTH'(sine_digit[i-1][2]) << (2 * i - 2));
-          rows_q[i]   = rows_q[i] | (WIDTH'(cosine_digit[i-1][2]) << (2 * i - 2));
-          rows_q[i+5] = rows_q[i+5] | (WIDTH'(minus_sine_digit[i-1][2]) << (2 * i - 2));
-        end
-      end
+    for (genvar i = 0; i < 5; i++) begin : g_digit
+      assign cosine_digit[i]     = booth_digit(cosine_padded[2*i +: 3], cosine_negative[lane]);
+      assign sine_digit[i]       = booth_digit(sine_padded[2*i +: 3], sine_negative[lane]);
+      assign minus_sine_digit[i] = booth_digit(sine_padded[2*i +: 3], ~sine_negative[lane]);
 
-      rows_i[10] = WIDTH'({cosine_digit[4][2] & sine_digit[4][2], cosine_digit[4][2] ^ sine_digit[4][2]}) << 8;
-      rows_q[10] = WIDTH'({cosine_digit[4][2] & minus_sine_digit[4][2], cosine_digit[4][2] ^ minus_sine_digit[4][2]}) << 8;
-      rows_i[11] = BIAS;
-      rows_q[11] = BIAS;
+      if (i == 0) begin : g_first
+        assign rows_i[i]   = booth_row(u_i[lane], cosine_digit[i], i);
+        assign rows_i[i+5] = booth_row(u_q[lane], sine_digit[i], i);
+        assign rows_q[i]   = booth_row(u_q[lane], cosine_digit[i], i);
+        assign rows_q[i+5] = booth_row(u_i[lane], minus_sine_digit[i], i);
+      end else begin : g_later
+        assign rows_i[i]   = booth_row(u_i[lane], cosine_digit[i], i) | (WIDTH'(cosine_digit[i-1][2]) << (2 * i - 2));
+        assign rows_i[i+5] = booth_row(u_q[lane], sine_digit[i], i) | (WIDTH'(sine_digit[i-1][2]) << (2 * i - 2));
+        assign rows_q[i]   = booth_row(u_q[lane], cosine_digit[i], i) | (WIDTH'(cosine_digit[i-1][2]) << (2 * i - 2));
+        assign rows_q[i+5] = booth_row(u_i[lane], minus_sine_digit[i], i) | (WIDTH'(minus_sine_digit[i-1][2]) << (2 * i - 2));
+      end
     end
+
+    assign rows_i[10] = WIDTH'({cosine_digit[4][2] & sine_digit[4][2], cosine_digit[4][2] ^ sine_digit[4][2]}) << 8;
+    assign rows_q[10] = WIDTH'({cosine_digit[4][2] & minus_sine_digit[4][2], cosine_digit[4][2] ^ minus_sine_digit[4][2]}) << 8;
+    assign rows_i[11] = BIAS;
+    assign rows_q[11] = BIAS;
 
     carry_save_tree #(.ROWS(ROWS), .WIDTH(WIDTH)) u_tree_i (
       .rows (rows_i),

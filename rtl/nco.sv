@@ -111,7 +111,10 @@ module nco (
   end
 
   // one-cycle load of P0
-  assert property (@(posedge clk) commit_seen |-> accumulator == {phase_seen, 16'h0000});
+  always_ff @(posedge clk) begin
+    if (commit_seen)
+      assert (accumulator == {phase_seen, 16'h0000}) else $error("accumulator did not load P0 at the commit");
+  end
 `endif
 
 endmodule

@@ -7,9 +7,9 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/ddc.v"
-odb   = "build/flow/final/ddc.odb"
-gds   = "build/flow/final/ddc.gds"
+synth = "build/flow/synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -42,3 +42,19 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Functional ports in shift
+# ------------------------------------------------------------------------------
+
+# The tester holds the functional inputs and ignores the functional outputs
+# while shifting, so they get the scan ports' budget.
+[[timing.port]]
+name     = ["adc_data*", "hop_strobe", "adc_rst_n", "ring_rst_n", "ring_in_valid", "ring_in_data*", "tx_rst_n", "tx_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name      = ["bb_clk", "bb_i*", "bb_q*", "bb_valid", "ring_out_valid", "ring_out_data*", "tx_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 12.0]
