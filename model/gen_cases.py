@@ -242,7 +242,7 @@ def test_d_mid():
 
 
 def test_d32():
-    case = Case("d32", 14000)
+    case = Case("d32", 16000)
     case.adc = modulator_stream(case.length, tones_for(32, offset=0.07), CHANNEL, seed=13)
     taps = channel_taps(32)
     begin(case)
@@ -266,6 +266,12 @@ def test_d32():
     case.read(ADDR_COMMIT_COUNT)
     case.read(ADDR_STATUS, require=0xBF)
     assert reset.vector_edge < case.length
+
+    # D = 32 to D = 2 in mid-traffic, old windows still reading at the commit
+    case.wait(case.now() + 900)
+    load(case, config(freq_word(CHANNEL), 2, 12, dc_step=3), channel_taps(2), 2)
+    hop(case, swap=True, offset=11)
+    settle(case)
     return case
 
 
