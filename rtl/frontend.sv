@@ -145,21 +145,11 @@ module frontend (
   // Checks
   // ------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
-  logic [5:0] commit_delay;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      commit_delay <= '0;
-    else
-      commit_delay <= {commit_delay[4:0], commit};
-  end
-
   // The commit vector leaves the mixers five edges after the commit edge,
   // seven edges after the input register took the strobe.
-  always_ff @(posedge clk) begin
-    assert (y_mark === commit_delay[5]) else $error("commit vector late or early at the mixer output");
-  end
-`endif
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) y_mark == $past(commit, 6))
+    else $error("commit vector late or early at the mixer output");
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -81,10 +81,11 @@ module iq_correct (
   // The sum is split at bit 9. The low bits of a vector are added one cycle
   // ahead of its high bits, so each half has its own copy of the multiples,
   // loaded as the first vector of a block reaches that half.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++) begin
+  for (genvar k = 0; k < 5; k++) begin : g_multiple
+    always_ff @(posedge clk) begin
       if (blk_first)
         low_multiple[k] <= multiple[k][8:0];
+
       if (first_pipe[0])
         high_multiple[k] <= multiple[k][14:6];
     end

@@ -95,26 +95,10 @@ module nco (
   // Checks
   // ------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
-  logic        commit_seen;
-  logic [15:0] phase_seen;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      commit_seen <= 1'b0;
-    else
-      commit_seen <= commit;
-  end
-
-  always_ff @(posedge clk) begin
-    phase_seen <= stg_phase;
-  end
-
   // one-cycle load of P0
-  always_ff @(posedge clk) begin
-    if (commit_seen)
-      assert (accumulator == {phase_seen, 16'h0000}) else $error("accumulator did not load P0 at the commit");
-  end
-`endif
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !$past(commit) || accumulator == {$past(stg_phase), 16'h0000})
+    else $error("accumulator did not load P0 at the commit");
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
