@@ -22,9 +22,6 @@ module nco (
   logic [28:0]      frequency;
   logic [7:1][31:0] offset;
   logic [31:0]      advance;
-  logic [16:0]      low_sum;
-  logic [15:0]      high_sum;
-  logic [15:0]      high_sum_carry;
   logic [31:0]      next_phase;
   logic [7:0][9:0]  lane_phase;
 
@@ -32,13 +29,10 @@ module nco (
   // Accumulator
   // ------------------------------------------------------------------------
 
-  // Carry-select on the upper half keeps the add and the load multiplexer
-  // inside one cycle at the slow corner.
-  assign advance        = {frequency, 3'b000};
-  assign low_sum        = {1'b0, accumulator[15:0]} + {1'b0, advance[15:0]};
-  assign high_sum       = accumulator[31:16] + advance[31:16];
-  assign high_sum_carry = accumulator[31:16] + advance[31:16] + 16'd1;
-  assign next_phase     = {low_sum[16] ? high_sum_carry : high_sum, low_sum[15:0]};
+  // One plain 32-bit add, so that synthesis maps it to its parallel-prefix
+  // adder; a hand-split carry-select was remapped as a ripple chain.
+  assign advance    = {frequency, 3'b000};
+  assign next_phase = accumulator + advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

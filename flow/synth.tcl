@@ -1,0 +1,79 @@
+# ==========================================================================
+# synth.tcl  Yosys synthesis to the slow corner
+# ==========================================================================
+
+yosys -import
+source flow/kit.tcl
+source flow/settings.tcl
+file mkdir $build_dir $report_dir
+
+# --------------------------------------------------------------------------
+# Read
+# --------------------------------------------------------------------------
+
+# Kit cells and the SRAMs are blackboxes from their Liberty
+set slow_libs [corner_libs slow]
+foreach lib $slow_libs {
+  read_liberty -lib $lib
+}
+
+set rtl_files [lsort [glob rtl/*.sv]]
+read_slang --top $top -D SYNTHESIS --ignore-assertions {*}$rtl_files
+hierarchy -check -top $top
+
+# --------------------------------------------------------------------------
+# Generic synthesis
+# --------------------------------------------------------------------------
+
+# ABC maps each module on its own; mapped flat, it turned the phase
+# accumulator's 32-bit add into a ripple chain 0.6 ns too slow.
+synth -top $top -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# Registers take the name of the signal that they hold.
+splitnets
+yosys rename -wire t:*DFF*
+
+# --------------------------------------------------------------------------
+# Mapping
+# --------------------------------------------------------------------------
+
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+
+dfflibmap -liberty [lindex $slow_libs 0] {*}$dont_use_args
+opt
+
+set constraint_file $build_dir/abc.constr
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell sg13g2_buf_4"
+puts $channel "set_load 6.0"
+close $channel
+
+# Delay-oriented mapping; the default script leaves slow logic on this kit.
+set abc_script "+strash;dch;map -B 0.9 {D};topo;stime -c;buffer -c;upsize -c {D};dnsize -c {D}"
+abc -script $abc_script -D $abc_delay_ps -constr $constraint_file \
+  -liberty [lindex $slow_libs 0] {*}$dont_use_args
+
+flatten
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+
+# --------------------------------------------------------------------------
+# Reports and netlist
+# --------------------------------------------------------------------------
+
+set stat_args {}
+foreach lib $slow_libs {
+  lappend stat_args -liberty $lib
+}
+tee -o $report_dir/synth_check.txt check -mapped
+tee -o $report_dir/synth_stat.txt stat {*}$stat_args
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

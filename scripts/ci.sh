@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh  Integration checks run on every landing
+# ==============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+flow=${FLOW:-build/flow}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "==== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "==== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "==== $name: FAIL"
+  fi
+}
+
+# ------------------------------------------------------------------------------
+# Model and cases
+# ------------------------------------------------------------------------------
+
+cases_match() {
+  rm -rf build/ci/cases
+  mkdir -p build/ci/cases
+  DDC_CASES_DIR=build/ci/cases python3 model/gen_cases.py >/dev/null || return 1
+  for name in build/ci/cases/*; do
+    diff -rq "$name" "tests/cases/$(basename "$name")" || return 1
+  done
+}
+
+step model-checks python3 model/test_model.py
+step cases-regenerated cases_match
+
+# ------------------------------------------------------------------------------
+# Sign-off of the sources
+# ------------------------------------------------------------------------------
+
+step signoff-function signoff run signoff/ddc.toml --only lock,design,bench,mutants --out build/ci/signoff
+
+# ------------------------------------------------------------------------------
+# Flow through global placement, and its checks
+# ------------------------------------------------------------------------------
+
+step flow make FLOW="$flow" ci-flow
+step signoff-early signoff run signoff/ddc.toml --early "$flow/global_place.odb" --out build/ci/early
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

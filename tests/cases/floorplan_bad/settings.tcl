@@ -1,0 +1,124 @@
+# ==========================================================================
+# settings.tcl  Flow settings with hop_strobe on the east edge
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Design
+# --------------------------------------------------------------------------
+
+set top          ddc
+set build_dir    [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set report_dir   $build_dir/reports
+set sdc_func     sdc/ddc_func.sdc
+set sdc_shift    sdc/ddc_shift.sdc
+set thread_count 8
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+# The clk_adc period less its uncertainty, a register's clock to output and
+# setup, the derate and the wires that the mapper does not see
+set abc_delay_ps 4500
+
+# Scan flip-flops are placed by the flow, never by the mapper.
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+}
+
+# Kit cells that the RTL instantiates and that no step may remove
+set kept_cells {u_clk_div2.u_buf}
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# Standard cells after scan replacement plus the macros, over the core
+set utilization  0.52
+set aspect_ratio 1.5
+set core_margin  11.34
+set site_width   0.48
+set row_height   3.78
+
+set macro_halo     20.0
+set corridor_width 50.0
+
+# Delay lines along the north and south edges, pins towards the middle
+set macro_row(north) {u_chfilt.u_dline_i0.u_mem u_chfilt.u_dline_i1.u_mem u_chfilt.u_dline_i2.u_mem}
+set macro_row(south) {u_chfilt.u_dline_q0.u_mem u_chfilt.u_dline_q1.u_mem u_chfilt.u_dline_q2.u_mem}
+
+# Coefficient banks back to back at mid-height, bank 0 above
+set coef_bank(upper) u_chfilt.u_coef_bank0.u_mem
+set coef_bank(lower) u_chfilt.u_coef_bank1.u_mem
+
+set orientation(north) R0
+set orientation(south) MX
+set orientation(upper) MX
+set orientation(lower) R0
+
+# The TX stages sit in the corridor around mid-height
+set tx_clock clk_tx
+
+# Pin sides
+set pins(west)  {clk_adc adc_rst_n adc_data[*]}
+set pins(east)  {bb_clk hop_strobe bb_i[*] bb_q[*] bb_valid clk_ring ring_rst_n ring_in_valid ring_in_data[*]
+                 ring_out_valid ring_out_data[*]}
+set pins(north) {clk_tx tx_rst_n tx_in[*]}
+set pins(south) {tx_out[*] scan_clk scan_mode scan_en scan_in[*] scan_out[*]}
+
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal2
+
+# The modulator pins span this share of the west edge around mid-height, and
+# the north and south pins this length west of the macro rows' halo.
+set west_pin_span 0.4
+set edge_pin_span 300.0
+
+# --------------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------------
+
+set signal_layers {Metal2 Metal5}
+set clock_layers  {Metal2 Metal5}
+set supply_layer  TopMetal1
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+
+set rail_width             0.44
+set strap_width(Metal5)    2.2
+set strap_pitch(Metal5)    75.6
+set strap_width(TopMetal1) 2.2
+set strap_pitch(TopMetal1) 75.6
+set macro_strap_width      2.2
+set macro_strap_pitch      20.0
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+set place_density 0.62
+
+# Global-route capacity taken off each layer for the congestion report
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+# Chains by clock tree, in the order of scan_in and scan_out
+set scan_chains {clk_adc clk_adc clk_adc clk_adc clk_adc clk_dec clk_ring clk_tx}
+
+# Clock roots: a port, or the divider buffer for clk_dec
+set clock_root(clk_adc)  clk_adc
+set clock_root(clk_ring) clk_ring
+set clock_root(clk_tx)   clk_tx
+set clock_root(clk_dec)  u_clk_div2.u_buf
+
+# Non-scan flip-flop and its scan twin
+set scan_twin(sg13g2_dfrbp_1)   sg13g2_sdfrbp_1
+set scan_twin(sg13g2_dfrbp_2)   sg13g2_sdfrbp_2
+set scan_twin(sg13g2_dfrbpq_1)  sg13g2_sdfrbpq_1
+set scan_twin(sg13g2_dfrbpq_2)  sg13g2_sdfrbpq_2
