@@ -428,9 +428,14 @@ excluded from retiming. The latency is two clk_tx cycles.
 7.1 Size
 --------
 
-With NUM_PAIRS = 3 the first synthesis gave the cell count recorded in
-runs/ (run table, first synthesis). The standard cells and the eight macros
-at 52% starting utilization set the core, 1.5 times wider than tall.
+With NUM_PAIRS = 3 the synthesized netlist holds about 75,200 logic cells
+and 7,447 flip-flops (run r02 in runs/). After ABC's buffers are removed and
+the flip-flops are replaced by scan flip-flops, the standard cells take
+1,165,491 um2 and the eight macros 486,823 um2. At 52% starting utilization
+that is 3,177,000 um2 of core, which at 1.5:1 gives 2,183 x 1,455 um. The
+front end is about two thirds of the logic, because its eight lanes each
+carry a correction, an NCO table and a complex mixer. The floorplan script
+recomputes these figures from every new netlist.
 
 7.2 Regions
 -----------
