@@ -58,3 +58,15 @@ input_ns = [0.0, 12.0]
 name      = ["bb_clk", "bb_i*", "bb_q*", "bb_valid", "ring_out_valid", "ring_out_data*", "tx_out*"]
 modes     = ["shift"]
 output_ns = [0.0, 12.0]
+
+# Scan ports in func: each chain's ports are held to 30% of the period of the
+# clock whose tree the chain is on, as the scan clock's own budget in shift.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func"]
+output_pct = [0.0, 30.0]

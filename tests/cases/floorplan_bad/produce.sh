@@ -21,7 +21,7 @@ mkdir -p "$out_dir"
 # Settings
 sed -e '/^set pins(west)/s/ hop_strobe}/}/' \
     -e '/^set pins(east)/s/{bb_clk /{bb_clk hop_strobe /' \
-    -e '2s/Design settings of the flow, by stage/Flow settings with hop_strobe on the east edge/' \
+    -e "2s/Design settings of the flow, by stage/Flow settings with hop_strobe east, made by produce.sh/" \
     flow/settings.tcl > "$out_dir/settings.tcl"
 if ! grep -q '^set pins(east)  {bb_clk hop_strobe ' "$out_dir/settings.tcl"; then
   echo "produce.sh: the pin lists of flow/settings.tcl have changed" >&2

@@ -1,5 +1,5 @@
 # ==========================================================================
-# settings.tcl  Flow settings with hop_strobe on the east edge
+# settings.tcl  Flow settings with hop_strobe east, made by produce.sh
 # ==========================================================================
 
 # --------------------------------------------------------------------------
@@ -10,7 +10,6 @@ set top          ddc
 set build_dir    [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set report_dir   $build_dir/reports
 set sdc_func     sdc/ddc_func.sdc
-set sdc_shift    sdc/ddc_shift.sdc
 set thread_count 8
 
 # --------------------------------------------------------------------------
