@@ -22,8 +22,8 @@ define run
 	fi
 endef
 
-.PHONY: synth floorplan pdn global_place place ci-flow check-constraints check-floorplan \
-        test-floorplan-bad clean-flow
+.PHONY: synth floorplan pdn global_place place ci-flow check-constraints test-constraints-bad \
+        check-floorplan test-floorplan-bad clean-flow
 
 # --------------------------------------------------------------------------
 # Stages
@@ -59,6 +59,15 @@ check-constraints: $(FLOW)/global_place.odb
 	CHECK_LAYOUT=$(FLOW)/global_place.odb CHECK_MODE=func $(OPENROAD) scripts/check_constraints.tcl
 	CHECK_LAYOUT=$(FLOW)/global_place.odb CHECK_MODE=shift $(OPENROAD) scripts/check_constraints.tcl
 
+# The check must fail on a constraint that names a pin the netlist lacks.
+test-constraints-bad: $(FLOW)/global_place.odb
+	@mkdir -p $(FLOW)/tests
+	sed 's#u_clk_div2.u_buf/X#u_clk_div2.u_missing/X#' sdc/ddc_func.sdc > $(FLOW)/tests/bad_func.sdc
+	CHECK_LAYOUT=$(FLOW)/global_place.odb CHECK_MODE=func CHECK_SDC=$(FLOW)/tests/bad_func.sdc \
+	  $(OPENROAD) scripts/check_constraints.tcl > $(FLOW)/tests/bad_constraints.log 2>&1; test $$? -ne 0
+	grep -q '^MISS  get_pins u_clk_div2.u_missing/X matches nothing' $(FLOW)/tests/bad_constraints.log
+	@echo "test-constraints-bad: the check failed on an unmatched name"
+
 check-floorplan: $(FLOW)/global_place.odb
 	CHECK_LAYOUT=$(FLOW)/global_place.odb CHECK_START=$(FLOW)/floorplan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
@@ -76,7 +85,7 @@ test-floorplan-bad: $(FLOW)/global_place.odb
 	grep -q '^MISS  pins .*hop_strobe on east' $(FLOW)/tests/bad_layout.log
 	@echo "test-floorplan-bad: the check failed on both wrong pin sides"
 
-ci-flow: check-constraints check-floorplan test-floorplan-bad
+ci-flow: check-constraints test-constraints-bad check-floorplan test-floorplan-bad
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -352,6 +352,7 @@ def test_resets():
     case.read(ADDR_ID)
     case.write_retry(ADDR_STATUS, XRESET)
     case.read(ADDR_PHASE)
+    case.read(ADDR_COEF_ADDR)
     load(case, registers)
     case.read(ADDR_FREQ_LO)
 

@@ -16,7 +16,7 @@ Run     Stage reached             Commit            WNS (ns)    TNS (ns)     Hol
 ======  ========================  ================  ==========  ===========  ==========  =============  ========  =========  ===========================
 r01     detailed placement        RTL 75c89f7       -0.621      n/a          not judged  not routed     n/a       53.7%      89,799, 1,227,532 um2
 r02     detailed placement        442a3c3           -0.010      -0.014       not judged  not routed     n/a       53.8%      89,780, 1,223,472 um2
-r03     signoff lock to mutants   442a3c3           bench 11 of 11 runs pass, mutants pass, bench_out_per_kcycle = 500
+r03     signoff lock to mutants   442a3c3           bench 11 of 11 runs pass, mutants pass (7 survivors, 5 after the resets case grew), rate 500
 ======  ========================  ================  ==========  ===========  ==========  =============  ========  =========  ===========================
 
 2 Run records
@@ -108,7 +108,10 @@ scripts.
    PASS  bench        17 of 17 items passed, 14 s
    PASS  mutants      2 of 2 items passed
 
-The mutants that survived are listed below. Each needs a better test.
+The mutants that survived are listed below. The first two were answered by
+later cases: the resets run now reads COEF_ADDR after a ring reset that
+follows a load, which catches the lost reset, and a later draw no longer
+holds the I/Q term. The others still need a better test.
 
 =================================================================  ==============================================================
 Survivor                                                           Reason it survives

@@ -6,6 +6,7 @@ source flow/kit.tcl
 
 set layout $::env(CHECK_LAYOUT)
 set mode   $::env(CHECK_MODE)
+set sdc    [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "sdc/ddc_$mode.sdc"}]
 set report [file rootname $layout].check_setup_$mode.rpt
 
 read_db $layout
@@ -30,7 +31,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   }]
 }
 
-read_sdc sdc/ddc_$mode.sdc
+read_sdc $sdc
 
 # --------------------------------------------------------------------------
 # Unconstrained endpoints and other setup faults

@@ -26,7 +26,7 @@ the run that measured each figure (runs/README.rst).
 |---|---|---|---|
 | Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | r03, commit 442a3c3 |
 | Testbench runs | all pass | 11 of 11 | r03, commit 442a3c3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass, 7 survivors listed | r03, commit 442a3c3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass, 5 survivors listed | r03, commit 442a3c3 |
 | Cells (synthesized, buffers aside) | 93,000 (1.5 x 62,000); plan about 31,000 | 75,193 | r02, commit 442a3c3 |
 | Starting utilization | 52% | 52% at floorplan, 53.8% placed | r02, commit 442a3c3 |
 | Outline | 1.5:1, wider than tall | core 2,183 x 1,455 um (1.50:1) | r02, commit 442a3c3 |
