@@ -34,21 +34,21 @@ that set it.
 Samples move from west to east through the units below. Rates are in
 complex samples per clk_adc cycle.
 
-=====================  =============================  =========  ============  ==============
-Unit                   Module                         Clock      Rate in/out   Width out
-=====================  =============================  =========  ============  ==============
-Input register         ``adc_input``                  clk_adc    8 / 8         8 x (4+4)
-I/Q correction         ``iq_correct``                 clk_adc    8 / 8         8 x (9+9)
-NCO and mixers         ``nco``, ``mixer``             clk_adc    8 / 8         8 x (15+15)
-CIC, order 4, R = 8    ``cic``                        clk_adc    8 / 1         18+18
-Half-band, R = 2       ``halfband``                   clk_adc    1 / 0.5       16+16
-Channel filter, R = D  ``chfilt``, ``mac_pair``       clk_adc    0.5 / 1/(2D)  16+16
-Weight adaptation      ``iq_canceller``               clk_dec    one per block
-DC loop and output     ``dc_loop``, ``bb_output``     clk_dec    1/(2D)        16+16, valid
-Ring and configuration ``ring_node``, ``cfg_regs``    clk_ring
-Crossings and commit   ``cfg_sync``, ``hop_ctrl``     both
-TX pass-through        ``tx_pipe``                    clk_tx                   97
-=====================  =============================  =========  ============  ==============
+======================  ===========================  ========  =============  ============
+Unit                    Module                       Clock     Rate in/out    Width out
+======================  ===========================  ========  =============  ============
+Input register          ``adc_input``                clk_adc   8 / 8          8 x (4+4)
+I/Q correction          ``iq_correct``               clk_adc   8 / 8          8 x (9+9)
+NCO and mixers          ``nco``, ``mixer``           clk_adc   8 / 8          8 x (15+15)
+CIC, order 4, R = 8     ``cic``                      clk_adc   8 / 1          18+18
+Half-band, R = 2        ``halfband``                 clk_adc   1 / 0.5        16+16
+Channel filter, R = D   ``chfilt``, ``mac_pair``     clk_adc   0.5 / 1/(2D)   16+16
+Weight adaptation       ``iq_canceller``             clk_dec   one per block  12+12
+DC loop and output      ``dc_loop``, ``bb_output``   clk_dec   1/(2D)         16+16, valid
+Ring and configuration  ``ring_node``, ``cfg_regs``  clk_ring
+Crossings and commit    ``cfg_sync``, ``hop_ctrl``   both
+TX pass-through         ``tx_pipe``                  clk_tx                   97
+======================  ===========================  ========  =============  ============
 
 All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
 (floor division by a power of two). ``sat16(v)`` clamps v to
@@ -312,13 +312,13 @@ through a two-stage synchronizer in each domain it serves. The table below
 gives what each reset clears and its minimum length, which covers the
 slowest clock that must see it.
 
-=========  =================================================  ===============
-Reset      Clears                                             Minimum length
-=========  =================================================  ===============
-adc_rst_n  clk_adc and clk_dec domains, every crossing        400 ns
-ring_rst_n clk_ring domain, every crossing                    400 ns
-tx_rst_n   clk_tx domain (the valid bit of both stages)       100 ns
-=========  =================================================  ===============
+==========  =================================================  ===============
+Reset       Clears                                             Minimum length
+==========  =================================================  ===============
+adc_rst_n   clk_adc and clk_dec domains, every crossing        400 ns
+ring_rst_n  clk_ring domain, every crossing                    400 ns
+tx_rst_n    clk_tx domain (the valid bit of both stages)       100 ns
+==========  =================================================  ===============
 
 400 ns is four clk_ring periods at the longest period, which covers a
 two-stage synchronizer and one clearing edge with a cycle to spare, and 100

@@ -16,7 +16,7 @@ Run     Stage reached             Commit            WNS (ns)    TNS (ns)     Hol
 ======  ========================  ================  ==========  ===========  ==========  =============  ========  =========  ===========================
 r01     detailed placement        RTL 75c89f7       -0.621      n/a          not judged  not routed     n/a       53.7%      89,799, 1,227,532 um2
 r02     detailed placement        442a3c3           -0.010      -0.014       not judged  not routed     n/a       53.8%      89,780, 1,223,472 um2
-r03     signoff lock to mutants   442a3c3           bench 11 of 11 runs pass, mutants pass (7 survivors, 5 after the resets case grew), rate 500
+r03     signoff lock to mutants   442a3c3           n/a         n/a          n/a         n/a            n/a       n/a        bench 11 of 11, mutants pass
 ======  ========================  ================  ==========  ===========  ==========  =============  ========  =========  ===========================
 
 2 Run records
@@ -99,6 +99,9 @@ scripts.
 
 2.3 r03, sign-off of the sources
 --------------------------------
+
+Every testbench run passed, with 500 outputs per 1,000 clk_adc cycles at
+D = 1. The mutants run passed with 7 survivors, 5 after the resets case grew.
 
 ``signoff run signoff/ddc.toml --only lock,design,bench,mutants`` passed:
 
