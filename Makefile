@@ -6,6 +6,7 @@ SHELL    := /bin/bash
 FLOW     ?= build/flow
 LOGS     := $(FLOW)/logs
 OPENROAD := openroad -exit -no_init -no_splash
+PYTHON   ?= $(or $(PYTHON_EXE),python3)
 RTL      := $(wildcard rtl/*.sv)
 SETTINGS := flow/kit.tcl flow/settings.tcl
 BAD_CASE := tests/cases/floorplan_bad
@@ -22,7 +23,7 @@ define run
 	fi
 endef
 
-.PHONY: synth floorplan pdn global_place place ci-flow check-constraints test-constraints-bad \
+.PHONY: synth floorplan pdn global_place place cts route final gds ci-flow check-constraints test-constraints-bad \
         check-floorplan test-floorplan-bad clean-flow
 
 # --------------------------------------------------------------------------
@@ -34,6 +35,10 @@ floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb
 global_place: $(FLOW)/global_place.odb
 place: $(FLOW)/place.odb
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb
+final: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
 
 $(FLOW)/synth.v: flow/synth.tcl $(RTL) $(SETTINGS)
 	$(call run,yosys -c flow/synth.tcl,synth)
@@ -49,6 +54,47 @@ $(FLOW)/global_place.odb: $(FLOW)/pdn.odb flow/global_place.tcl flow/scan.tcl fl
 
 $(FLOW)/place.odb: $(FLOW)/global_place.odb flow/place.tcl sdc/ddc_func.sdc $(SETTINGS)
 	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl,place)
+
+$(FLOW)/cts_tree.odb: $(FLOW)/place.odb flow/cts.tcl $(SETTINGS)
+	$(call run,$(OPENROAD) flow/cts.tcl,cts)
+
+$(FLOW)/balance_func.odb: $(FLOW)/cts_tree.odb flow/balance.tcl flow/clock_pads.tcl sdc/ddc_func.sdc $(SETTINGS)
+	$(call run,BALANCE_MODE=func $(OPENROAD) flow/balance.tcl,balance_func)
+
+$(FLOW)/balance_shift.odb: $(FLOW)/balance_func.odb flow/balance.tcl flow/clock_pads.tcl sdc/ddc_shift.sdc $(SETTINGS)
+	$(call run,BALANCE_MODE=shift $(OPENROAD) flow/balance.tcl,balance_shift)
+
+$(FLOW)/cts.odb: $(FLOW)/balance_shift.odb flow/cts_repair.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
+	$(call run,$(OPENROAD) flow/cts_repair.tcl,cts_repair)
+
+$(FLOW)/grt.odb: $(FLOW)/cts.odb flow/route.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
+	$(call run,$(OPENROAD) flow/route.tcl,route)
+
+$(FLOW)/route.odb: $(FLOW)/grt.odb flow/droute.tcl sdc/ddc_func.sdc $(SETTINGS)
+	$(call run,$(OPENROAD) flow/droute.tcl,droute)
+
+$(FLOW)/antenna.odb: $(FLOW)/route.odb flow/antenna.tcl sdc/ddc_func.sdc $(SETTINGS)
+	$(call run,$(OPENROAD) flow/antenna.tcl,antenna)
+
+# Sign-off's extraction of the routed database, for the ECO's timing
+$(FLOW)/eco_signoff/report.json: $(FLOW)/antenna.odb sdc/ddc_func.sdc sdc/ddc_shift.sdc
+	@mkdir -p $(LOGS)
+	signoff run signoff/ddc.toml -D layout=$(FLOW)/antenna.odb --only timing --out $(FLOW)/eco_signoff \
+	  > $(LOGS)/eco_signoff.log 2>&1 || true
+	test -f $@
+
+$(FLOW)/eco_func.odb: $(FLOW)/antenna.odb $(FLOW)/eco_signoff/report.json flow/eco.tcl flow/clock_pads.tcl \
+                      flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
+	$(call run,$(OPENROAD) flow/eco.tcl,eco)
+
+$(FLOW)/eco.odb: $(FLOW)/eco_func.odb flow/eco_shift.tcl flow/reports.tcl sdc/ddc_shift.sdc $(SETTINGS)
+	$(call run,$(OPENROAD) flow/eco_shift.tcl,eco_shift)
+
+$(FLOW)/final.odb: $(FLOW)/eco.odb flow/finish.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
+	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl,finish)
+
+$(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
+	$(call run,$(PYTHON) flow/gds.py,gds)
 
 # --------------------------------------------------------------------------
 # Checks
@@ -85,6 +131,13 @@ test-floorplan-bad: $(FLOW)/global_place.odb
 	grep -q '^MISS  pins .*hop_strobe on east' $(FLOW)/tests/bad_layout.log
 	@echo "test-floorplan-bad: the check failed on both wrong pin sides"
 
+# The bench must fail on a TX tree clocked by the inverted scan clock and on
+# a FIFO write pointer that a ring reset leaves standing.
+.PHONY: test-bench-bad
+test-bench-bad:
+	tb/bad_bench.sh tx_scan_clock build/tb-bad
+	tb/bad_bench.sh fifo_ring_clear build/tb-bad
+
 ci-flow: check-constraints test-constraints-bad check-floorplan test-floorplan-bad
 
 clean-flow:
@@ -97,3 +150,127 @@ clean-flow:
 .PHONY: ci
 ci:
 	FLOW=$(FLOW) scripts/ci.sh
+
+# --------------------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------------------
+
+SIM       := build/sim
+NETLIST   ?= $(FLOW)/final.v
+SCAN_BAD  := tests/cases/scan_bad
+SCAN_SIM  := scripts/scan_shift.py scripts/scan_shift_tb.sv flow/settings.tcl
+STATE_SIM := scripts/four_state.py scripts/four_state_tb.sv $(RTL)
+
+.PHONY: place-netlist scan-shift test-scan-shift-bad four-state test-four-state-bad
+
+# The placed netlist, for runs before routing:
+#   make place-netlist scan-shift NETLIST=build/sim/place.v
+# It is taken from the existing database, so that no flow step runs again.
+place-netlist:
+	@test -f $(FLOW)/place.odb || { echo "place-netlist: no $(FLOW)/place.odb"; exit 1; }
+	@mkdir -p $(SIM)
+	$(OPENROAD) <(printf 'read_db $(FLOW)/place.odb\nwrite_verilog $(SIM)/place.v\n') > $(SIM)/place_netlist.log 2>&1
+
+scan-shift: $(NETLIST) $(SCAN_SIM)
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --out $(SIM)/scan_shift
+
+# The trace must fail on every bad netlist, and the shift, with the good
+# netlist's lengths, on the broken and the crossed one.
+test-scan-shift-bad: $(NETLIST) $(SCAN_SIM) $(SCAN_BAD)/produce.py
+	python3 $(SCAN_BAD)/produce.py --netlist $(NETLIST) --out $(SIM)/scan_bad
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --out $(SIM)/scan_bad/good --trace-only \
+	  > $(SIM)/scan_bad/good.log
+	for name in tree first_stage; do \
+	  if python3 scripts/scan_shift.py --netlist $(SIM)/scan_bad/$$name.v --out $(SIM)/scan_bad/$$name \
+	       --trace-only > $(SIM)/scan_bad/$$name.log 2>&1; then exit 1; fi; \
+	done
+	grep -q '^MISS  chain 6: flip-flop .* is on clk_tx, so the chain leaves clk_ring' $(SIM)/scan_bad/tree.log
+	grep -q '^MISS  chain 7: ends on .*stage1.*, named as a synchronizer' $(SIM)/scan_bad/first_stage.log
+	for name in broken crossed; do \
+	  python3 scripts/scan_shift.py --netlist $(SIM)/scan_bad/$$name.v --out $(SIM)/scan_bad/$$name \
+	    --lengths $(SIM)/scan_bad/good/chains.json --cases all_high > $(SIM)/scan_bad/$$name.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do if wait $$pid; then exit 1; fi; done
+	grep -q "^MISS  chain 6: a scan input is tied to 1'b0" $(SIM)/scan_bad/broken.log
+	grep -q '^MISS  all_high: chain 6 length [0-9]* compared' $(SIM)/scan_bad/broken.log
+	grep -q '^MISS  chain 0: reaches input port scan_in\[1\], not scan_in\[0\]' $(SIM)/scan_bad/crossed.log
+	grep -q '^MISS  all_high: chain 0 length [0-9]* compared' $(SIM)/scan_bad/crossed.log
+	@echo "test-scan-shift-bad: the trace failed on all four bad netlists, the shift on both it ran"
+
+four-state: $(STATE_SIM)
+	python3 scripts/four_state.py --out $(SIM)/four_state
+
+# The simulation must fail on bb_valid when fo_toggle has lost its reset.
+test-four-state-bad: $(STATE_SIM) tests/cases/four_state_bad/produce.sh
+	tests/cases/four_state_bad/produce.sh $(SIM)/four_state_bad/source
+	python3 scripts/four_state.py --rtl $(SIM)/four_state_bad/source --out $(SIM)/four_state_bad \
+	  > $(SIM)/four_state_bad/run.log 2>&1; test $$? -ne 0
+	for name in divider0_fast divider1_fast divider0_slow divider1_slow; do \
+	  grep -q "^MISS  $$name: bb_valid unknown in" $(SIM)/four_state_bad/run.log || exit 1; \
+	done
+	@echo "test-four-state-bad: bb_valid was unknown without the reset of fo_toggle"
+
+# --------------------------------------------------------------------------
+# Layout checks and hand-off views
+# --------------------------------------------------------------------------
+
+LAYOUT_DB    ?= $(FLOW)/final.odb
+LAYOUT_DEF   ?= $(FLOW)/final.def
+LAYOUT_GDS   ?= $(FLOW)/final.gds
+LAYOUT_TESTS ?= build/layout/tests
+VIEWS_DIR    ?= $(FLOW)/views
+CORNERS      := slow typ fast
+LAYOUT_BAD   := tests/cases/layout_bad
+
+.PHONY: check-routing check-gds check-floorplan-final views test-check-routing-bad test-check-gds-bad
+
+# No signal or clock shape above Metal5, supply on its own layers, nothing on TopMetal2
+check-routing: $(LAYOUT_DB)
+	CHECK_LAYOUT=$(LAYOUT_DB) $(OPENROAD) scripts/check_routing.tcl
+
+check-floorplan-final: $(LAYOUT_DB)
+	CHECK_LAYOUT=$(LAYOUT_DB) CHECK_START=$(FLOW)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-gds: $(LAYOUT_GDS) $(LAYOUT_DEF)
+	$(PYTHON) scripts/check_gds.py $(LAYOUT_GDS) --def $(LAYOUT_DEF)
+
+# The check must fail on a DEF with a signal wire on TopMetal1, a supply
+# strap on Metal3 and one on TopMetal2.
+test-check-routing-bad: $(LAYOUT_DEF)
+	@mkdir -p $(LAYOUT_TESTS)
+	python3 $(LAYOUT_BAD)/move_wires.py $(LAYOUT_DEF) $(LAYOUT_TESTS)/routing_bad.def
+	CHECK_LAYOUT=$(LAYOUT_TESTS)/routing_bad.def $(OPENROAD) scripts/check_routing.tcl \
+	  > $(LAYOUT_TESTS)/routing_bad.log 2>&1; test $$? -ne 0
+	grep -q '^MISS  signal       1 signal or clock shapes above Metal5$$' $(LAYOUT_TESTS)/routing_bad.log
+	grep -q '^MISS  signal       .* wire on TopMetal1$$' $(LAYOUT_TESTS)/routing_bad.log
+	grep -q '^MISS  supply       [0-9]* supply shapes, 2 off ' $(LAYOUT_TESTS)/routing_bad.log
+	grep -q '^MISS  supply       .* special wire on Metal3$$' $(LAYOUT_TESTS)/routing_bad.log
+	grep -q '^MISS  chip         1 shapes on TopMetal2 ' $(LAYOUT_TESTS)/routing_bad.log
+	grep -q '^MISS  chip         .* special wire on TopMetal2$$' $(LAYOUT_TESTS)/routing_bad.log
+	@echo "test-check-routing-bad: the check failed on signal, supply and TopMetal2 wires"
+
+# The check must fail on one TopMetal2 rectangle, and find exactly the one
+# pair of lines among five that breaks TM2.bR.
+test-check-gds-bad: $(LAYOUT_GDS) $(LAYOUT_DEF)
+	@mkdir -p $(LAYOUT_TESTS)
+	$(PYTHON) $(LAYOUT_BAD)/add_chip_metal.py one $(LAYOUT_GDS) $(LAYOUT_TESTS)/chip_metal.gds
+	$(PYTHON) scripts/check_gds.py $(LAYOUT_TESTS)/chip_metal.gds --def $(LAYOUT_DEF) \
+	  > $(LAYOUT_TESTS)/chip_metal.log 2>&1; test $$? -eq 1
+	grep -q '^MISS  chip         1 TopMetal2 shapes' $(LAYOUT_TESTS)/chip_metal.log
+	$(PYTHON) $(LAYOUT_BAD)/add_chip_metal.py rule $(LAYOUT_GDS) $(LAYOUT_TESTS)/wide_metal.gds
+	$(PYTHON) scripts/check_gds.py $(LAYOUT_TESTS)/wide_metal.gds --def $(LAYOUT_DEF) \
+	  > $(LAYOUT_TESTS)/wide_metal.log 2>&1; test $$? -eq 1
+	grep -q '^MISS  TM2.bR       1 places' $(LAYOUT_TESTS)/wide_metal.log
+	grep -q '^MISS  TM2.bR       4.000 um at ' $(LAYOUT_TESTS)/wide_metal.log
+	@echo "test-check-gds-bad: the check failed on TopMetal2 and on TM2.bR"
+
+# Abstract, netlists and SDCs in one session, each corner's SPEF and timing
+# model in its own
+views: $(VIEWS_DIR)/ddc.lef $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ddc_$(corner).lib)
+
+$(VIEWS_DIR)/ddc.lef: $(LAYOUT_DB) flow/views.tcl sdc/ddc_func.sdc sdc/ddc_shift.sdc $(SETTINGS)
+	$(call run,VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(LAYOUT_DB) $(OPENROAD) flow/views.tcl,views)
+
+$(VIEWS_DIR)/ddc_%.lib: $(LAYOUT_DB) flow/views.tcl sdc/ddc_views.sdc sdc/ddc_func.sdc $(SETTINGS)
+	$(call run,VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(LAYOUT_DB) VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl,views_$*)

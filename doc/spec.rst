@@ -476,12 +476,34 @@ every 100 um, cross the block's TopMetal1 straps.
 9 Clock trees and scan
 ======================
 
-The clk_adc tree starts at the west pin and is balanced over the die. The
-SRAM clock pins are brought in about 0.3 ns before the registers around
-them, within the 0.6 ns skew limit. The divider is clocked from an upper
-level of the clk_adc tree, and clk_dec is defined on a clock buffer after the
-divider register. The clk_tx tree is local to the corridor and the clk_ring
-tree to the east region.
+Each tree starts at its root multiplexer, which selects the functional clock
+or, in shift, scan_clk. The clk_adc multiplexer sits at the west pin, and a
+strong buffer beside it drives the trunk to the tap near the middle of the
+clk_adc sinks. The tap feeds the register tree, the SRAM clock tree, the
+divider register and the shift input of the clk_dec multiplexer. The divider,
+its output buffer and the clk_dec multiplexer sit at the tap, so clk_dec
+starts from an upper level of the clk_adc tree. The clk_tx tree is local to
+the corridor and the clk_ring tree to the east region.
+
+The insertion targets are met by delay cells at the roots, placed where they
+change only what they must. The delay cells are listed below.
+
+=======================================  ======================================
+Place                                    Effect
+=======================================  ======================================
+Functional input of a multiplexer        that tree in the functional mode
+Scan input of a multiplexer              that tree in shift
+clk_adc register tree, behind the tap    clk_adc registers, not clk_dec or SRAMs
+bb_clk output buffer                     the forwarded clock alone
+=======================================  ======================================
+
+clk_adc is held 0.3 ns ahead of clk_dec at the crossing registers, as the
+insertion targets of 2.7 ns and 3.0 ns set, so its target rises with a late
+clk_dec. The SRAM clock pins come off the tap ahead of the register tree's
+delay cells and so arrive before the registers around them. In shift the
+trees are padded on their scan inputs to the latest tree's mean arrival.
+The trees are balanced once on placement estimates and again, in the ECO, on
+the routed block's extracted parasitics.
 
 Every flip-flop is a scan flip-flop. There are eight chains: five on
 clk_adc and one each on clk_dec, clk_ring and clk_tx, so that no chain

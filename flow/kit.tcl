@@ -9,8 +9,9 @@
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-set tech_lef $platform_dir/lef/sg13g2_tech.lef
-set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set tech_lef  $platform_dir/lef/sg13g2_tech.lef
+set rcx_rules $platform_dir/rcx_patterns.rules
+set cell_lef  $platform_dir/lef/sg13g2_stdcell.lef
 
 set sram_masters {
   RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -51,6 +52,7 @@ proc read_kit_lefs {} {
 
 # The slow corner comes first, so reports without -corner name it.
 proc read_kit_libs {{corners {slow fast}}} {
+  set ::loaded_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib [corner_libs $corner] {

@@ -6,23 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flow=${FLOW:-build/flow}
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "==== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "==== $name: pass"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "==== $name: FAIL"
-  fi
-}
+source scripts/steps.sh
 
 # ------------------------------------------------------------------------------
 # Model and cases
@@ -44,7 +28,9 @@ step cases-regenerated cases_match
 # Sign-off of the sources
 # ------------------------------------------------------------------------------
 
-step signoff-function signoff run signoff/ddc.toml --only lock,design,bench,mutants --out build/ci/signoff
+step signoff-function signoff run signoff/ddc.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff
+step bench-bad make test-bench-bad
+step four-state make four-state test-four-state-bad
 
 # ------------------------------------------------------------------------------
 # Flow through global placement, and its checks
@@ -53,9 +39,4 @@ step signoff-function signoff run signoff/ddc.toml --only lock,design,bench,muta
 step flow make FLOW="$flow" ci-flow
 step signoff-early signoff run signoff/ddc.toml --early "$flow/global_place.odb" --out build/ci/early
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

@@ -2,13 +2,17 @@
 # ddc.toml  Sign-off configuration of the ddc block
 # ==============================================================================
 
-include = "signoff/ddc.limits.toml"
+include = ["signoff/ddc.limits.toml", "signoff/ddc.power.toml", "signoff/ddc.coverage.toml"]
 design  = "design.json"
 patience = 4
 
+# The ECO stage times the routed database before it by -D layout=...
+[vars]
+layout = "build/flow/final.odb"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
+odb   = "$layout"
 gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------------------

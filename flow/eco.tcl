@@ -1,0 +1,103 @@
+# ==========================================================================
+# eco.tcl  Functional-mode ECO on the routed database
+# ==========================================================================
+
+source flow/kit.tcl
+source flow/settings.tcl
+source flow/reports.tcl
+source flow/clock_pads.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/antenna.odb
+read_kit_libs {slow fast}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_kit_rc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Parasitics of the routed block at each corner, as sign-off extracts them
+foreach corner {slow fast} {
+  lassign $corner_suffix($corner) suffix
+  read_spef -corner $corner $build_dir/eco_signoff/parasitics/$suffix.spef
+}
+
+set block  [ord::get_db_block]
+set report [open $report_dir/eco_func.txt w]
+puts $report "before the ECO"
+report_slack_summary $report
+report_hold_summary $report
+
+# Every cell's place before the ECO, so that the routing step can find the
+# nets of new and moved cells
+set places [open $build_dir/eco_places.txt w]
+foreach inst [$block getInsts] {
+  puts $places "[$inst getName] [$inst getLocation]"
+}
+close $places
+
+remove_fillers
+
+# --------------------------------------------------------------------------
+# Clock pads
+# --------------------------------------------------------------------------
+
+# The trees were balanced on placement estimates, which read the clock wires
+# slower than the routed ones; the pads now bring each tree to its target,
+# and the SRAM clock pins to their lead over the registers.
+set pad_update {}
+set pad_count  0
+set mode       eco
+find_tree_sinks $report
+pad_functional_trees 1
+report_trees $report func
+
+# --------------------------------------------------------------------------
+# Clock fanout
+# --------------------------------------------------------------------------
+
+# A few tree buffers drive 16 sinks against the kit's limit of 8. Each gets
+# a twin on the same input net that takes half of its loads, so that the
+# sinks keep their level in the tree.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set out   [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $clock_fanout} continue
+  set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+  set net  [odb::dbNet_create $block [$inst getName]_twin_net]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $net
+  foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [$inst getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  puts $report "[$inst getName] drove [llength $loads] loads; half moved to its twin"
+}
+global_connect
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+puts $report "after the ECO, before routing"
+report_slack_summary $report
+report_hold_summary $report
+close $report
+
+write_db $build_dir/eco_func.odb

@@ -1,0 +1,114 @@
+# ==========================================================================
+# eco_shift.tcl  Shift-mode hold repair and the ECO's routing
+# ==========================================================================
+
+source flow/kit.tcl
+source flow/settings.tcl
+source flow/reports.tcl
+source flow/clock_pads.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/eco_func.odb
+read_kit_libs {slow fast}
+set ::clock_tree_built 1
+read_sdc sdc/ddc_shift.sdc
+set_kit_rc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach corner {slow fast} {
+  lassign $corner_suffix($corner) suffix
+  read_spef -corner $corner $build_dir/eco_signoff/parasitics/$suffix.spef
+}
+
+set block  [ord::get_db_block]
+set report [open $report_dir/eco_shift.txt w]
+puts $report "shift, before its repair"
+report_hold_summary $report
+
+global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# bb_clk in shift
+# --------------------------------------------------------------------------
+
+# In shift bb_clk carries scan_clk from the clk_dec tree's upper levels,
+# ahead of the registers' mean arrival that its hold counts from. The tree
+# is the data here, so hold repair does not touch it: delay cells go in
+# front of the port's output buffer until the hold is met.
+set port_driver [[lindex [[[$block findBTerm bb_clk] getNet] getITerms] 0] getInst]
+set driver_in   "[$port_driver getName]/A"
+lassign [$port_driver getLocation] x y
+set count 0
+while {[set slack [get_property [get_ports bb_clk] slack_min]] < $hold_margin && $count < 8} {
+  incr count
+  insert_buffer -buffer_cell $bb_clock_pad -load_pins [get_pins $driver_in] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name bb_clock_pad_$count -net_name bb_clock_pad_${count}_net
+}
+puts $report [format "bb_clk: %d delay cells, hold slack %.3f ns" $count \
+  [get_property [get_ports bb_clk] slack_min]]
+
+# --------------------------------------------------------------------------
+# Hold
+# --------------------------------------------------------------------------
+
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+puts $report "shift, after its repair"
+report_hold_summary $report
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Every net of a cell that either ECO session added or moved loses its wires
+# and is connected again, so that the incremental router takes it up.
+set places [open $build_dir/eco_places.txt]
+while {[gets $places line] >= 0} {
+  set before([lindex $line 0]) [lrange $line 1 2]
+}
+close $places
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts $report "[dict size $changed] nets routed again"
+
+global_route -end_incremental
+detailed_route \
+  -droute_end_iter $droute_iterations \
+  -output_drc      $report_dir/eco_drc.rpt \
+  -verbose 1
+
+set round 0
+while {[check_antennas] && $round < $antenna_rounds} {
+  incr round
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_placement
+  detailed_route -droute_end_iter $droute_iterations -verbose 1
+}
+check_antennas -report_file $report_dir/eco_antenna.rpt
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+close $report
+
+write_db $build_dir/eco.odb

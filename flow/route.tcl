@@ -1,0 +1,56 @@
+# ==========================================================================
+# route.tcl  Global route, antennas and fill
+# ==========================================================================
+
+source flow/kit.tcl
+source flow/settings.tcl
+source flow/reports.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/cts.odb
+read_kit_libs {slow fast}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_kit_rc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+
+# Metal2 and Metal3 give up most capacity to pin access and the grid's vias;
+# the detailed router then runs in about half the time.
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $report_dir/route_congestion.rpt
+
+estimate_parasitics -global_routing
+set summary [open $report_dir/route_summary.txt w]
+puts $summary "after global route"
+report_slack_summary $summary
+report_hold_summary $summary
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
+check_antennas -report_file $report_dir/route_antenna_global.rpt
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+
+# Fill goes in before detailed routing, without decap cells, whose Metal1
+# breaks the kit's spacing rules.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build_dir/grt.odb
+
+close $summary

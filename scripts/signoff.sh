@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# signoff.sh  Full sign-off run and the project's own checks
+# ==============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+flow=${FLOW:-build/flow}
+source scripts/steps.sh
+
+# ------------------------------------------------------------------------------
+# Sign-off command
+# ------------------------------------------------------------------------------
+
+# SIGNOFF OPEN exits 0 with every failure on the pending list; only
+# SIGNOFF PASS signs the block off.
+step signoff-run signoff run signoff/ddc.toml ${RECORD:+--record}
+
+# ------------------------------------------------------------------------------
+# Own checks on the final layout
+# ------------------------------------------------------------------------------
+
+step power-sources make FLOW="$flow" check-power-sources
+step floorplan make FLOW="$flow" check-floorplan-final
+step routing make FLOW="$flow" check-routing
+step gds make FLOW="$flow" check-gds
+step scan-shift make FLOW="$flow" scan-shift
+step four-state make four-state
+step hold-table make FLOW="$flow" hold-table
+step clock-report make FLOW="$flow" clock-report
+
+# ------------------------------------------------------------------------------
+# The checks on bad inputs
+# ------------------------------------------------------------------------------
+
+step routing-bad make FLOW="$flow" test-check-routing-bad
+step gds-bad make FLOW="$flow" test-check-gds-bad
+step scan-shift-bad make FLOW="$flow" test-scan-shift-bad
+step four-state-bad make test-four-state-bad
+step hold-table-bad make FLOW="$flow" test-hold-table-bad
+step clock-report-bad make FLOW="$flow" test-clock-report-bad
+
+summary
