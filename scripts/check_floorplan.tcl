@@ -420,16 +420,24 @@ proc group_of {domain} {
   return [expr {$domain eq "clk_dec" ? "clk_adc" : $domain}]
 }
 
-# Loads of a net, looking through repair buffers: pairs of an instance name
-# (or port) and a pin name
+# Repair, clock and hold buffers are looked through, and antenna diodes are
+# no loads.
+set through_cells {^sg13g2_(buf|dlygate4sd[123])_}
+set diode_cells   {^sg13g2_antenna}
+
+# Loads of a net: pairs of an instance name (or port) and a pin name
 proc loads_through_buffers {net} {
+  global through_cells diode_cells
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    if {[regexp $diode_cells [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[regexp $through_cells [[$inst getMaster] getName]]} {
       lappend loads {*}[loads_through_buffers [[$inst findITerm X] getNet]]
     } else {
       lappend loads [list [$inst getName] [[$iterm getMTerm] getName]]
@@ -442,6 +450,7 @@ proc loads_through_buffers {net} {
 }
 
 proc driver_through_buffers {net} {
+  global through_cells
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -453,7 +462,7 @@ proc driver_through_buffers {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    if {![regexp $through_cells [[$inst getMaster] getName]]} {
       return $inst
     }
     set net [[$inst findITerm A] getNet]
