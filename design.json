@@ -53,7 +53,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -82,6 +82,7 @@
       "tb/port_monitor.sv",
       "tb/ring_host.sv",
       "tb/tx_checker.sv",
+      "tb/scan_checker.sv",
       "tb/ddc_tb.sv"
     ],
     "inc": [],
@@ -101,7 +102,8 @@
       "+test=iq",
       "+test=nocommit",
       "+test=tx",
-      "+test=ratios"
+      "+test=ratios",
+      "+test=scan +mode=shift"
     ]
   },
   "spec": "doc/spec.rst",

@@ -273,6 +273,16 @@ def test_d32():
     load(case, config(freq_word(CHANNEL), 2, 12, dc_step=3), channel_taps(2), 2)
     hop(case, swap=True, offset=11)
     settle(case)
+
+    # D = 32 to D = 1: the first windows of D = 1 fall due while the last
+    # D = 32 window is still reading, so they queue until it ends
+    load(case, config(freq_word(CHANNEL), 32, 14, dc_step=3), taps, 32)
+    hop(case, swap=True)
+    settle(case)
+    case.wait(case.now() + 300)
+    load(case, config(freq_word(CHANNEL), 1, 13, dc_step=3), channel_taps(1), 1)
+    hop(case, swap=True, offset=12)
+    settle(case)
     return case
 
 
@@ -472,7 +482,7 @@ def test_reset_sweep():
 
 
 def test_ring():
-    case = Case("ring", 6000)
+    case = Case("ring", 6600)
     case.adc = modulator_stream(case.length, tones_for(2), CHANNEL, seed=17)
     begin(case)
     load(case, config(freq_word(CHANNEL), 2, 14, dc_step=4, iq_step=2), channel_taps(2), 2)
@@ -539,6 +549,23 @@ def test_ring():
     case.write(ADDR_STATUS, 0)
     case.read(ADDR_COMMIT_COUNT)
     case.read(ADDR_IGNORED_COUNT)
+
+    # Shadow bank kept across a ring reset. The FIFO has taken 31 words, so a
+    # write pointer left standing by the reset would replay lane 2 of the new
+    # taps into the shadow bank. The NCO sits just below the wanted tone, whose
+    # slow beat drives the half-band (gain 3.1) into both limits.
+    taps_b = channel_taps(2, cutoff=0.3)
+    beat = freq_word(CHANNEL + 0.11 / 32 - 0.0003)
+    load(case, config(beat, 2, 14, dc_step=4, hb=[32767] * 6), taps_b, 2)
+    hop(case, swap=True)
+    settle(case, 40)
+    ring = case.ring_reset(case.now() + 20, RING_RESET_MIN)
+    case.wait_for_ring(ring.answer_edge)
+    for address in (0x200, 0x202):
+        case.write_retry(ADDR_RB_ADDR, address)
+        case.poll(ADDR_STATUS, RB_READY, RB_READY)
+        case.read(ADDR_RB_DATA)
+    case.read(ADDR_STATUS, require=BANK | OUT_EN)
     return case
 
 
@@ -633,8 +660,18 @@ def test_ratios():
     return case
 
 
+def test_scan():
+    """Run with +mode=shift: every register on scan_clk, no output or answer expected."""
+    case = Case("scan", 2000)
+    case.adc = modulator_stream(case.length, tones_for(1), CHANNEL, seed=22)
+    case.adc_reset(0, ADC_RESET_MIN)
+    case.ring_reset(0, RING_RESET_MIN)
+    case.tx_reset(0, TX_RESET_MIN)
+    return case
+
+
 TESTS = [test_workload, test_d_mid, test_d32, test_hop, test_resets, test_reset_sweep,
-         test_ring, test_iq, test_nocommit, test_tx, test_ratios]
+         test_ring, test_iq, test_nocommit, test_tx, test_ratios, test_scan]
 
 
 def main(names):

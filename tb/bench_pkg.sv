@@ -36,6 +36,18 @@ package bench_pkg;
   longint adc_period = 7042;
   longint run_edges  = 0;
 
+  // ------------------------------------------------------------------------
+  // Mode of the run
+  // ------------------------------------------------------------------------
+
+  // A shift run holds scan_mode and scan_en high for its whole length, so
+  // every register is clocked by scan_clk and the functional checkers stand
+  // aside. The shift chains exist only in the netlist.
+  localparam longint SCAN_FIRST_EDGE = 5000;
+  localparam longint SCAN_PERIOD     = 40000;
+
+  bit shift_mode = 1'b0;
+
   function automatic longint adc_edge_time(longint index);
     return adc_period / 2 + index * adc_period;
   endfunction

@@ -52,7 +52,7 @@ module ddc_tb;
   logic        scan_clk   = 1'b0;
   logic        scan_mode  = 1'b0;
   logic        scan_en    = 1'b0;
-  logic [7:0]  scan_in    = '0;
+  logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
   ddc dut (
@@ -112,6 +112,19 @@ module ddc_tb;
     .tx_out   (tx_out)
   );
 
+  scan_checker u_scan_checker (
+    .scan_clk       (scan_clk),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .bb_clk         (bb_clk),
+    .bb_valid       (bb_valid),
+    .bb_i           (bb_i),
+    .bb_q           (bb_q),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .tx_out         (tx_out)
+  );
+
   port_monitor u_port_monitor (
     .clk_adc        (clk_adc),
     .adc_rst_n      (adc_rst_n),
@@ -144,13 +157,20 @@ module ddc_tb;
   logic   completed = 1'b0;
 
   function automatic bit load_case();
-    real period_ns;
-    bit  found_end = 1'b0;
+    real   period_ns;
+    string mode = "func";
+    bit    found_end = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("bench", "no +test=<name> given");
       return 1'b0;
     end
+    void'($value$plusargs("mode=%s", mode));
+    if (mode != "func" && mode != "shift") begin
+      fail("bench", {"unknown +mode=", mode, ", expected func or shift"});
+      return 1'b0;
+    end
+    shift_mode = (mode == "shift");
     if ($value$plusargs("period_ns=%f", period_ns)) adc_period = longint'($rtoi(period_ns * 1000.0 + 0.5));
     if (adc_period < 2000 || adc_period > 100000) begin
       fail("bench", $sformatf("clk_adc period %0d ps out of range", adc_period));
@@ -261,6 +281,16 @@ module ddc_tb;
     end
   endtask
 
+  task automatic run_scan_clock();
+    #(SCAN_FIRST_EDGE);
+    forever begin
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2);
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD - SCAN_PERIOD / 2);
+    end
+  endtask
+
   task automatic run_tx_clock();
     longint period;
     #(TX_FIRST_EDGE);
@@ -349,6 +379,7 @@ module ddc_tb;
     u_ring_host.finish_check();
     u_tx_checker.finish_check();
     u_port_monitor.finish_check();
+    u_scan_checker.finish_check();
     $display("SUMMARY test %s, %0d clk_adc edges, %0d errors", test_name, run_edges, error_count);
     completed = 1'b1;
     $finish;
@@ -360,12 +391,15 @@ module ddc_tb;
       completed = 1'b1;
       $finish;
     end else begin
+      scan_mode = shift_mode;
+      scan_en   = shift_mode;
       fork
         run_adc_clock();
         run_ring_clock();
         run_tx_clock();
         play_adc();
       join_none
+      if (shift_mode) fork run_scan_clock(); join_none
       start_resets();
 
       #(adc_edge_time(run_edges) - 1 - $time);

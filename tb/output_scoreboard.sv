@@ -329,11 +329,13 @@ module output_scoreboard (
 
   always @(posedge bb_clk) begin
     #(SAMPLE_DELAY);
-    if (bb_valid === 1'b1) begin
-      if (loaded) score(bb_i, bb_q);
-      measure(adc_edge);
-    end else if (bb_valid !== 1'b0 && adc_edge > 0) begin
-      fail("scoreboard", "bb_valid is neither 0 nor 1");
+    if (!shift_mode) begin
+      if (bb_valid === 1'b1) begin
+        if (loaded) score(bb_i, bb_q);
+        measure(adc_edge);
+      end else if (bb_valid !== 1'b0 && adc_edge > 0) begin
+        fail("scoreboard", "bb_valid is neither 0 nor 1");
+      end
     end
   end
 

@@ -36,7 +36,7 @@ module port_monitor (
   // Each check waits 1 ps, so a clock edge in the same time step counts in
   // whatever order the simulator runs the two processes.
   function automatic void check_skew(string port_name, longint moment, longint edge_time, string clock_name);
-    if (moment > 0 && moment - edge_time > OUTPUT_SKEW) begin
+    if (moment > 0 && moment - edge_time > OUTPUT_SKEW && !shift_mode) begin
       fail("ports", $sformatf("%s changed %0d ps after the last rising edge of %s", port_name, moment - edge_time, clock_name));
     end
   endfunction
@@ -91,7 +91,7 @@ module port_monitor (
       adc_resets++;
       #(2 * adc_period);
       while (!adc_rst_n) begin
-        if (bb_valid !== 1'b0) begin
+        if (bb_valid !== 1'b0 && !shift_mode) begin
           fail("ports", "bb_valid high during adc_rst_n, more than one clk_dec period after it fell");
           @(posedge adc_rst_n);
         end else begin
@@ -109,7 +109,7 @@ module port_monitor (
       @(posedge clk_ring);
       #(SAMPLE_DELAY);
       while (!ring_rst_n) begin
-        if (ring_out_valid !== 1'b0) begin
+        if (ring_out_valid !== 1'b0 && !shift_mode) begin
           fail("ports", "ring_out_valid high during ring_rst_n after the first clk_ring edge");
           @(posedge ring_rst_n);
         end else begin
@@ -128,7 +128,7 @@ module port_monitor (
   longint bb_cycles;
 
   always @(bb_clk) begin
-    if (toggles >= 2 && ($time - last_toggle < adc_period - 1 || $time - last_toggle > adc_period + 1)) begin
+    if (toggles >= 2 && !shift_mode && ($time - last_toggle < adc_period - 1 || $time - last_toggle > adc_period + 1)) begin
       fail("ports", $sformatf("bb_clk phase of %0d ps, expected %0d (short pulse or missing edge)",
                               $time - last_toggle, adc_period));
     end
@@ -137,7 +137,7 @@ module port_monitor (
   end
 
   always @(posedge clk_adc) begin
-    if (toggles >= 2 && $time - last_toggle > adc_period + 1) begin
+    if (toggles >= 2 && !shift_mode && $time - last_toggle > adc_period + 1) begin
       fail("ports", $sformatf("bb_clk has not toggled for %0d ps", $time - last_toggle));
     end
   end
@@ -161,7 +161,7 @@ module port_monitor (
     else if (quiet < QUIET_CYCLES) quiet++;
     adc_reset_seen = 1'b0;
 
-    if (bb_valid !== 1'b1 && have_held && quiet >= QUIET_CYCLES && (bb_i !== held_i || bb_q !== held_q)) begin
+    if (bb_valid !== 1'b1 && have_held && quiet >= QUIET_CYCLES && !shift_mode && (bb_i !== held_i || bb_q !== held_q)) begin
       fail("ports", $sformatf("bb_i/bb_q changed from %s to %s while bb_valid is low",
                               complex_text(held_i, held_q), complex_text(bb_i, bb_q)));
     end

@@ -117,12 +117,14 @@ module ring_host (
     longint this_edge;
     #(SAMPLE_DELAY);
     this_edge = longint'(edge_times.size()) - 1;
-    if (ring_out_valid === 1'b1 && this_edge != answer_edge) begin
-      fail("ring", $sformatf("unexpected ring word %08h at ring edge %0d, no request was taken there (duplicate answer?)",
-                             ring_out_data, this_edge));
-    end
-    if (ring_out_valid !== 1'b1 && ring_out_data !== 32'h0) begin
-      fail("ring", $sformatf("ring_out_data is %08h while ring_out_valid is low", ring_out_data));
+    if (!shift_mode) begin
+      if (ring_out_valid === 1'b1 && this_edge != answer_edge) begin
+        fail("ring", $sformatf("unexpected ring word %08h at ring edge %0d, no request was taken there (duplicate answer?)",
+                               ring_out_data, this_edge));
+      end
+      if (ring_out_valid !== 1'b1 && ring_out_data !== 32'h0) begin
+        fail("ring", $sformatf("ring_out_data is %08h while ring_out_valid is low", ring_out_data));
+      end
     end
   end
 

@@ -73,7 +73,7 @@ module tx_checker (
     edges_seen++;
 
     #(SAMPLE_DELAY);
-    if (edges_seen >= 2) check_output();
+    if (edges_seen >= 2 && !shift_mode) check_output();
 
     #(INPUT_DELAY - SAMPLE_DELAY);
     tx_in = random_word();
@@ -105,7 +105,7 @@ module tx_checker (
   // ------------------------------------------------------------------------
 
   task automatic finish_check();
-    if (words_checked == 0) fail("tx", "no TX word was checked", 1'b1);
+    if (words_checked == 0 && !shift_mode) fail("tx", "no TX word was checked", 1'b1);
     $display("SUMMARY tx: %0d words checked, %0d valid, %0d valid words dropped by tx_rst_n",
              words_checked, valid_words, cleared_words);
   endtask
