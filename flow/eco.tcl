@@ -29,11 +29,11 @@ puts $report "before the ECO"
 report_slack_summary $report
 report_hold_summary $report
 
-# Every cell's place before the ECO, so that the routing step can find the
-# nets of new and moved cells
+# Every cell's place and master before the ECO, so that the routing step can
+# find the nets of new, moved and resized cells
 set places [open $build_dir/eco_places.txt w]
 foreach inst [$block getInsts] {
-  puts $places "[$inst getName] [$inst getLocation]"
+  puts $places "[$inst getName] [$inst getLocation] [[$inst getMaster] getName]"
 }
 close $places
 

@@ -25,8 +25,6 @@ set report [open $report_dir/eco_shift.txt w]
 puts $report "shift, before its repair"
 report_hold_summary $report
 
-global_route -start_incremental
-
 # --------------------------------------------------------------------------
 # bb_clk in shift
 # --------------------------------------------------------------------------
@@ -61,17 +59,21 @@ report_hold_summary $report
 # Routing
 # --------------------------------------------------------------------------
 
-# Every net of a cell that either ECO session added or moved loses its wires
-# and is connected again, so that the incremental router takes it up.
+# Every net of a cell that either ECO session added, moved or resized loses
+# its wires, since a resized cell's pins no longer meet them. The guides are
+# then made again for the whole block, and the detailed router keeps the
+# clean wires and routes the rest; the incremental global router left the
+# nets of new hold buffers without guides.
 set places [open $build_dir/eco_places.txt]
 while {[gets $places line] >= 0} {
-  set before([lindex $line 0]) [lrange $line 1 2]
+  set before([lindex $line 0]) [lrange $line 1 3]
 }
 close $places
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [$inst getLocation]} continue
+  set now  [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[info exists before($name)] && $before($name) eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -84,14 +86,13 @@ foreach net [dict values $changed] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
 puts $report "[dict size $changed] nets routed again"
 
-global_route -end_incremental
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100
 detailed_route \
   -droute_end_iter $droute_iterations \
   -output_drc      $report_dir/eco_drc.rpt \
@@ -105,6 +106,19 @@ while {[check_antennas] && $round < $antenna_rounds} {
   detailed_route -droute_end_iter $droute_iterations -verbose 1
 }
 check_antennas -report_file $report_dir/eco_antenna.rpt
+
+# No net with two or more pins may be left without wires.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts $report "$unrouted nets without wires"
+if {$unrouted} {
+  error "eco_shift: $unrouted nets without wires"
+}
 
 filler_placement $fill_cells
 global_connect

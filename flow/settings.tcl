@@ -136,8 +136,10 @@ set insertion_target(clk_dec)  3.0
 set insertion_target(clk_ring) 2.7
 set insertion_target(clk_tx)   2.7
 
-# Lead of the SRAM clock pins over the clk_adc registers' mean arrival
-set macro_lead 0.3
+# Lead of the SRAM clock pins over the clk_adc registers' mean arrival. The
+# registers spread over about 0.45 ns and the SRAM pins over 0.25 ns, so a
+# lead of 0.2 ns keeps the domain within its 0.6 ns skew.
+set macro_lead 0.2
 
 set divider_side_buffer sg13g2_buf_2
 

@@ -26,8 +26,9 @@ step routing make FLOW="$flow" check-routing
 step gds make FLOW="$flow" check-gds
 step scan-shift make FLOW="$flow" scan-shift
 step four-state make four-state
-step hold-table make FLOW="$flow" hold-table
-step clock-report make FLOW="$flow" clock-report
+spef=build/signoff/ddc/parasitics
+step hold-table make FLOW="$flow" SIGNOFF_SPEF="$spef" hold-table
+step clock-report make FLOW="$flow" SIGNOFF_SPEF="$spef" clock-report
 
 # ------------------------------------------------------------------------------
 # The checks on bad inputs

@@ -1,0 +1,255 @@
+# ==========================================================================
+# clock_report.tcl  Clock arrivals, skew and slew by tree
+# ==========================================================================
+
+source scripts/timing_session.tcl
+
+sta::worst_slack_cmd max
+
+# --------------------------------------------------------------------------
+# Sinks
+# --------------------------------------------------------------------------
+
+foreach tree $tree_names {
+  set tree_pins($tree) {}
+  set sinks($tree,registers) {}
+  set sinks($tree,macros)    {}
+  set sinks($tree,divider)   {}
+}
+
+# Register clock pins, SRAM clock pins among them, with their arrivals
+set expected_clock(func)  {clk_adc clk_adc clk_dec clk_dec clk_tx clk_tx clk_ring clk_ring}
+set expected_clock(shift) {clk_adc scan_clk clk_dec scan_clk clk_tx scan_clk clk_ring scan_clk}
+array set expected $expected_clock($mode)
+
+foreach pin [all_registers -clock_pins] {
+  set label    [get_full_name $pin]
+  set instance [get_cells -of_objects $pin]
+  set tree     [net_tree [get_nets -of_objects $pin]]
+  lappend tree_pins($tree) $pin
+
+  set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_full_name $clock}]]
+  if {$clocks ne $expected($tree)} {
+    error "clock_report: $label on the $tree tree is clocked by '$clocks', not by $expected($tree)"
+  }
+
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    error "clock_report: $label has no clock arrival ($early, $late)"
+  }
+  set arrival($label) [expr {($early + $late) / 2.0}]
+  set pin_of($label)  $pin
+
+  if {[is_macro $instance]} {
+    lappend sinks($tree,macros) $label
+  } elseif {[string match $divider_pattern [get_full_name $instance]]} {
+    lappend sinks($tree,divider) $label
+  } else {
+    lappend sinks($tree,registers) $label
+  }
+}
+
+foreach tree $tree_names {
+  foreach label $sinks($tree,registers) {
+    set on_tree($tree,$label) 1
+  }
+}
+
+# --------------------------------------------------------------------------
+# Arrivals
+# --------------------------------------------------------------------------
+
+set channel [open $out_dir/clock_${mode}_$corner.csv w]
+csv_line $channel mode corner section name group count min mean max spread where
+
+proc arrival_row {channel section name group labels} {
+  if {![llength $labels]} {
+    csv_line $channel $::mode $::corner $section $name $group 0 "" "" "" "" ""
+    return
+  }
+  set times [lmap label $labels {set ::arrival($label)}]
+  set first [lindex [lsort -real -increasing -indices $times] 0]
+  set last  [lindex [lsort -real -decreasing -indices $times] 0]
+  set low   [lindex $times $first]
+  set high  [lindex $times $last]
+  set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  csv_line $channel $::mode $::corner $section $name $group [llength $labels] \
+    [format %.4f $low] [format %.4f $mean] [format %.4f $high] [format %.4f [expr {$high - $low}]] \
+    "[lindex $labels $first] .. [lindex $labels $last]"
+}
+
+set everything(registers) {}
+set everything(macros)    {}
+foreach tree $tree_names {
+  set registers $sinks($tree,registers)
+  set macros    $sinks($tree,macros)
+  arrival_row $channel tree $tree registers $registers
+  arrival_row $channel tree $tree macros    $macros
+  arrival_row $channel tree $tree all_sinks [concat $registers $macros]
+  arrival_row $channel tree $tree divider   $sinks($tree,divider)
+  lappend everything(registers) {*}$registers
+  lappend everything(macros)    {*}$macros
+}
+
+# In shift every register hangs on scan_clk, one domain for the whole design.
+if {$mode eq "shift"} {
+  arrival_row $channel design scan_clk registers $everything(registers)
+  arrival_row $channel design scan_clk macros    $everything(macros)
+  arrival_row $channel design scan_clk all_sinks [concat $everything(registers) $everything(macros)]
+}
+
+# bb_clk leaves at its port, which has no register.
+if {$mode eq "func"} {
+  set port_pin [sta::find_pin bb_clk]
+  if {$port_pin eq "NULL" || $port_pin eq ""} {
+    error "clock_report: no pin for port bb_clk"
+  }
+  set early [get_property $port_pin arrival_min_rise]
+  set late  [get_property $port_pin arrival_max_rise]
+  set arrival(bb_clk) [expr {($early + $late) / 2.0}]
+  arrival_row $channel port bb_clk port {bb_clk}
+}
+
+# --------------------------------------------------------------------------
+# clk_adc and clk_dec crossings
+# --------------------------------------------------------------------------
+
+# Pairs of launch and capture registers, found through the logic cones of
+# every clk_dec register in both directions. The SRAMs take part as any
+# register would.
+if {$mode eq "func"} {
+  foreach label [concat $sinks(clk_adc,registers) $sinks(clk_adc,macros)] {
+    set on_adc($label) 1
+  }
+  set pairs    {}
+  set launches {}
+  set captures {}
+  foreach label [concat $sinks(clk_dec,registers) $sinks(clk_dec,macros)] {
+    set instance [get_cells -of_objects $pin_of($label)]
+    set inputs   [get_pins -of_objects $instance -filter "direction == input"]
+    set outputs  [get_pins -of_objects $instance -filter "direction == output"]
+    foreach start [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled] {
+      set start_label [get_full_name $start]
+      if {[info exists on_adc($start_label)]} {
+        lappend pairs [list $start_label $label]
+      }
+    }
+    foreach end [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled] {
+      set end_instance [get_cells -quiet -of_objects $end]
+      if {![llength $end_instance]} continue
+      foreach end_clock [get_pins -quiet -of_objects $end_instance -filter "is_register_clock == 1"] {
+        set end_label [get_full_name $end_clock]
+        if {[info exists on_adc($end_label)]} {
+          lappend pairs [list $label $end_label]
+        }
+      }
+    }
+  }
+  set pairs [lsort -unique $pairs]
+  if {![llength $pairs]} {
+    error "clock_report: no register path between clk_adc and clk_dec"
+  }
+
+  set worst_pair ""
+  set worst_skew -1.0
+  foreach pair $pairs {
+    lassign $pair launch capture
+    lappend launches $launch
+    lappend captures $capture
+    set skew [expr {abs($arrival($capture) - $arrival($launch))}]
+    if {$skew > $worst_skew} {
+      set worst_skew $skew
+      set worst_pair $pair
+    }
+  }
+  set crossing [lsort -unique [concat $launches $captures]]
+  arrival_row $channel crossing clk_adc_clk_dec registers $crossing
+  lassign $worst_pair launch capture
+  csv_line $channel $mode $corner crossing clk_adc_clk_dec worst_pair [llength $pairs] \
+    [format %.4f $arrival($launch)] "" [format %.4f $arrival($capture)] [format %.4f $worst_skew] \
+    "$launch .. $capture"
+}
+
+# --------------------------------------------------------------------------
+# SRAMs and the registers around them
+# --------------------------------------------------------------------------
+
+# Each SRAM clock pin is paired with the registers that drive the inputs of
+# its port and those that the port's outputs reach, in the same tree. A port's
+# pins share the clock pin's prefix (A_ or B_).
+proc port_pins {clock_pin direction} {
+  set instance [get_cells -of_objects $clock_pin]
+  set pins     [get_pins -of_objects $instance -filter "direction == $direction"]
+  if {![regexp {^(.+_)CLK$} [get_property $clock_pin lib_pin_name] -> prefix]} {
+    return $pins
+  }
+  return [lmap pin $pins {expr {[string match $prefix* [get_property $pin lib_pin_name]] ? $pin : [continue]}}]
+}
+
+foreach tree $tree_names {
+  set pairs {}
+  foreach label $sinks($tree,macros) {
+    set inputs  [port_pins $pin_of($label) input]
+    set outputs [port_pins $pin_of($label) output]
+    foreach start [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled] {
+      set start_label [get_full_name $start]
+      if {[info exists on_tree($tree,$start_label)]} {
+        lappend pairs [list $start_label $label]
+      }
+    }
+    foreach end [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled] {
+      set end_instance [get_cells -quiet -of_objects $end]
+      if {![llength $end_instance]} continue
+      foreach end_clock [get_pins -quiet -of_objects $end_instance -filter "is_register_clock == 1"] {
+        set end_label [get_full_name $end_clock]
+        if {[info exists on_tree($tree,$end_label)]} {
+          lappend pairs [list $label $end_label]
+        }
+      }
+    }
+  }
+  if {![llength $sinks($tree,macros)]} continue
+  set pairs [lsort -unique $pairs]
+  if {![llength $pairs]} {
+    error "clock_report: no register next to the SRAMs of the $tree tree"
+  }
+  set worst_pair ""
+  set worst_skew -1.0
+  foreach pair $pairs {
+    lassign $pair first second
+    set skew [expr {abs($arrival($second) - $arrival($first))}]
+    if {$skew > $worst_skew} {
+      set worst_skew $skew
+      set worst_pair $pair
+    }
+  }
+  lassign $worst_pair first second
+  csv_line $channel $mode $corner macro $tree worst_pair [llength $pairs] \
+    [format %.4f $arrival($first)] "" [format %.4f $arrival($second)] [format %.4f $worst_skew] \
+    "$first .. $second"
+}
+
+# --------------------------------------------------------------------------
+# Clock slew
+# --------------------------------------------------------------------------
+
+foreach tree $tree_names {
+  set pins [lsort -unique $tree_pins($tree)]
+  set worst_slew -1.0
+  set worst_pin  ""
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "clock_report: no slew at [get_full_name $pin]"
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin  [get_full_name $pin]
+    }
+  }
+  csv_line $channel $mode $corner slew $tree pins [llength $pins] "" "" [format %.4f $worst_slew] "" $worst_pin
+}
+
+close $channel
+puts "clock_report: $out_dir/clock_${mode}_$corner.csv"

@@ -1,0 +1,515 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# timing_tables.py  Hold table and clock report over corners and modes
+# ==========================================================================
+
+import argparse
+import concurrent.futures
+import csv
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+CORNERS = ["slow", "typ", "fast"]
+MODES = ["func", "shift"]
+OPENROAD = ["openroad", "-exit", "-no_init", "-no_splash"]
+
+# --------------------------------------------------------------------------
+# Limits of the specification
+# --------------------------------------------------------------------------
+
+SKEW_LIMIT = 0.6
+HOLD_BUFFER_SHARE = 8.0
+INSERTION_TARGET = {"clk_adc": 2.7, "clk_tx": 2.7, "clk_ring": 2.7, "clk_dec": 3.0}
+INSERTION_TOLERANCE = 0.10
+TREES = ["clk_adc", "clk_dec", "clk_tx", "clk_ring"]
+
+CLASS_TITLES = {
+    "crossing": "domain crossing",
+    "macro": "macro pins",
+    "scan": "scan shift",
+    "pass": "pass-through",
+    "ports": "ports",
+    "other": "other",
+    "untimed": "no timed path",
+}
+
+
+
+# Sign-off names each corner's SPEF after the kit's Liberty corner.
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+# --------------------------------------------------------------------------
+# Sessions
+# --------------------------------------------------------------------------
+
+def session_env(args, mode, corner, out):
+    env = dict(os.environ)
+    env.update(TIMING_DATABASE=args.database, TIMING_CORNER=corner, TIMING_MODE=mode,
+               TIMING_OUT=str(out), TIMING_SDC=args.sdc[mode], TIMING_PARASITICS=args.parasitics)
+    if args.signoff_parasitics:
+        env["TIMING_SPEF"] = str(Path(args.signoff_parasitics) / f"{SIGNOFF_CORNERS[corner]}.spef")
+    elif args.spef:
+        env["TIMING_SPEF"] = args.spef
+    return env
+
+
+def has_nets(spef):
+    """write_spef only warns when nothing was extracted, so the file must hold a net."""
+    if not spef.exists():
+        return False
+    with open(spef, errors="replace") as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                return True
+    return False
+
+
+def prepare_parasitics(args, out):
+    """Extracts a routed layout once; an unrouted one keeps the placement estimate."""
+    if args.parasitics == "placement":
+        return
+    if args.signoff_parasitics:
+        for corner, name in SIGNOFF_CORNERS.items():
+            if not has_nets(Path(args.signoff_parasitics) / f"{name}.spef"):
+                sys.exit(f"timing_tables: no parasitics of sign-off for {corner} in {args.signoff_parasitics}")
+        return
+    folder = Path(args.spef_dir)
+    folder.mkdir(parents=True, exist_ok=True)
+    spef = folder / (re.sub(r"[^A-Za-z0-9]+", "_", str(Path(args.database).resolve()).strip("/")) + ".spef")
+    if spef.exists() and spef.stat().st_mtime > Path(args.database).stat().st_mtime:
+        args.spef = str(spef)
+        return
+    # Written under a name of its own and renamed, so that two reports can extract at once.
+    partial = spef.with_name(f"{spef.name}.{os.getpid()}")
+    env = session_env(args, "func", "slow", out)
+    env["TIMING_EXTRACT_TO"] = str(partial)
+    log = folder / f"{spef.stem}.{os.getpid()}.log"
+    start = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(OPENROAD + ["scripts/timing_session.tcl"], env=env,
+                                stdout=handle, stderr=subprocess.STDOUT)
+    text = log.read_text()
+    if result.returncode == 0 and has_nets(partial):
+        os.replace(partial, spef)
+        args.spef = str(spef)
+        print(f"extracted parasitics in {time.time() - start:.0f} s: {spef}")
+    elif "is not routed" in text:
+        print("unrouted layout: parasitics estimated from placement")
+    else:
+        sys.exit(f"timing_tables: extraction failed, see {log}")
+
+
+def run_sessions(args, script, out):
+    """Runs one openroad session per mode and corner; returns {(mode, corner): error or None}."""
+    jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
+
+    def run(job):
+        mode, corner = job
+        log = out / "logs" / f"{script}_{mode}_{corner}.log"
+        (out / f"{script.split('_')[0]}_{mode}_{corner}.csv").unlink(missing_ok=True)
+        start = time.time()
+        with open(log, "w") as handle:
+            result = subprocess.run(OPENROAD + [f"scripts/{script}.tcl"],
+                                    env=session_env(args, mode, corner, out),
+                                    stdout=handle, stderr=subprocess.STDOUT)
+        seconds = time.time() - start
+        if result.returncode != 0:
+            lines = [line for line in log.read_text().splitlines()
+                     if re.search(r"error|Error|ERROR|Segmentation|Signal", line)]
+            reason = lines[-1] if lines else f"exit code {result.returncode}"
+            return job, f"{reason} (see {log})", seconds
+        return job, None, seconds
+
+    outcome = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for (mode, corner), error, seconds in pool.map(run, jobs):
+            outcome[(mode, corner)] = error
+            state = "failed" if error else "done"
+            print(f"{script} {mode:5s} {corner:4s} {state} in {seconds:.0f} s")
+    return outcome
+
+
+def read_rows(path):
+    with open(path, newline="") as handle:
+        return list(csv.DictReader(handle))
+
+
+def table(rows, aligns):
+    """Columns aligned: '<' left, '>' right."""
+    widths = [max(len(str(row[i])) for row in rows) for i in range(len(aligns))]
+    lines = []
+    for index, row in enumerate(rows):
+        cells = [f"{str(value):{align}{width}}" for value, align, width in zip(row, aligns, widths)]
+        lines.append("  ".join(cells).rstrip())
+        if index == 0:
+            lines.append("  ".join("-" * width for width in widths))
+    return lines
+
+
+def number(text):
+    try:
+        return float(text)
+    except (TypeError, ValueError):
+        return None
+
+
+# --------------------------------------------------------------------------
+# Hold table
+# --------------------------------------------------------------------------
+
+def hold_table(args, out):
+    outcome = run_sessions(args, "hold_table", out)
+    failures = []
+    sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
+    slack = {}
+    paths = {}
+    buffers = {}
+    cell_area = None
+
+    for mode, corner in sessions:
+        source = out / f"hold_{mode}_{corner}.csv"
+        if outcome[(mode, corner)] or not source.exists():
+            failures.append(f"{mode} {corner}: no hold report, {outcome[(mode, corner)] or 'no CSV'}")
+            continue
+        rows = read_rows(source)
+        kinds = {row["section"] for row in rows}
+        if not {"class", "worst", "area"} <= kinds:
+            failures.append(f"{mode} {corner}: the report lacks a section of {sorted({'class', 'worst', 'area'} - kinds)}")
+            continue
+        for row in rows:
+            if row["section"] == "class":
+                slack[(row["name"], mode, corner)] = number(row["value"])
+                paths[(row["name"], mode, corner)] = (row["startpoint"], row["endpoint"])
+                if row["value"] != "none" and number(row["value"]) is None:
+                    failures.append(f"{mode} {corner}: unreadable slack '{row['value']}' for {row['name']}")
+            elif row["section"] == "area":
+                cell_area = number(row["value"])
+            elif row["section"] == "buffer":
+                entry = buffers.setdefault(row["name"], {"cell": row["cell"], "area": number(row["area"]),
+                                                         "class": "untimed", "slack": None, "seen": 0})
+                entry["seen"] += 1
+                value = number(row["value"])
+                if value is not None and (entry["slack"] is None or value < entry["slack"]):
+                    entry["slack"] = value
+                    entry["class"] = row["class"]
+
+    read_sessions = len([s for s in sessions if not outcome[s] and (out / f"hold_{s[0]}_{s[1]}.csv").exists()])
+    uneven = [name for name, entry in buffers.items() if entry["seen"] != read_sessions]
+    if uneven:
+        failures.append(f"{len(uneven)} hold buffers are missing from some sessions, e.g. {uneven[0]}")
+    if cell_area is None or cell_area <= 0:
+        failures.append("no standard-cell area")
+
+    # Worst slack by class
+    lines = [f"Hold table of {args.database}", ""]
+    lines.append("1 Worst hold slack by class (ns)")
+    lines.append("")
+    lines.append("A path belongs to the first class that fits it: register paths between clk_adc and clk_dec, "
+                 "paths ending on an SRAM pin, shift-mode paths into a scan data pin (SCD), paths within the "
+                 "TX pipeline from tx_in to tx_out, other paths from an input or to an output port, and the "
+                 "rest. n/a marks a class that has no path in that mode.")
+    lines.append("")
+    classes = ["crossing", "macro", "scan", "pass", "ports", "other"]
+    header = ["Class"] + [f"{mode} {corner}" for mode, corner in sessions]
+    rows = [header]
+    csv_rows = [["class", "mode", "corner", "worst_hold_slack_ns", "startpoint", "endpoint"]]
+    for name in classes:
+        row = [CLASS_TITLES[name]]
+        for mode, corner in sessions:
+            key = (name, mode, corner)
+            if key not in slack:
+                row.append("error")
+                continue
+            value = slack[key]
+            row.append("n/a" if value is None else f"{value:.3f}")
+            csv_rows.append([name, mode, corner, "" if value is None else f"{value:.4f}", *paths[key]])
+            if value is not None and value < 0:
+                failures.append(f"{CLASS_TITLES[name]} hold slack {value:.3f} ns in {mode} at {corner}, "
+                                f"{paths[key][0]} to {paths[key][1]}")
+        rows.append(row)
+    lines += table(rows, "<" + ">" * len(sessions))
+    lines.append("")
+    lines.append("The worst path of each class, over all corners and modes, is listed below.")
+    lines.append("")
+    rows = [["Class", "Mode", "Corner", "Slack", "Startpoint", "Endpoint"]]
+    for name in classes:
+        found = [(slack[key], key) for key in slack if key[0] == name and slack[key] is not None]
+        if found:
+            value, (_, mode, corner) = min(found)
+            rows.append([CLASS_TITLES[name], mode, corner, f"{value:.3f}", *paths[(name, mode, corner)]])
+    lines += table(rows, "<<<><<")
+
+    # Hold buffers
+    lines += ["", "2 Hold buffers by class", ""]
+    lines.append("A buffer takes the class of the worst hold path through it, over both modes and all corners.")
+    lines.append("")
+    rows = [["Class", "Buffers", "Area (um2)", "Share of cells"]]
+    buffer_rows = [["buffer", "cell", "area_um2", "class", "worst_hold_slack_ns"]]
+    total_area = 0.0
+    for name in classes + ["untimed"]:
+        members = [entry for entry in buffers.values() if entry["class"] == name]
+        area = sum(entry["area"] for entry in members)
+        total_area += area
+        if members or name != "untimed":
+            share = 100.0 * area / cell_area if cell_area else float("nan")
+            rows.append([CLASS_TITLES[name], len(members), f"{area:.1f}", f"{share:.2f}%"])
+    share = 100.0 * total_area / cell_area if cell_area else float("nan")
+    rows.append(["total", len(buffers), f"{total_area:.1f}", f"{share:.2f}%"])
+    lines += table(rows, "<>>>")
+    lines.append("")
+    lines.append(f"Standard-cell area without macros and fill: {cell_area or 0:.0f} um2. "
+                 f"Limit: hold buffers under {HOLD_BUFFER_SHARE:.0f}%.")
+    if not buffers:
+        lines.append("No instance is named hold<N>, so the layout carries no hold repair.")
+    if cell_area and share >= HOLD_BUFFER_SHARE:
+        failures.append(f"hold buffers take {share:.2f}% of the standard-cell area, limit {HOLD_BUFFER_SHARE:.0f}%")
+    for name, entry in sorted(buffers.items()):
+        buffer_rows.append([name, entry["cell"], f"{entry['area']:.3f}", entry["class"],
+                            "" if entry["slack"] is None else f"{entry['slack']:.4f}"])
+
+    return finish(out, "hold_table", lines, failures, {"hold_table.csv": csv_rows, "hold_buffers.csv": buffer_rows})
+
+
+# --------------------------------------------------------------------------
+# Clock report
+# --------------------------------------------------------------------------
+
+def clock_slew_limit(paths):
+    """The SDC's clock-path max transition, or None when it sets none."""
+    limit = None
+    for path in paths:
+        text = Path(path).read_text().replace("\\\n", " ")
+        for line in text.splitlines():
+            line = line.split("#", 1)[0]
+            if re.match(r"\s*set_max_transition\b", line) and "-clock_path" in line:
+                values = [float(word) for word in line.split()[1:] if re.fullmatch(r"[0-9.]+(e-?[0-9]+)?", word)]
+                if not values:
+                    raise SystemExit(f"timing_tables: can't read the value of '{line.strip()}' in {path}")
+                limit = values[0] if limit is None else min(limit, values[0])
+    return limit
+
+
+def clock_report(args, out):
+    outcome = run_sessions(args, "clock_report", out)
+    failures = []
+    sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
+    data = {}
+    for mode, corner in sessions:
+        source = out / f"clock_{mode}_{corner}.csv"
+        if outcome[(mode, corner)] or not source.exists():
+            failures.append(f"{mode} {corner}: no clock report, {outcome[(mode, corner)] or 'no CSV'}")
+            continue
+        for row in read_rows(source):
+            data[(mode, corner, row["section"], row["name"], row["group"])] = row
+        needed = [("tree", tree, "registers") for tree in TREES] + [("slew", tree, "pins") for tree in TREES]
+        needed += [("crossing", "clk_adc_clk_dec", "worst_pair")] if mode == "func" else \
+                  [("design", "scan_clk", "registers")]
+        for section, name, group in needed:
+            if (mode, corner, section, name, group) not in data:
+                failures.append(f"{mode} {corner}: the report lacks {section} {name} {group}")
+
+    def get(mode, corner, section, name, group):
+        return data.get((mode, corner, section, name, group))
+
+    lines = [f"Clock report of {args.database}", ""]
+    csv_rows = [["section", "mode", "corner", "name", "group", "count", "min_ns", "mean_ns", "max_ns",
+                 "skew_ns", "limit_ns", "result"]]
+
+    # Arrivals and skew
+    lines.append("1 Clock arrival at register clock pins (ns)")
+    lines.append("")
+    lines.append("Arrivals are midway between the early and late arrival of the rising edge. Skew is the "
+                 "latest less the earliest arrival. The SRAM clock pins, which are brought in early on "
+                 "purpose, and the clk_dec divider are listed apart and judged in section 2.")
+    lines.append("")
+    rows = [["Mode", "Corner", "Tree", "Sinks", "Count", "Min", "Mean", "Max", "Skew", "Limit", "Result"]]
+    for mode, corner in sessions:
+        scopes = [("tree", tree) for tree in TREES] + ([("design", "scan_clk")] if mode == "shift" else [])
+        for section, name in scopes:
+            for group in ["registers", "macros", "all_sinks", "divider"]:
+                row = get(mode, corner, section, name, group)
+                if row is None:
+                    continue
+                count = int(row["count"])
+                if group in ("macros", "divider") and count == 0:
+                    continue
+                spread = number(row["spread"])
+                judged = group == "registers"
+                result = ""
+                if judged:
+                    if count == 0 or spread is None:
+                        result = "FAIL"
+                        failures.append(f"{mode} {corner}: {name} reaches no register")
+                    elif spread > SKEW_LIMIT:
+                        result = "FAIL"
+                        failures.append(f"{mode} {corner}: {name} {group} skew {spread:.3f} ns over "
+                                        f"{SKEW_LIMIT} ns ({row['where']})")
+                    else:
+                        result = "pass"
+                limit = f"{SKEW_LIMIT:.2f}" if judged else ""
+                label = name if section == "tree" else f"{name} (design)"
+                rows.append([mode, corner, label, group.replace("_", " "), count, row["min"][:6],
+                             row["mean"][:6], row["max"][:6], row["spread"][:6] if group != "divider" else "",
+                             limit, result])
+                csv_rows.append(["arrival", mode, corner, name, group, count, row["min"], row["mean"],
+                                 row["max"], row["spread"], limit, result])
+    lines += table(rows, "<<<<>>>>>><")
+
+    # SRAMs
+    lines += ["", "2 Skew between the SRAM clock pins and the registers around them (ns)", ""]
+    lines.append("Each SRAM clock pin is paired with the registers that drive its inputs and those that its "
+                 "outputs reach. The worst pair of each tree is listed.")
+    lines.append("")
+    rows = [["Mode", "Corner", "Tree", "Pairs", "Worst pair", "Limit", "Result", "Launch .. capture"]]
+    for mode, corner in sessions:
+        for tree in TREES:
+            macros = get(mode, corner, "tree", tree, "macros")
+            if macros is None or int(macros["count"]) == 0:
+                continue
+            pair = get(mode, corner, "macro", tree, "worst_pair")
+            if pair is None:
+                failures.append(f"{mode} {corner}: no SRAM pairs for {tree}")
+                continue
+            skew = number(pair["spread"])
+            result = "pass" if skew is not None and skew <= SKEW_LIMIT else "FAIL"
+            if result == "FAIL":
+                failures.append(f"{mode} {corner}: SRAM skew {pair['spread']} ns on {tree} at {pair['where']}")
+            rows.append([mode, corner, tree, pair["count"], pair["spread"][:6], f"{SKEW_LIMIT:.2f}", result,
+                         pair["where"]])
+            csv_rows.append(["macro", mode, corner, tree, "worst_pair", pair["count"], "", "", "",
+                             pair["spread"], f"{SKEW_LIMIT:.2f}", result])
+    lines += table(rows, "<<<>>><<")
+
+    # Crossings
+    lines += ["", "3 Skew between clk_adc and clk_dec at the crossing registers (ns)", ""]
+    lines.append("The skew of a pair is the difference of the arrivals at its launch and capture registers; "
+                 "the worst pair is listed, with the spread over every crossing register.")
+    lines.append("")
+    rows = [["Mode", "Corner", "Pairs", "Registers", "Spread", "Worst pair", "Limit", "Result", "Launch .. capture"]]
+    for corner in CORNERS:
+        pair = get("func", corner, "crossing", "clk_adc_clk_dec", "worst_pair")
+        union = get("func", corner, "crossing", "clk_adc_clk_dec", "registers")
+        if pair is None or union is None:
+            continue
+        skew = number(pair["spread"])
+        result = "pass" if skew is not None and skew <= SKEW_LIMIT else "FAIL"
+        if result == "FAIL":
+            failures.append(f"func {corner}: clk_adc to clk_dec skew {pair['spread']} ns at {pair['where']}")
+        rows.append(["func", corner, pair["count"], union["count"], union["spread"][:6], pair["spread"][:6],
+                     f"{SKEW_LIMIT:.2f}", result, pair["where"]])
+        csv_rows.append(["crossing", "func", corner, "clk_adc_clk_dec", "worst_pair", pair["count"], "", "", "",
+                         pair["spread"], f"{SKEW_LIMIT:.2f}", result])
+    lines += table(rows, "<<>>>><<<")
+
+    # Insertion delay
+    lines += ["", "4 Insertion delay at the slow corner, function mode (ns)", ""]
+    lines.append("Insertion is the mean arrival at the clock's registers from its own port; clk_dec and "
+                 "bb_clk count from the clk_adc port, bb_clk at its port.")
+    lines.append("")
+    rows = [["Clock", "Insertion", "Target", "Window", "Result"]]
+    for tree in TREES:
+        row = get("func", "slow", "tree", tree, "registers")
+        mean = number(row["mean"]) if row else None
+        target = INSERTION_TARGET[tree]
+        low, high = target * (1 - INSERTION_TOLERANCE), target * (1 + INSERTION_TOLERANCE)
+        result = "pass" if mean is not None and low <= mean <= high else "FAIL"
+        if result == "FAIL":
+            failures.append(f"{tree} insertion {mean if mean is None else f'{mean:.3f}'} ns outside "
+                            f"{low:.2f} to {high:.2f} ns")
+        rows.append([tree, "none" if mean is None else f"{mean:.3f}", f"{target:.2f}", f"{low:.2f} to {high:.2f}",
+                     result])
+        csv_rows.append(["insertion", "func", "slow", tree, "registers", row["count"] if row else 0, "",
+                         "" if mean is None else f"{mean:.4f}", "", "", f"{target:.2f}", result])
+    port = get("func", "slow", "port", "bb_clk", "port")
+    if port is None:
+        failures.append("func slow: no arrival at the bb_clk port")
+    else:
+        rows.append(["bb_clk", port["mean"][:5], "", "", "no target"])
+        csv_rows.append(["insertion", "func", "slow", "bb_clk", "port", 1, "", port["mean"], "", "", "", ""])
+    lines += table(rows, "<>><<")
+
+    # Clock slew
+    lines += ["", "5 Clock slew (ns)", ""]
+    limits = {mode: clock_slew_limit([args.sdc[mode]]) for mode in MODES}
+    for mode in MODES:
+        if limits[mode] is None:
+            lines.append(f"The {mode} SDC sets no clock slew limit (set_max_transition -clock_path), so none "
+                         "is judged there. The worst slew on its tree pins is shown for information.")
+        else:
+            lines.append(f"The {mode} SDC limits the clock slew to {limits[mode]} ns, checked at every pin "
+                         "of every tree.")
+    lines.append("")
+    rows = [["Mode", "Corner", "Tree", "Pins", "Worst", "Limit", "Result", "Pin"]]
+    for mode, corner in sessions:
+        limit = limits[mode]
+        for tree in TREES:
+            row = get(mode, corner, "slew", tree, "pins")
+            if row is None:
+                continue
+            worst = number(row["max"])
+            result = ""
+            if limit is not None:
+                result = "pass" if worst is not None and worst <= limit else "FAIL"
+                if result == "FAIL":
+                    failures.append(f"{mode} {corner}: {tree} clock slew {row['max']} ns over {limit} ns at "
+                                    f"{row['where']}")
+            rows.append([mode, corner, tree, row["count"], row["max"][:6], "" if limit is None else limit,
+                         result, row["where"]])
+            csv_rows.append(["slew", mode, corner, tree, "pins", row["count"], "", "", row["max"], "",
+                             "" if limit is None else limit, result])
+    lines += table(rows, "<<<>>><<")
+
+    return finish(out, "clock_report", lines, failures, {"clock_report.csv": csv_rows})
+
+
+# --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+
+def finish(out, name, lines, failures, tables):
+    lines += ["", "Result", ""]
+    if failures:
+        lines += [f"FAIL  {failure}" for failure in failures]
+        lines.append(f"{name}: FAIL, {len(failures)} failures")
+    else:
+        lines.append(f"{name}: PASS")
+    (out / f"{name}.txt").write_text("\n".join(lines) + "\n")
+    for file_name, rows in tables.items():
+        with open(out / file_name, "w", newline="") as handle:
+            csv.writer(handle).writerows(rows)
+    print("\n".join(lines))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold table and clock report over corners and modes")
+    parser.add_argument("report", choices=["hold", "clock"])
+    parser.add_argument("--database", default="build/flow/final.odb")
+    parser.add_argument("--out", default="build/timing")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--parasitics", choices=["auto", "placement"], default="auto")
+    parser.add_argument("--spef-dir", default="build/timing/parasitics")
+    parser.add_argument("--signoff-parasitics", default="",
+                        help="sign-off's parasitics folder, one SPEF per corner (max RC slow, min RC fast)")
+    parser.add_argument("--sdc-func", default="sdc/ddc_func.sdc")
+    parser.add_argument("--sdc-shift", default="sdc/ddc_shift.sdc")
+    args = parser.parse_args()
+    args.sdc = {"func": args.sdc_func, "shift": args.sdc_shift}
+    args.spef = None
+
+    if not Path(args.database).exists():
+        sys.exit(f"timing_tables: no database {args.database}")
+    out = Path(args.out)
+    (out / "logs").mkdir(parents=True, exist_ok=True)
+    start = time.time()
+    prepare_parasitics(args, out)
+    status = hold_table(args, out) if args.report == "hold" else clock_report(args, out)
+    print(f"{args.report}: {time.time() - start:.0f} s in all, report in {out}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
