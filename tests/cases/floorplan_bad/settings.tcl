@@ -104,6 +104,70 @@ set place_density 0.62
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # --------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------
+
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+set cts_cluster_diameter 50
+set cts_buffer_distance  200
+
+# The macro branches get this share of the delay that would match them to
+# the registers, so that the SRAM clock pins arrive about 0.3 ns early.
+set cts_macro_balance 0.8
+
+# Root multiplexers; the divider hangs on the clk_adc root
+set clock_mux(clk_adc)  u_clk_adc_mux.u_mux
+set clock_mux(clk_dec)  u_clk_dec_mux.u_mux
+set clock_mux(clk_ring) u_clk_ring_mux.u_mux
+set clock_mux(clk_tx)   u_clk_tx_mux.u_mux
+set divider_prefix      u_clk_div2.
+
+# The tree builder's name for the first buffer of a register tree
+set register_root_pattern clkbuf_regs_*
+
+# Insertion targets at the slow corner, from each clock's port; clk_dec
+# counts from the clk_adc port. clk_adc is padded behind the divider tap, on
+# its register tree alone, so that clk_dec and the SRAM clock pins come
+# earlier.
+set insertion_target(clk_adc)  2.7
+set insertion_target(clk_dec)  3.0
+set insertion_target(clk_ring) 2.7
+set insertion_target(clk_tx)   2.7
+
+# Lead of the SRAM clock pins over the clk_adc registers' mean arrival. The
+# registers spread over about 0.45 ns and the SRAM pins over 0.25 ns, so a
+# lead of 0.2 ns keeps the domain within its 0.6 ns skew.
+set macro_lead 0.2
+
+set divider_side_buffer sg13g2_buf_2
+
+# Delay cells for the root pads, coarse to fine, with their delay at the
+# slow corner as first guess, and the gap left
+set pad_cells     {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_2 0.30 sg13g2_buf_16 0.10}
+set pad_tolerance 0.05
+
+# Hold repair margin at both corners
+set hold_margin 0.03
+
+# Largest fanout of a clock buffer, the kit's limit
+set clock_fanout 8
+
+# Delay cell for bb_clk's hold in shift
+set bb_clock_pad sg13g2_dlygate4sd1_1
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     10
+set antenna_rounds     3
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set droute_iterations  64
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 
