@@ -107,17 +107,30 @@ while {[check_antennas] && $round < $antenna_rounds} {
 }
 check_antennas -report_file $report_dir/eco_antenna.rpt
 
-# No net with two or more pins may be left without wires.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    incr unrouted
+# No net with two or more pins may be left without wires. A net that the
+# router passed over gets one more global and detailed route.
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
   }
+  return $names
 }
-puts $report "$unrouted nets without wires"
-if {$unrouted} {
-  error "eco_shift: $unrouted nets without wires"
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+  puts $report "nets without wires after the detailed route: $unrouted"
+  global_route -congestion_iterations 100
+  detailed_route -droute_end_iter $droute_iterations -verbose 1
+  set unrouted [unrouted_nets]
+}
+puts $report "[llength $unrouted] nets without wires"
+if {[llength $unrouted]} {
+  close $report
+  write_db $build_dir/eco_unrouted.odb
+  error "eco_shift: nets without wires: $unrouted"
 }
 
 filler_placement $fill_cells
