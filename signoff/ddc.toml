@@ -2,7 +2,7 @@
 # ddc.toml  Sign-off configuration of the ddc block
 # ==============================================================================
 
-include = ["signoff/ddc.limits.toml", "signoff/ddc.power.toml", "signoff/ddc.coverage.toml"]
+include = ["signoff/ddc.limits.toml", "signoff/ddc.power.toml", "signoff/ddc.coverage.toml", "signoff/ddc.crossings.toml"]
 design  = "design.json"
 patience = 4
 
