@@ -83,11 +83,11 @@ $(FLOW)/eco_signoff/report.json: $(FLOW)/antenna.odb sdc/ddc_func.sdc sdc/ddc_sh
 	  > $(LOGS)/eco_signoff.log 2>&1 || true
 	test -f $@
 
-$(FLOW)/eco_func.odb: $(FLOW)/antenna.odb $(FLOW)/eco_signoff/report.json flow/eco.tcl flow/clock_pads.tcl \
+$(FLOW)/eco_func.odb: $(FLOW)/antenna.odb $(FLOW)/eco_signoff/report.json flow/eco.tcl flow/eco_nets.tcl flow/clock_pads.tcl \
                       flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
 	$(call run,$(OPENROAD) flow/eco.tcl,eco)
 
-$(FLOW)/eco.odb: $(FLOW)/eco_func.odb flow/eco_shift.tcl flow/reports.tcl sdc/ddc_shift.sdc $(SETTINGS)
+$(FLOW)/eco.odb: $(FLOW)/eco_func.odb flow/eco_shift.tcl flow/eco_nets.tcl flow/reports.tcl sdc/ddc_shift.sdc $(SETTINGS)
 	$(call run,$(OPENROAD) flow/eco_shift.tcl,eco_shift)
 
 $(FLOW)/final.odb: $(FLOW)/eco.odb flow/finish.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)

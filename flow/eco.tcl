@@ -6,6 +6,7 @@ source flow/kit.tcl
 source flow/settings.tcl
 source flow/reports.tcl
 source flow/clock_pads.tcl
+source flow/eco_nets.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/antenna.odb
@@ -29,13 +30,15 @@ puts $report "before the ECO"
 report_slack_summary $report
 report_hold_summary $report
 
-# Every cell's place and master before the ECO, so that the routing step can
-# find the nets of new, moved and resized cells
-set places [open $build_dir/eco_places.txt w]
-foreach inst [$block getInsts] {
-  puts $places "[$inst getName] [$inst getLocation] [[$inst getMaster] getName]"
+# Every net's pins before the ECO, so that the routing step can find each
+# net whose pins changed in any way
+set signatures [open $build_dir/eco_nets.txt w]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    puts $signatures [list [$net getName] [net_signature $net]]
+  }
 }
-close $places
+close $signatures
 
 remove_fillers
 

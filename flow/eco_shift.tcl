@@ -6,6 +6,7 @@ source flow/kit.tcl
 source flow/settings.tcl
 source flow/reports.tcl
 source flow/clock_pads.tcl
+source flow/eco_nets.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/eco_func.odb
@@ -51,6 +52,10 @@ puts $report [format "bb_clk: %d delay cells, hold slack %.3f ns" $count \
 # --------------------------------------------------------------------------
 
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold cells are weak, and some drive long wires into the SRAM pins, whose
+# slew limit is 0.6 ns at the slow corner: the nets are buffered again.
+repair_design
 detailed_placement
 puts $report "shift, after its repair"
 report_hold_summary $report
@@ -59,26 +64,22 @@ report_hold_summary $report
 # Routing
 # --------------------------------------------------------------------------
 
-# Every net of a cell that either ECO session added, moved or resized loses
-# its wires, since a resized cell's pins no longer meet them. The guides are
-# then made again for the whole block, and the detailed router keeps the
-# clean wires and routes the rest; the incremental global router left the
-# nets of new hold buffers without guides.
-set places [open $build_dir/eco_places.txt]
-while {[gets $places line] >= 0} {
-  set before([lindex $line 0]) [lrange $line 1 3]
+# Every net whose pins changed in either ECO session (a new, moved,
+# resized or flipped cell, or a pin moved to another net) loses its wires.
+# The guides are then made again for the whole block, and the detailed
+# router keeps the clean wires and routes the rest; the incremental global
+# router left the nets of new hold buffers without guides.
+set signatures [open $build_dir/eco_nets.txt]
+while {[gets $signatures line] >= 0} {
+  set before([lindex $line 0]) [lindex $line 1]
 }
-close $places
+close $signatures
 set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now  [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[info exists before($name)] && $before($name) eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists before($name)] || $before($name) ne [net_signature $net]} {
+    dict set changed $name $net
   }
 }
 foreach net [dict values $changed] {

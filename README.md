@@ -11,29 +11,44 @@ register stages and a node of the chip's configuration ring. The block is
 hardened once in IHP SG13G2 as the flat level `ddc` and placed twice on the
 chip.
 
-![Placed layout](runs/r02_place.png)
+![Routed layout](runs/r07_final.png)
 
 ## Status
 
 The RTL, the reference model and the self-checking testbench are complete at
-full size (NUM_PAIRS = 3, eight SRAM macros), and every testbench run passes
-under `signoff`. The flow reaches detailed placement. Clock trees, routing,
-GDS and the full sign-off run are not done yet, so the block is **not signed
-off**. The table below gives the targets against what has been measured, with
-the run that measured each figure (runs/README.rst).
+full size (NUM_PAIRS = 3, eight SRAM macros). The flow runs from synthesis to
+GDS: scan, clock trees, routing, antenna repair, an ECO on the routed
+database, fill and KLayout streaming. The RTL is frozen at commit 3a31dcf
+(see runs/README.rst, r07). The first full sign-off run (r07) ended SIGNOFF
+FAIL, and every item that failed is listed in signoff/pending with its
+figure, so the block is **not signed off**. The block is flat, so its flat
+timing is its own timing.
+
+The table below gives the targets against what has been measured, with the
+run that measured each figure (runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | r03, commit 442a3c3 |
-| Testbench runs | all pass | 11 of 11 | r03, commit 442a3c3 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass, 5 survivors listed | r03, commit 442a3c3 |
-| Cells (synthesized, buffers aside) | 93,000 (1.5 x 62,000); plan about 31,000 | 75,193 | r02, commit 442a3c3 |
-| Starting utilization | 52% | 52% at floorplan, 53.8% placed | r02, commit 442a3c3 |
-| Outline | 1.5:1, wider than tall | core 2,183 x 1,455 um (1.50:1) | r02, commit 442a3c3 |
-| clk_adc setup slack, placed, slow corner | -0.35 ns or better at this stage | -0.010 ns | r02, commit 442a3c3 |
-| Other clocks, placed, slow corner | not negative | +2.20 ns or more | r02, commit 442a3c3 |
-| Setup and hold at all corners, both modes | met after routing | not run | |
-| Skew, insertion delay, IR drop, DRC, LVS | specification | not run | |
+| Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | r07 |
+| Testbench runs, RTL | all pass | 12 of 12 | r07 |
+| Testbench runs, synthesized netlist | all pass from four starts | 48 of 48 | r07 |
+| Testbench runs, final netlist | all pass from four starts | 37 of 48 (one start fails) | r07 |
+| Coverage, lines and branches | 90% | 100% and 100%, one exclusion | r07 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass, 3 survivors listed | r07 |
+| Equivalence, RTL to netlists | equal | pass | r07 |
+| Cells (synthesized, buffers aside) | 93,000 (1.5 x 62,000); plan about 31,000 | 75,193 | r02 |
+| Starting utilization | 52% | 52% at floorplan, 57.2% routed | r02, r07 |
+| Outline | 1.5:1, wider than tall | core 2,183 x 1,455 um (1.50:1) | r07 |
+| Setup, func, slow corner | met | -0.055 ns, 5 endpoints | r07 |
+| Hold, func and shift, three corners | met | -0.035 to -0.059 ns, 1 to 17 endpoints | r07 |
+| Hold buffers | under 8% of cell area | 947 cells, 15,464 um2, 1.2% | r07 |
+| Skew within each domain and mode | 0.6 ns | see the clock report in r07 | r07 |
+| Insertion, slow corner | 2.7 ns; clk_dec 3.0 ns | clk_adc 2.75, clk_dec 3.04, clk_ring 2.69, clk_tx 2.79 ns | r07 (ECO) |
+| Static IR drop | 3% per rail | pass | r07 |
+| Routing, LVS | clean | 7 nets open, LVS clean otherwise | r07 |
+| Signal layers, TopMetal2, TM2.bR | Metal1 to Metal5; none | pass | r07 |
+| Scan shift, eight chains, resets high and low | pass | pass | r07 |
+| Four-state reset simulation | no unknown control output | pass | r07 |
 
 ## Using the repository
 
@@ -43,10 +58,18 @@ and Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants under signoff, the model's self-checks, the flow through global placement with its checks, and `signoff run --early` |
-| `make place` | synthesis, floorplan, power grid, placement into build/flow |
+| `make ci` | the test command: lock, design, bench, mutants and coverage under signoff, the model's self-checks, the bench's bad-RTL runs, the four-state run, the flow through global placement with its checks, and `signoff run --early` |
+| `make gds` | every stage from synthesis to build/flow/final.gds |
+| `make signoff` | everything to GDS, then `signoff run signoff/ddc.toml` and the project's own checks: scan shift, four-state reset run, hold table, clock report, floorplan, routing layers, GDS, drop sources, each with its bad-input test |
+| `make views` | the hand-off views: abstract LEF, netlists, SDCs, SPEF and Liberty per corner |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases |
 | `signoff run signoff/ddc.toml` | the full sign-off run |
+
+Where the sign-off command measures a target, its result stands. The
+project's own scripts cover what it does not measure: the scan shift
+through every chain, the four-state reset run, the hold table by class,
+skew and insertion per tree and mode, utilization, outline, pin edges,
+macro orientation, routing layers and the absence of TopMetal2.
 
 ## Documents
 
