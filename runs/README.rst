@@ -7,9 +7,8 @@ Rainbowfish-DDC runs
 
 Each run that decided something is listed below. Timing is at the slow
 corner (1.08 V, 125 C) with scan flip-flops, 5% derate and the limits'
-uncertainty, with ideal clocks and placement parasitics. Hold is repaired
-after the clock tree, so no hold figure is given before it. Routing
-overflow and DRC are not reached yet.
+uncertainty, with ideal clocks and placement parasitics up to r02. Hold is
+repaired after the clock tree, so no hold figure is given before it.
 
 ======  ========================  ================  ==========  ===========  ==========  =============  ========  =========  ===========================
 Run     Stage reached             Commit            WNS (ns)    TNS (ns)     Hold (ns)   Overflow       DRC       Util.      Cells placed, cell area
@@ -17,7 +16,16 @@ Run     Stage reached             Commit            WNS (ns)    TNS (ns)     Hol
 r01     detailed placement        RTL 75c89f7       -0.621      n/a          not judged  not routed     n/a       53.7%      89,799, 1,227,532 um2
 r02     detailed placement        442a3c3           -0.010      -0.014       not judged  not routed     n/a       53.8%      89,780, 1,223,472 um2
 r03     signoff lock to mutants   442a3c3           n/a         n/a          n/a         n/a            n/a       n/a        bench 11 of 11, mutants pass
+r04     signoff with coverage     e91afa8           n/a         n/a          n/a         n/a            n/a       n/a        bench 12 of 12, 100% lines
+r05     clock tree, repair        fb109ef           +0.046 est  0            +0.020 est  not routed     n/a       57.0%      92,775, 1,324,481 um2
+r06     detailed route            fb109ef           see r07     see r07      see r07     0              0         57.1%      93,000, 1,325,706 um2
+r07     ECO, full sign-off        d6ccbfe           -0.055      -0.199       -0.059      0              0         57.2%      93,395, 1,330,576 um2
+r08     ECO again, full sign-off  04164f0           -0.079      -0.230       -0.063      0              0         57.2%      see r08
 ======  ========================  ================  ==========  ===========  ==========  =============  ========  =========  ===========================
+
+From r05 on, timing is with propagated clocks; "est" marks placement
+estimates, and r07 figures are sign-off's, with its extraction, at the
+worst corner and mode. Hold is the worst over three corners and both modes.
 
 2 Run records
 =============
@@ -240,3 +248,182 @@ The first detailed route stopped at once because ``-bottom_routing_layer``
 is no longer accepted (DRT-0509). The layers now come from
 ``set_routing_layers``, and detailed routing is a stage of its own that
 makes the guides again from the saved global-route stage.
+
+2.7 r07, ECO on the routed block and the first full sign-off run
+----------------------------------------------------------------
+
+Sign-off's timing of the routed block before any ECO (``--only timing`` on
+the antenna stage's database) showed what the placement estimates had hidden:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -0.24283 ns, coef_capture[1][29] to u_mac_pair1.product_q[65]; 43 endpoints
+   fail hold/func/fast_1p32V_m40C: -0.041186 ns, u_dline_q0.write_data[8] to u_dline_q0.u_mem/A_DIN[8]; 13 endpoints
+   fail output_hold/shift/slow_1p08V_125C: -0.61656 ns, scan_clk to bb_clk
+   fail hold/shift/fast_1p32V_m40C: -0.15142 ns, tx_in[88] to tx_stage1_data[88]; 230 endpoints
+   fail slew/func/slow_1p08V_125C: 43 pins over; worst u_coef_bank1.u_mem/A_DIN[15] 1.408 ns (at most 0.5952)
+   fail fanout/func/slow_1p08V_125C: clkbuf_0_u_dc_loop.clk_prepare/X 16 (at most 8), clkbuf_1_0_0_clk_tx_root/X 16
+
+The clock wires, read with sign-off's extraction, are faster than the
+placement estimate: clk_adc had a mean of 2.570 ns and clk_dec 2.632 ns at
+the slow corner, against 2.976 and 3.174 ns estimated. Shift-mode hold had
+never been repaired, and bb_clk, which carries scan_clk in shift from the
+clk_dec tree's upper levels, reached its pin 0.6 to 0.9 ns before the
+registers' mean arrival that its hold counts from.
+
+The ECO (``flow/eco.tcl`` in func, ``flow/eco_shift.tcl`` in shift) reads
+sign-off's SPEF for each corner. In func it padded the trees (clk_adc 2.751,
+clk_dec 3.035, clk_ring 2.693, clk_tx 2.787 ns), padded the SRAM clock tree
+to a 0.2 ns lead (SRAM pins 2.365 to 2.605 ns against registers 2.577 to
+3.031 ns), split the three clock buffers that drove 16 sinks, and ran
+repair_design, setup repair and hold repair. In shift it put six delay cells
+ahead of bb_clk's output buffer (hold slack -0.866 to +0.039 ns) and
+repaired hold, with 150 more hold buffers, 947 in all (15,464 um2, 1.2% of
+the cell area). The changed nets were then routed again.
+
+The full run (``signoff run signoff/ddc.toml --record``, flow at commit
+d6ccbfe, RTL at 3a31dcf) gave the results below.
+
+::
+
+   PASS  lock, design, bench (18 of 18), placement, structure, size, antenna, grid
+   FAIL  parasitics   7 of 92897 loaded nets have no or partial parasitics (unrouted or open?)
+   FAIL  crossings    771 crossings with no [[crossing]] entry
+   FAIL  electrical   slew/func/slow_1p08V_125C: 43 pins over; worst u_coef_bank1.u_mem/A_BM[23] 1.526 ns (at most 0.5952)
+                      capacitance/func/slow_1p08V_125C: u_coef_bank1.u_mem/A_DOUT[0] 87.68 fF (at most 64)
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.055455 ns, product_tag[1] to acc_q[114]; 5 endpoints
+                      hold/func/fast_1p32V_m40C: -0.038842 ns, coef_write_lanes[1] to u_coef_bank0.u_mem/A_BM[16]; 1 endpoint
+                      hold/shift/fast_1p32V_m40C: -0.059422 ns, tx_in[86] to tx_stage1_data[86]; 17 endpoints
+   PASS  macros, coverage, equiv, mutants, constrained, exceptions, sdc, power, rtl, ir
+   FAIL  clocks       slew/func/typ_1p20V_25C: 216.23 ps (at most 150), u_halfband.booth_one[9]/CLK; 1 of 7447 pins
+   FAIL  gatesim      final/test=workload: fails from seed1: corrupted or extra output 0; 11 runs alike
+   FAIL  routing      opens: 7 of 92898 signal nets open
+   FAIL  lvs          opens: 7 opens, the same nets
+
+Four causes account for most of it.
+
+- The 7 opens (routing, lvs, parasitics) are nets whose pins changed
+  connection in the ECO with no cell moved or resized. The ECO compared
+  cells, so their old wires stayed. The ECO now compares each net's pins
+  with their cells' masters, places and orientations (commit 04164f0).
+- The SRAM input slew comes from hold cells, which are weak, placed at the
+  drivers and driving long wires into the bank pins. repair_design now runs
+  after the last hold repair.
+- The crossings were not listed for the check. ``signoff/ddc.crossings.toml``
+  names the synchronizers, the three resets and the held words, and
+  ``--only crossings`` then passed 9 of 9 on the same layout.
+- The final netlist fails every functional run from one of its four start
+  states (seed 1): the first bb_valid cycle carries a value that no output
+  should have, and the 9,795 outputs after it all match. The synthesized
+  netlist passes from all four starts, and equivalence passes. The start
+  state that causes it is not found yet; a register without reset that
+  reaches bb_valid or the output word in the first cycles after reset is
+  the first suspect.
+
+The remaining setup miss (-0.055 ns, channel filter accumulator) and the
+hold misses of 35 to 59 ps are within what a second ECO round repairs; the
+clock-pin slew at the typical corner is one leaf net in the half-band.
+
+Not measured in r07: the hold table and the clock report, which refuse a
+layout with unannotated nets and so failed on the opens; the scan shift run
+passed on its netlist (271 s, five reset cases).
+
+2.8 r08, the ECO mended and a second full run
+---------------------------------------------
+
+The ECO was run again from the antenna stage with the fixes of r07 (flow at
+commit 04164f0, crossings at 8e84cdc): each net whose pin signature changed
+was routed again (1,333 nets, against 23,375 nets of changed cells before),
+and repair_design ran after the shift hold repair. The same full run
+(``signoff run signoff/ddc.toml``, on this layout) gave the results below.
+
+::
+
+   PASS  lock, design, bench, placement, structure, size, grid, antenna, coverage, parasitics
+   PASS  crossings (9 of 9), equiv, mutants, constrained, exceptions, gatesim (24 of 24), sdc
+   PASS  power, routing (6 of 6), rtl, ir, lvs (11 of 11)
+   FAIL  electrical   slew: 40 pins over; worst u_coef_bank1.u_mem/A_BM[23] 1.558 ns (at most 0.5952)
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.078632 ns, u_mac_pair0.product_first to acc_q[78]; 7 endpoints
+                      hold/func/slow_1p08V_125C: -0.063103 ns, coef_write_lanes[1] to u_coef_bank0.u_mem/A_BM[16]; 1 endpoint
+                      hold/shift/fast_1p32V_m40C: -0.037887 ns, tx_in[95] to tx_stage1_data[95]; 12 endpoints
+   FAIL  clocks       slew/func/typ_1p20V_25C: 228.81 ps (at most 150), u_halfband.booth_one[9]/CLK; 1 of 7447 pins
+
+The opens and the parasitics misses are gone, LVS is clean, and the final
+netlist now passes every run from all four starts. The r07 failure from one
+start did not recur, but its cause was not found, so it stays a weakness
+(section 4).
+
+The SRAM pin slew is a placement fault, not a repair one. The forty pins are
+bank 1's inputs, which face south, and their drivers (buf_1 cells that
+repair_design added) sit north of the bank pair, at y = 877 to 888 um
+against the bank at y = 618 um. The routed nets go round both banks, which
+the placement estimate that repair_design uses does not see. Bank 1's write
+registers need a place south of the banks.
+
+The project's own scripts on this layout, with sign-off's parasitics, are
+listed below (excerpts in r08_hold_table.txt and r08_clock_report.txt).
+
+==========================  ======  ==================================================================
+Script                      Result  Figures
+==========================  ======  ==================================================================
+clock report                FAIL    func skew 0.43 (clk_adc), 0.35 (clk_dec), 0.02 (clk_tx), 0.20 ns
+                                    (clk_ring) at slow; insertion 2.659, 2.887, 2.594, 2.553 ns; shift
+                                    over all registers 0.837 ns at slow, against 0.6 ns
+hold table                  FAIL    macro pins -0.063 ns (func, slow); shift at fast -0.038 ns; 947 hold
+                                    buffers, 15,464 um2, 1.16% of the cell area
+clk_adc to clk_dec skew     pass    0.374 ns at slow over 913 crossing pairs
+SRAM pins to neighbours     pass    0.466 ns at slow
+routing layers, TopMetal2   pass    no shape above Metal5 on signal nets, none on TopMetal2
+GDS                         pass    0 TopMetal2 shapes, 0 TM2.bR places, outline equals the die
+floorplan                   pass    outline, utilization, pin edges, macro orientation, chains
+drop sources                pass    392 VDD and 435 VSS points match the layout
+four-state reset run        pass    four runs, both divider phases
+==========================  ======  ==================================================================
+
+The shift skew comes from the shift pads, which were set on placement
+estimates at the tree stage and not renewed in the ECO: in shift at slow
+clk_dec arrives at a mean of 3.00 ns, clk_adc at 3.35 ns and clk_tx at
+3.65 ns.
+
+What to try next, in this order: place bank 1's write registers south of
+the banks; renew the shift pads in the ECO's shift session; a second ECO
+round for the last setup (79 ps) and hold (63 ps) misses; split the one
+clock leaf over 150 ps. The congestion map is the global router's table in
+r06; no picture of it was made.
+
+3 RTL freeze
+============
+
+The RTL is frozen at commit 3a31dcf, the last commit that changed rtl/.
+None of the runs r04 to r07 called for an RTL change: setup misses after
+the ECO are 55 ps in the channel filter's accumulator, which layout
+repair reaches, and coverage and mutants passed without one. The gate-level
+failure from one start state (r07) is the open item that may still call
+for one, if its cause is a register that lacks a reset. After the freeze an
+RTL change needs a reason from a report, a review finding or a failing
+test, and is recorded here with that reason.
+
+4 Known weaknesses
+==================
+
+The weaknesses known at this point are listed below.
+
+- The r07 final netlist failed every functional run from one of four start
+  states with one extra output in the first bb_valid cycle; r08's netlist
+  passes from all four. The cause was not found, so a start state that
+  exposes it may still exist.
+- The insertion pads and the shift pads are set by mean arrival, with
+  coarse delay cells (0.05 ns tolerance, up to one cell over).
+- The flow's own reports after routing (final_summary.txt) extract with one
+  nominal corner in a two-corner session; only sign-off's figures and the
+  scripts that read its parasitics are quoted here.
+- The ECO reads sign-off's SPEF of the layout before it, so nets that it
+  creates are timed without wires until the next extraction.
+- Shift-mode hold is repaired in the ECO only; the tree-stage repair sees
+  only the functional mode.
+- The fast SRAM views are at -55 C and are estimates for the -40 C corner.
+- Port valid registers clear from a reset synchronized on assertion, which
+  leaves the one-cycle window of specification section 4.3.
+- Three mutants survive (r04), two of them by the specification's freedom.
+- The Liberty views have no arcs for the bb interface (doc/interface.rst,
+  section 6).

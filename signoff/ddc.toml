@@ -9,11 +9,12 @@ patience = 4
 # The ECO stage times the routed database before it by -D layout=...
 [vars]
 layout = "build/flow/final.odb"
+stream = "build/flow/final.gds"
 
 [files]
 synth = "build/flow/synth.v"
 odb   = "$layout"
-gds   = "build/flow/final.gds"
+gds   = "$stream"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -11,7 +11,7 @@ register stages and a node of the chip's configuration ring. The block is
 hardened once in IHP SG13G2 as the flat level `ddc` and placed twice on the
 chip.
 
-![Routed layout](runs/r07_final.png)
+![Routed layout](runs/r08_final.png)
 
 ## Status
 
@@ -19,36 +19,41 @@ The RTL, the reference model and the self-checking testbench are complete at
 full size (NUM_PAIRS = 3, eight SRAM macros). The flow runs from synthesis to
 GDS: scan, clock trees, routing, antenna repair, an ECO on the routed
 database, fill and KLayout streaming. The RTL is frozen at commit 3a31dcf
-(see runs/README.rst, r07). The first full sign-off run (r07) ended SIGNOFF
-FAIL, and every item that failed is listed in signoff/pending with its
-figure, so the block is **not signed off**. The block is flat, so its flat
-timing is its own timing.
+(runs/README.rst, section 3). The latest full sign-off run (r08) ended
+SIGNOFF FAIL on setup (-79 ps), hold (-63 ps), SRAM input slew and one
+clock pin's slew, and every failing item is listed in signoff/pending with
+its figure, so the block is **not signed off**. runs/signoff.csv holds the
+figures of the first full run (r07). The block is flat, so its flat timing
+is its own timing.
 
 The table below gives the targets against what has been measured, with the
 run that measured each figure (runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | r07 |
-| Testbench runs, RTL | all pass | 12 of 12 | r07 |
-| Testbench runs, synthesized netlist | all pass from four starts | 48 of 48 | r07 |
-| Testbench runs, final netlist | all pass from four starts | 37 of 48 (one start fails) | r07 |
-| Coverage, lines and branches | 90% | 100% and 100%, one exclusion | r07 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass, 3 survivors listed | r07 |
-| Equivalence, RTL to netlists | equal | pass | r07 |
+| Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | r08 |
+| Testbench runs, RTL | all pass | 12 of 12 | r08 |
+| Testbench runs, synthesized and final netlists | all pass from four starts | 24 of 24 | r08 |
+| Coverage, lines and branches | 90% | 100% and 100%, one exclusion | r08 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass, 3 survivors listed | r08 |
+| Equivalence, crossings | pass | pass | r08 |
 | Cells (synthesized, buffers aside) | 93,000 (1.5 x 62,000); plan about 31,000 | 75,193 | r02 |
-| Starting utilization | 52% | 52% at floorplan, 57.2% routed | r02, r07 |
-| Outline | 1.5:1, wider than tall | core 2,183 x 1,455 um (1.50:1) | r07 |
-| Setup, func, slow corner | met | -0.055 ns, 5 endpoints | r07 |
-| Hold, func and shift, three corners | met | -0.035 to -0.059 ns, 1 to 17 endpoints | r07 |
-| Hold buffers | under 8% of cell area | 947 cells, 15,464 um2, 1.2% | r07 |
-| Skew within each domain and mode | 0.6 ns | see the clock report in r07 | r07 |
-| Insertion, slow corner | 2.7 ns; clk_dec 3.0 ns | clk_adc 2.75, clk_dec 3.04, clk_ring 2.69, clk_tx 2.79 ns | r07 (ECO) |
-| Static IR drop | 3% per rail | pass | r07 |
-| Routing, LVS | clean | 7 nets open, LVS clean otherwise | r07 |
-| Signal layers, TopMetal2, TM2.bR | Metal1 to Metal5; none | pass | r07 |
+| Starting utilization | 52% | 52% at floorplan, 57.2% routed | r02, r08 |
+| Outline | 1.5:1, wider than tall | core 2,183 x 1,455 um (1.50:1) | r08 |
+| Setup, func, slow corner | met | -0.079 ns, 7 endpoints | r08 |
+| Hold, func and shift, three corners | met | -0.063 ns (1 endpoint, func); -0.038 ns (12, shift, fast) | r08 |
+| Hold buffers | under 8% of cell area | 947 cells, 15,464 um2, 1.16% | r08 |
+| Skew within each domain, func | 0.6 ns | 0.43 ns (clk_adc), 0.35 (clk_dec), 0.20 (clk_ring), 0.02 (clk_tx) | r08 |
+| Skew over all registers, shift | 0.6 ns | 0.837 ns at slow | r08 |
+| Skew at clk_adc to clk_dec crossings | 0.6 ns | 0.374 ns | r08 |
+| Insertion, slow corner | 2.7 ns; clk_dec 3.0 ns | clk_adc 2.66, clk_dec 2.89, clk_tx 2.59, clk_ring 2.55 ns | r08 |
+| Static IR drop | 3% per rail | pass | r08 |
+| Slew, capacitance, fanout | Liberty's | 40 SRAM input pins over the slew limit | r08 |
+| Routing, antennas, LVS | clean | clean | r08 |
+| DRC | clean | see runs/README.rst | r07, r08 |
+| Signal layers, TopMetal2, TM2.bR | Metal1 to Metal5; none | pass | r08 |
 | Scan shift, eight chains, resets high and low | pass | pass | r07 |
-| Four-state reset simulation | no unknown control output | pass | r07 |
+| Four-state reset simulation | no unknown control output | pass | r08 |
 
 ## Using the repository
 
