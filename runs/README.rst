@@ -378,6 +378,7 @@ GDS                         pass    0 TopMetal2 shapes, 0 TM2.bR places, outline
 floorplan                   pass    outline, utilization, pin edges, macro orientation, chains
 drop sources                pass    392 VDD and 435 VSS points match the layout
 four-state reset run        pass    four runs, both divider phases
+scan shift                  pass    7,447 flip-flops in 8 chains, five reset cases, 203 s
 ==========================  ======  ==================================================================
 
 The shift skew comes from the shift pads, which were set on placement

@@ -16,8 +16,9 @@ cases_match() {
   rm -rf build/ci/cases
   mkdir -p build/ci/cases
   DDC_CASES_DIR=build/ci/cases python3 model/gen_cases.py >/dev/null || return 1
-  for name in build/ci/cases/*; do
-    diff -rq "$name" "tests/cases/$(basename "$name")" || return 1
+  local generated
+  for generated in build/ci/cases/*; do
+    diff -rq "$generated" "tests/cases/$(basename "$generated")" || return 1
   done
 }
 

@@ -52,7 +52,7 @@ run that measured each figure (runs/README.rst).
 | Routing, antennas, LVS | clean | clean | r08 |
 | DRC | clean | see runs/README.rst | r07, r08 |
 | Signal layers, TopMetal2, TM2.bR | Metal1 to Metal5; none | pass | r08 |
-| Scan shift, eight chains, resets high and low | pass | pass | r07 |
+| Scan shift, eight chains, resets high and low | pass | pass, 7,447 flip-flops in 8 chains | r08 |
 | Four-state reset simulation | no unknown control output | pass | r08 |
 
 ## Using the repository
