@@ -295,6 +295,7 @@ d6ccbfe, RTL at 3a31dcf) gave the results below.
                       hold/func/fast_1p32V_m40C: -0.038842 ns, coef_write_lanes[1] to u_coef_bank0.u_mem/A_BM[16]; 1 endpoint
                       hold/shift/fast_1p32V_m40C: -0.059422 ns, tx_in[86] to tx_stage1_data[86]; 17 endpoints
    PASS  macros, coverage, equiv, mutants, constrained, exceptions, sdc, power, rtl, ir
+   PASS  drc          3 of 3 items passed, 2626 s (the kit's decks; the SRAMs are black boxes)
    FAIL  clocks       slew/func/typ_1p20V_25C: 216.23 ps (at most 150), u_halfband.booth_one[9]/CLK; 1 of 7447 pins
    FAIL  gatesim      final/test=workload: fails from seed1: corrupted or extra output 0; 11 runs alike
    FAIL  routing      opens: 7 of 92898 signal nets open
@@ -341,14 +342,16 @@ and repair_design ran after the shift hold repair. The same full run
 
    PASS  lock, design, bench, placement, structure, size, grid, antenna, coverage, parasitics
    PASS  crossings (9 of 9), equiv, mutants, constrained, exceptions, gatesim (24 of 24), sdc
-   PASS  power, routing (6 of 6), rtl, ir, lvs (11 of 11)
+   PASS  power (183.9 mW), routing (6 of 6), rtl, ir, lvs (11 of 11), drc, record
    FAIL  electrical   slew: 40 pins over; worst u_coef_bank1.u_mem/A_BM[23] 1.558 ns (at most 0.5952)
    FAIL  slack        setup/func/slow_1p08V_125C: -0.078632 ns, u_mac_pair0.product_first to acc_q[78]; 7 endpoints
                       hold/func/slow_1p08V_125C: -0.063103 ns, coef_write_lanes[1] to u_coef_bank0.u_mem/A_BM[16]; 1 endpoint
                       hold/shift/fast_1p32V_m40C: -0.037887 ns, tx_in[95] to tx_stage1_data[95]; 12 endpoints
    FAIL  clocks       slew/func/typ_1p20V_25C: 228.81 ps (at most 150), u_halfband.booth_one[9]/CLK; 1 of 7447 pins
 
-The opens and the parasitics misses are gone, LVS is clean, and the final
+The run ended ``SIGNOFF FAIL ddc (not signed off): 27 passed; failed: slack,
+clocks, electrical``, before signoff/pending was written. The opens and the
+parasitics misses are gone, LVS and DRC are clean, and the final
 netlist now passes every run from all four starts. The r07 failure from one
 start did not recur, but its cause was not found, so it stays a weakness
 (section 4).

@@ -50,7 +50,7 @@ run that measured each figure (runs/README.rst).
 | Static IR drop | 3% per rail | pass | r08 |
 | Slew, capacitance, fanout | Liberty's | 40 SRAM input pins over the slew limit | r08 |
 | Routing, antennas, LVS | clean | clean | r08 |
-| DRC | clean | see runs/README.rst | r07, r08 |
+| DRC | clean | pass | r07, r08 |
 | Signal layers, TopMetal2, TM2.bR | Metal1 to Metal5; none | pass | r08 |
 | Scan shift, eight chains, resets high and low | pass | pass, 7,447 flip-flops in 8 chains | r08 |
 | Four-state reset simulation | no unknown control output | pass | r08 |
