@@ -40,60 +40,91 @@ route: $(FLOW)/route.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
-$(FLOW)/synth.v: flow/synth.tcl $(RTL) $(SETTINGS)
+# A stage runs again when the content of its scripts, settings, constraints
+# or RTL changes, never for their dates alone, so that a build folder kept
+# across a fresh checkout is reused. Each stage's key holds the digests of
+# those inputs and is rewritten only when one of them changes.
+KEYS := $(FLOW)/keys
+
+define stage_key
+$(KEYS)/$(1).key: FORCE
+	@mkdir -p $(KEYS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+STAGE_INPUTS_synth         := flow/synth.tcl $(RTL) $(SETTINGS)
+STAGE_INPUTS_floorplan     := flow/floorplan.tcl flow/scan.tcl flow/pins.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_pdn           := flow/pdn.tcl $(SETTINGS)
+STAGE_INPUTS_global_place  := flow/global_place.tcl flow/scan.tcl flow/pins.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_place         := flow/place.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_cts           := flow/cts.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_balance_func  := flow/balance.tcl flow/clock_pads.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_balance_shift := flow/balance.tcl flow/clock_pads.tcl sdc/ddc_shift.sdc $(SETTINGS)
+STAGE_INPUTS_cts_repair    := flow/cts_repair.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_route         := flow/route.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_droute        := flow/droute.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_antenna       := flow/antenna.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_eco           := scripts/eco_loop.sh scripts/eco_verdict.py flow/eco.tcl flow/eco_shift.tcl \
+                              flow/eco_nets.tcl flow/clock_pads.tcl flow/reports.tcl sdc/ddc_func.sdc \
+                              sdc/ddc_shift.sdc design.json signoff/ddc.toml signoff/ddc.limits.toml $(SETTINGS)
+STAGE_INPUTS_finish        := flow/finish.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_gds           := flow/gds.py
+
+STAGES := synth floorplan pdn global_place place cts balance_func balance_shift cts_repair route droute \
+          antenna eco finish gds
+$(foreach stage,$(STAGES),$(eval $(call stage_key,$(stage),$(STAGE_INPUTS_$(stage)))))
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW)/synth.v: $(KEYS)/synth.key
 	$(call run,yosys -c flow/synth.tcl,synth)
 
-$(FLOW)/floorplan.odb: $(FLOW)/synth.v flow/floorplan.tcl flow/scan.tcl flow/pins.tcl sdc/ddc_func.sdc $(SETTINGS)
+$(FLOW)/floorplan.odb: $(FLOW)/synth.v $(KEYS)/floorplan.key
 	$(call run,$(OPENROAD) flow/floorplan.tcl,floorplan)
 
-$(FLOW)/pdn.odb: $(FLOW)/floorplan.odb flow/pdn.tcl $(SETTINGS)
+$(FLOW)/pdn.odb: $(FLOW)/floorplan.odb $(KEYS)/pdn.key
 	$(call run,$(OPENROAD) flow/pdn.tcl,pdn)
 
-$(FLOW)/global_place.odb: $(FLOW)/pdn.odb flow/global_place.tcl flow/scan.tcl flow/pins.tcl sdc/ddc_func.sdc $(SETTINGS)
+$(FLOW)/global_place.odb: $(FLOW)/pdn.odb $(KEYS)/global_place.key
 	$(call run,$(OPENROAD) flow/global_place.tcl,global_place)
 
-$(FLOW)/place.odb: $(FLOW)/global_place.odb flow/place.tcl sdc/ddc_func.sdc $(SETTINGS)
+$(FLOW)/place.odb: $(FLOW)/global_place.odb $(KEYS)/place.key
 	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl,place)
 
-$(FLOW)/cts_tree.odb: $(FLOW)/place.odb flow/cts.tcl $(SETTINGS)
+$(FLOW)/cts_tree.odb: $(FLOW)/place.odb $(KEYS)/cts.key
 	$(call run,$(OPENROAD) flow/cts.tcl,cts)
 
-$(FLOW)/balance_func.odb: $(FLOW)/cts_tree.odb flow/balance.tcl flow/clock_pads.tcl sdc/ddc_func.sdc $(SETTINGS)
+$(FLOW)/balance_func.odb: $(FLOW)/cts_tree.odb $(KEYS)/balance_func.key
 	$(call run,BALANCE_MODE=func $(OPENROAD) flow/balance.tcl,balance_func)
 
-$(FLOW)/balance_shift.odb: $(FLOW)/balance_func.odb flow/balance.tcl flow/clock_pads.tcl sdc/ddc_shift.sdc $(SETTINGS)
+$(FLOW)/balance_shift.odb: $(FLOW)/balance_func.odb $(KEYS)/balance_shift.key
 	$(call run,BALANCE_MODE=shift $(OPENROAD) flow/balance.tcl,balance_shift)
 
-$(FLOW)/cts.odb: $(FLOW)/balance_shift.odb flow/cts_repair.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
+$(FLOW)/cts.odb: $(FLOW)/balance_shift.odb $(KEYS)/cts_repair.key
 	$(call run,$(OPENROAD) flow/cts_repair.tcl,cts_repair)
 
-$(FLOW)/grt.odb: $(FLOW)/cts.odb flow/route.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
+$(FLOW)/grt.odb: $(FLOW)/cts.odb $(KEYS)/route.key
 	$(call run,$(OPENROAD) flow/route.tcl,route)
 
-$(FLOW)/route.odb: $(FLOW)/grt.odb flow/droute.tcl sdc/ddc_func.sdc $(SETTINGS)
+$(FLOW)/route.odb: $(FLOW)/grt.odb $(KEYS)/droute.key
 	$(call run,$(OPENROAD) flow/droute.tcl,droute)
 
-$(FLOW)/antenna.odb: $(FLOW)/route.odb flow/antenna.tcl sdc/ddc_func.sdc $(SETTINGS)
+$(FLOW)/antenna.odb: $(FLOW)/route.odb $(KEYS)/antenna.key
 	$(call run,$(OPENROAD) flow/antenna.tcl,antenna)
 
-# Sign-off's extraction of the routed database, for the ECO's timing
-$(FLOW)/eco_signoff/report.json: $(FLOW)/antenna.odb sdc/ddc_func.sdc sdc/ddc_shift.sdc
-	@mkdir -p $(LOGS)
-	signoff run signoff/ddc.toml -D layout=$(FLOW)/antenna.odb --only timing --out $(FLOW)/eco_signoff \
-	  > $(LOGS)/eco_signoff.log 2>&1 || true
-	test -f $@
+# Rounds of sign-off's extraction, repair in both modes and routing, until
+# the extracted timing is clean or the round limit is reached. At the limit
+# the last database goes on to the finish, so that sign-off shows what is
+# open, and eco_loop.failed fails make signoff.
+$(FLOW)/eco.odb: $(FLOW)/antenna.odb $(KEYS)/eco.key
+	FLOW=$(FLOW) scripts/eco_loop.sh
 
-$(FLOW)/eco_func.odb: $(FLOW)/antenna.odb $(FLOW)/eco_signoff/report.json flow/eco.tcl flow/eco_nets.tcl flow/clock_pads.tcl \
-                      flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
-	$(call run,$(OPENROAD) flow/eco.tcl,eco)
-
-$(FLOW)/eco.odb: $(FLOW)/eco_func.odb flow/eco_shift.tcl flow/eco_nets.tcl flow/reports.tcl sdc/ddc_shift.sdc $(SETTINGS)
-	$(call run,$(OPENROAD) flow/eco_shift.tcl,eco_shift)
-
-$(FLOW)/final.odb: $(FLOW)/eco.odb flow/finish.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
+$(FLOW)/final.odb: $(FLOW)/eco.odb $(KEYS)/finish.key
 	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl,finish)
 
-$(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
+$(FLOW)/final.gds: $(FLOW)/final.odb $(KEYS)/gds.key
 	$(call run,$(PYTHON) flow/gds.py,gds)
 
 # --------------------------------------------------------------------------
@@ -139,6 +170,16 @@ test-bench-bad:
 	tb/bad_bench.sh fifo_ring_clear build/tb-bad
 
 ci-flow: check-constraints test-constraints-bad check-floorplan test-floorplan-bad
+
+# The ECO loop's verdict must pass a clean report and fail an open one and
+# one that lacks a judged check.
+.PHONY: test-eco-verdict
+test-eco-verdict:
+	python3 scripts/eco_verdict.py tests/cases/eco_verdict/clean.json
+	! python3 scripts/eco_verdict.py tests/cases/eco_verdict/open.json
+	python3 scripts/eco_verdict.py tests/cases/eco_verdict/open.json | grep -q '^FAIL  electrical slew/func'
+	python3 scripts/eco_verdict.py tests/cases/eco_verdict/partial.json | grep -q '^FAIL  clocks: not in the report'
+	@echo "test-eco-verdict: clean report passed, open and partial ones failed"
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -271,60 +312,15 @@ test-check-gds-bad: $(LAYOUT_GDS) $(LAYOUT_DEF)
 	grep -q '^MISS  TM2.bR       4.000 um at ' $(LAYOUT_TESTS)/wide_metal.log
 	@echo "test-check-gds-bad: the check failed on TopMetal2 and on TM2.bR"
 
-# Abstract, netlists and SDCs in one session, each corner's SPEF and timing
-# model in its own
-views: $(VIEWS_DIR)/ddc.lef $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ddc_$(corner).lib)
+include mk/views.mk
 
-$(VIEWS_DIR)/ddc.lef: $(LAYOUT_DB) flow/views.tcl sdc/ddc_func.sdc sdc/ddc_shift.sdc $(SETTINGS)
-	$(call run,VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(LAYOUT_DB) $(OPENROAD) flow/views.tcl,views)
-
-$(VIEWS_DIR)/ddc_%.lib: $(LAYOUT_DB) flow/views.tcl sdc/ddc_views.sdc sdc/ddc_func.sdc $(SETTINGS)
-	$(call run,VIEWS_DIR=$(VIEWS_DIR) VIEWS_INPUT=$(LAYOUT_DB) VIEWS_CORNER=$* $(OPENROAD) flow/views.tcl,views_$*)
+include mk/integration.mk
 
 # --------------------------------------------------------------------------
 # Timing tables
 # --------------------------------------------------------------------------
 
-DATABASE     ?= $(FLOW)/final.odb
-TIMING       ?= build/timing
-TIMING_BAD   := tests/cases/timing_bad
-SIGNOFF_SPEF ?=
-SPEF_OPTION  := $(if $(SIGNOFF_SPEF),--signoff-parasitics $(SIGNOFF_SPEF))
-
-.PHONY: hold-table clock-report test-hold-table-bad test-clock-report-bad
-
-hold-table:
-	python3 scripts/timing_tables.py hold --database $(DATABASE) --out $(TIMING)/hold $(SPEF_OPTION)
-
-clock-report:
-	python3 scripts/timing_tables.py clock --database $(DATABASE) --out $(TIMING)/clock $(SPEF_OPTION)
-
-# The hold table must fail once every hold buffer is removed.
-test-hold-table-bad:
-	@mkdir -p $(TIMING)/bad
-	BAD_KIND=hold BAD_DATABASE=$(DATABASE) BAD_LAYOUT=$(TIMING)/bad/hold_bad.odb \
-	  $(OPENROAD) $(TIMING_BAD)/make_bad.tcl > $(TIMING)/bad/make_hold_bad.log 2>&1
-	python3 scripts/timing_tables.py hold --database $(TIMING)/bad/hold_bad.odb --out $(TIMING)/bad/hold \
-	  --parasitics placement > $(TIMING)/bad/hold_table.log 2>&1; test $$? -ne 0
-	grep '^FAIL  .* hold slack -[0-9.]* ns' $(TIMING)/bad/hold_table.log \
-	  | grep -qF -f $(TIMING)/bad/hold_bad.endpoints
-	@echo "test-hold-table-bad: the hold table failed without its hold buffers"
-
-# The clock report must fail on one register clocked 2 ns late, and on a
-# clock slew limit that no tree meets.
-test-clock-report-bad:
-	@mkdir -p $(TIMING)/bad
-	BAD_KIND=skew BAD_DATABASE=$(DATABASE) BAD_LAYOUT=$(TIMING)/bad/skew_bad.odb \
-	  $(OPENROAD) $(TIMING_BAD)/make_bad.tcl > $(TIMING)/bad/make_skew_bad.log 2>&1
-	python3 scripts/timing_tables.py clock --database $(TIMING)/bad/skew_bad.odb --out $(TIMING)/bad/skew \
-	  --parasitics placement > $(TIMING)/bad/clock_report.log 2>&1; test $$? -ne 0
-	grep '^FAIL  func fast: clk_adc registers skew' $(TIMING)/bad/clock_report.log \
-	  | grep -qF "$$(cat $(TIMING)/bad/skew_bad.register)/CLK"
-	sed '$$a set_max_transition 0.05 -clock_path [all_clocks]' sdc/ddc_func.sdc > $(TIMING)/bad/slew_func.sdc
-	python3 scripts/timing_tables.py clock --database $(DATABASE) --out $(TIMING)/bad/slew \
-	  --sdc-func $(TIMING)/bad/slew_func.sdc > $(TIMING)/bad/clock_slew.log 2>&1; test $$? -ne 0
-	grep -q '^FAIL  func fast: clk_adc clock slew .* over 0.05 ns' $(TIMING)/bad/clock_slew.log
-	@echo "test-clock-report-bad: the clock report failed on the delayed register and on a clock slew limit"
+include mk/timing.mk
 
 # --------------------------------------------------------------------------
 # Drop-analysis sources

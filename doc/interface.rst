@@ -222,30 +222,4 @@ SNAP while a snapshot is outstanding                     refused
 6 Integration notes
 ===================
 
-The block is flat, so its timing at its own level is its flat timing. The
-static drop is computed with the grid fed where the chip's TopMetal2 straps,
-assumed every 100 um, cross the block's TopMetal1 straps. The chip must feed
-the block at least that densely. TopMetal2 is left free over the block.
-
-The chip's clock trees balance against the block's insertion delays at the
-slow corner, listed below with the hand-off views that carry them.
-
-=========  ===================  ==============================================
-Clock      Insertion target     Note
-=========  ===================  ==============================================
-clk_adc    2.7 ns               from the clk_adc pin to the register mean
-clk_dec    3.0 ns               from the clk_adc pin, 0.3 ns behind clk_adc
-clk_tx     2.7 ns               from the clk_tx pin
-clk_ring   2.7 ns               from the clk_ring pin
-scan_clk   equal on every tree  shift only, all registers on one clock
-=========  ===================  ==============================================
-
-The hand-off views are built by ``make views`` from the final database: the
-abstract LEF, the routed netlist with and without supply pins, a SPEF and a
-Liberty timing model for each corner, and the SDCs. The Liberty models have
-no arcs for bb_i, bb_q and bb_valid, because clk_dec is defined on an inner
-pin, which the model writer cannot relate to a port. The chip times that
-interface from the SDC's budget, 5.6 ns against bb_clk at its pin. The
-kit's extraction rules have one process corner, so the three SPEF files are
-equal, and the abstract blocks Metal1 to TopMetal1 over the whole block, so
-signal pins are reached from the block's edge only.
+The chip's integration is described in the Rainbowfish-DDC integration notes.

@@ -32,6 +32,44 @@ clock_tree_synthesis \
 repair_clock_nets
 
 # --------------------------------------------------------------------------
+# Leaves
+# --------------------------------------------------------------------------
+
+# The builder hangs some sinks straight on branch nets, whose wires can
+# cross the coefficient banks and are then routed round them. A sink farther
+# from its branch driver than two leaf diameters gets a leaf buffer of its
+# own beside it, at the depth of its neighbours' leaves, so that its slew is
+# a leaf's.
+set block  [ord::get_db_block]
+set reach  [ord::microns_to_dbu [expr {2 * $cts_cluster_diameter}]]
+set leaves 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+  set branch [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] branch_x branch_y
+  foreach iterm [$branch getITerms] {
+    set sink   [$iterm getInst]
+    set master [$sink getMaster]
+    if {![$iterm isInputSignal] || !([$master isSequential] || [$master isBlock])} continue
+    lassign [$sink getLocation] x y
+    if {abs($x - $branch_x) + abs($y - $branch_y) <= $reach} continue
+    incr leaves
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_leaf_buffer] clock_leaf_$leaves]
+    set net    [odb::dbNet_create $block clock_leaf_${leaves}_net]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$sink getName]/[[$iterm getMTerm] getName] on branch $name gets leaf clock_leaf_$leaves"
+  }
+}
+puts "cts: $leaves sinks moved off branch nets"
+
+# --------------------------------------------------------------------------
 # Divider tap
 # --------------------------------------------------------------------------
 

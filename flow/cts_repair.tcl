@@ -31,7 +31,7 @@ report_slack_summary $summary
 # --------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -9,7 +9,11 @@ source flow/clock_pads.tcl
 source flow/eco_nets.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/antenna.odb
+# Each round starts from the last routed database, with sign-off's
+# extraction of it
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/antenna.odb"}]
+set eco_spef  [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build_dir/eco_signoff_1/parasitics"}]
+read_db $eco_input
 read_kit_libs {slow fast}
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -21,7 +25,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Parasitics of the routed block at each corner, as sign-off extracts them
 foreach corner {slow fast} {
   lassign $corner_suffix($corner) suffix
-  read_spef -corner $corner $build_dir/eco_signoff/parasitics/$suffix.spef
+  read_spef -corner $corner $eco_spef/$suffix.spef
 }
 
 set block  [ord::get_db_block]
@@ -94,7 +98,7 @@ global_connect
 # --------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

@@ -9,6 +9,8 @@ source flow/clock_pads.tcl
 source flow/eco_nets.tcl
 set_thread_count $thread_count
 
+set eco_spef   [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build_dir/eco_signoff_1/parasitics"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build_dir/eco.odb"}]
 read_db $build_dir/eco_func.odb
 read_kit_libs {slow fast}
 set ::clock_tree_built 1
@@ -18,13 +20,35 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach corner {slow fast} {
   lassign $corner_suffix($corner) suffix
-  read_spef -corner $corner $build_dir/eco_signoff/parasitics/$suffix.spef
+  read_spef -corner $corner $eco_spef/$suffix.spef
 }
 
 set block  [ord::get_db_block]
 set report [open $report_dir/eco_shift.txt w]
 puts $report "shift, before its repair"
 report_hold_summary $report
+
+# --------------------------------------------------------------------------
+# Shift pads
+# --------------------------------------------------------------------------
+
+# The scan inputs of the root multiplexers were padded on placement
+# estimates. On the extracted block the trees end apart again, so each is
+# padded to the latest one; the functional inputs are not touched.
+set pad_update {}
+set pad_count  0
+set mode       shift
+find_tree_sinks $report
+for {set round 0} {$round < 2} {incr round} {
+  set latest 0.0
+  foreach tree $trees {
+    set latest [expr {max($latest, [mean_arrival $sinks($tree)])}]
+  }
+  foreach tree $trees {
+    pad_to $tree A1 $latest
+  }
+}
+report_trees $report shift
 
 # --------------------------------------------------------------------------
 # bb_clk in shift
@@ -130,7 +154,7 @@ if {[llength $unrouted]} {
 puts $report "[llength $unrouted] nets without wires"
 if {[llength $unrouted]} {
   close $report
-  write_db $build_dir/eco_unrouted.odb
+  write_db [file rootname $eco_output]_unrouted.odb
   error "eco_shift: nets without wires: $unrouted"
 }
 
@@ -139,4 +163,4 @@ global_connect
 check_placement -verbose
 close $report
 
-write_db $build_dir/eco.odb
+write_db $eco_output

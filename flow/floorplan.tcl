@@ -50,11 +50,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Core
 # --------------------------------------------------------------------------
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: starting utilization %.3f (target %.2f)" \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] $utilization]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \

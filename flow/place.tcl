@@ -16,10 +16,6 @@ set_kit_rc
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# --------------------------------------------------------------------------
-# Repair
-# --------------------------------------------------------------------------
-
 proc report_slack_summary {channel} {
   foreach group {clk_adc clk_dec bb_clk clk_tx clk_ring asynchronous} {
     set paths [find_timing_paths -path_group $group -path_delay max -sort_by_slack]
@@ -32,6 +28,74 @@ proc report_slack_summary {channel} {
     }
   }
 }
+
+# --------------------------------------------------------------------------
+# Coefficient-bank pins
+# --------------------------------------------------------------------------
+
+# The banks' pins face away from each other, so a net that serves both, or
+# one whose driver sits on the other side, is routed round the pair. The
+# placement estimates cross the macros and miss that. Every signal pin of
+# the banks gets a buffer of its own at its pin edge, inputs grouped by net;
+# the long wire then lies between standard cells, where repair sees it.
+set block  [ord::get_db_block]
+set offset [expr {$macro_halo + $row_height}]
+set buffers {}
+foreach name [list $coef_bank(upper) $coef_bank(lower)] {
+  set bank [$block findInst $name]
+  set box  [$bank getBBox]
+  if {[$bank getOrient] eq "MX"} {
+    set y [expr {[ord::dbu_to_microns [$box yMax]] + $offset}]
+  } else {
+    set y [expr {[ord::dbu_to_microns [$box yMin]] - $offset}]
+  }
+  set sta_pins [dict create]
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    dict set sta_pins [get_property $pin lib_pin_name] $pin
+  }
+  set inputs  [dict create]
+  set outputs {}
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match *tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied || [string match *CLK [[$iterm getMTerm] getName]]} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    } else {
+      dict lappend inputs [$net getName] $iterm
+    }
+  }
+  dict for {net_name iterms} $inputs {
+    set x     0.0
+    set loads {}
+    foreach iterm $iterms {
+      set x [expr {$x + [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]] / [llength $iterms]}]
+      lappend loads [dict get $sta_pins [[$iterm getMTerm] getName]]
+    }
+    lappend buffers [insert_buffer -buffer_cell $bank_pin_buffer -load_pins $loads -location [list $x $y] \
+                       -buffer_name bank_pin -net_name bank_pin_net]
+  }
+  foreach iterm $outputs {
+    set x [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]
+    lappend buffers [insert_buffer -buffer_cell $bank_pin_buffer -net [get_nets [[$iterm getNet] getName]] \
+                       -location [list $x $y] -buffer_name bank_pin -net_name bank_pin_net]
+  }
+}
+
+# Setup repair runs without buffer removal in every stage, so that these
+# buffers stay.
+global_connect
+puts "place: [llength $buffers] buffers at the coefficient-bank pins"
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
 
 estimate_parasitics -placement
 buffer_ports
@@ -46,7 +110,7 @@ report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -forma
   > $report_dir/place_before_repair_ends.rpt
 close $summary
 
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
 
 # --------------------------------------------------------------------------
 # Legal placement

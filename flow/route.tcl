@@ -33,6 +33,26 @@ set summary [open $report_dir/route_summary.txt w]
 puts $summary "after global route"
 report_slack_summary $summary
 report_hold_summary $summary
+report_check_types -max_slew -max_capacitance -violators > $report_dir/route_electrical_before.rpt
+
+# --------------------------------------------------------------------------
+# Repair on the global routes
+# --------------------------------------------------------------------------
+
+# Nets that go round the macros are longer than the placement estimates,
+# and some break the SRAM pins' slew limit. They are repaired on the global
+# routes, and the changed nets routed again.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_iterations 100 \
+  -congestion_report_file $report_dir/route_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+puts $summary "after repair on the global routes"
+report_slack_summary $summary
+report_hold_summary $summary
+report_check_types -max_slew -max_capacitance -violators > $report_dir/route_electrical.rpt
 
 # --------------------------------------------------------------------------
 # Antennas

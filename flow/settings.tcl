@@ -33,10 +33,13 @@ set kept_cells {u_clk_div2.u_buf}
 # Floorplan
 # --------------------------------------------------------------------------
 
-# Standard cells after scan replacement plus the macros, over the core
+# Outline frozen at RTL freeze, so that a later netlist cannot move it. It
+# gave 52% starting utilization at 1.5:1, which the floorplan check holds.
+set die_width    2205.72
+set die_height   1477.98
+set core_margin  11.34
 set utilization  0.52
 set aspect_ratio 1.5
-set core_margin  11.34
 set site_width   0.48
 set row_height   3.78
 
@@ -100,6 +103,9 @@ set macro_strap_pitch      20.0
 
 set place_density 0.62
 
+# Buffer at each coefficient-bank pin, outside the halo
+set bank_pin_buffer sg13g2_buf_4
+
 # Global-route capacity taken off each layer for the congestion report
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
@@ -112,6 +118,7 @@ set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
 set cts_cluster_diameter 50
 set cts_buffer_distance  200
+set cts_leaf_buffer      sg13g2_buf_8
 
 # The macro branches get this share of the delay that would match them to
 # the registers, so that the SRAM clock pins arrive about 0.3 ns early.
@@ -166,6 +173,9 @@ set antenna_margin     10
 set antenna_rounds     3
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set droute_iterations  64
+
+# ECO rounds of extraction, repair and routing before the loop gives up
+set eco_rounds 3
 
 # --------------------------------------------------------------------------
 # Scan

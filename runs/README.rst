@@ -429,5 +429,5 @@ The weaknesses known at this point are listed below.
 - Port valid registers clear from a reset synchronized on assertion, which
   leaves the one-cycle window of specification section 4.3.
 - Three mutants survive (r04), two of them by the specification's freedom.
-- The Liberty views have no arcs for the bb interface (doc/interface.rst,
-  section 6).
+- The Liberty views have no arcs for the bb interface (Rainbowfish-DDC
+  integration notes, section 1.3).

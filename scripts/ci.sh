@@ -32,6 +32,7 @@ step cases-regenerated cases_match
 step signoff-function signoff run signoff/ddc.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff
 step bench-bad make test-bench-bad
 step four-state make four-state test-four-state-bad
+step eco-verdict make test-eco-verdict
 
 # ------------------------------------------------------------------------------
 # Flow through global placement, and its checks

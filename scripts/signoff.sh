@@ -20,6 +20,12 @@ step signoff-run signoff run signoff/ddc.toml ${RECORD:+--record}
 # Own checks on the final layout
 # ------------------------------------------------------------------------------
 
+eco_loop_closed() {
+  cat "$flow/reports/eco_loop.txt"
+  [ ! -f "$flow/eco_loop.failed" ]
+}
+step eco-loop eco_loop_closed
+
 step power-sources make FLOW="$flow" check-power-sources
 step floorplan make FLOW="$flow" check-floorplan-final
 step routing make FLOW="$flow" check-routing

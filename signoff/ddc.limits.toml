@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# planned size is about 31,000 instances; this is the ceiling
+# estimate about 31,000 instances; synthesis may reach 1.5 x this ceiling
 cells = 62000
 
 [limits]
@@ -106,3 +106,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_out_per_kcycle"
 min    = 500
+
+# outline frozen at 52% starting utilization, 1.5:1, die 2,205.72 x 1,477.98 um
+[[goal]]
+figure = "die_area_um2"
+max    = 3261000

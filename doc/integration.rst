@@ -1,0 +1,441 @@
+=====================================
+Rainbowfish-DDC integration notes
+=====================================
+
+``ddc`` is a flat hard block of 2,205.72 x 1,477.98 um in IHP SG13G2, placed
+twice on the chip, in the main and in the diversity receive path. The two
+copies are identical and share no signal. Each has its own clocks, resets,
+supply pins and scan chains, and each is one node of the chip's configuration
+ring, reached by its hop count (Rainbowfish-DDC interface specification,
+section 2.2). The block has no hierarchy, so its timing at its own level is
+its flat timing.
+
+The figures below were measured on run r08, the layout of flow commit
+04164f0, by the sign-off run and by the project's scripts. Figures that
+change with the layout (pin positions, drop, insertion delays and slacks)
+are held in tables that name the run, so that they can be renewed after the
+next full run.
+
+1 Placement
+===========
+
+1.1 Outline
+-----------
+
+The outline and layer use of run r08 are listed below.
+
+======================  ============================================
+Item                    Value
+======================  ============================================
+Die                     2,205.72 x 1,477.98 um (3.26 mm2)
+Core                    11.52, 11.34 to 2,194.08, 1,466.64 um
+Signal and clock wires  Metal2 to Metal5
+Supply straps and pins  TopMetal1, north-south
+TopMetal2               not used, left to the chip
+Power                   183.9 mW per copy, typical corner, workload run
+======================  ============================================
+
+The abstract blocks Metal1 to TopMetal1 over the whole block, so the chip
+reaches the signal pins from the block's edge only and crosses the block on
+TopMetal2 only.
+
+1.2 Orientation
+---------------
+
+The block's supply pins are TopMetal1 straps running north-south, and the
+block is fed only where the chip's TopMetal2 straps cross them (section 3).
+A quarter turn (R90, R270, MXR90, MYR90) would lay the TopMetal1 straps
+parallel to the chip's TopMetal2 straps, with no crossing to feed the block,
+so it is not allowed. Both copies must keep their TopMetal1 straps
+perpendicular to the chip's TopMetal2 straps.
+
+The four orientations that keep the straps north-south differ only in the
+edges that face the chip's neighbours. The edge taken by each side of the
+block in each of them is listed below.
+
+===========  ====================  ===================  ===================  =========================
+Orientation  Modulator, west pins  Baseband and ring    clk_tx and tx_in     tx_out and the scan pins
+===========  ====================  ===================  ===================  =========================
+R0           west                  east                 north                south
+MX           west                  east                 south                north
+MY           east                  west                 north                south
+R180         east                  west                 south                north
+===========  ====================  ===================  ===================  =========================
+
+A mirror reverses the order of the pins along the edges that keep their
+side (the west and east edges in MX, the north and south edges in MY), and
+R180 reverses it on every edge. The chip's floorplan chooses the orientation
+of each copy from this table.
+
+1.3 Hand-off views
+------------------
+
+The hand-off views are built by ``make views`` from the final database and
+must come from the same layout as the figures here. They are listed below.
+
+=============  ===========================================  =====================================================
+View           Files                                        Note
+=============  ===========================================  =====================================================
+Abstract       ddc.lef                                      Metal1 to TopMetal1 blocked over the block
+Netlists       ddc.v, ddc_pg.v                              routed netlist without and with supply pins
+Parasitics     ddc_slow.spef, ddc_typ.spef, ddc_fast.spef   the three files are equal
+Timing models  ddc_slow.lib, ddc_typ.lib, ddc_fast.lib      no arcs for bb_i, bb_q and bb_valid
+Constraints    ddc_func.sdc, ddc_shift.sdc                  the block's two modes, with the port budgets
+=============  ===========================================  =====================================================
+
+The kit's extraction rules have one process corner, so the three SPEF files
+are equal. The Liberty models have no arcs for bb_i, bb_q and bb_valid,
+because clk_dec is defined on an inner pin, which the model writer cannot
+relate to a port. The chip times that interface from the budget of section
+5, against bb_clk at its pin.
+
+2 Pins
+======
+
+Signal pins are 0.2 um wide and reach 0.72 um into the block, on Metal3 on
+the west and east edges and on Metal2 on the north and south edges. Positions
+are pin centres in um along the edge (y on the west and east edges, x on the
+north and south edges) in the R0 frame. "Rising" order means that the
+position rises with the bit index, and "mixed" that the bits are not in index
+order along the edge.
+
+The pin groups of run r08 are listed below. The table was generated by
+``scripts/pin_table.tcl`` (``make pin-table``) from the routed database of
+the run. The script fails when a group lies on an edge or a layer other than
+the flow settings give, or when a port belongs to no group.
+
+==============  ====  =====  ======  =======  =======  ================  =======  =================  =======  ======
+Group           Pins  Edge   Layer   From     To       First bit         At       Last bit           At       Order
+==============  ====  =====  ======  =======  =======  ================  =======  =================  =======  ======
+clk_adc         1     west   Metal3  964.74   964.74   clk_adc           964.74   clk_adc            964.74
+adc_rst_n       1     west   Metal3  1027.74  1027.74  adc_rst_n         1027.74  adc_rst_n          1027.74
+adc_data        64    west   Metal3  979.86   1034.46  adc_data[0]       979.86   adc_data[63]       1002.54  mixed
+hop_strobe      1     west   Metal3  1007.58  1007.58  hop_strobe        1007.58  hop_strobe         1007.58
+bb_clk          1     east   Metal3  672.42   672.42   bb_clk            672.42   bb_clk             672.42
+bb_i            16    east   Metal3  1103.34  1212.54  bb_i[0]           1212.54  bb_i[15]           1103.34  mixed
+bb_q            16    east   Metal3  1109.22  1219.26  bb_q[0]           1219.26  bb_q[15]           1126.86  mixed
+bb_valid        1     east   Metal3  1116.78  1116.78  bb_valid          1116.78  bb_valid           1116.78
+clk_ring        1     east   Metal3  963.90   963.90   clk_ring          963.90   clk_ring           963.90
+ring_rst_n      1     east   Metal3  1106.70  1106.70  ring_rst_n        1106.70  ring_rst_n         1106.70
+ring_in_valid   1     east   Metal3  1099.98  1099.98  ring_in_valid     1099.98  ring_in_valid      1099.98
+ring_in_data    32    east   Metal3  918.54   1141.98  ring_in_data[0]   1021.02  ring_in_data[31]   1139.46  mixed
+ring_out_valid  1     east   Metal3  1140.30  1140.30  ring_out_valid    1140.30  ring_out_valid     1140.30
+ring_out_data   32    east   Metal3  1053.78  1152.90  ring_out_data[0]  1120.98  ring_out_data[31]  1141.14  mixed
+clk_tx          1     north  Metal2  832.80   832.80   clk_tx            832.80   clk_tx             832.80
+tx_rst_n        1     north  Metal2  792.48   792.48   tx_rst_n          792.48   tx_rst_n           792.48
+tx_in           97    north  Metal2  738.72   831.84   tx_in[0]          738.72   tx_in[96]          815.52   mixed
+tx_out          97    south  Metal2  739.68   831.84   tx_out[0]         831.84   tx_out[96]         799.20   mixed
+scan_clk        1     south  Metal2  738.72   738.72   scan_clk          738.72   scan_clk           738.72
+scan_mode       1     south  Metal2  832.80   832.80   scan_mode         832.80   scan_mode          832.80
+scan_en         1     south  Metal2  541.92   541.92   scan_en           541.92   scan_en            541.92
+scan_in         8     south  Metal2  542.88   549.60   scan_in[0]        542.88   scan_in[7]         549.60   rising
+scan_out        8     south  Metal2  534.24   540.96   scan_out[0]       540.96   scan_out[7]        537.12   mixed
+==============  ====  =====  ======  =======  =======  ================  =======  =================  =======  ======
+
+Every bus except scan_in is in the pin placer's order rather than in bit
+order, so the chip's router takes each bit where the abstract puts it. Note
+that bb_clk lies 431 to 547 um south of the bb_i and bb_q pins. The bb
+interface is budgeted at the pins (section 4.3), so any difference between
+the chip's wires from bb_clk and from the data pins to the baseband receiver
+comes out of the chip's share.
+
+3 Supply
+========
+
+3.1 Supply pins
+---------------
+
+The supply pins are the TopMetal1 straps of the block's grid. Below them,
+Metal5 straps run east-west at the same width and pitch, Metal1 rails feed
+the rows, and VDDARRAY of the SRAMs joins VDD (Rainbowfish-DDC
+specification, section 8). The straps of run r08 are listed below, from the
+same script as the pin table.
+
+===  ======  =========  =====  =======  =======  =====  ================
+Net  Straps  Layer      Width  First x  Last x   Pitch  y extent
+===  ======  =========  =====  =======  =======  =====  ================
+VSS  29      TopMetal1  2.20   49.32    2166.12  75.60  10.71 to 1466.86
+VDD  28      TopMetal1  2.20   87.12    2128.32  75.60  11.12 to 1467.27
+===  ======  =========  =====  =======  =======  =====  ================
+
+VDD and VSS straps alternate every 37.8 um across the full core height.
+
+3.2 Feed from the chip
+----------------------
+
+The static drop is analysed with the block fed only where a TopMetal2 strap
+of the chip crosses a TopMetal1 strap of the same net. The chip's straps are
+assumed to run east-west across the block, each net every 100 um, with VDD
+at every multiple of 100 um in y from 100 to 1,400 um and VSS halfway
+between, from 50 to 1,450 um, in the R0 frame. That gives 392 VDD and 435
+VSS feed points, which ``make power-sources`` writes from the layout
+(scripts/power_sources.tcl). The chip must feed each net at least that
+densely. Another offset of the chip's straps against the block gives other
+feed points, which have not been analysed.
+
+3.3 Drop
+--------
+
+The specification allows a static drop of 3% per rail (Rainbowfish-DDC
+specification, section 10). The block's own drop in run r08, at 1.2 V with
+the workload run's power at the typical corner and ideal sources at the feed
+points, is listed below.
+
+=====  ==========  ==============  =================  ===========  ================
+Rail   Worst drop  Share of 1.2 V  Place (um)         Budget       Left to the chip
+=====  ==========  ==============  =================  ===========  ================
+VDD    4.48 mV     0.37%           828.93, 1,459.25   36 mV (3%)   31.5 mV (2.63%)
+VSS    4.68 mV     0.39%           832.29, 1,463.07   36 mV (3%)   31.3 mV (2.61%)
+=====  ==========  ==============  =================  ===========  ================
+
+The drop of the chip's grid down to the feed points adds to these figures,
+so the chip may spend at most the last column on its own grid if the budget
+is to hold at the block's cells. Both worst points lie at the north edge,
+beyond the last crossing of their net (y = 1,400 um for VDD, 1,450 um for
+VSS).
+
+4 Clocks
+========
+
+4.1 Insertion delay in function
+-------------------------------
+
+The chip balances its clock trees against the block's insertion delay,
+which is the mean arrival at the block's registers from the clock's port.
+The port budgets of section 5 count from that mean arrival, so a chip
+register that exchanges data with the block must be clocked at the block's
+port time plus the insertion delay. The insertion delays of run r08, with
+their targets at the slow corner (Rainbowfish-DDC specification, section
+4.1), are listed below in ns.
+
+===============  =============  ======  =====  =====  =====  ===============
+Clock            From port      Target  Slow   Typ    Fast   Spread, slow
+===============  =============  ======  =====  =====  =====  ===============
+clk_adc          clk_adc        2.7     2.659  1.707  1.172  2.499 to 2.933
+clk_dec          clk_adc        3.0     2.887  1.851  1.266  2.718 to 3.065
+clk_tx           clk_tx         2.7     2.594  1.628  1.088  2.583 to 2.606
+clk_ring         clk_ring       2.7     2.553  1.601  1.072  2.437 to 2.641
+SRAM clock pins  clk_adc                2.437  1.570  1.084  2.275 to 2.493
+===============  =============  ======  =====  =====  =====  ===============
+
+Every tree meets its target within 10% at the slow corner. The SRAM clock
+pins come about 0.2 ns ahead of the clk_adc registers on purpose. The
+registers at the ports lie within 0.04 ns (clk_adc), 0.17 ns (clk_dec),
+0.12 ns (clk_ring) and 0.01 ns (clk_tx) of their clock's mean at the slow
+corner.
+
+4.2 Insertion delay in shift
+----------------------------
+
+In shift every tree is driven from scan_clk through its root multiplexer,
+so scan_clk is the only clock port in use. Its insertion delay in run r08,
+by the tree that it reaches, is listed below in ns.
+
+====================  ===============  ===============  ===============
+Registers             Slow             Typ              Fast
+====================  ===============  ===============  ===============
+clk_adc tree          3.348            2.165            1.500
+clk_dec tree          2.997            1.948            1.361
+clk_tx tree           3.652            2.314            1.584
+clk_ring tree         3.444            2.198            1.511
+All, mean             3.329            2.150            1.490
+All, spread           2.828 to 3.664   1.838 to 2.360   1.287 to 1.651
+====================  ===============  ===============  ===============
+
+The spread at the slow corner (0.837 ns) exceeds the 0.6 ns skew limit of
+the specification (Rainbowfish-DDC specification, section 10), and is listed
+among the weaknesses in section 9. The registers at the scan ports lie
+within 0.501 ns of the mean.
+
+4.3 Forwarded bb_clk
+--------------------
+
+bb_clk is clk_dec, taken from an upper level of the clk_dec tree through
+six delay cells and an output buffer. The bb_i, bb_q and bb_valid budget
+counts from bb_clk at its pin, 5.6 ns of setup before the next edge and
+0 ns of hold. The arrival of bb_clk at its pin in run r08, counted from the
+clk_adc port, and the output timing that it gives are listed below in ns.
+
+======  =============  ===========  ==========  ====================
+Corner  bb_clk at pin  Setup slack  Hold slack  Outputs change after
+======  =============  ===========  ==========  ====================
+Slow    3.651          3.970        2.407       2.46 to 4.09
+Typ     2.307          5.560        1.521       1.57 to 2.50
+Fast    1.555          6.404        1.045       1.10 to 1.66
+======  =============  ===========  ==========  ====================
+
+The last column is the window after the rising edge of bb_clk at its pin in
+which the outputs may change, as the constraints see it. It runs from the
+hold slack plus the 0.05 ns hold uncertainty to 14.084 - 0.423 - 5.6 ns less
+the setup slack. In shift, bb_clk carries scan_clk and is timed as a held
+output (section 5), with at least 6.110 ns of setup and 0.101 ns of hold
+slack.
+
+5 Port budgets
+==============
+
+The chip's side of every interface is budgeted in the block's constraints.
+Inputs and outputs count from the clock at the block's registers (section
+4.1), except the bb outputs, which count from bb_clk at its pin. The budgets
+are listed below in ns.
+
+==============================  =====  =================  ===========================  ===========================
+Ports                           Mode   Clock              Input delay, max and min     Output delay, max and min
+==============================  =====  =================  ===========================  ===========================
+adc_data, hop_strobe            func   clk_adc            3.2, 0.3
+tx_in                           func   clk_tx             4.0, 0.0
+tx_out                          func   clk_tx                                          4.0, 0.0
+bb_i, bb_q, bb_valid            func   bb_clk at its pin                               5.6, 0.0
+ring_in_valid, ring_in_data     func   clk_ring           20.0, 0.0
+ring_out_valid, ring_out_data   func   clk_ring                                        20.0, 0.0
+scan_in, scan_out               func   chain's clock      30% of its period, 0.0       30% of its period, 0.0
+scan_in, scan_out               shift  scan_clk           12.0, 0.0                    12.0, 0.0
+Every other port                shift  scan_clk           12.0, 0.0                    12.0, 0.0
+==============================  =====  =================  ===========================  ===========================
+
+Every port is driven by an sg13g2_buf_4 and loaded with 20 fF in the
+constraints. The clocks carry a setup uncertainty of 3% of their period and
+a hold uncertainty of 50 ps, and cells and wires a derate of 5% either way.
+scan_mode and scan_en are constants in each mode and are not timed, so the
+chip must settle them before the clocks run. The resets are covered in
+section 6.
+
+The worst slack from or to each port group in run r08, over the three
+corners, is listed below in ns. The paths were timed with sign-off's
+parasitics in the project's timing session (scripts/timing_session.tcl), and
+equal sign-off's figures where its reports list the same path. A positive
+setup slack is time that the chip's side may take beyond the budget, and a
+negative hold slack is hold margin that the chip's side must supply.
+
+==============  ============  ===========  =============  ============
+Ports           Setup, func   Hold, func   Setup, shift   Hold, shift
+==============  ============  ===========  =============  ============
+adc_data        1.863         0.372        24.983         0.030
+hop_strobe      1.776         0.560        24.896         0.217
+tx_in           1.665         0.102        24.939         -0.038
+tx_out          1.922         0.271        24.622         0.361
+bb_i            4.170         1.045        22.628         1.273
+bb_q            3.970         1.073        22.428         1.301
+bb_valid        4.482         1.077        22.940         1.305
+bb_clk                                     6.110          0.101
+ring_in_valid   22.470        0.553        20.803         0.490
+ring_in_data    19.438        0.110        17.772         0.047
+ring_out_valid  27.720        0.232        25.898         0.251
+ring_out_data   26.350        0.206        24.528         0.225
+scan_in         3.038         0.081        24.669         -0.005
+scan_out        2.190         0.250        24.252         0.259
+adc_rst_n       3.148                      25.337         0.010
+ring_rst_n      2.706                      24.478         0.221
+tx_rst_n        3.913                      25.628         -0.005
+==============  ============  ===========  =============  ============
+
+Setup is worst at the slow corner and hold at the fast corner throughout.
+The function slacks of the resets are those of their bounds to the
+synchronizers and of recovery. In shift, tx_in, scan_in[7] and tx_rst_n miss
+hold by up to 0.038 ns, so until the block is repaired the chip must give
+them that much hold margin of its own.
+
+6 Resets
+========
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in every domain that it serves. The constraints
+bound each reset's path to its synchronizers by one period of the clock
+that they run on. The minimum lengths of the resets (Rainbowfish-DDC
+specification, section 4.3) are listed below.
+
+==========  =================================================  ===============
+Reset       Clears                                             Minimum length
+==========  =================================================  ===============
+adc_rst_n   clk_adc and clk_dec domains, every crossing        400 ns
+ring_rst_n  clk_ring domain, every crossing                    400 ns
+tx_rst_n    clk_tx domain (the valid bit of both stages)       100 ns
+==========  =================================================  ===============
+
+Each reset may be asserted alone, with the effect that the specification
+gives for it. A reset that falls inside the setup window of a clock edge can
+leave the domain's port valid bit undecided for that one cycle
+(Rainbowfish-DDC specification, section 4.3). In scan_mode every reset
+synchronizer holds its output inactive.
+
+7 Scan
+======
+
+Every flip-flop is a scan flip-flop, on eight chains that each stay on one
+clock tree. Chain k runs from scan_in[k] to scan_out[k] with an even number
+of inversions. The chains of run r08, as the scan shift run traced them on
+the routed netlist, are listed below.
+
+=====  =======================  ==========  ======
+Chain  Ports                    Clock tree  Length
+=====  =======================  ==========  ======
+0      scan_in[0], scan_out[0]  clk_adc     1,206
+1      scan_in[1], scan_out[1]  clk_adc     1,207
+2      scan_in[2], scan_out[2]  clk_adc     1,207
+3      scan_in[3], scan_out[3]  clk_adc     1,209
+4      scan_in[4], scan_out[4]  clk_adc     1,212
+5      scan_in[5], scan_out[5]  clk_dec     712
+6      scan_in[6], scan_out[6]  clk_ring    496
+7      scan_in[7], scan_out[7]  clk_tx      198
+=====  =======================  ==========  ======
+
+The chains hold 7,447 flip-flops in all. In shift (scan_mode = 1,
+scan_en = 1) every chain shifts on scan_clk at up to 25 MHz, so a full load
+takes 1,212 cycles, 48.5 us. Within a chain the flip-flops are ordered by
+placement, and the order changes with every layout. The scan shift run
+(``make scan-shift``) writes each chain's order from scan_in to scan_out,
+which the test patterns must be built from. No chain ends on a
+synchronizer's first stage. Only the shift mode is constrained, so capture
+with scan_en low has no timing of its own.
+
+8 Timing at sign-off
+====================
+
+The worst slack of the whole block in run r08 by mode and corner is listed
+below in ns. Sign-off's corners are slow (1.08 V, 125 C), typical (1.2 V,
+25 C) and fast (1.32 V, -40 C).
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup slack  Hold slack
+=====  ======  ===========  ==========
+func   slow    -0.079       -0.063
+func   typ     2.514        -0.057
+func   fast    2.935        -0.051
+shift  slow    6.110        0.042
+shift  typ     6.351        -0.004
+shift  fast    6.527        -0.038
+=====  ======  ===========  ==========
+
+The function misses lie inside the block, in the channel filter's
+accumulators (setup) and at one coefficient-bank pin (hold). The shift hold
+misses are the port paths of section 5.
+
+The kit's fast SRAM views are characterized at -55 C, and are used for the
+-40 C corner. Every fast-corner figure at an SRAM pin, the hold slack above
+among them, is therefore an estimate (Rainbowfish-DDC specification,
+section 3).
+
+9 Known weaknesses
+==================
+
+The weaknesses of run r08 that concern the chip are listed below
+(Rainbowfish-DDC runs, sections 2.8 and 4).
+
+* The block is not signed off. Setup misses by 0.079 ns on seven endpoints
+  of the channel filter, hold by up to 0.063 ns at one coefficient-bank pin,
+  and shift hold by up to 0.038 ns on tx_in, scan_in[7] and tx_rst_n.
+* Forty input pins of coefficient bank 1 exceed the SRAM's input slew limit
+  in the macro's views (1.558 ns against 0.595 ns at the slow corner).
+* One clock pin of the clk_adc tree has a slew of 229 ps at the typical
+  corner, over the 150 ps limit.
+* In shift, scan_clk reaches the registers over 0.837 ns at the slow corner,
+  against a skew limit of 0.6 ns, because the shift pads were set on
+  placement estimates.
+* The gate-level netlist of run r07 failed from one of four start states,
+  and its cause was not found. The r08 netlist passes from all four.
+* The insertion pads are set by mean arrival with coarse delay cells, so an
+  insertion delay may lie up to one cell from its target.
+* The Liberty models carry no arcs for the bb outputs, and the three SPEF
+  files are equal (section 1.3).
+* The drop is analysed for one offset of the chip's TopMetal2 straps only
+  (section 3.2).

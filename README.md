@@ -81,7 +81,8 @@ macro orientation, routing layers and the absence of TopMetal2.
 | Document | Content |
 |---|---|
 | doc/spec.rst | the specification: arithmetic, memories, clocks, resets, commit, floorplan |
-| doc/interface.rst | ports, ring protocol, register map, outcomes where requests meet, integration notes |
+| doc/interface.rst | ports, ring protocol, register map, outcomes where requests meet |
+| doc/integration.rst | placement on the chip, pins, supply, insertion delays, port budgets, scan chains, hand-off views |
 | doc/design_review.rst | review findings and the tests that cover them |
 | model/README.rst | the reference model and the case files |
 | runs/README.rst | the table of runs and the run records |
