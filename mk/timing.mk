@@ -27,8 +27,8 @@ test-hold-table-bad:
 	  | grep -qF -f $(TIMING)/bad/hold_bad.endpoints
 	@echo "test-hold-table-bad: the hold table failed without its hold buffers"
 
-# The clock report must fail on one register clocked 2 ns late, and on a
-# clock slew limit that no tree meets.
+# The clock report must fail on one register clocked 2 ns late, on a clock
+# slew limit that no tree meets, and on a leaf buffer too weak for its sinks.
 test-clock-report-bad:
 	@mkdir -p $(TIMING)/bad
 	BAD_KIND=skew BAD_DATABASE=$(DATABASE) BAD_LAYOUT=$(TIMING)/bad/skew_bad.odb \
@@ -40,5 +40,11 @@ test-clock-report-bad:
 	sed '$$a set_max_transition 0.05 -clock_path [all_clocks]' sdc/ddc_func.sdc > $(TIMING)/bad/slew_func.sdc
 	python3 scripts/timing_tables.py clock --database $(DATABASE) --out $(TIMING)/bad/slew \
 	  --sdc-func $(TIMING)/bad/slew_func.sdc > $(TIMING)/bad/clock_slew.log 2>&1; test $$? -ne 0
-	grep -q '^FAIL  func fast: clk_adc clock slew .* over 0.05 ns' $(TIMING)/bad/clock_slew.log
-	@echo "test-clock-report-bad: the clock report failed on the delayed register and on a clock slew limit"
+	grep -q '^FAIL  func fast: clk_adc clock slew .* over 50 ps (the SDC limit)' $(TIMING)/bad/clock_slew.log
+	BAD_KIND=slew BAD_DATABASE=$(DATABASE) BAD_LAYOUT=$(TIMING)/bad/slew_bad.odb \
+	  $(OPENROAD) $(TIMING_BAD)/make_bad.tcl > $(TIMING)/bad/make_slew_bad.log 2>&1
+	python3 scripts/timing_tables.py clock --database $(TIMING)/bad/slew_bad.odb --out $(TIMING)/bad/leaf \
+	  $(or $(SPEF_OPTION),--parasitics placement) > $(TIMING)/bad/clock_leaf.log 2>&1; test $$? -ne 0
+	grep '^FAIL  func typ: clk_[a-z]* clock slew .* (the bar) at .* (register)$$' $(TIMING)/bad/clock_leaf.log \
+	  | grep -qF -f $(TIMING)/bad/slew_bad.sinks
+	@echo "test-clock-report-bad: the clock report failed on the delayed register, a clock slew limit and a weak leaf buffer"

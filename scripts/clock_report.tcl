@@ -231,25 +231,151 @@ foreach tree $tree_names {
 }
 
 # --------------------------------------------------------------------------
+# Tree pins
+# --------------------------------------------------------------------------
+
+# Each tree is walked down from its root multiplexer through buffers,
+# inverters and clock gates to its sinks, taking every pin of every net on
+# the way, dummy loads and antenna diodes included. Its root's clocked inputs
+# are then followed up to the clock port or the divider register, taking the
+# pins of that path and the diodes beside it. A pin shared by two trees is
+# kept by the first that reaches it.
+foreach tree $tree_names {
+  set root_of([get_full_name [get_cells $tree_root($tree)]]) $tree
+}
+
+proc pin_kind {pin} {
+  set instance [get_cells -of_objects $pin]
+  set label    [get_full_name $instance]
+  set cell     [get_property $instance ref_name]
+  if {[info exists ::root_of($label)]} { return mux }
+  if {[string match $::divider_pattern $label]} { return divider }
+  if {[is_macro $instance]} { return sram }
+  if {[get_property $pin is_register_clock]} { return register }
+  if {[string match sg13g2_*lgcp_* $cell]} { return gate }
+  if {[string match sg13g2_antenna* $cell]} { return diode }
+  if {[string match sg13g2_inv_* $cell]} { return inverter }
+  if {[regexp {^sg13g2_(buf|dlygate)} $cell]} { return buffer }
+  return other
+}
+
+proc claim {tree pin} {
+  set label [get_full_name $pin]
+  if {[info exists ::pin_tree($label)]} {
+    return 0
+  }
+  set ::pin_tree($label) $tree
+  lappend ::walked($tree) $pin
+  return 1
+}
+
+# The output that a tree continues through, or nothing at a sink
+proc next_output {pin} {
+  set instance [get_cells -of_objects $pin]
+  if {[info exists ::root_of([get_full_name $instance])]} { return {} }
+  switch [pin_kind $pin] {
+    gate {
+      if {[get_property $pin lib_pin_name] ne "CLK"} { return {} }
+    }
+    buffer - inverter {}
+    default { return {} }
+  }
+  return [get_pins -of_objects $instance -filter "direction == output"]
+}
+
+foreach tree $tree_names {
+  set walked($tree) {}
+}
+
+foreach tree $tree_names {
+  set drivers [get_pins -of_objects [get_cells $tree_root($tree)] -filter "direction == output"]
+  while {[llength $drivers]} {
+    set driver  [lindex $drivers end]
+    set drivers [lrange $drivers 0 end-1]
+    if {![claim $tree $driver]} continue
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq "" || $net eq "NULL"} continue
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[info exists root_of([get_full_name [get_cells -of_objects $load]])]} continue
+      if {![claim $tree $load]} continue
+      lappend drivers {*}[next_output $load]
+    }
+  }
+}
+
+foreach tree $tree_names {
+  set inputs {}
+  foreach input [get_pins -of_objects [get_cells $tree_root($tree)] -filter "direction == input"] {
+    if {[get_property $input lib_pin_name] ne "S" && [llength [get_property $input clocks]]} {
+      lappend inputs $input
+    }
+  }
+  if {![llength $inputs]} {
+    error "clock_report: no clock reaches the root of the $tree tree"
+  }
+  while {[llength $inputs]} {
+    set input  [lindex $inputs end]
+    set inputs [lrange $inputs 0 end-1]
+    if {![claim $tree $input]} continue
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq "" || $net eq "NULL"} continue
+    if {[llength [get_ports -quiet -of_objects $net]]} continue
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      error "clock_report: [get_full_name $input] on the $tree tree has [llength $drivers] drivers"
+    }
+    set driver   [lindex $drivers 0]
+    set instance [get_cells -of_objects $driver]
+    if {![claim $tree $driver]} continue
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[pin_kind $load] eq "diode"} {
+        claim $tree $load
+      }
+    }
+    if {[llength [get_pins -quiet -of_objects $instance -filter "is_register_clock == 1"]]} continue
+    set sources [get_pins -of_objects $instance -filter "direction == input"]
+    if {[llength $sources] != 1} {
+      error "clock_report: [get_full_name $instance] ahead of the $tree root is no buffer or register"
+    }
+    lappend inputs $sources
+  }
+}
+
+# Every register that the sessions tied to a tree must be among its pins.
+foreach tree $tree_names {
+  foreach pin $tree_pins($tree) {
+    if {![get_property $pin is_register_clock]} continue
+    set label [get_full_name $pin]
+    if {![info exists pin_tree($label)] || $pin_tree($label) ne $tree} {
+      error "clock_report: $label is on the $tree tree but its walk missed it"
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
 # Clock slew
 # --------------------------------------------------------------------------
 
+set pin_channel [open $out_dir/slew_${mode}_$corner.csv w]
+csv_line $pin_channel mode corner tree kind pin slew_ns
 foreach tree $tree_names {
-  set pins [lsort -unique $tree_pins($tree)]
   set worst_slew -1.0
   set worst_pin  ""
-  foreach pin $pins {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew]} {
-      error "clock_report: no slew at [get_full_name $pin]"
+  foreach pin $walked($tree) {
+    set label [get_full_name $pin]
+    set slew  [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew < 0.0 || $slew > 1e6} {
+      error "clock_report: no slew at $label ($slew)"
     }
+    csv_line $pin_channel $mode $corner $tree [pin_kind $pin] $label [format %.5f $slew]
     if {$slew > $worst_slew} {
       set worst_slew $slew
-      set worst_pin  [get_full_name $pin]
+      set worst_pin  $label
     }
   }
-  csv_line $channel $mode $corner slew $tree pins [llength $pins] "" "" [format %.4f $worst_slew] "" $worst_pin
+  csv_line $channel $mode $corner slew $tree pins [llength $walked($tree)] "" "" [format %.4f $worst_slew] "" $worst_pin
 }
+close $pin_channel
 
 close $channel
 puts "clock_report: $out_dir/clock_${mode}_$corner.csv"

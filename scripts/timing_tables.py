@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import ast
 import concurrent.futures
 import csv
 import os
@@ -11,6 +12,7 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 CORNERS = ["slow", "typ", "fast"]
@@ -25,6 +27,7 @@ SKEW_LIMIT = 0.6
 HOLD_BUFFER_SHARE = 8.0
 INSERTION_TARGET = {"clk_adc": 2.7, "clk_tx": 2.7, "clk_ring": 2.7, "clk_dec": 3.0}
 INSERTION_TOLERANCE = 0.10
+SLEW_FAIL_LINES = 20
 TREES = ["clk_adc", "clk_dec", "clk_tx", "clk_ring"]
 
 CLASS_TITLES = {
@@ -292,7 +295,40 @@ def clock_slew_limit(paths):
     return limit
 
 
+CORNER_WORDS = {"slow": "slow", "typical": "typ", "typ": "typ", "fast": "fast"}
+
+
+def clock_slew_bar(path):
+    """The clock slew bar in ps and the corners it binds, from the limits file, else sign-off's default for its kit."""
+    limits = tomllib.loads(Path(path).read_text())
+    if "slower_variant" in limits.get("timing", {}):
+        raise ValueError(f"{path} scales the clock slew (timing.slower_variant), which this report does not apply")
+    try:
+        help_text = subprocess.run(["signoff", "help", "limits"], capture_output=True, text=True, check=True).stdout
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise ValueError(f"can't read the bars of sign-off ({error})")
+    found = re.search(r"^clock_slew_ps = (.+?) \(or lower\): .*\bat the (\w+) corner", help_text, re.MULTILINE)
+    if not found or found.group(2) not in CORNER_WORDS:
+        raise ValueError("sign-off's help names no clock_slew_ps bar with its corner")
+    corners = [CORNER_WORDS[found.group(2)]]
+
+    value = limits.get("limits", {}).get("clock_slew_ps")
+    source = f"clock_slew_ps of {path}"
+    if value is None:
+        value = ast.literal_eval(found.group(1))
+        source = f"sign-off's default, as {path} sets no clock_slew_ps"
+    if isinstance(value, dict):
+        kit = limits.get("kit", "")
+        keys = [key for key in value if key != "*" and kit.startswith(key)]
+        value = value[keys[0]] if keys else value.get("*")
+    if not isinstance(value, (int, float)) or value <= 0:
+        raise ValueError(f"no clock slew bar for kit '{limits.get('kit')}' in {source}")
+    return float(value), corners, source
+
+
 def clock_report(args, out):
+    for stale in out.glob("slew_*.csv"):
+        stale.unlink()
     outcome = run_sessions(args, "clock_report", out)
     failures = []
     sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
@@ -432,37 +468,126 @@ def clock_report(args, out):
     lines += table(rows, "<>><<")
 
     # Clock slew
-    lines += ["", "5 Clock slew (ns)", ""]
-    limits = {mode: clock_slew_limit([args.sdc[mode]]) for mode in MODES}
-    for mode in MODES:
-        if limits[mode] is None:
-            lines.append(f"The {mode} SDC sets no clock slew limit (set_max_transition -clock_path), so none "
-                         "is judged there. The worst slew on its tree pins is shown for information.")
-        else:
-            lines.append(f"The {mode} SDC limits the clock slew to {limits[mode]} ns, checked at every pin "
-                         "of every tree.")
-    lines.append("")
-    rows = [["Mode", "Corner", "Tree", "Pins", "Worst", "Limit", "Result", "Pin"]]
-    for mode, corner in sessions:
-        limit = limits[mode]
-        for tree in TREES:
-            row = get(mode, corner, "slew", tree, "pins")
-            if row is None:
-                continue
-            worst = number(row["max"])
-            result = ""
-            if limit is not None:
-                result = "pass" if worst is not None and worst <= limit else "FAIL"
-                if result == "FAIL":
-                    failures.append(f"{mode} {corner}: {tree} clock slew {row['max']} ns over {limit} ns at "
-                                    f"{row['where']}")
-            rows.append([mode, corner, tree, row["count"], row["max"][:6], "" if limit is None else limit,
-                         result, row["where"]])
-            csv_rows.append(["slew", mode, corner, tree, "pins", row["count"], "", "", row["max"], "",
-                             "" if limit is None else limit, result])
-    lines += table(rows, "<<<>>><<")
+    lines += ["", "5 Clock slew at the tree pins (ps)", ""]
+    try:
+        bar, bar_corners, bar_source = clock_slew_bar(args.limits)
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        bar, bar_corners, bar_source = None, [], None
+        failures.append(f"no clock slew bar: {error}")
+    sdc_limits = {mode: clock_slew_limit([args.sdc[mode]]) for mode in MODES}
 
-    return finish(out, "clock_report", lines, failures, {"clock_report.csv": csv_rows})
+    def slew_limit(mode, corner):
+        """The tightest limit on a tree pin in ps, with where it comes from."""
+        found = []
+        if bar is not None and corner in bar_corners:
+            found.append((bar, "bar"))
+        if sdc_limits[mode] is not None:
+            found.append((sdc_limits[mode] * 1000.0, "SDC"))
+        return min(found) if found else (None, "")
+
+    note = ("A tree holds every pin from its clock port, or the divider register, through the root multiplexer, "
+            "buffers, inverters and clock gates to the register and SRAM clock pins, antenna diodes and dummy "
+            "loads included. Slew is the larger of rise and fall. ")
+    if bar is not None:
+        named = " and ".join(f"{corner} ({SIGNOFF_CORNERS[corner]})" for corner in bar_corners)
+        note += f"The bar is {bar:g} ps at the {named} corner, {bar_source}, and binds every tree pin. "
+    for mode in MODES:
+        if sdc_limits[mode] is not None:
+            note += f"The {mode} SDC limits the clock slew to {sdc_limits[mode]:g} ns at every corner. "
+    lines.append(note.rstrip())
+
+    slews = {}
+    kinds = {}
+    for mode, corner in sessions:
+        source = out / f"slew_{mode}_{corner}.csv"
+        if outcome.get((mode, corner)) or not source.exists():
+            failures.append(f"{mode} {corner}: no pin slews")
+            continue
+        for row in read_rows(source):
+            value = number(row["slew_ns"])
+            if value is None or row["tree"] not in TREES:
+                failures.append(f"{mode} {corner}: unreadable slew row {row}")
+                continue
+            slews[(mode, row["tree"], row["pin"], corner)] = value * 1000.0
+            kinds[(mode, row["tree"], row["pin"])] = row["kind"]
+    for mode in MODES:
+        for corner in CORNERS:
+            count = sum(1 for key in slews if key[0] == mode and key[3] == corner)
+            missing = sum(1 for key in kinds if key[0] == mode and (*key, corner) not in slews)
+            if missing and not outcome.get((mode, corner)):
+                failures.append(f"{mode} {corner}: {missing} tree pins of other corners have no slew")
+            if count == 0:
+                failures.append(f"{mode} {corner}: no tree pin has a slew")
+
+    over = {}
+    for tree in TREES:
+        lines += ["", f"5.{TREES.index(tree) + 1} {tree}", ""]
+        lines.append(f"The worst slew on the {tree} tree at each mode and corner is listed below.")
+        lines.append("")
+        rows = [["Mode", "Corner", "Pins", "Worst", "Kind", "Pin", "Limit", "Over", "Result"]]
+        for mode, corner in sessions:
+            row = get(mode, corner, "slew", tree, "pins")
+            pins = {key[2]: value for key, value in slews.items() if key[:2] == (mode, tree) and key[3] == corner}
+            if row is None or not pins:
+                rows.append([mode, corner, 0, "", "", "", "", "", "FAIL"])
+                failures.append(f"{mode} {corner}: no pins on the {tree} tree")
+                continue
+            if int(row["count"]) != len(pins):
+                failures.append(f"{mode} {corner}: {tree} has {row['count']} tree pins but {len(pins)} slews")
+            worst_pin = max(pins, key=pins.get)
+            limit, origin = slew_limit(mode, corner)
+            result = ""
+            names = []
+            if limit is not None:
+                names = sorted((name for name, value in pins.items() if value > limit), key=pins.get, reverse=True)
+                result = "FAIL" if names else "pass"
+                for name in names:
+                    over.setdefault((mode, tree, name), []).append(corner)
+                described = "the bar" if origin == "bar" else "the SDC limit"
+                for name in names[:SLEW_FAIL_LINES]:
+                    failures.append(f"{mode} {corner}: {tree} clock slew {pins[name]:.1f} ps over {limit:g} ps "
+                                    f"({described}) at {name} ({kinds[(mode, tree, name)]})")
+                if len(names) > SLEW_FAIL_LINES:
+                    failures.append(f"{mode} {corner}: {tree} has {len(names) - SLEW_FAIL_LINES} more pins over "
+                                    f"{limit:g} ps, listed in clock_slew_pins.csv")
+            rows.append([mode, corner, len(pins), f"{pins[worst_pin]:.1f}", kinds[(mode, tree, worst_pin)],
+                         worst_pin, "" if limit is None else f"{limit:g}", len(names) if limit is not None else "",
+                         result])
+            csv_rows.append(["slew", mode, corner, tree, "pins", len(pins), "", "", f"{pins[worst_pin] / 1000:.5f}",
+                             "", "" if limit is None else f"{limit / 1000:g}", result])
+        lines += table(rows, "<<>><<>><")
+
+    # Sinks at the bar's corner
+    sink_kinds = {"register", "sram", "divider"}
+    lines += ["", "5.5 Register and SRAM clock pins", ""]
+    lines.append("The worst slew at a register or SRAM clock pin, at the corner that the bar binds, is listed "
+                 "below for each tree and mode.")
+    lines.append("")
+    rows = [["Mode", "Corner", "Tree", "Clock pins", "Worst", "Pin", "Over"]]
+    for corner in bar_corners:
+        for mode in MODES:
+            for tree in TREES:
+                pins = {key[2]: value for key, value in slews.items()
+                        if key[:2] == (mode, tree) and key[3] == corner and kinds[key[:3]] in sink_kinds}
+                if not pins:
+                    continue
+                worst_pin = max(pins, key=pins.get)
+                rows.append([mode, corner, tree, len(pins), f"{pins[worst_pin]:.1f}", worst_pin,
+                             sum(1 for value in pins.values() if value > bar)])
+    lines += table(rows, "<<<>><>")
+
+    # Every pin, for the record
+    pin_rows = [["mode", "tree", "kind", "pin"] + [f"slew_{corner}_ps" for corner in CORNERS] + ["over_at"]]
+    for mode, tree, name in sorted(kinds):
+        values = [slews.get((mode, tree, name, corner)) for corner in CORNERS]
+        pin_rows.append([mode, tree, kinds[(mode, tree, name)], name]
+                        + ["" if value is None else f"{value:.2f}" for value in values]
+                        + [" ".join(over.get((mode, tree, name), []))])
+    lines += ["", f"Every tree pin's slew at each corner is written to clock_slew_pins.csv ({len(pin_rows) - 1} "
+              f"rows), with the corners where it is over its limit."]
+
+    return finish(out, "clock_report", lines, failures,
+                  {"clock_report.csv": csv_rows, "clock_slew_pins.csv": pin_rows})
 
 
 # --------------------------------------------------------------------------
@@ -496,6 +621,7 @@ def main():
                         help="sign-off's parasitics folder, one SPEF per corner (max RC slow, min RC fast)")
     parser.add_argument("--sdc-func", default="sdc/ddc_func.sdc")
     parser.add_argument("--sdc-shift", default="sdc/ddc_shift.sdc")
+    parser.add_argument("--limits", default="signoff/ddc.limits.toml")
     args = parser.parse_args()
     args.sdc = {"func": args.sdc_func, "shift": args.sdc_shift}
     args.spef = None

@@ -70,8 +70,54 @@ switch $kind {
     puts "make_bad: four delay cells before $register/CLK"
   }
 
+  slew {
+    # The clock leaf buffer with the widest spread of register sinks becomes
+    # the weakest buffer of the library, so those sinks see a slow clock edge.
+    # The SRAM leaves are passed over.
+    set leaf   ""
+    set fanout 0
+    set widest 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_leaf_* [$inst getName]]} continue
+      set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+      set sinks  [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "is_register_clock == 1"]
+      if {[llength [lsearch -all -glob [lmap pin $sinks {get_property [get_cells -of_objects $pin] ref_name}] RM_IHPSG13_*]]} continue
+      set net    [[$inst findITerm X] getNet]
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        lappend xs $x
+        lappend ys $y
+      }
+      if {![llength $xs]} continue
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {[llength $sinks] && $span > $widest} {
+        set leaf   [$inst getName]
+        set fanout [llength $sinks]
+        set widest $span
+      }
+    }
+    if {$leaf eq ""} {
+      error "make_bad: $database has no clock leaf buffer"
+    }
+    set weakest [[ord::get_db] findMaster sg13g2_buf_1]
+    if {![[$block findInst $leaf] swapMaster $weakest]} {
+      error "make_bad: $leaf can't take sg13g2_buf_1"
+    }
+
+    set output  [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]
+    set channel [open [file rootname $layout].sinks w]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "is_register_clock == 1"] {
+      puts $channel [get_full_name $pin]
+    }
+    close $channel
+    puts "make_bad: $leaf, driving $fanout register clock pins over [ord::dbu_to_microns $widest] um, is now sg13g2_buf_1"
+  }
+
   default {
-    error "make_bad: unknown BAD_KIND '$kind', hold or skew"
+    error "make_bad: unknown BAD_KIND '$kind', hold, skew or slew"
   }
 }
 
