@@ -32,6 +32,7 @@ step routing make FLOW="$flow" check-routing
 step gds make FLOW="$flow" check-gds
 step scan-shift make FLOW="$flow" scan-shift
 step four-state make four-state
+step start-states make FLOW="$flow" start-states
 spef=build/signoff/ddc/parasitics
 step hold-table make FLOW="$flow" SIGNOFF_SPEF="$spef" hold-table
 step clock-report make FLOW="$flow" SIGNOFF_SPEF="$spef" clock-report
@@ -44,6 +45,7 @@ step routing-bad make FLOW="$flow" test-check-routing-bad
 step gds-bad make FLOW="$flow" test-check-gds-bad
 step scan-shift-bad make FLOW="$flow" test-scan-shift-bad
 step four-state-bad make test-four-state-bad
+step start-states-bad make FLOW="$flow" test-start-states-bad
 step hold-table-bad make FLOW="$flow" test-hold-table-bad
 step clock-report-bad make FLOW="$flow" test-clock-report-bad
 
