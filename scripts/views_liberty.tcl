@@ -1,0 +1,134 @@
+# ==========================================================================
+# views_liberty.tcl  Timing model arcs and its use in a wrapper
+# ==========================================================================
+
+set views_dir    $::env(VIEWS_DIR)
+set views_corner $::env(VIEWS_CORNER)
+set top          ddc
+set liberty [expr {[info exists ::env(CHECK_LIBERTY)] ? $::env(CHECK_LIBERTY) : "$views_dir/${top}_$views_corner.lib"}]
+set work_dir [file join $views_dir check]
+file mkdir $work_dir
+
+set misses 0
+proc verdict {ok group text} {
+  if {$ok} {
+    puts [format "PASS  %-12s %s" $group $text]
+  } else {
+    puts [format "MISS  %-12s %s" $group $text]
+    incr ::misses
+  }
+}
+
+# Held constant in function, or the shift clock: no functional arc
+set no_arc {scan_clk scan_en scan_mode}
+
+# --------------------------------------------------------------------------
+# Arcs
+# --------------------------------------------------------------------------
+
+# bb_i, bb_q and bb_valid count from bb_clk, an output, which the reader
+# warns of for each of them.
+suppress_msg 1212
+read_liberty $liberty
+set cell [lindex [get_lib_cells */$top] 0]
+
+set arcs [dict create]
+foreach arc_set [$cell timing_arc_sets] {
+  set from [expr {[$arc_set from] eq "NULL" ? "" : [[$arc_set from] name]}]
+  set to   [$arc_set to]
+  if {$to eq "NULL"} {
+    continue
+  }
+  set to [[$arc_set to] name]
+  set role [$arc_set role]
+  foreach port [list $from $to] {
+    if {$port ne ""} {
+      dict lappend arcs $port "$from>$to:$role"
+    }
+  }
+}
+
+# Ports from the netlist view's header
+set channel [open $views_dir/$top.v]
+set ports {}
+set declarations {}
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\S+);} $line -> direction range msb lsb name]} {
+    lappend declarations "  $direction ${range}$name;"
+    if {$range eq ""} {
+      lappend ports $name
+    } else {
+      for {set bit $lsb} {$bit <= $msb} {incr bit} {
+        lappend ports "$name\[$bit\]"
+      }
+    }
+  } elseif {[llength $declarations] && ![regexp {^\s*(wire|$)} $line]} {
+    break
+  }
+}
+close $channel
+
+set without {}
+foreach port $ports {
+  if {$port in $no_arc} {
+    continue
+  }
+  if {![dict exists $arcs $port]} {
+    lappend without $port
+  }
+}
+verdict [expr {[llength $without] == 0}] arcs \
+  "[llength $without] of [expr {[llength $ports] - [llength $no_arc]}] ports without an arc [lrange $without 0 7]"
+
+verdict [expr {"clk_adc>bb_clk:Reg Clk to Q" in [dict get $arcs bb_clk]}] arcs "clk_adc to bb_clk"
+set unrelated {}
+foreach port $ports {
+  if {[regexp {^(bb_i\[|bb_q\[|bb_valid$)} $port]
+      && (![dict exists $arcs $port] || "bb_clk>$port:Reg Clk to Q" ni [dict get $arcs $port])} {
+    lappend unrelated $port
+  }
+}
+verdict [expr {[llength $unrelated] == 0}] arcs "[llength $unrelated] baseband outputs without an arc from bb_clk [lrange $unrelated 0 7]"
+
+# --------------------------------------------------------------------------
+# Baseband interface through the model
+# --------------------------------------------------------------------------
+
+# One instance in a wrapper, with the interface's clocks and budget at the
+# wrapper's ports
+set wrapper $work_dir/wrapper_$views_corner.v
+set channel [open $wrapper w]
+puts $channel "module wrapper ([join [lsort -unique [lmap port $ports { regsub {\[\d+\]$} $port {} }]] {, }]);"
+puts $channel [join $declarations \n]
+puts $channel "  $top u_$top ([join [lmap name [lsort -unique [lmap port $ports { regsub {\[\d+\]$} $port {} }]] { format ".%s(%s)" $name $name }] {, }]);"
+puts $channel "endmodule"
+close $channel
+
+read_verilog $wrapper
+link_design wrapper
+
+create_clock -name clk_adc -period 7.042 [get_ports clk_adc]
+create_generated_clock -name bb_clk -source [get_ports clk_adc] -divide_by 2 [get_pins u_$top/bb_clk]
+set_clock_uncertainty -setup 0.423 [get_clocks bb_clk]
+set_clock_uncertainty -hold  0.05  [get_clocks bb_clk]
+set_propagated_clock [all_clocks]
+set_load 0.020 [all_outputs]
+
+set outputs [get_ports {bb_i[*] bb_q[*] bb_valid}]
+set_output_delay -clock bb_clk -max 5.6 $outputs
+set_output_delay -clock bb_clk -min 0.0 $outputs
+
+set paths [find_timing_paths -to $outputs -path_delay max]
+if {![llength $paths]} {
+  puts "MISS  model        no path reaches the baseband outputs through the model"
+  exit 1
+}
+set setup [get_property [lindex $paths 0] slack]
+set hold  [get_property [lindex [find_timing_paths -to $outputs -path_delay min] 0] slack]
+puts [format "bb     %-8s %-5s %-4s setup %8.4f hold %8.4f" model func $views_corner $setup $hold]
+
+if {$misses} {
+  puts "views_liberty: $misses checks failed"
+  exit 1
+}
+puts "views_liberty: every port has an arc"
