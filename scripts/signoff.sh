@@ -36,6 +36,7 @@ step start-states make FLOW="$flow" start-states
 spef=build/signoff/ddc/parasitics
 step hold-table make FLOW="$flow" SIGNOFF_SPEF="$spef" hold-table
 step clock-report make FLOW="$flow" SIGNOFF_SPEF="$spef" clock-report
+step views make FLOW="$flow" SIGNOFF_REPORT=build/signoff/ddc/report.json views
 
 # ------------------------------------------------------------------------------
 # The checks on bad inputs
@@ -48,5 +49,6 @@ step four-state-bad make test-four-state-bad
 step start-states-bad make FLOW="$flow" test-start-states-bad
 step hold-table-bad make FLOW="$flow" test-hold-table-bad
 step clock-report-bad make FLOW="$flow" test-clock-report-bad
+step views-bad make FLOW="$flow" test-views-bad
 
 summary
