@@ -353,6 +353,14 @@ synchronized on assertion, which holds it low until release. A reset that
 falls inside the setup window of that edge can leave the valid bit
 undecided for that one cycle, while the data bits are loaded as usual.
 
+At power-up, bb_valid, bb_i and bb_q are undefined until the first clk_dec
+edge that follows a clk_adc edge after adc_rst_n is asserted. Neither the
+divider nor the port registers have a reset, and a clk_dec edge at the
+moment of assertion lies inside the setup window described above. In
+simulation such an edge appears at time zero when the divider starts high
+while the clock nets start low. The receiver ignores bb_valid until that
+edge, and verification judges the outputs from that edge on.
+
 No port accepts a transfer while the logic behind it is in reset: bb_valid
 stays low, ring words are neither answered nor forwarded, and the TX stages
 pass no valid word.

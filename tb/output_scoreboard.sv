@@ -318,6 +318,23 @@ module output_scoreboard (
   endfunction
 
   // ------------------------------------------------------------------------
+  // Power-up window
+  // ------------------------------------------------------------------------
+
+  // The divider and the port registers have no reset, so the outputs are
+  // judged only from the first bb_clk edge at or after a clk_adc edge taken
+  // with adc_rst_n low. Edge times are compared, not event order, because in
+  // the RTL that bb_clk edge falls in the same time step as its clk_adc edge,
+  // while a divider starting high gives a bb_clk edge at time zero.
+  longint reset_edge_time = -1;
+  longint judged_from     = -1;
+
+  // adc_edge can change at time zero as it takes its start value
+  always @(adc_edge) begin
+    if (adc_edge >= 0 && adc_rst_n === 1'b0 && reset_edge_time < 0) reset_edge_time = adc_edge_time(adc_edge);
+  end
+
+  // ------------------------------------------------------------------------
   // Sampling
   // ------------------------------------------------------------------------
 
@@ -328,12 +345,17 @@ module output_scoreboard (
   end
 
   always @(posedge bb_clk) begin
+    automatic longint edge_time = $time;
     #(SAMPLE_DELAY);
-    if (!shift_mode) begin
+    if (judged_from < 0 && reset_edge_time >= 0 && edge_time >= reset_edge_time) begin
+      judged_from = edge_time;
+      if (!shift_mode) note("scoreboard", $sformatf("outputs judged from the bb_clk edge at %0d ps", edge_time));
+    end
+    if (!shift_mode && judged_from >= 0) begin
       if (bb_valid === 1'b1) begin
         if (loaded) score(bb_i, bb_q);
         measure(adc_edge);
-      end else if (bb_valid !== 1'b0 && adc_edge > 0) begin
+      end else if (bb_valid !== 1'b0) begin
         fail("scoreboard", "bb_valid is neither 0 nor 1");
       end
     end
@@ -349,6 +371,9 @@ module output_scoreboard (
     longint rate;
 
     if (!loaded) fail("scoreboard", "out.hex could not be used", 1'b1);
+    if (!shift_mode && judged_from < 0) begin
+      fail("scoreboard", "outputs never judged: no bb_clk edge followed a clk_adc edge in reset", 1'b1);
+    end
 
     if (loaded && !reached_end()) begin
       current = current_record();
