@@ -35,9 +35,9 @@ TopMetal2               not used, left to the chip
 Power                   183.9 mW per copy, typical corner, workload run
 ======================  ============================================
 
-The abstract blocks Metal1 to TopMetal1 over the whole block, so the chip
-reaches the signal pins from the block's edge only and crosses the block on
-TopMetal2 only.
+The abstract blocks Metal1 to Metal5 over the whole block and carries the
+supply pins on TopMetal1, so the chip reaches the signal pins from the
+block's edge only and crosses the block on TopMetal2 only.
 
 1.2 Orientation
 ---------------
@@ -73,21 +73,36 @@ of each copy from this table.
 The hand-off views are built by ``make views`` from the final database and
 must come from the same layout as the figures here. They are listed below.
 
-=============  ===========================================  =====================================================
+=============  ===========================================  ==========================================================
 View           Files                                        Note
-=============  ===========================================  =====================================================
-Abstract       ddc.lef                                      Metal1 to TopMetal1 blocked over the block
+=============  ===========================================  ==========================================================
+Layout         ddc.gds                                      the signed-off stream, macros referenced by name
+Abstract       ddc.lef                                      obstructions on Metal1 to Metal5, supply pins on TopMetal1
 Netlists       ddc.v, ddc_pg.v                              routed netlist without and with supply pins
-Parasitics     ddc_slow.spef, ddc_typ.spef, ddc_fast.spef   the three files are equal
-Timing models  ddc_slow.lib, ddc_typ.lib, ddc_fast.lib      no arcs for bb_i, bb_q and bb_valid
-Constraints    ddc_func.sdc, ddc_shift.sdc                  the block's two modes, with the port budgets
-=============  ===========================================  =====================================================
+Parasitics     ddc_slow.spef, ddc_typ.spef, ddc_fast.spef   one extraction per corner
+Timing models  ddc_slow.lib, ddc_typ.lib, ddc_fast.lib      one session per corner, an arc for every port
+Constraints    ddc_func.sdc, ddc_shift.sdc                  the two modes, with the budgets resolved to numbers
+Hold table     hold_table.txt                               worst hold and hold buffers by class, corner and mode
+=============  ===========================================  ==========================================================
 
-The kit's extraction rules have one process corner, so the three SPEF files
-are equal. The Liberty models have no arcs for bb_i, bb_q and bb_valid,
-because clk_dec is defined on an inner pin, which the model writer cannot
-relate to a port. The chip times that interface from the budget of section
-5, against bb_clk at its pin.
+The kit's extraction rules hold one process corner, so the slow and fast
+SPEF files scale its capacitance by 1.12 and 0.88, the ratio that the
+sign-off extraction of the same layout shows. Each timing model is written
+in a session of its own with only its corner loaded, so that the fast model
+carries the fast clock-to-output delays. The bb_i, bb_q and bb_valid arcs
+are related to bb_clk, and bb_clk has an arc from clk_adc, which the model
+writer leaves out because clk_dec is defined on an inner pin; these arcs are
+measured in the same session at the SDC's 20 fF load and added to the
+model. The stand-alone SDCs need ``set ddc_corner`` (slow, typ or fast)
+before they are read, because the clock latencies that they carry differ by
+corner.
+
+Each view is read back by ``make views``. OpenSTA reads the netlist, SPEF
+and SDC together and must give the block-level worst slacks within 1 ps,
+the models must time the bb interface within 5 ps of the flat result, and
+the LEF and GDS are checked for size, pins, layers and the absence of
+TopMetal2. ``make test-views-bad`` shows each of these checks failing on a
+bad input.
 
 2 Pins
 ======

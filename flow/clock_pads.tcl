@@ -89,7 +89,20 @@ proc register_tree_root {mux} {
 # database the pad's short new nets stay unannotated.
 set pad_update {estimate_parasitics -placement}
 
-# The input of the SRAM clock tree's first cell on the tap net
+# The last cell of a chain of pads, or the cell itself
+proc past_pads {inst} {
+  while {[regexp {^clock_pad_} [$inst getName]]} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+  }
+  return $inst
+}
+
+# The input of the SRAM clock tree's first cell on the tap net, or of the
+# first pad in front of it, so that a new pad goes ahead of the old ones
 proc macro_tree_root {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clock_tap_clk_adc* [$inst getName]]} {
@@ -100,7 +113,7 @@ proc macro_tree_root {} {
     if {![$iterm isInputSignal]} continue
     set name [[$iterm getInst] getName]
     if {[string match "$::divider_prefix*" $name] || $name eq $::clock_mux(clk_dec)} continue
-    if {[regexp {^clock_pad_|^clkbuf_regs_} $name]} continue
+    if {[string match $::register_root_pattern [[past_pads [$iterm getInst]] getName]]} continue
     return $iterm
   }
   error "clock pads: no SRAM clock tree on the clk_adc tap"

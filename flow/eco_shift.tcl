@@ -79,7 +79,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold cells are weak, and some drive long wires into the SRAM pins, whose
 # slew limit is 0.6 ns at the slow corner: the nets are buffered again.
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 puts $report "shift, after its repair"
 report_hold_summary $report

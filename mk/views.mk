@@ -32,11 +32,20 @@ endef
 
 .PHONY: views views-check test-views-bad
 
-views: views-check
+views: views-check $(VIEWS_DIR)/hold_table.txt
 
 # --------------------------------------------------------------------------
 # Views
 # --------------------------------------------------------------------------
+
+# The hold table of the same database. Hold misses are its content, not a
+# failure to build it: any other failure, or no table, fails the view.
+$(VIEWS_DIR)/hold_table.txt: $(LAYOUT_DB) scripts/timing_tables.py scripts/hold_table.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	python3 scripts/timing_tables.py hold --database $(LAYOUT_DB) --out $(VIEWS_WORK)/hold $(SPEF_OPTION) \
+	  > $(VIEWS_LOGS)/hold_table.log 2>&1 || { test -f $(VIEWS_WORK)/hold/hold_table.txt && \
+	  ! grep '^FAIL' $(VIEWS_WORK)/hold/hold_table.txt | grep -v ' hold slack -[0-9.]* ns in '; }
+	cp $(VIEWS_WORK)/hold/hold_table.txt $@
 
 $(VIEWS_DIR)/ddc.gds: $(LAYOUT_GDS)
 	@mkdir -p $(VIEWS_DIR)

@@ -36,7 +36,7 @@ step start-states make FLOW="$flow" start-states
 spef=build/signoff/ddc/parasitics
 step hold-table make FLOW="$flow" SIGNOFF_SPEF="$spef" hold-table
 step clock-report make FLOW="$flow" SIGNOFF_SPEF="$spef" clock-report
-step views make FLOW="$flow" SIGNOFF_REPORT=build/signoff/ddc/report.json views
+step views make FLOW="$flow" SIGNOFF_SPEF="$spef" SIGNOFF_REPORT=build/signoff/ddc/report.json views
 
 # ------------------------------------------------------------------------------
 # The checks on bad inputs
