@@ -15,6 +15,7 @@
     "rtl/coef_fifo.sv",
     "rtl/ctrl.sv",
     "rtl/dc_loop.sv",
+    "rtl/flag_copy.sv",
     "rtl/frontend.sv",
     "rtl/halfband.sv",
     "rtl/hop_ctrl.sv",

@@ -21,6 +21,10 @@ set rtl_files [lsort [glob rtl/*.sv]]
 read_slang --top $top -D SYNTHESIS --ignore-assertions {*}$rtl_files
 hierarchy -check -top $top
 
+# A register whose output the RTL marks keep stays a cell of its own, so
+# that copies of a wide-fanout flag (flag_copy) are not merged back into one.
+setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
+
 # --------------------------------------------------------------------------
 # Generic synthesis
 # --------------------------------------------------------------------------

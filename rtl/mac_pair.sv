@@ -92,8 +92,31 @@ module mac_pair (
   carry_save_t product_i;
   carry_save_t product_q;
   logic        product_valid;
-  logic        product_first;
   logic        product_last;
+
+  // The first-product flag selects acc_start or the accumulator on all 80
+  // accumulator bits. One register with that fanout needed three buffer
+  // levels (0.55 ns of a 6.04 ns path at the slow corner in the routed r09
+  // layout, the worst setup path of the block), so each accumulator takes
+  // the flag from FIRST_COPIES registers of its own, FIRST_SPAN bits each.
+  // The copies hold the same value.
+  localparam int FIRST_COPIES = 4;
+  localparam int FIRST_SPAN   = 40 / FIRST_COPIES;
+
+  logic [FIRST_COPIES-1:0] product_first_i;
+  logic [FIRST_COPIES-1:0] product_first_q;
+
+  for (genvar c = 0; c < FIRST_COPIES; c++) begin : g_first
+    flag_copy u_first_i (.clk, .rst_n, .d(operand_first), .q(product_first_i[c]));
+    flag_copy u_first_q (.clk, .rst_n, .d(operand_first), .q(product_first_q[c]));
+  end
+
+  function automatic logic [39:0] start_or_acc(input logic [FIRST_COPIES-1:0] first,
+                                               input logic [39:0] start, input logic [39:0] acc);
+    logic [39:0] result;
+    for (int b = 0; b < 40; b++) result[b] = first[b / FIRST_SPAN] ? start[b] : acc[b];
+    return result;
+  endfunction
 
   always_ff @(posedge clk) begin
     product_i <= multiply(sample_i, digit_one, digit_two, digit_negative);
@@ -109,8 +132,8 @@ module mac_pair (
   carry_save_t step_i;
   carry_save_t step_q;
 
-  assign step_i = compress(product_first ? acc_start : acc_i, product_i.sum, product_i.carry);
-  assign step_q = compress(product_first ? acc_start : acc_q, product_q.sum, product_q.carry);
+  assign step_i = compress(start_or_acc(product_first_i, acc_start, acc_i), product_i.sum, product_i.carry);
+  assign step_q = compress(start_or_acc(product_first_q, acc_start, acc_q), product_q.sum, product_q.carry);
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
@@ -126,12 +149,10 @@ module mac_pair (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
-      product_first <= 1'b0;
       product_last  <= 1'b0;
       acc_done      <= 1'b0;
     end else begin
       product_valid <= operand_valid;
-      product_first <= operand_first;
       product_last  <= operand_last;
       acc_done      <= product_valid & product_last;
     end
