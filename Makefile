@@ -57,16 +57,16 @@ STAGE_INPUTS_synth         := flow/synth.tcl $(RTL) $(SETTINGS)
 STAGE_INPUTS_floorplan     := flow/floorplan.tcl flow/scan.tcl flow/pins.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_pdn           := flow/pdn.tcl $(SETTINGS)
 STAGE_INPUTS_global_place  := flow/global_place.tcl flow/scan.tcl flow/pins.tcl sdc/ddc_func.sdc $(SETTINGS)
-STAGE_INPUTS_place         := flow/place.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_place         := flow/place.tcl flow/chains.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_cts           := flow/cts.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_balance_func  := flow/balance.tcl flow/clock_pads.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_balance_shift := flow/balance.tcl flow/clock_pads.tcl sdc/ddc_shift.sdc $(SETTINGS)
-STAGE_INPUTS_cts_repair    := flow/cts_repair.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_cts_repair    := flow/cts_repair.tcl flow/chains.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_route         := flow/route.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_droute        := flow/droute.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_antenna       := flow/antenna.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_eco           := scripts/eco_loop.sh scripts/eco_verdict.py flow/eco.tcl flow/eco_shift.tcl \
-                              flow/eco_nets.tcl flow/clock_pads.tcl flow/reports.tcl sdc/ddc_func.sdc \
+                              flow/eco_nets.tcl flow/chains.tcl flow/clock_pads.tcl flow/reports.tcl sdc/ddc_func.sdc \
                               sdc/ddc_shift.sdc design.json signoff/ddc.toml signoff/ddc.limits.toml $(SETTINGS)
 STAGE_INPUTS_finish        := flow/finish.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_gds           := flow/gds.py

@@ -4,6 +4,7 @@
 
 source flow/kit.tcl
 source flow/settings.tcl
+source flow/chains.tcl
 source flow/reports.tcl
 set_thread_count $thread_count
 
@@ -31,7 +32,7 @@ report_slack_summary $summary
 # --------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -4,6 +4,7 @@
 
 source flow/kit.tcl
 source flow/settings.tcl
+source flow/chains.tcl
 source flow/reports.tcl
 source flow/clock_pads.tcl
 source flow/eco_nets.tcl
@@ -107,7 +108,7 @@ global_connect
 # Rerouted nets came out up to 10% over the slew and load limits that the
 # repair had met on the extraction before, so it works to a 20% margin.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

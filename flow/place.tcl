@@ -4,6 +4,7 @@
 
 source flow/kit.tcl
 source flow/settings.tcl
+source flow/chains.tcl
 set_thread_count $thread_count
 
 read_db $build_dir/global_place.odb
@@ -110,7 +111,7 @@ report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -forma
   > $report_dir/place_before_repair_ends.rpt
 close $summary
 
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_setup
 
 # --------------------------------------------------------------------------
 # Legal placement
