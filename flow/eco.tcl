@@ -8,6 +8,29 @@ source flow/chains.tcl
 source flow/reports.tcl
 source flow/clock_pads.tcl
 source flow/eco_nets.tcl
+
+# The SRAM clock tree's root on the clk_adc tap, for the ECO's SRAM pads.
+# The tap also feeds pads in front of the clk_dec multiplexer and of the
+# register tree, so each load is judged by the cell past its pads. In r10
+# the shift pad in front of the clk_dec multiplexer was taken for the SRAM
+# root, and pads put there never moved the SRAM clock pins. This replaces
+# the procedure of the same name in clock_pads.tcl, which judged the pad
+# itself; only the ECO pads the SRAM tree.
+proc macro_tree_root {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_tap_clk_adc* [$inst getName]]} {
+      set tap [[$inst findITerm X] getNet]
+    }
+  }
+  foreach iterm [$tap getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set past [[past_pads [$iterm getInst]] getName]
+    if {[string match "$::divider_prefix*" $past] || $past eq $::clock_mux(clk_dec)} continue
+    if {[string match $::register_root_pattern $past]} continue
+    return $iterm
+  }
+  error "clock pads: no SRAM clock tree on the clk_adc tap"
+}
 set_thread_count $thread_count
 
 # Each round starts from the last routed database, with sign-off's
