@@ -560,7 +560,10 @@ module chfilt (
   // --------------------------------------------------------------------------
 
   // The rounding constant r starts the accumulation of pair 0, in the cycle
-  // after the first operand.
+  // after the first operand. It is decoded from capture_tag and registered
+  // beside product_tag, so that the decode lies outside the accumulator's
+  // cycle (decoded from product_tag, it took 1.1 ns of the worst setup path
+  // in the routed r10 layout).
   logic [47:0]        coef_word;
   output_tag_t        product_tag;
   logic signed [39:0] round_bias;
@@ -568,8 +571,7 @@ module chfilt (
   logic signed [39:0] acc_q [NUM_PAIRS];
   logic [2:0]         acc_done;
 
-  assign coef_word  = coef_capture[capture_bank];
-  assign round_bias = (product_tag.shift == 5'd0) ? 40'sd0 : 40'sd1 <<< (product_tag.shift - 5'd1);
+  assign coef_word = coef_capture[capture_bank];
 
   mac_pair u_mac_pair0 (
     .clk           (clk),
@@ -655,6 +657,7 @@ module chfilt (
   // tags and pair sums
   always_ff @(posedge clk) begin
     product_tag <= capture_tag;
+    round_bias  <= (capture_tag.shift == 5'd0) ? 40'sd0 : 40'sd1 <<< (capture_tag.shift - 5'd1);
     acc_tag     <= product_tag;
     sum_tag     <= acc_tag;
     sum_i       <= pair_total_i;
