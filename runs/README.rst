@@ -22,7 +22,7 @@ r06     detailed route            fb109ef           see r07     see r07      see
 r07     ECO, full sign-off        d6ccbfe           -0.055      -0.199       -0.059      0              0         57.2%      93,395, 1,330,576 um2
 r08     ECO again, full sign-off  04164f0           -0.079      -0.230       -0.063      0              0         57.2%      see r08
 r09     ECO round 2 (stopped)     0930954           -0.059      n/a          -0.010      0              n/a       n/a        see r09
-r10     closing run, ECO round 2  2c69d1d           -0.230      -1.426       +0.027      0              running   57.2%      92,770, 1,330,539 um2
+r10     closing run, ECO round 2  2c69d1d           -0.230      -1.426       +0.027      0              0         57.2%      92,770, 1,330,539 um2
 r11     global route trial        ef665a2 (RTL)     -0.773 est  n/a          -0.042 est  0              n/a       57.3%      93,094, 1,332,348 um2
 ======  ========================  ================  ==========  ===========  ==========  =============  ========  =========  ===========================
 
@@ -619,11 +619,13 @@ on final.odb and final.gds of the round-2 database) gave:
    OPEN  slack  setup/func/slow_1p08V_125C: -0.23047 ns, u_chfilt.product_tag[2] to u_chfilt.acc_i[116]; 12 of 15369 endpoints miss
    FAIL  rtl    registers: 93 of 7767 registers' next states differ from the RTL: u_frontend.u_halfband.g_rail[1].even_line[1][0] ...
 
-DRC (the kit's decks, started 33 minutes into the run) had not ended at the
-hand-off, about an hour into the run: four of its decks had finished with no
-violation, and the rest were still running, so drc, goals, faults, record
-and the run's verdict are not recorded for r10. slack is OPEN because its
-one failing item stands in signoff/pending; rtl is a FAIL.
+   PASS  drc    3 of 3 items passed, 4862 s (the kit's decks; the SRAMs are black boxes)
+   PASS  goals  2 of 2 items passed (die area 3,260,010 um2 against at most 3,261,000)
+
+The run ended ``SIGNOFF FAIL ddc (not signed off): 27 passed; failed: rtl;
+open: slack; not applicable: frozen, rebuilt, levels, faults, record``, and
+wrote its 14 figures to runs/signoff.csv. slack is OPEN because its one
+failing item stands in signoff/pending.
 
 The rtl failure is one of names. Yosys mapped the twelve 18-bit words of the
 half-band's rail-1 even delay line as a memory of three 72-bit words, so
