@@ -23,7 +23,7 @@ define run
 	fi
 endef
 
-.PHONY: synth floorplan pdn global_place place cts route final gds ci-flow check-constraints test-constraints-bad \
+.PHONY: synth floorplan pdn stitch global_place place cts route final gds ci-flow check-constraints test-constraints-bad \
         check-floorplan test-floorplan-bad clean-flow
 
 # --------------------------------------------------------------------------
@@ -33,6 +33,7 @@ endef
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb
+stitch: $(FLOW)/stitch.odb
 global_place: $(FLOW)/global_place.odb
 place: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
@@ -56,7 +57,8 @@ endef
 STAGE_INPUTS_synth         := flow/synth.tcl $(RTL) $(SETTINGS)
 STAGE_INPUTS_floorplan     := flow/floorplan.tcl flow/scan.tcl flow/pins.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_pdn           := flow/pdn.tcl $(SETTINGS)
-STAGE_INPUTS_global_place  := flow/global_place.tcl flow/scan.tcl flow/pins.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_stitch        := flow/stitch.tcl flow/scan.tcl flow/pins.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_global_place  := flow/global_place.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_place         := flow/place.tcl flow/chains.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_cts           := flow/cts.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_balance_func  := flow/balance.tcl flow/clock_pads.tcl sdc/ddc_func.sdc $(SETTINGS)
@@ -71,7 +73,7 @@ STAGE_INPUTS_eco           := scripts/eco_loop.sh scripts/eco_verdict.py flow/ec
 STAGE_INPUTS_finish        := flow/finish.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_gds           := flow/gds.py
 
-STAGES := synth floorplan pdn global_place place cts balance_func balance_shift cts_repair route droute \
+STAGES := synth floorplan pdn stitch global_place place cts balance_func balance_shift cts_repair route droute \
           antenna eco finish gds
 $(foreach stage,$(STAGES),$(eval $(call stage_key,$(stage),$(STAGE_INPUTS_$(stage)))))
 
@@ -87,7 +89,10 @@ $(FLOW)/floorplan.odb: $(FLOW)/synth.v $(KEYS)/floorplan.key
 $(FLOW)/pdn.odb: $(FLOW)/floorplan.odb $(KEYS)/pdn.key
 	$(call run,$(OPENROAD) flow/pdn.tcl,pdn)
 
-$(FLOW)/global_place.odb: $(FLOW)/pdn.odb $(KEYS)/global_place.key
+$(FLOW)/stitch.odb: $(FLOW)/pdn.odb $(KEYS)/stitch.key
+	$(call run,$(OPENROAD) flow/stitch.tcl,stitch)
+
+$(FLOW)/global_place.odb: $(FLOW)/stitch.odb $(KEYS)/global_place.key
 	$(call run,$(OPENROAD) flow/global_place.tcl,global_place)
 
 $(FLOW)/place.odb: $(FLOW)/global_place.odb $(KEYS)/place.key
@@ -133,28 +138,28 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(KEYS)/gds.key
 # --------------------------------------------------------------------------
 
 # No SDC name may match nothing, and every endpoint must be constrained.
-check-constraints: $(FLOW)/global_place.odb
-	CHECK_LAYOUT=$(FLOW)/global_place.odb CHECK_MODE=func $(OPENROAD) scripts/check_constraints.tcl
-	CHECK_LAYOUT=$(FLOW)/global_place.odb CHECK_MODE=shift $(OPENROAD) scripts/check_constraints.tcl
+check-constraints: $(FLOW)/stitch.odb
+	CHECK_LAYOUT=$(FLOW)/stitch.odb CHECK_MODE=func $(OPENROAD) scripts/check_constraints.tcl
+	CHECK_LAYOUT=$(FLOW)/stitch.odb CHECK_MODE=shift $(OPENROAD) scripts/check_constraints.tcl
 
 # The check must fail on a constraint that names a pin the netlist lacks.
-test-constraints-bad: $(FLOW)/global_place.odb
+test-constraints-bad: $(FLOW)/stitch.odb
 	@mkdir -p $(FLOW)/tests
 	sed 's#u_clk_div2.u_buf/X#u_clk_div2.u_missing/X#' sdc/ddc_func.sdc > $(FLOW)/tests/bad_func.sdc
-	CHECK_LAYOUT=$(FLOW)/global_place.odb CHECK_MODE=func CHECK_SDC=$(FLOW)/tests/bad_func.sdc \
+	CHECK_LAYOUT=$(FLOW)/stitch.odb CHECK_MODE=func CHECK_SDC=$(FLOW)/tests/bad_func.sdc \
 	  $(OPENROAD) scripts/check_constraints.tcl > $(FLOW)/tests/bad_constraints.log 2>&1; test $$? -ne 0
 	grep -q '^MISS  get_pins u_clk_div2.u_missing/X matches nothing' $(FLOW)/tests/bad_constraints.log
 	@echo "test-constraints-bad: the check failed on an unmatched name"
 
-check-floorplan: $(FLOW)/global_place.odb
-	CHECK_LAYOUT=$(FLOW)/global_place.odb CHECK_START=$(FLOW)/floorplan.odb \
+check-floorplan: $(FLOW)/stitch.odb
+	CHECK_LAYOUT=$(FLOW)/stitch.odb CHECK_START=$(FLOW)/floorplan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a settings file and on a layout with a pin on the wrong side.
-test-floorplan-bad: $(FLOW)/global_place.odb
+test-floorplan-bad: $(FLOW)/stitch.odb
 	@mkdir -p $(FLOW)/tests
 	FLOW_DIR=$(FLOW) $(BAD_CASE)/produce.sh --check $(FLOW)/tests
-	CHECK_LAYOUT=$(FLOW)/global_place.odb CHECK_START=$(FLOW)/floorplan.odb \
+	CHECK_LAYOUT=$(FLOW)/stitch.odb CHECK_START=$(FLOW)/floorplan.odb \
 	  CHECK_SETTINGS=$(BAD_CASE)/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(FLOW)/tests/bad_settings.log 2>&1; test $$? -ne 0
 	grep -q '^MISS  pins .*hop_strobe .*settings east' $(FLOW)/tests/bad_settings.log

@@ -16,14 +16,14 @@ pin-table: $(PIN_LAYOUT)
 
 # The table must fail on a layout with hop_strobe on the east edge and on
 # settings that list it there, and pass on the same layout before the move.
-test-pin-table-bad: $(FLOW)/global_place.odb scripts/pin_table.tcl $(PIN_CASE)/produce.sh
+test-pin-table-bad: $(FLOW)/stitch.odb scripts/pin_table.tcl $(PIN_CASE)/produce.sh
 	@mkdir -p $(INTEGRATION)/tests
 	FLOW_DIR=$(FLOW) $(PIN_CASE)/produce.sh --check $(INTEGRATION)/tests
-	CHECK_LAYOUT=$(FLOW)/global_place.odb $(OPENROAD) scripts/pin_table.tcl > $(INTEGRATION)/tests/pin_good.log 2>&1
+	CHECK_LAYOUT=$(FLOW)/stitch.odb $(OPENROAD) scripts/pin_table.tcl > $(INTEGRATION)/tests/pin_good.log 2>&1
 	CHECK_LAYOUT=$(INTEGRATION)/tests/floorplan_bad.def $(OPENROAD) scripts/pin_table.tcl \
 	  > $(INTEGRATION)/tests/pin_layout.log 2>&1; test $$? -ne 0
 	grep -q '^MISS  hop_strobe: hop_strobe on the east edge, settings west$$' $(INTEGRATION)/tests/pin_layout.log
-	CHECK_LAYOUT=$(FLOW)/global_place.odb CHECK_SETTINGS=$(INTEGRATION)/tests/settings.tcl \
+	CHECK_LAYOUT=$(FLOW)/stitch.odb CHECK_SETTINGS=$(INTEGRATION)/tests/settings.tcl \
 	  $(OPENROAD) scripts/pin_table.tcl > $(INTEGRATION)/tests/pin_settings.log 2>&1; test $$? -ne 0
 	grep -q '^MISS  hop_strobe: hop_strobe on the west edge, settings east$$' $(INTEGRATION)/tests/pin_settings.log
 	@echo "test-pin-table-bad: the table failed on hop_strobe's wrong edge in the layout and in the settings"

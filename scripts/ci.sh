@@ -22,6 +22,30 @@ cases_match() {
   done
 }
 
+# ------------------------------------------------------------------------------
+# Flow through the scan stitch, in the background
+# ------------------------------------------------------------------------------
+
+# The flow is mostly single-threaded up to the stitch, and the sign-off
+# checks of the sources use the other cores, so the two run side by side.
+# The flow's output is shown when its step is judged, below.
+mkdir -p build/ci
+rm -f build/ci/flow.rc
+(
+  start=$SECONDS
+  make FLOW="$flow" ci-flow > build/ci/flow.log 2>&1
+  rc=$?
+  echo "ci-flow: $((SECONDS - start)) s, exit $rc" >> build/ci/flow.log
+  echo $rc > build/ci/flow.rc
+) &
+flow_job=$!
+
+flow_result() {
+  wait "$flow_job"
+  cat build/ci/flow.log
+  [ "$(cat build/ci/flow.rc 2>/dev/null)" = 0 ]
+}
+
 step model-checks python3 model/test_model.py
 step cases-regenerated cases_match
 
@@ -35,10 +59,10 @@ step four-state make four-state test-four-state-bad
 step eco-verdict make test-eco-verdict
 
 # ------------------------------------------------------------------------------
-# Flow through global placement, and its checks
+# Flow through the scan stitch, and its checks
 # ------------------------------------------------------------------------------
 
-step flow make FLOW="$flow" ci-flow
-step signoff-early signoff run signoff/ddc.toml --early "$flow/global_place.odb" --out build/ci/early
+step flow flow_result
+step signoff-early signoff run signoff/ddc.toml --early "$flow/stitch.odb" --out build/ci/early
 
 summary

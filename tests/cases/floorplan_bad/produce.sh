@@ -34,6 +34,6 @@ else
 fi
 
 # Layout
-PIN=hop_strobe LAYOUT=${FLOW_DIR:-build/flow}/global_place.odb DEF="$out_dir/floorplan_bad.def" \
+PIN=hop_strobe LAYOUT=${FLOW_DIR:-build/flow}/stitch.odb DEF="$out_dir/floorplan_bad.def" \
   openroad -exit -no_init -no_splash "$case_dir/move_pin.tcl" > "$out_dir/move_pin.log" 2>&1 \
   || { tail -20 "$out_dir/move_pin.log"; exit 1; }
