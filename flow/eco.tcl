@@ -124,11 +124,23 @@ global_connect
 # Repair
 # --------------------------------------------------------------------------
 
+# Nets that sign-off found over a slew or load limit are split at their
+# driver first, since the repair below judges them on estimates. Loads
+# within 50 um of the driver stay on it. The database is edited before the
+# estimates are made: edited after them, the estimator stops (EST-0104).
+set eco_limit_buffer   sg13g2_buf_4
+set eco_limit_distance 50
+set limit_pins [signoff_limit_pins [file dirname $eco_spef]/timing]
+set limit_buffers [split_far_loads $limit_pins $eco_limit_buffer $eco_limit_distance $report]
+puts $report "[llength $limit_pins] pins over a limit at sign-off, $limit_buffers buffers at their drivers"
+global_connect
+
 # On a routed block repair_timing times each net that a move touches on
 # the global router's route of it, and this session has none: once loaded,
 # the router gave each touched net that kept its wires no wire at all
 # (7.6 fF lost on _047689_ in the worst path).
 resizer_on_estimates   ;# the router, holding no nets, crashed r10's round 3 in a pin swap
+estimate_changed_nets  ;# the split nets' sign-off parasitics belong to their old pins
 
 # Rerouted nets came out up to 10% over the slew and load limits that the
 # repair had met on the extraction before, so it works to a 20% margin.

@@ -67,3 +67,106 @@ proc estimate_changed_nets {} {
   sta::delays_invalid
   return $count
 }
+
+# Pins over a slew or load limit in sign-off's reports of the judged
+# database, at every mode and corner. A report that is missing, or a
+# violation line that does not parse, is an error.
+proc signoff_limit_pins {timing_dir} {
+  set pins {}
+  foreach kind {max_slew max_capacitance} {
+    set paths [glob -nocomplain $timing_dir/*/*/$kind.rpt]
+    if {[llength $paths] != 6} {
+      error "eco: [llength $paths] $kind reports under $timing_dir, not 6"
+    }
+    foreach path $paths {
+      set channel [open $path]
+      while {[gets $channel line] >= 0} {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+[0-9.e+-]+\s+[0-9.e+-]+\s+-[0-9.e+-]+\s+\(VIOLATED\)$} [string trim $line] -> pin]} {
+          close $channel
+          error "eco: unparsed line in $path: $line"
+        }
+        lappend pins $pin
+      }
+      close $channel
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each signal net that holds one of the pins gets a buffer beside its
+# driver, which takes every load further than distance_um from the driver.
+# The ECO's repair estimates each net from the placement, and a long net of
+# a small driver can read under the limit there and far over it at sign-off
+# (r16: an xor2_1 to two booth_one registers 430 um apart, 2.93 ns at
+# sign-off against 2.507 ns, left by three repair rounds).
+proc split_far_loads {pins buffer distance_um report} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  set limit  [expr {round($distance_um * [$block getDbUnitsPerMicron])}]
+  # The nets are found before any is split, so that a moved load does not
+  # bring its new net back into the list.
+  set nets {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set name  [string range $pin 0 [expr {$slash - 1}]]
+    set inst  [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: $pin is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  set count 0
+  foreach net $nets {
+    set driver ""
+    set loads  {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      puts $report "limit net [$net getName]: driven by a port, left to the repair"
+      continue
+    }
+    lassign [inst_centre [$driver getInst]] x y
+    set far {}
+    foreach iterm $loads {
+      lassign [inst_centre [$iterm getInst]] lx ly
+      if {abs($lx - $x) + abs($ly - $y) > $limit} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      puts $report "limit net [$net getName]: no load beyond $distance_um um, left to the repair"
+      continue
+    }
+    set name [format "eco_limit_%d" $count]
+    set buffer_inst [odb::dbInst_create $block $master $name]
+    set buffer_net  [odb::dbNet_create $block ${name}_net]
+    [$buffer_inst findITerm A] connect $net
+    [$buffer_inst findITerm X] connect $buffer_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    $buffer_inst setLocation $x $y
+    $buffer_inst setPlacementStatus PLACED
+    puts $report "limit net [$net getName]: $name ($buffer) beside [[$driver getInst] getName] takes [llength $far] of [llength $loads] loads"
+    incr count
+  }
+  return $count
+}
