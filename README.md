@@ -11,50 +11,42 @@ register stages and a node of the chip's configuration ring. The block is
 hardened once in IHP SG13G2 as the flat level `ddc`, 2,205.72 x 1,477.98 um
 with eight SRAM macros, and placed twice on the chip.
 
-<img src="runs/r10_final.png" alt="Routed layout of run r10" width="440">
+<img src="runs/r16_final.png" alt="Routed layout of run r16" width="440">
 
 ## Status
 
-**Release 1.0 is not signed off.** The last run that ended with the
-sign-off command's verdict is r10 (runs/README.rst, section 2.11):
-`SIGNOFF FAIL ddc (not signed off): 27 passed; failed: rtl; open: slack`,
-with setup at the slow corner -0.230 ns on 12 endpoints of the channel
-filter's accumulator, DRC clean (3 of 3) and LVS clean. Every figure of the
-targets table below is of r10.
+**Release 1.0 is not signed off.** The closing run r16 (commit b2c765d)
+ran `make signoff` from a fresh clone into an empty build folder with no
+step taken by hand, and ended
+`SIGNOFF FAIL ddc (not signed off): 26 passed; failed: slack, electrical`
+(runs/README.rst, section 2.18). Setup and hold are met in both modes at
+every corner (setup +0.082 ns at the slow corner, hold +0.034 ns), and
+DRC (3 of 3), LVS (11 of 11), the RTL match with every register by its
+name (6 of 6), equivalence, gate-level simulation (24 of 24), clocks,
+IR drop and power pass. Every figure of the targets table below is of r16.
 
-The setup miss was traced to synthesis. read_slang flattened the block
-before ABC, which then relaxed the wide adders into chains (86 logic levels
-on the MAC accumulators, 33 when mapped by module). Synthesis now maps each
-unit as one network, with Kogge-Stone carry trees in the channel filter,
-the NCO and the hop control,
-and keeps register arrays under their RTL names, so the RTL check passes
-with no register listed as recoded. Three fanout trees that the trials then
-found on the worst path were replaced by register copies (the half-band's
-Booth digits and live[1], the channel filter's bank flag). The estimates
-were fitted to sign-off's extraction of r10, the ECO's crash was found and
-fixed, and the clock trees were rebuilt with pads at their loads and
-repeaters on long clock wires (runs/README.rst, sections 2.13 to 2.16).
+What failed:
 
-No routed run of this RTL has ended yet. The candidate run r13 (commit
-53f493a) was routed with no violation and stopped before its ECO, at -0.196
-ns in the global-route estimate. Trial r15 of commit 33c91bc, whose
-synthesis and RTL this commit carries, reads +0.019 ns at global route
-(estimate, slow corner) with no overflow, and starts at 0.52996 utilization
-against the target of 0.52 (the floorplan check's tolerance is 0.01). With
-the setup repair that global route now carries (commit 1c9f152), the same
-tree database reads +0.374 ns at global route.
+- Seven pins over the slew limit at the slow corner, the D pins of the
+  half-band's booth_one[21], [19] and [13] registers of both rails and
+  their xor2_1 drivers (worst 2.933 ns against 2.507 ns). Each driver also
+  feeds the rail-1 copy 430 um away, and the ECO's repair buffers by its own
+  wire estimate, which read these nets within the limit, so the ECO loop
+  ended at its round limit. The ECO now splits each net that sign-off lists
+  over a limit at its driver (commit 4adb66c); on r16's round-2 database
+  that gives a clean timing judgement (slack 36 of 36, electrical 19 of 19,
+  clocks 19 of 19; section 2.19).
+- The slack check's rule that a pending row under which nothing fails must
+  go: the row of r10's setup miss was still in signoff/pending. It has been
+  removed.
 
-Open, each in signoff/pending with its figure and cause:
+Open, each in signoff/pending:
 
-- Setup, func, slow: -0.230 ns in r10; the changes above have not been
-  through a whole run.
-- The ECO loop's round-3 crash of r10, fixed and shown on r10's round-2
-  database, not yet in a whole run.
-- Shift skew over all registers 0.629 ns at slow against 0.6 ns, and 36
-  clock-tree buffer and gate inputs over the project's 150 ps slew bar at
-  typical in r10; 0.338 ns and none over on the rebuilt trees' placement
-  estimates.
-- `signoff run signoff/ddc.toml --release` has not been run.
+- The ECO fix has not been through a full run from an empty build folder.
+- `signoff run signoff/ddc.toml --release` on r16: see section 2.18.
+- The block's LEF abstract is checked by the project's own read-back, since
+  the sign-off command judges abstracts only for cell libraries and analog
+  blocks.
 
 ## Targets
 
