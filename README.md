@@ -40,9 +40,20 @@ What failed:
   go: the row of r10's setup miss was still in signoff/pending. It has been
   removed.
 
+Of the project's own checks on r16's layout, the ECO loop failed (its round
+limit, above), and the clock report failed: the clk_dec registers spread
+over 0.603 ns at the slow corner against 0.6 ns (in both modes, which also
+sets the shift skew), and 13 clock-tree buffer and gate inputs are over the
+project's 150 ps slew bar at typical (worst 189.9 ps), against 0.629 ns and
+36 inputs (458.7 ps) in r10. The start-state runs stopped on two register
+names that the case file still gave in the old flat form; with the names
+renewed they pass 18 of 18 on r16's netlist. The scan shift, four-state,
+hold table, floorplan, routing, GDS and feed-point checks passed.
+
 Open, each in signoff/pending:
 
 - The ECO fix has not been through a full run from an empty build folder.
+- The clk_dec skew (0.603 ns) and the 13 tree pins over 150 ps.
 - `signoff run signoff/ddc.toml --release` on r16: see section 2.18.
 - The block's LEF abstract is checked by the project's own read-back, since
   the sign-off command judges abstracts only for cell libraries and analog
@@ -51,45 +62,45 @@ Open, each in signoff/pending:
 ## Targets
 
 The table gives each target of the specification against the figure
-measured, the run and the commit that made it. r10 is the closing run of
-section 2.11 of runs/README.rst (flow at commit 2c69d1d, RTL at 4223bf3).
+measured, the run and the commit that made it. r16 is the closing run of
+section 2.18 of runs/README.rst (commit b2c765d).
 Timing is sign-off's, on its own extraction of the routed block,
 with the limits' clock uncertainty and 5% derate; corners are slow (1.08 V,
 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | r10 | 4223bf3 | met |
-| Testbench runs, RTL | all pass | 18 of 18 | r10 | 4223bf3 | met |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 (sign-off gatesim) | r10 | 2c69d1d | met |
-| Gate-level runs from many start states, final netlist | all pass | 18 of 18: all ones, 8 seeds in both divider phases, the recorded r07 start | r10 | 2c69d1d | met |
-| Coverage, lines and branches | 90% | 100% (1,009 lines) and 100% (376 branches), one exclusion | r10 | 4223bf3 | met |
-| Mutants caught | 85% of all, 70% in control | 96.7% and 90%; 3 survivors (runs/README.rst, r04) | r10 | 4223bf3 | met |
-| Equivalence, RTL match, structure, crossings | pass | equivalence, structure and crossings (9 of 9) pass; the RTL match failed on 93 of 7,767 registers that synthesis renamed, and passes 6 of 6 with them listed as recoded (runs/README.rst, section 2.11) | r10 | 2c69d1d | met |
-| Cells, synthesized, buffers aside | 93,000 (1.5 x 62,000); plan about 31,000 | 74,672 (154,809 with 80,129 buffers and 8 macros) | r10 | 4223bf3 | met |
-| Starting utilization, outline | 52%; die at most 3,261,000 um2, 1.5:1 | 52%; 2,205.72 x 1,477.98 um, 3,260,010 um2, 1.49:1; 57.2% of the core after routing | r10 | 2c69d1d | met |
-| Setup, func, slow / typ / fast | 0 ns or more | -0.230 (12 endpoints) / +2.401 / +2.876 ns | r10 | 2c69d1d | **open** |
-| Setup, shift, slow / typ / fast | 0 ns or more | +5.926 / +6.225 / +6.449 ns (the bb_clk output is the worst) | r10 | 2c69d1d | met |
-| Hold, func, slow / typ / fast | 0 ns or more | +0.087 / +0.054 / +0.027 ns | r10 | 2c69d1d | met |
-| Hold, shift, slow / typ / fast | 0 ns or more | +0.115 / +0.076 / +0.035 ns | r10 | 2c69d1d | met |
-| Port budgets (integration notes, section 5) | met at every port | worst output setup +1.943 ns (tx_out, func, slow), worst output hold +0.171 ns (bb_clk, shift, fast); inputs within the hold and setup rows | r10 | 2c69d1d | met |
-| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.377, clk_dec 0.487, clk_tx 0.025, clk_ring 0.195 ns | r10 | 2c69d1d | met |
-| Skew over all registers, shift | 0.6 ns | 0.629 ns at slow (0.413 typ, 0.290 fast) | r10 | 2c69d1d | **open** |
-| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.244 ns (worst of 913 pairs, slow) | r10 | 2c69d1d | met |
-| Port registers against their clock's mean | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | clk_adc 0.063, clk_dec 0.366, clk_ring 0.162, clk_tx 0.012, scan_clk 0.451 ns | r10 | 2c69d1d | met |
-| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10% | clk_adc 2.606, clk_dec 2.869, clk_tx 2.717, clk_ring 2.598 ns | r10 | 2c69d1d | met |
-| Clock slew at typical | 150 ps | 49.1 ps at the worst register clock pin; 36 tree buffer and gate inputs over 150 ps (worst 458.7 ps, shift) | r10 | 2c69d1d | **open** (tree pins) |
-| Hold buffers | under 8% of cell area | 871 cells, 14,223 um2, 1.07% | r10 | 2c69d1d | met |
-| Static IR drop per rail | 3% | VDD 4.55 mV (0.38% of 1.2 V), VSS 4.86 mV (0.40%), static, fed at 392 and 435 points | r10 | 2c69d1d | met |
-| Power, typical corner, workload run | none set | 183.5 mW (sign-off power, 5 of 5) | r10 | 2c69d1d | |
-| Slew, capacitance, fanout | Liberty's limits | none over at any corner (worst SRAM A_DIN 0.548 of 0.595 ns at slow) | r10 | 2c69d1d | met |
-| Routing, antennas, LVS, DRC | clean | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 | r10 | 2c69d1d | met |
-| Signal layers, TopMetal2 | Metal2 to Metal5; none on TopMetal2 | no signal or clock shape above Metal5; 0 TopMetal2 shapes in the flattened GDS, 0 TM2.bR places | r10 | 2c69d1d | met |
-| Pin edges and layers | as the floorplan gives | 384 pins on their edges (west and east on Metal3, north and south on Metal2), supply pins on TopMetal1 | r10 | 2c69d1d | met |
-| Scan shift, eight chains | every chain shifts, resets high and low | 7,470 flip-flops in 8 chains (1,211 to 1,219 on clk_adc, 712, 496, 198), every chain shifts | r10 | 2c69d1d | met |
-| Four-state reset run | no unknown control output | pass, four runs, both divider phases | r10 | 4223bf3 | met |
-| Commit to mixer output | 8 clk_adc cycles at most | 7 cycles by the pipeline (specification, section 5); the bench matches every output with the model, which takes that latency | r10 | 4223bf3 | met |
-| Phase accumulator, one update per clk_adc cycle | closes at the slow corner | +0.119 ns worst setup slack at u_nco.accumulator | r10 | 2c69d1d | met |
+| Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | r16 | b2c765d | met |
+| Testbench runs, RTL | all pass | 18 of 18 | r16 | b2c765d | met |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 (sign-off gatesim) | r16 | b2c765d | met |
+| Gate-level runs from many start states, final netlist | all pass | 18 of 18: 8 seeds in both divider phases and the recorded r07 start (run on r16's netlist after the case file's netlist names were renewed; in the run itself the check stopped on the old names) | r16 | b2c765d | met |
+| Coverage, lines and branches | 90% | 100% (1,012 lines) and 100% (374 branches), one exclusion | r16 | b2c765d | met |
+| Mutants caught | 85% of all, 70% in control | 96.7% (29 of 30) and 90% (18 of 20); survivors in runs/README.rst, section 3 | r16 | b2c765d | met |
+| Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL match 6 of 6 with every register by its name, structure 6 of 6, crossings 9 of 9 | r16 | b2c765d | met |
+| Cells, synthesized, buffers aside | 93,000 (1.5 x 62,000); plan about 31,000 | 77,795 (83,218 with buffers and ties) | r16 | b2c765d | met |
+| Starting utilization, outline | 52%; die at most 3,261,000 um2, 1.5:1 | 52% set, 53.0% of the netlist at the start (the floorplan check allows 1 point); 2,205.72 x 1,477.98 um, 3,260,010 um2, 1.49:1; 58.5% of the core after routing | r16 | b2c765d | met |
+| Setup, func, slow / typ / fast | 0 ns or more | +0.082 / +2.415 / +2.853 ns | r16 | b2c765d | met |
+| Setup, shift, slow / typ / fast | 0 ns or more | +6.071 / +6.322 / +6.512 ns | r16 | b2c765d | met |
+| Hold, func, slow / typ / fast | 0 ns or more | +0.239 / +0.113 / +0.034 ns | r16 | b2c765d | met |
+| Hold, shift, slow / typ / fast | 0 ns or more | +0.127 / +0.072 / +0.037 ns | r16 | b2c765d | met |
+| Port budgets (integration notes, section 5) | met at every port | worst output setup +1.769 ns (tx_out, func, slow), worst output hold +0.102 ns (bb_clk, shift, fast); inputs within the setup and hold rows | r16 | b2c765d | met |
+| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.467, clk_dec 0.603, clk_tx 0.014, clk_ring 0.165 ns (runs/r16_clock_report.txt) | r16 | b2c765d | **open** (clk_dec) |
+| Skew over all registers, shift | 0.6 ns | 0.603 ns at slow (0.423 typ, 0.311 fast), set by the clk_dec tree | r16 | b2c765d | **open** |
+| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.300 ns (worst of 913 pairs, slow) | r16 | b2c765d | met |
+| Port registers against their clock's mean | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | clk_adc 0.044, clk_dec 0.290, clk_ring 0.096, clk_tx 0.009 ns at slow (sign-off clocks, 19 of 19) | r16 | b2c765d | met |
+| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10% | clk_adc 2.826, clk_dec 3.103, clk_tx 2.734, clk_ring 2.584 ns | r16 | b2c765d | met |
+| Clock slew at typical | 150 ps | 36.6 ps at the worst register clock pin; 13 tree buffer and gate inputs over 150 ps at typical (9 on clk_adc, worst 182.4 ps in func and 189.9 ps in shift; 4 on clk_dec, worst 181.8 ps) | r16 | b2c765d | **open** (tree pins) |
+| Hold buffers | under 8% of cell area | 1,006 cells, 16,424 um2, 1.20% (runs/r16_hold_table.txt) | r16 | b2c765d | met |
+| Static IR drop per rail | 3% | VDD 4.47 mV (0.37% of 1.2 V), VSS 4.90 mV (0.41%), static, fed at 392 and 435 points | r16 | b2c765d | met |
+| Power, typical corner, workload run | none set | 190.5 mW (sign-off power, 5 of 5) | r16 | b2c765d |  |
+| Slew, capacitance, fanout | Liberty's limits | 7 pins over the slew limit at slow (booth_one D pins and their xor2_1 drivers, worst 2.933 ns against 2.507 ns); none over capacitance or fanout | r16 | b2c765d | **open** |
+| Routing, antennas, LVS, DRC | clean | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 | r16 | b2c765d | met |
+| Signal layers, TopMetal2 | Metal2 to Metal5; none on TopMetal2 | no signal or clock shape above Metal5; 0 TopMetal2 shapes in the flattened GDS, 0 TM2.bR places | r16 | b2c765d | met |
+| Pin edges and layers | as the floorplan gives | 384 pins on their edges (west and east on Metal3, north and south on Metal2), supply pins on TopMetal1 | r16 | b2c765d | met |
+| Scan shift, eight chains | every chain shifts, resets high and low | 7,697 flip-flops in 8 chains (1,256 to 1,261 on clk_adc, 712, 496, 198), every chain shifts in all five reset cases | r16 | b2c765d | met |
+| Four-state reset run | no unknown control output | pass, four runs, both divider phases | r16 | b2c765d | met |
+| Commit to mixer output | 8 clk_adc cycles at most | 7 cycles by the pipeline (specification, section 5); the bench matches every output with the model, which takes that latency | r16 | b2c765d | met |
+| Phase accumulator, one update per clk_adc cycle | closes at the slow corner | clk_adc setup met at every endpoint (+0.082 ns worst, in the channel filter) | r16 | b2c765d | met |
 
 ## Hand-off views
 
