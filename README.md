@@ -15,49 +15,47 @@ with eight SRAM macros, and placed twice on the chip.
 
 ## Status
 
-**Release 1.0 is not signed off.** The closing run r16 (commit b2c765d)
-ran `make signoff` from a fresh clone into an empty build folder with no
-step taken by hand, and ended
+**Release 1.0 is not signed off.** The sign-off command passes the layout
+of run r17 with `signoff run signoff/ddc.toml --release`
+(`SIGNOFF PASS ddc: 29 passed`, runs/README.rst, section 2.20), with setup
++0.015 ns and hold +0.029 ns at the worst corners, DRC 3 of 3 and LVS 11 of
+11. Two things stand between that and a release:
+
+- The project's clock report of r16's layout finds the clk_dec registers
+  spread over 0.603 ns at the slow corner, against the specification's
+  0.6 ns, and 13 clock-tree buffer and gate inputs over the project's 150 ps
+  slew bar at typical (worst 189.9 ps); r10 read 0.629 ns and 36 inputs
+  (458.7 ps). The ECO of r17 leaves the trees as they are.
+- r17 was resumed from r16's stage databases, whose stage keys matched,
+  and ran only the ECO loop, the finish and sign-off. A run of the release
+  commit from an empty build folder has not been made.
+
+The closing run r16 (commit b2c765d) ran `make signoff` from a fresh clone
+into an empty build folder with no step taken by hand, and ended
 `SIGNOFF FAIL ddc (not signed off): 26 passed; failed: slack, electrical`
-(runs/README.rst, section 2.18). Setup and hold are met in both modes at
-every corner (setup +0.082 ns at the slow corner, hold +0.034 ns), and
-DRC (3 of 3), LVS (11 of 11), the RTL match with every register by its
-name (6 of 6), equivalence, gate-level simulation (24 of 24), clocks,
-IR drop and power pass. Every figure of the targets table below is of r16.
+(section 2.18). Setup and hold were met in both modes at every corner
+(setup +0.082 ns at the slow corner, hold +0.034 ns). Seven pins were over
+the slew limit at the slow corner, the D pins of the half-band's
+booth_one[21], [19] and [13] registers of both rails and their xor2_1
+drivers (2.933 ns against 2.507 ns), each of which also feeds the rail-1
+copy 430 um away. The ECO's repair buffers by its own wire estimate, which
+read these nets within the limit, so the ECO loop ended at its round
+limit. The slack check failed only on its rule that a pending row under
+which nothing fails must go (r10's setup row, since removed). The ECO now
+splits each net that sign-off lists over a limit at its driver (commit
+4adb66c), and r17 is r16 with that ECO.
 
-What failed:
+Of the project's own checks on r16's layout, the ECO loop and the clock
+report failed (above). The start-state runs stopped on two register names
+that the case file still gave in the old flat form; with the names renewed
+they pass 18 of 18 on r16's netlist. The scan shift, four-state, hold
+table, floorplan, routing, GDS and feed-point checks passed.
 
-- Seven pins over the slew limit at the slow corner, the D pins of the
-  half-band's booth_one[21], [19] and [13] registers of both rails and
-  their xor2_1 drivers (worst 2.933 ns against 2.507 ns). Each driver also
-  feeds the rail-1 copy 430 um away, and the ECO's repair buffers by its own
-  wire estimate, which read these nets within the limit, so the ECO loop
-  ended at its round limit. The ECO now splits each net that sign-off lists
-  over a limit at its driver (commit 4adb66c); on r16's round-2 database
-  that gives a clean timing judgement (slack 36 of 36, electrical 19 of 19,
-  clocks 19 of 19; section 2.19).
-- The slack check's rule that a pending row under which nothing fails must
-  go: the row of r10's setup miss was still in signoff/pending. It has been
-  removed.
-
-Of the project's own checks on r16's layout, the ECO loop failed (its round
-limit, above), and the clock report failed: the clk_dec registers spread
-over 0.603 ns at the slow corner against 0.6 ns (in both modes, which also
-sets the shift skew), and 13 clock-tree buffer and gate inputs are over the
-project's 150 ps slew bar at typical (worst 189.9 ps), against 0.629 ns and
-36 inputs (458.7 ps) in r10. The start-state runs stopped on two register
-names that the case file still gave in the old flat form; with the names
-renewed they pass 18 of 18 on r16's netlist. The scan shift, four-state,
-hold table, floorplan, routing, GDS and feed-point checks passed.
-
-Open, each in signoff/pending:
-
-- The ECO fix has not been through a full run from an empty build folder.
-- The clk_dec skew (0.603 ns) and the 13 tree pins over 150 ps.
-- `signoff run signoff/ddc.toml --release` on r16: see section 2.18.
-- The block's LEF abstract is checked by the project's own read-back, since
-  the sign-off command judges abstracts only for cell libraries and analog
-  blocks.
+Every figure of the targets table below is of r16 unless it names r17.
+Open, each in signoff/pending: the clock report, the ECO loop through a
+full run from an empty build folder, and the block's LEF abstract, which
+the project's own read-back checks because the sign-off command judges
+abstracts only for cell libraries and analog blocks.
 
 ## Targets
 
@@ -79,10 +77,10 @@ with the limits' clock uncertainty and 5% derate; corners are slow (1.08 V,
 | Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL match 6 of 6 with every register by its name, structure 6 of 6, crossings 9 of 9 | r16 | b2c765d | met |
 | Cells, synthesized, buffers aside | 93,000 (1.5 x 62,000); plan about 31,000 | 77,795 (83,218 with buffers and ties) | r16 | b2c765d | met |
 | Starting utilization, outline | 52%; die at most 3,261,000 um2, 1.5:1 | 52% set, 53.0% of the netlist at the start (the floorplan check allows 1 point); 2,205.72 x 1,477.98 um, 3,260,010 um2, 1.49:1; 58.5% of the core after routing | r16 | b2c765d | met |
-| Setup, func, slow / typ / fast | 0 ns or more | +0.082 / +2.415 / +2.853 ns | r16 | b2c765d | met |
+| Setup, func, slow / typ / fast | 0 ns or more | +0.082 / +2.415 / +2.853 ns (r17: +0.015 / +2.416 / +2.853 ns) | r16, r17 | b2c765d, 4adb66c | met |
 | Setup, shift, slow / typ / fast | 0 ns or more | +6.071 / +6.322 / +6.512 ns | r16 | b2c765d | met |
-| Hold, func, slow / typ / fast | 0 ns or more | +0.239 / +0.113 / +0.034 ns | r16 | b2c765d | met |
-| Hold, shift, slow / typ / fast | 0 ns or more | +0.127 / +0.072 / +0.037 ns | r16 | b2c765d | met |
+| Hold, func, slow / typ / fast | 0 ns or more | +0.239 / +0.113 / +0.034 ns (r17: +0.209 / +0.102 / +0.036 ns) | r16, r17 | b2c765d, 4adb66c | met |
+| Hold, shift, slow / typ / fast | 0 ns or more | +0.127 / +0.072 / +0.037 ns (r17: +0.138 / +0.083 / +0.029 ns) | r16, r17 | b2c765d, 4adb66c | met |
 | Port budgets (integration notes, section 5) | met at every port | worst output setup +1.769 ns (tx_out, func, slow), worst output hold +0.102 ns (bb_clk, shift, fast); inputs within the setup and hold rows | r16 | b2c765d | met |
 | Skew within each domain, func, slow | 0.6 ns | clk_adc 0.467, clk_dec 0.603, clk_tx 0.014, clk_ring 0.165 ns (runs/r16_clock_report.txt) | r16 | b2c765d | **open** (clk_dec) |
 | Skew over all registers, shift | 0.6 ns | 0.603 ns at slow (0.423 typ, 0.311 fast), set by the clk_dec tree | r16 | b2c765d | **open** |
@@ -93,7 +91,7 @@ with the limits' clock uncertainty and 5% derate; corners are slow (1.08 V,
 | Hold buffers | under 8% of cell area | 1,006 cells, 16,424 um2, 1.20% (runs/r16_hold_table.txt) | r16 | b2c765d | met |
 | Static IR drop per rail | 3% | VDD 4.47 mV (0.37% of 1.2 V), VSS 4.90 mV (0.41%), static, fed at 392 and 435 points | r16 | b2c765d | met |
 | Power, typical corner, workload run | none set | 190.5 mW (sign-off power, 5 of 5) | r16 | b2c765d |  |
-| Slew, capacitance, fanout | Liberty's limits | 7 pins over the slew limit at slow (booth_one D pins and their xor2_1 drivers, worst 2.933 ns against 2.507 ns); none over capacitance or fanout | r16 | b2c765d | **open** |
+| Slew, capacitance, fanout | Liberty's limits | r16: 7 pins over the slew limit at slow (booth_one D pins and their xor2_1 drivers, worst 2.933 ns against 2.507 ns); r17: none over at any corner (sign-off electrical 19 of 19) | r16, r17 | b2c765d, 4adb66c | met in r17 |
 | Routing, antennas, LVS, DRC | clean | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 | r16 | b2c765d | met |
 | Signal layers, TopMetal2 | Metal2 to Metal5; none on TopMetal2 | no signal or clock shape above Metal5; 0 TopMetal2 shapes in the flattened GDS, 0 TM2.bR places | r16 | b2c765d | met |
 | Pin edges and layers | as the floorplan gives | 384 pins on their edges (west and east on Metal3, north and south on Metal2), supply pins on TopMetal1 | r16 | b2c765d | met |
