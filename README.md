@@ -104,10 +104,11 @@ with the limits' clock uncertainty and 5% derate; corners are slow (1.08 V,
 
 `make views` builds the views from the final database into
 build/flow/views/ and reads each one back; a view that cannot be built or
-read back fails it. None of them is committed. On r10's layout every view was
-built and read back: the netlist, SPEF and stand-alone SDC time as the
-database to 0.0 ps in both modes at the three corners, the Liberty models
-time the bb interface within 0.1 ps of the flat result, and the LEF and GDS
+read back fails it. None of them is committed. On r16's layout every view was
+built and read back (runs/r16_views.txt): the netlist, SPEF and stand-alone
+SDC time as the database to 0.0 ps in both modes at the three corners, the
+Liberty models, each written in a session with only its corner loaded,
+time the bb interface within 1.0 ps of the flat result, and the LEF and GDS
 agree with the database.
 
 | View | Path under build/flow/views/ | Read back by |
