@@ -58,7 +58,15 @@ switch $kind {
     if {[llength $clock_pin] != 1} {
       error "make_bad: $register has no single CLK pin"
     }
-    set origin [[$block findInst $register] getLocation]
+    # The database escapes the brackets that the timer's names carry bare.
+    set inst [$block findInst $register]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
+    }
+    if {$inst eq "NULL"} {
+      error "make_bad: $register is not in the database"
+    }
+    set origin [$inst getLocation]
     set location [list [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]]]
     for {set stage 0} {$stage < 4} {incr stage} {
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clock_pin -location $location \
