@@ -46,10 +46,12 @@ splits each net that sign-off lists over a limit at its driver (commit
 4adb66c), and r17 is r16 with that ECO.
 
 Of the project's own checks on r16's layout, the ECO loop and the clock
-report failed (above). The start-state runs stopped on two register names
-that the case file still gave in the old flat form; with the names renewed
-they pass 18 of 18 on r16's netlist. The scan shift, four-state, hold
-table, floorplan, routing, GDS and feed-point checks passed.
+report failed (above). The start-state runs and the bad-input tests of the
+start-state runs and the clock report stopped on register names that their
+cases still gave in the old flat form; with the cases mended, the runs pass
+18 of 18 on r16's netlist and the clock report's bad-input test passes.
+The scan shift, four-state, hold table, views, floorplan, routing, GDS and
+feed-point checks and their bad-input tests passed.
 
 Every figure of the targets table below is of r16 unless it names r17.
 Open, each in signoff/pending: the clock report, the ECO loop through a
@@ -134,7 +136,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage under signoff, the model's self-checks, the bench's bad-RTL runs, the four-state run, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
+| `make ci` | the test command (803 and 945 s on fresh clones of b2c765d and 570f63e, each beside a flow run): lock, design, bench, mutants and coverage under signoff, the model's self-checks, the bench's bad-RTL runs, the four-state run, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
 | `make gds` | every stage from synthesis to build/flow/final.gds; a stage runs again only when the content of its inputs changed |
 | `make signoff` | everything to GDS, then `signoff run signoff/ddc.toml` and the project's own checks, each with its bad-input test |
 | `make views` | the hand-off views, each read back |
