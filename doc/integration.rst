@@ -451,12 +451,14 @@ section 3).
 The weaknesses of run r16 that concern the chip, from sign-off's report and
 the project's scripts on that run, are listed below.
 
-* The block is not signed off. Sign-off ends with FAIL on its electrical
-  check, with 7 pins on the nets into the half-band filter's booth_one
-  registers over the 2.507 ns slew limit at the slow corner (up to 2.933 ns
-  at u_frontend.u_halfband.g_rail[1].booth_one[21]), and on the stale
-  pending row of its slack check (section 8). Setup and hold are met in both
-  modes.
+* The block is not signed off. On r16, sign-off ends with FAIL on its
+  electrical check, with 7 pins on the nets into the half-band filter's
+  booth_one registers over the 2.507 ns slew limit at the slow corner (up
+  to 2.933 ns at u_frontend.u_halfband.g_rail[1].booth_one[21]), and on the
+  stale pending row of its slack check (section 8). Setup and hold are met
+  in both modes. Run r17, r16 with the ECO that splits such nets at their
+  driver, has none over and passes ``signoff run --release``; its other
+  figures lie within 2% of r16's.
 * The clock report (``make clock-report``) finds clock tree pins over
   sign-off's 150 ps clock slew bar at the typical corner, all of them buffer
   and clock-gate pins: 11 in function, up to 182.4 ps at a leaf buffer of the
@@ -470,9 +472,8 @@ the project's scripts on that run, are listed below.
   passes.
 * bb_valid, bb_i and bb_q are undefined until the first clk_dec edge after
   a clk_adc edge in reset (Rainbowfish-DDC specification, section 4.3). The
-  start-state run has not been completed on the r16 netlist, because it
-  looks for the bb_valid flip-flop at the top level and the r16 netlist
-  names it u_bb_output.bb_valid.
+  r16 netlist passes the bench from 18 start states, both divider phases
+  among them.
 * The insertion pads are set by mean arrival with coarse delay cells, so an
   insertion delay may lie up to one cell from its target.
 * The drop is analysed for one offset of the chip's TopMetal2 straps only
