@@ -35,10 +35,11 @@ into an empty build folder with no step taken by hand, and ended
 `SIGNOFF FAIL ddc (not signed off): 26 passed; failed: slack, electrical`
 (section 2.18). Setup and hold were met in both modes at every corner
 (setup +0.082 ns at the slow corner, hold +0.034 ns). Seven pins were over
-the slew limit at the slow corner, the D pins of the half-band's
-booth_one[21], [19] and [13] registers of both rails and their xor2_1
-drivers (2.933 ns against 2.507 ns), each of which also feeds the rail-1
-copy 430 um away. The ECO's repair buffers by its own wire estimate, which
+the slew limit at the slow corner: five D pins of the half-band's
+booth_one registers (bits 21 and 19 of both rails, bit 13 of rail 1) and
+the outputs of the two xor2_1 cells that drive bits 21 and 19 (worst
+2.933 ns against 2.507 ns). Each such cell sits beside its rail-0 register
+and also feeds the rail-1 copy 430 um away. The ECO's repair buffers by its own wire estimate, which
 read these nets within the limit, so the ECO loop ended at its round
 limit. The slack check failed only on its rule that a pending row under
 which nothing fails must go (r10's setup row, since removed). The ECO now
