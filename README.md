@@ -50,7 +50,7 @@ Of the project's own checks on r16's layout, the ECO loop and the clock
 report failed (above). The start-state runs and the bad-input tests of the
 start-state runs and the clock report stopped on register names that their
 cases still gave in the old flat form; with the cases mended, the runs pass
-18 of 18 on r16's netlist and the clock report's bad-input test passes.
+18 of 18 on r16's netlist and both bad-input tests pass.
 The scan shift, four-state, hold table, views, floorplan, routing, GDS and
 feed-point checks and their bad-input tests passed.
 
