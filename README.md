@@ -16,10 +16,11 @@ with eight SRAM macros, and placed twice on the chip.
 ## Status
 
 **Release 1.0 is not signed off.** The sign-off command passes the layout
-of run r17 with `signoff run signoff/ddc.toml --release`
-(`SIGNOFF PASS ddc: 29 passed`, runs/README.rst, section 2.20), with setup
-+0.015 ns and hold +0.029 ns at the worst corners, DRC 3 of 3 and LVS 11 of
-11. Two things stand between that and a release:
+of run r17, in its `make signoff` (`SIGNOFF PASS ddc: 28 passed`) and with
+`signoff run signoff/ddc.toml --release` (`SIGNOFF PASS ddc: 29 passed`,
+runs/README.rst, section 2.20), with setup +0.015 ns and hold +0.029 ns at
+the worst corners, DRC 3 of 3 and LVS 11 of 11. Two things stand between
+that and a release:
 
 - The project's clock report of r16's layout finds the clk_dec registers
   spread over 0.603 ns at the slow corner, against the specification's
