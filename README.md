@@ -26,7 +26,8 @@ that and a release:
   spread over 0.603 ns at the slow corner, against the specification's
   0.6 ns, and 13 clock-tree buffer and gate inputs over the project's 150 ps
   slew bar at typical (worst 189.9 ps); r10 read 0.629 ns and 36 inputs
-  (458.7 ps). The ECO of r17 leaves the trees as they are.
+  (458.7 ps). r17's layout reads 0.605 ns and 11 inputs
+  (runs/r17_clock_report.txt).
 - r17 was resumed from r16's stage databases, whose stage keys matched,
   and ran only the ECO loop, the finish and sign-off. A run of the release
   commit from an empty build folder has not been made.
