@@ -481,6 +481,20 @@ proc clock_network {} {
   return $found
 }
 
+# The scan clock's port buffer, of the smallest size, drove 300 um of wire
+# to its first repeater (r17: 305 ps of slew at the slow corner). Each
+# buffer at a clock port takes the repeaters' size.
+foreach port {clk_adc clk_ring clk_tx scan_clk} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+        && [[$inst getMaster] getName] ne [$repeater getName]} {
+      puts "cts: [$inst getName] at port $port from [[$inst getMaster] getName] to [$repeater getName]"
+      $inst swapMaster $repeater
+    }
+  }
+}
+
 # Repeater chains
 set tree_nets [clock_network]
 foreach net $tree_nets {
@@ -707,6 +721,138 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 puts "cts: $repeaters repeaters, $twins twins"
+
+# --------------------------------------------------------------------------
+# Wires round the banks
+# --------------------------------------------------------------------------
+
+# The macros block Metal1 to Metal4, and Metal5, the only layer above them
+# that clock wires may use, runs east-west, so a clock wire whose
+# north-south run falls on a macro (in practice a coefficient bank, as the
+# delay-line SRAMs sit at the die's edges) goes round its nearer side. In
+# r17 five such nets, read at 57 to 77 ps of slew on the placement's
+# estimate, were extracted at 193 to 219 ps (slow corner). Each detour gets
+# repeaters spaced evenly along its way round the side.
+
+# The extra length of the detour between two points and the x of the side
+# it takes, or 0 and nothing where the wire can run straight
+proc detour {a b} {
+  global obstacles row_height
+  lassign $a ax ay
+  lassign $b bx by
+  set margin [ord::microns_to_dbu $row_height]
+  set extra  0
+  set side   {}
+  foreach box $obstacles {
+    lassign $box x0 y0 x1 y1
+    if {$ax <= $x0 || $ax >= $x1 || $bx <= $x0 || $bx >= $x1} continue
+    if {min($ay, $by) >= $y0 || max($ay, $by) <= $y1} continue
+    set west [expr {$ax + $bx - 2 * ($x0 - $margin) - abs($ax - $bx)}]
+    set east [expr {2 * ($x1 + $margin) - $ax - $bx - abs($ax - $bx)}]
+    set here [expr {min($west, $east)}]
+    if {$here > $extra} {
+      set extra $here
+      set side  [expr {$west <= $east ? $x0 - $margin : $x1 + $margin}]
+    }
+  }
+  return [list $extra $side]
+}
+
+# The point at a length along a path of corner points
+proc walk {path length} {
+  set left $length
+  for {set leg 0} {$leg < [llength $path] - 1} {incr leg} {
+    lassign [lindex $path $leg] x0 y0
+    lassign [lindex $path [expr {$leg + 1}]] x1 y1
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$left <= $span} {
+      set share [expr {$span > 0 ? $left / double($span) : 0.0}]
+      return [list [expr {int($x0 + $share * ($x1 - $x0))}] [expr {int($y0 + $share * ($y1 - $y0))}]]
+    }
+    set left [expr {$left - $span}]
+  }
+  return [lindex $path end]
+}
+
+set detours 0
+foreach net [clock_network] {
+  set way_source [net_source $net]
+  if {$way_source eq ""} continue
+  array unset round_side
+  foreach iterm [live_loads $net] {
+    set way_where [lrange [$iterm getAvgXY] 1 2]
+    lassign [detour $way_source $way_where] way_extra way_side
+    if {$way_extra > 0} {
+      lappend round_side($way_side) [list $iterm {*}$way_where]
+    }
+  }
+  foreach way_side [array names round_side] {
+    set way_loads [lrange $round_side($way_side) 0 [expr {$clock_fanout - 1}]]
+    set way_cx [expr {[tcl::mathop::+ {*}[lmap way_entry $way_loads {lindex $way_entry 1}]] / double([llength $way_loads])}]
+    set way_cy [expr {[tcl::mathop::+ {*}[lmap way_entry $way_loads {lindex $way_entry 2}]] / double([llength $way_loads])}]
+    lassign $way_source way_sx way_sy
+    set way_path   [list $way_source [list $way_side $way_sy] [list $way_side $way_cy] [list $way_cx $way_cy]]
+    set way_length [expr {abs($way_side - $way_sx) + abs($way_cy - $way_sy) + abs($way_cx - $way_side)}]
+    set way_hops   [expr {max(2, int(ceil($way_length / double($hop_limit))))}]
+    set way_input  $net
+    set way_pins   [lmap way_entry $way_loads {lindex $way_entry 0}]
+    for {set way_hop 1} {$way_hop < $way_hops} {incr way_hop} {
+      lassign [clear_point {*}[walk $way_path [expr {$way_hop * $way_length / double($way_hops)}]]] way_x way_y
+      incr repeaters
+      incr detours
+      set way_next [add_clock_buffer $repeater clock_repeater_$repeaters $way_input $way_pins $way_x $way_y]
+      puts "cts: clock_repeater_$repeaters on [$net getName] round a macro's side, [llength $way_pins] loads"
+      set way_input $way_next
+    }
+  }
+}
+puts "cts: $detours repeaters on wires round the macros"
+
+# --------------------------------------------------------------------------
+# Repeater chains
+# --------------------------------------------------------------------------
+
+# A feed moved in the rounds above, or a wire taken round a macro, can
+# leave a repeater whose one load is within a hop of the repeater's own
+# driver, on a straight way; it then adds a stage and no reach. In r17 the
+# u_dc_loop gates sat behind two such repeaters 65 and 69 um apart, and
+# their registers ended 0.6 ns after the earliest clk_dec register. Each
+# such repeater goes, its load taking its input net.
+proc collapse_chains {} {
+  global hop_limit
+  set block     [ord::get_db_block]
+  set collapsed 0
+  set changed   1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![string match clock_repeater_* [$inst getName]]} continue
+      set out   [output_net $inst]
+      set loads [live_loads $out]
+      if {[llength $loads] != 1} continue
+      set load   [lindex $loads 0]
+      set input  [[$inst findITerm A] getNet]
+      set source [net_source $input]
+      if {$source eq ""} continue
+      set where [lrange [$load getAvgXY] 1 2]
+      if {[distance $source $where] > $hop_limit || [lindex [detour $source $where] 0] > 0} continue
+      $load disconnect
+      $load connect $input
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr collapsed
+      set changed 1
+      break
+    }
+  }
+  return $collapsed
+}
+puts "cts: [collapse_chains] repeaters in chains taken out"
 global_connect
 
 # Tree buffers keep their place; only the moved cells' neighbours shift.

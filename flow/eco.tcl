@@ -104,6 +104,16 @@ foreach inst [$block getInsts] {
     }
   }
   if {[llength $loads] <= $clock_fanout} continue
+  # Behind a clock gate, whose one size drives a single buffer well, both
+  # take the leaf buffer's size, so that the gate's load stays about that
+  # of the one buffer (r17: the twins of two 16-drive buffers gave the
+  # u_dc_loop prepare gate 225 ps of slew at the slow corner).
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $cts_leaf_buffer]
+      puts $report "[$inst getName] is behind the clock gate [[$iterm getInst] getName]; it and its twin are $cts_leaf_buffer"
+    }
+  }
   set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
   set net  [odb::dbNet_create $block [$inst getName]_twin_net]
   $net setSigType CLOCK

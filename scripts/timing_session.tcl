@@ -85,6 +85,22 @@ proc load_parasitics {} {
   switch $::parasitics {
     spef      { read_spef $::env(TIMING_SPEF) }
     placement { set_kit_rc; estimate_parasitics -placement }
+    global_route {
+      # A placed database, routed globally here as flow/route.tcl does
+      # before its repair, so that a tree is judged on wires that go round
+      # the macros.
+      if {![info exists ::global_routed]} {
+        uplevel #0 source flow/settings.tcl
+        set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+        foreach {layer adjustment} $::layer_adjustment {
+          set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_route -congestion_iterations 100
+        set ::global_routed 1
+      }
+      set_kit_rc
+      estimate_parasitics -global_routing
+    }
     default   { error "timing_session: unknown parasitics '$::parasitics'" }
   }
 }

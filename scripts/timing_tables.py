@@ -72,7 +72,7 @@ def has_nets(spef):
 
 def prepare_parasitics(args, out):
     """Extracts a routed layout once; an unrouted one keeps the placement estimate."""
-    if args.parasitics == "placement":
+    if args.parasitics in ("placement", "global_route"):
         return
     if args.signoff_parasitics:
         for corner, name in SIGNOFF_CORNERS.items():
@@ -615,7 +615,7 @@ def main():
     parser.add_argument("--database", default="build/flow/final.odb")
     parser.add_argument("--out", default="build/timing")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--parasitics", choices=["auto", "placement"], default="auto")
+    parser.add_argument("--parasitics", choices=["auto", "placement", "global_route"], default="auto")
     parser.add_argument("--spef-dir", default="build/timing/parasitics")
     parser.add_argument("--signoff-parasitics", default="",
                         help="sign-off's parasitics folder, one SPEF per corner (max RC slow, min RC fast)")
