@@ -7,14 +7,18 @@ TIMING       ?= build/timing
 TIMING_BAD   := tests/cases/timing_bad
 SIGNOFF_SPEF ?=
 SPEF_OPTION  := $(if $(SIGNOFF_SPEF),--signoff-parasitics $(SIGNOFF_SPEF))
+# PARASITICS=global_route judges a placed database's trees on global routes
+# (as make clock-report DATABASE=build/flow/cts.odb PARASITICS=global_route).
+PARASITICS   ?=
+WIRE_OPTION  := $(if $(PARASITICS),--parasitics $(PARASITICS))
 
 .PHONY: hold-table clock-report correlate test-hold-table-bad test-clock-report-bad test-correlate-bad
 
 hold-table:
-	python3 scripts/timing_tables.py hold --database $(DATABASE) --out $(TIMING)/hold $(SPEF_OPTION)
+	python3 scripts/timing_tables.py hold --database $(DATABASE) --out $(TIMING)/hold $(SPEF_OPTION) $(WIRE_OPTION)
 
 clock-report:
-	python3 scripts/timing_tables.py clock --database $(DATABASE) --out $(TIMING)/clock $(SPEF_OPTION)
+	python3 scripts/timing_tables.py clock --database $(DATABASE) --out $(TIMING)/clock $(SPEF_OPTION) $(WIRE_OPTION)
 
 # The worst setup paths at slow and hold paths at fast, timed with sign-off's
 # SPEF and with both estimates, and the wire values fitted to the SPEF
