@@ -127,7 +127,8 @@ proc split_far_loads {pins buffer distance_um report} {
       lappend nets $net
     }
   }
-  set count 0
+  set count  0
+  set serial 0
   foreach net $nets {
     set driver ""
     set loads  {}
@@ -154,7 +155,11 @@ proc split_far_loads {pins buffer distance_um report} {
       puts $report "limit net [$net getName]: no load beyond $distance_um um, left to the repair"
       continue
     }
-    set name [format "eco_limit_%d" $count]
+    # A later round finds the names of the rounds before taken.
+    while {[$block findInst eco_limit_$serial] ne "NULL"} {
+      incr serial
+    }
+    set name eco_limit_$serial
     set buffer_inst [odb::dbInst_create $block $master $name]
     set buffer_net  [odb::dbNet_create $block ${name}_net]
     [$buffer_inst findITerm A] connect $net
