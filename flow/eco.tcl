@@ -135,14 +135,15 @@ global_connect
 # --------------------------------------------------------------------------
 
 # Nets that sign-off found over a slew or load limit are split at their
-# driver first, since the repair below judges them on estimates. Loads
-# within 50 um of the driver stay on it. The database is edited before the
+# driver first (at the far pins where a macro's pin is over), since the
+# repair below judges them on estimates. Loads within 50 um of the driver
+# stay on it. The database is edited before the
 # estimates are made: edited after them, the estimator stops (EST-0104).
 set eco_limit_buffer   sg13g2_buf_4
 set eco_limit_distance 50
 set limit_pins [signoff_limit_pins [file dirname $eco_spef]/timing]
 set limit_buffers [split_far_loads $limit_pins $eco_limit_buffer $eco_limit_distance $report]
-puts $report "[llength $limit_pins] pins over a limit at sign-off, $limit_buffers buffers at their drivers"
+puts $report "[llength $limit_pins] pins over a limit at sign-off, $limit_buffers buffers at their drivers or macro pins"
 global_connect
 
 # On a routed block repair_timing times each net that a move touches on

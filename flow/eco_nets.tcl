@@ -105,6 +105,11 @@ proc inst_centre {inst} {
 # a small driver can read under the limit there and far over it at sign-off
 # (r16: an xor2_1 to two booth_one registers 430 um apart, 2.93 ns at
 # sign-off against 2.507 ns, left by three repair rounds).
+# Where the listed pin is a macro's, whose own slew limit is tight, the
+# wire into the macro is what is slow, so the buffer goes beside the far
+# loads' pins instead (r19: a buffer beside the driver of an SRAM address
+# pin, itself a buffer of round 1, left the pin at 0.671 ns against
+# 0.595 ns).
 proc split_far_loads {pins buffer distance_um report} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
@@ -123,6 +128,9 @@ proc split_far_loads {pins buffer distance_um report} {
       error "eco: $pin is not in the database"
     }
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [[$inst getMaster] isBlock]} {
+      set at_macro([$net getName]) 1
+    }
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
       lappend nets $net
     }
@@ -168,9 +176,18 @@ proc split_far_loads {pins buffer distance_um report} {
       $iterm disconnect
       $iterm connect $buffer_net
     }
+    set beside [$driver getInst]
+    if {[info exists at_macro([$net getName])]} {
+      set points [lmap iterm $far {lrange [$iterm getAvgXY] 1 2}]
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+      set beside "the pins of [[[lindex $far 0] getInst] getName]"
+    } else {
+      set beside [$beside getName]
+    }
     $buffer_inst setLocation $x $y
     $buffer_inst setPlacementStatus PLACED
-    puts $report "limit net [$net getName]: $name ($buffer) beside [[$driver getInst] getName] takes [llength $far] of [llength $loads] loads"
+    puts $report "limit net [$net getName]: $name ($buffer) beside $beside takes [llength $far] of [llength $loads] loads"
     incr count
   }
   return $count

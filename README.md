@@ -15,50 +15,39 @@ with eight SRAM macros, and placed twice on the chip.
 
 ## Status
 
-**Release 1.0 is not signed off.** The sign-off command passes the layout
-of run r17, in its `make signoff` (`SIGNOFF PASS ddc: 28 passed`) and with
-`signoff run signoff/ddc.toml --release` (`SIGNOFF PASS ddc: 29 passed`,
-runs/README.rst, section 2.20), with setup +0.015 ns and hold +0.029 ns at
-the worst corners, DRC 3 of 3 and LVS 11 of 11. Two things stand between
-that and a release:
+**Release 1.0 is not signed off.** The closing run r18 ran `make signoff`
+from a fresh clone of commit 95c3c6d into an empty build folder, with no
+step taken by hand, and sign-off passed it: `SIGNOFF PASS ddc: 28 passed`
+(runs/README.rst, section 2.22), setup +0.015 ns and hold +0.029 ns at the
+worst corners, DRC 3 of 3 and LVS 11 of 11. Its ECO loop ended clean after
+one round. Its sign-off figures equal r17's to the digit, and r17's layout
+also passed `signoff run signoff/ddc.toml --release` (`SIGNOFF PASS ddc:
+29 passed`, section 2.20).
+What stands between that and a release:
 
-- The project's clock report of r16's layout finds the clk_dec registers
-  spread over 0.603 ns at the slow corner, against the specification's
-  0.6 ns, and 13 clock-tree buffer and gate inputs over the project's 150 ps
-  slew bar at typical (worst 189.9 ps); r10 read 0.629 ns and 36 inputs
-  (458.7 ps). r17's layout reads 0.605 ns and 11 inputs
-  (runs/r17_clock_report.txt).
-- r17 was resumed from r16's stage databases, whose stage keys matched,
-  and ran only the ECO loop, the finish and sign-off. A run of the release
-  commit from an empty build folder has not been made.
+- The project's clock report of that layout finds the clk_dec registers
+  spread over 0.605 ns at the slow corner, against the specification's
+  0.6 ns, and 11 clock-tree pins over the project's 150 ps slew bar at
+  typical (worst 189.9 ps; runs/r17_clock_report.txt). The causes
+  were read (section 2.21): two repeaters left in a chain before the
+  u_dc_loop clock gates, tree wires that cross the coefficient banks where
+  no signal layer runs north-south, a buf_1 scan_clk port buffer, and a
+  clock gate driving two 16-drive buffers. The clock trees were changed at
+  those causes (commit add67b0).
+- r19, the new trees routed from r18's placement with the ECO's round 2
+  run by hand, passes the clock report: clk_dec 0.556 ns, no tree pin over
+  the bar, worst 107.6 ps (runs/r19_clock_report.txt, section 2.23). It
+  showed two ECO faults, fixed since (bf5c818 and the commit after it):
+  a second round's buffer names clashed with the first's, and a split
+  buffer beside the driver left an SRAM address pin over its slew limit
+  (0.671 ns against 0.595 ns).
+- The flow of those commits has not run from an empty build folder, so no
+  commit has yet both a passing `make signoff` and a passing clock report.
 
-The closing run r16 (commit b2c765d) ran `make signoff` from a fresh clone
-into an empty build folder with no step taken by hand, and ended
-`SIGNOFF FAIL ddc (not signed off): 26 passed; failed: slack, electrical`
-(section 2.18). Setup and hold were met in both modes at every corner
-(setup +0.082 ns at the slow corner, hold +0.034 ns). Seven pins were over
-the slew limit at the slow corner: five D pins of the half-band's
-booth_one registers (bits 21 and 19 of both rails, bit 13 of rail 1) and
-the outputs of the two xor2_1 cells that drive bits 21 and 19 (worst
-2.933 ns against 2.507 ns). Each such cell sits beside its rail-0 register
-and also feeds the rail-1 copy 430 um away. The ECO's repair buffers by its own wire estimate, which
-read these nets within the limit, so the ECO loop ended at its round
-limit. The slack check failed only on its rule that a pending row under
-which nothing fails must go (r10's setup row, since removed). The ECO now
-splits each net that sign-off lists over a limit at its driver (commit
-4adb66c), and r17 is r16 with that ECO.
-
-Of the project's own checks on r16's layout, the ECO loop and the clock
-report failed (above). The start-state runs and the bad-input tests of the
-start-state runs and the clock report stopped on register names that their
-cases still gave in the old flat form; with the cases mended, the runs pass
-18 of 18 on r16's netlist and both bad-input tests pass.
-The scan shift, four-state, hold table, views, floorplan, routing, GDS and
-feed-point checks and their bad-input tests passed.
-
-Every figure of the targets table below is of r16 unless it names r17.
-Open, each in signoff/pending: the clock report, the ECO loop through a
-full run from an empty build folder, and the block's LEF abstract, which
+Every figure of the targets table below is of r16, r17 or r18 unless it
+names r19; r17 and r18 give the same sign-off figures. Open, each in
+signoff/pending: the clock report and the ECO loop, each until the current
+flow runs from an empty build folder, and the block's LEF abstract, which
 the project's own read-back checks because the sign-off command judges
 abstracts only for cell libraries and analog blocks.
 
@@ -66,7 +55,10 @@ abstracts only for cell libraries and analog blocks.
 
 The table gives each target of the specification against the figure
 measured, the run and the commit that made it. r16 is the closing run of
-section 2.18 of runs/README.rst (commit b2c765d).
+section 2.18 of runs/README.rst (commit b2c765d), r18 the run of r17's
+flow from an empty build folder (section 2.22, commit 95c3c6d), and r19
+the new clock trees routed from r18's placement (section 2.23, commit
+add67b0).
 Timing is sign-off's, on its own extraction of the routed block,
 with the limits' clock uncertainty and 5% derate; corners are slow (1.08 V,
 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
@@ -87,16 +79,16 @@ with the limits' clock uncertainty and 5% derate; corners are slow (1.08 V,
 | Hold, func, slow / typ / fast | 0 ns or more | +0.239 / +0.113 / +0.034 ns (r17: +0.209 / +0.102 / +0.036 ns) | r16, r17 | b2c765d, 4adb66c | met |
 | Hold, shift, slow / typ / fast | 0 ns or more | +0.127 / +0.072 / +0.037 ns (r17: +0.138 / +0.083 / +0.029 ns) | r16, r17 | b2c765d, 4adb66c | met |
 | Port budgets (integration notes, section 5) | met at every port | worst output setup +1.769 ns (tx_out, func, slow), worst output hold +0.102 ns (bb_clk, shift, fast); inputs within the setup and hold rows | r16 | b2c765d | met |
-| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.467, clk_dec 0.603, clk_tx 0.014, clk_ring 0.165 ns (runs/r16_clock_report.txt) | r16 | b2c765d | **open** (clk_dec) |
-| Skew over all registers, shift | 0.6 ns | 0.603 ns at slow (0.423 typ, 0.311 fast), set by the clk_dec tree | r16 | b2c765d | **open** |
-| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.300 ns (worst of 913 pairs, slow) | r16 | b2c765d | met |
+| Skew within each domain, func, slow | 0.6 ns | r16: clk_adc 0.467, clk_dec 0.603, clk_tx 0.014, clk_ring 0.165 ns (runs/r16_clock_report.txt); r17 and r18: clk_dec 0.605 ns; r19: clk_adc 0.442, clk_dec 0.556, clk_tx 0.013, clk_ring 0.166 ns (runs/r19_clock_report.txt) | r16, r18, r19 | b2c765d, 95c3c6d, add67b0 | **open** (met in r19, a resumed run) |
+| Skew over all registers, shift | 0.6 ns | r16: 0.603 ns at slow (0.423 typ, 0.311 fast), set by the clk_dec tree; r17 and r18: 0.605 ns; r19: 0.583 ns at slow (0.378 typ, 0.259 fast) | r16, r18, r19 | b2c765d, 95c3c6d, add67b0 | **open** (met in r19) |
+| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.300 ns (worst of 913 pairs, slow); r19: 0.470 ns | r16, r19 | b2c765d, add67b0 | met |
 | Port registers against their clock's mean | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | clk_adc 0.044, clk_dec 0.290, clk_ring 0.096, clk_tx 0.009 ns at slow (sign-off clocks, 19 of 19) | r16 | b2c765d | met |
-| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10% | clk_adc 2.826, clk_dec 3.103, clk_tx 2.734, clk_ring 2.584 ns | r16 | b2c765d | met |
-| Clock slew at typical | 150 ps | 36.6 ps at the worst register clock pin; 13 tree buffer and gate inputs over 150 ps at typical (9 on clk_adc, worst 182.4 ps in func and 189.9 ps in shift; 4 on clk_dec, worst 181.8 ps) | r16 | b2c765d | **open** (tree pins) |
+| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10% | clk_adc 2.826, clk_dec 3.103, clk_tx 2.734, clk_ring 2.584 ns; r19: 2.843, 3.086, 2.773, 2.588 ns | r16, r19 | b2c765d, add67b0 | met |
+| Clock slew at typical | 150 ps | r16: 36.6 ps at the worst register clock pin; 13 tree buffer and gate inputs over 150 ps at typical (9 on clk_adc, worst 182.4 ps in func and 189.9 ps in shift; 4 on clk_dec, worst 181.8 ps); r17 and r18: 11 over, worst 189.9 ps; r19: none over, worst tree pin 107.6 ps, worst register clock pin 59.2 ps | r16, r18, r19 | b2c765d, 95c3c6d, add67b0 | **open** (met in r19) |
 | Hold buffers | under 8% of cell area | 1,006 cells, 16,424 um2, 1.20% (runs/r16_hold_table.txt) | r16 | b2c765d | met |
 | Static IR drop per rail | 3% | VDD 4.47 mV (0.37% of 1.2 V), VSS 4.90 mV (0.41%), static, fed at 392 and 435 points | r16 | b2c765d | met |
 | Power, typical corner, workload run | none set | 190.5 mW (sign-off power, 5 of 5) | r16 | b2c765d |  |
-| Slew, capacitance, fanout | Liberty's limits | r16: 7 pins over the slew limit at slow (booth_one D pins and their xor2_1 drivers, worst 2.933 ns against 2.507 ns); r17: none over at any corner (sign-off electrical 19 of 19) | r16, r17 | b2c765d, 4adb66c | met in r17 |
+| Slew, capacitance, fanout | Liberty's limits | r16: 7 pins over the slew limit at slow (booth_one D pins and their xor2_1 drivers, worst 2.933 ns against 2.507 ns); r17 and r18: none over at any corner (sign-off electrical 19 of 19); r19 after two ECO rounds: one SRAM address pin over (0.671 ns against 0.595 ns) | r16, r18, r19 | b2c765d, 95c3c6d, add67b0 | met in r18 |
 | Routing, antennas, LVS, DRC | clean | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 | r16 | b2c765d | met |
 | Signal layers, TopMetal2 | Metal2 to Metal5; none on TopMetal2 | no signal or clock shape above Metal5; 0 TopMetal2 shapes in the flattened GDS, 0 TM2.bR places | r16 | b2c765d | met |
 | Pin edges and layers | as the floorplan gives | 384 pins on their edges (west and east on Metal3, north and south on Metal2), supply pins on TopMetal1 | r16 | b2c765d | met |
