@@ -40,7 +40,9 @@ What stands between that and a release:
   showed two ECO faults, fixed since (bf5c818 and the commit after it):
   a second round's buffer names clashed with the first's, and a split
   buffer beside the driver left an SRAM address pin over its slew limit
-  (0.671 ns against 0.595 ns).
+  (0.671 ns against 0.595 ns). With the buffer beside the macro's pin, a
+  third round run by hand left sign-off's timing clean (slack 36 of 36,
+  electrical 19 of 19, clocks 19 of 19).
 - The flow of those commits has not run from an empty build folder, so no
   commit has yet both a passing `make signoff` and a passing clock report.
 
@@ -135,6 +137,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `make gds` | every stage from synthesis to build/flow/final.gds; a stage runs again only when the content of its inputs changed |
 | `make signoff` | everything to GDS, then `signoff run signoff/ddc.toml` and the project's own checks, each with its bad-input test |
 | `make views` | the hand-off views, each read back |
+| `make clock-report DATABASE=build/flow/cts.odb PARASITICS=global_route` | the clock report of a placed database's trees on global routes, which go round the macros as the routed wires do (without the two settings: the final layout) |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases |
 
 Where the sign-off command measures a target, its result stands. The
