@@ -20,7 +20,9 @@ from a fresh clone of commit 95c3c6d into an empty build folder, with no
 step taken by hand, and sign-off passed it: `SIGNOFF PASS ddc: 28 passed`
 (runs/README.rst, section 2.22), setup +0.015 ns and hold +0.029 ns at the
 worst corners, DRC 3 of 3 and LVS 11 of 11. Its ECO loop ended clean after
-one round. Its sign-off figures equal r17's to the digit, and r17's layout
+one round. Of the project's own checks on it, every one that had ended
+when this was written passed but the clock report (below); the hold
+table is runs/r18_hold_table.txt. Its sign-off figures equal r17's to the digit, and r17's layout
 also passed `signoff run signoff/ddc.toml --release` (`SIGNOFF PASS ddc:
 29 passed`, section 2.20).
 What stands between that and a release:
