@@ -1,5 +1,5 @@
 # ==========================================================================
-# integration.mk  Pin table of the integration notes
+# integration.mk  Pin and timing tables of the integration notes
 # ==========================================================================
 
 PIN_LAYOUT  ?= $(FLOW)/final.odb
@@ -27,3 +27,17 @@ test-pin-table-bad: $(FLOW)/stitch.odb scripts/pin_table.tcl $(PIN_CASE)/produce
 	  $(OPENROAD) scripts/pin_table.tcl > $(INTEGRATION)/tests/pin_settings.log 2>&1; test $$? -ne 0
 	grep -q '^MISS  hop_strobe: hop_strobe on the west edge, settings east$$' $(INTEGRATION)/tests/pin_settings.log
 	@echo "test-pin-table-bad: the table failed on hop_strobe's wrong edge in the layout and in the settings"
+
+# --------------------------------------------------------------------------
+# Clock and port timing tables
+# --------------------------------------------------------------------------
+
+PORT_GROUPS := scripts/port_groups.txt
+
+.PHONY: integration-tables
+
+# Insertion delays, the bb_clk window and the worst slack by port group, in
+# the notes' table layout, from one session per mode and corner
+integration-tables:
+	python3 scripts/timing_tables.py ports --database $(DATABASE) --out $(INTEGRATION)/tables \
+	  --groups $(PORT_GROUPS) $(SPEF_OPTION) $(WIRE_OPTION)

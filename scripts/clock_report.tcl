@@ -75,7 +75,7 @@ proc arrival_row {channel section name group labels} {
   set high  [lindex $times $last]
   set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   csv_line $channel $::mode $::corner $section $name $group [llength $labels] \
-    [format %.4f $low] [format %.4f $mean] [format %.4f $high] [format %.4f [expr {$high - $low}]] \
+    [format %.6f $low] [format %.6f $mean] [format %.6f $high] [format %.6f [expr {$high - $low}]] \
     "[lindex $labels $first] .. [lindex $labels $last]"
 }
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# timing_tables.py  Hold table and clock report over corners and modes
+# timing_tables.py  Hold, clock and port tables over corners and modes
 # ==========================================================================
 
 import argparse
@@ -105,7 +105,7 @@ def prepare_parasitics(args, out):
         sys.exit(f"timing_tables: extraction failed, see {log}")
 
 
-def run_sessions(args, script, out):
+def run_sessions(args, script, out, extra_env=None):
     """Runs one openroad session per mode and corner; returns {(mode, corner): error or None}."""
     jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
 
@@ -114,9 +114,10 @@ def run_sessions(args, script, out):
         log = out / "logs" / f"{script}_{mode}_{corner}.log"
         (out / f"{script.split('_')[0]}_{mode}_{corner}.csv").unlink(missing_ok=True)
         start = time.time()
+        env = session_env(args, mode, corner, out)
+        env.update(extra_env or {})
         with open(log, "w") as handle:
-            result = subprocess.run(OPENROAD + [f"scripts/{script}.tcl"],
-                                    env=session_env(args, mode, corner, out),
+            result = subprocess.run(OPENROAD + [f"scripts/{script}.tcl"], env=env,
                                     stdout=handle, stderr=subprocess.STDOUT)
         seconds = time.time() - start
         if result.returncode != 0:
@@ -140,16 +141,17 @@ def read_rows(path):
         return list(csv.DictReader(handle))
 
 
-def table(rows, aligns):
-    """Columns aligned: '<' left, '>' right."""
+def table(rows, aligns, rst=False):
+    """Columns aligned: '<' left, '>' right; rst rules it as a reStructuredText simple table."""
     widths = [max(len(str(row[i])) for row in rows) for i in range(len(aligns))]
-    lines = []
+    rule = "  ".join(("=" if rst else "-") * width for width in widths)
+    lines = [rule] if rst else []
     for index, row in enumerate(rows):
         cells = [f"{str(value):{align}{width}}" for value, align, width in zip(row, aligns, widths)]
         lines.append("  ".join(cells).rstrip())
         if index == 0:
-            lines.append("  ".join("-" * width for width in widths))
-    return lines
+            lines.append(rule)
+    return lines + [rule] if rst else lines
 
 
 def number(text):
@@ -157,6 +159,12 @@ def number(text):
         return float(text)
     except (TypeError, ValueError):
         return None
+
+
+def figure(value, digits=3):
+    """A value rounded for a table, or blank; text is read as a number first."""
+    value = number(value)
+    return "" if value is None else f"{value:.{digits}f}"
 
 
 # --------------------------------------------------------------------------
@@ -387,8 +395,9 @@ def clock_report(args, out):
                         result = "pass"
                 limit = f"{SKEW_LIMIT:.2f}" if judged else ""
                 label = name if section == "tree" else f"{name} (design)"
-                rows.append([mode, corner, label, group.replace("_", " "), count, row["min"][:6],
-                             row["mean"][:6], row["max"][:6], row["spread"][:6] if group != "divider" else "",
+                rows.append([mode, corner, label, group.replace("_", " "), count, figure(row["min"], 4),
+                             figure(row["mean"], 4), figure(row["max"], 4),
+                             figure(row["spread"], 4) if group != "divider" else "",
                              limit, result])
                 csv_rows.append(["arrival", mode, corner, name, group, count, row["min"], row["mean"],
                                  row["max"], row["spread"], limit, result])
@@ -434,7 +443,7 @@ def clock_report(args, out):
         result = "pass" if skew is not None and skew <= SKEW_LIMIT else "FAIL"
         if result == "FAIL":
             failures.append(f"func {corner}: clk_adc to clk_dec skew {pair['spread']} ns at {pair['where']}")
-        rows.append(["func", corner, pair["count"], union["count"], union["spread"][:6], pair["spread"][:6],
+        rows.append(["func", corner, pair["count"], union["count"], figure(union["spread"], 4), pair["spread"][:6],
                      f"{SKEW_LIMIT:.2f}", result, pair["where"]])
         csv_rows.append(["crossing", "func", corner, "clk_adc_clk_dec", "worst_pair", pair["count"], "", "", "",
                          pair["spread"], f"{SKEW_LIMIT:.2f}", result])
@@ -463,7 +472,7 @@ def clock_report(args, out):
     if port is None:
         failures.append("func slow: no arrival at the bb_clk port")
     else:
-        rows.append(["bb_clk", port["mean"][:5], "", "", "no target"])
+        rows.append(["bb_clk", figure(port["mean"]), "", "", "no target"])
         csv_rows.append(["insertion", "func", "slow", "bb_clk", "port", 1, "", port["mean"], "", "", "", ""])
     lines += table(rows, "<>><<")
 
@@ -591,6 +600,250 @@ def clock_report(args, out):
 
 
 # --------------------------------------------------------------------------
+# Integration tables
+# --------------------------------------------------------------------------
+
+TREE_PORTS = {"clk_adc": "clk_adc", "clk_dec": "clk_adc", "clk_tx": "clk_tx", "clk_ring": "clk_ring"}
+GROUP_CHECKS = [("setup", "func"), ("hold", "func"), ("setup", "shift"), ("hold", "shift")]
+OUTSIDE_KINDS = {"clock", "constant", "power", "ground"}
+BB_REPORT_LINES = {
+    "edge": r"^\s*(-?\d+\.\d+)\s+-?\d+\.\d+\s+clock bb_clk \(rise edge\)$",
+    "uncertainty": r"^\s*(-?\d+\.\d+)\s+-?\d+\.\d+\s+clock uncertainty$",
+    "external": r"^\s*(-?\d+\.\d+)\s+-?\d+\.\d+\s+output external delay$",
+    "slack": r"^\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)$",
+}
+
+
+def read_groups(path):
+    """Group names in table order, each with the (check, mode) cells that must hold a figure."""
+    groups = {}
+    for index, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 1 + len(GROUP_CHECKS) or any(word not in ("x", "-") for word in words[1:]):
+            raise ValueError(f"{path}:{index}: can't read '{line.strip()}', expected a group and four marks")
+        if words[0] in groups:
+            raise ValueError(f"{path}:{index}: group {words[0]} is listed twice")
+        groups[words[0]] = {cell for cell, mark in zip(GROUP_CHECKS, words[1:]) if mark == "x"}
+    if not groups:
+        raise ValueError(f"{path} lists no group")
+    return groups
+
+
+def read_bb_report(path):
+    """Capture edge, uncertainty, output delay and slack of the one path in a bb_clk report."""
+    text = path.read_text()
+    found = {}
+    for key, pattern in BB_REPORT_LINES.items():
+        values = re.findall(pattern, text, re.MULTILINE)
+        if len(values) != 1:
+            raise ValueError(f"{path} holds {len(values)} lines of {key}, not one")
+        found[key] = float(values[0])
+    return found
+
+
+def port_tables(args, out):
+    try:
+        groups = read_groups(args.groups)
+    except (OSError, ValueError) as error:
+        return finish(out, "integration_tables", [], [f"no port groups: {error}"], {})
+    for stale in [*out.glob("clock_*_*.csv"), *out.glob("slew_*_*.csv"), *out.glob("bb_*.rpt")]:
+        stale.unlink()
+    outcome = run_sessions(args, "port_table", out, {"TIMING_PORT_GROUPS": " ".join(groups)})
+    failures = []
+    sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
+    read = []
+    arrivals = {}
+    slacks = {}
+    paths = {}
+    block = {}
+    kinds = {}
+    grouped = {}
+    for mode, corner in sessions:
+        sources = [out / f"clock_{mode}_{corner}.csv", out / f"port_{mode}_{corner}.csv"]
+        if outcome[(mode, corner)] or not all(source.exists() for source in sources):
+            failures.append(f"{mode} {corner}: no port report, {outcome[(mode, corner)] or 'no CSV'}")
+            continue
+        clock_rows, port_rows = read_rows(sources[0]), read_rows(sources[1])
+        columns = {"section", "name", "group", "kind", "check", "slack", "startpoint", "endpoint", "clock"}
+        if not clock_rows or not port_rows or not columns <= set(port_rows[0]):
+            failures.append(f"{mode} {corner}: can't read the columns of {sources[1].name} and {sources[0].name}")
+            continue
+        read.append((mode, corner))
+        for row in clock_rows:
+            arrivals[(mode, corner, row["section"], row["name"], row["group"])] = row
+        for row in port_rows:
+            value = number(row["slack"])
+            if row["slack"] and value is None:
+                failures.append(f"{mode} {corner}: unreadable slack '{row['slack']}' for {row['name']}")
+            if row["section"] == "port":
+                kinds.setdefault(row["name"], set()).add(row["kind"])
+                grouped[row["name"]] = row["group"]
+            elif row["section"] == "group":
+                slacks[(row["name"], row["check"], mode, corner)] = value
+                paths[(row["name"], row["check"], mode, corner)] = row
+            elif row["section"] == "block":
+                block[(row["check"], mode, corner)] = value
+            else:
+                failures.append(f"{mode} {corner}: unknown section '{row['section']}' in the port report")
+
+    # Groups
+    outside = {name for name, seen in kinds.items() if seen & OUTSIDE_KINDS}
+    for name in sorted(kinds):
+        if name in outside and grouped[name]:
+            roles = "/".join(sorted(kinds[name] & OUTSIDE_KINDS))
+            failures.append(f"port {name} ({roles}) is in group {grouped[name]}")
+        elif name not in outside and not grouped[name]:
+            failures.append(f"port {name} is in no group of {args.groups}")
+    empty = [group for group in groups if kinds and group not in grouped.values()]
+    failures += [f"group {group} matches no port" for group in empty]
+    for group, cells in groups.items():
+        for check, mode in GROUP_CHECKS:
+            lacking = [corner for corner in CORNERS if (mode, corner) in read
+                       and slacks.get((group, check, mode, corner)) is None]
+            if (check, mode) in cells and lacking and group not in empty:
+                failures.append(f"{group} has no constrained {check} path in {mode} at {', '.join(lacking)}")
+
+    csv_rows = [["table", "item", "mode", "corner", "quantity", "value_ns", "startpoint", "endpoint"]]
+
+    def arrival(mode, corner, section, name, group):
+        """(min, mean, max) of a clock report row, or None, recorded as a failure."""
+        row = arrivals.get((mode, corner, section, name, group))
+        if row is None:
+            if (mode, corner) in read:
+                failures.append(f"{mode} {corner}: the clock report lacks {section} {name} {group}")
+            return None
+        values = [number(row[key]) for key in ("min", "mean", "max")]
+        if None in values:
+            failures.append(f"{mode} {corner}: unreadable arrival of {section} {name} {group}: {row}")
+            return None
+        return values
+
+    def spread(values):
+        return "" if values is None else f"{values[0]:.3f} to {values[2]:.3f}"
+
+    lines = [f"Integration tables of {args.database}", ""]
+    lines.append(f"Parasitics: {args.signoff_parasitics or args.spef or args.parasitics}. Groups: {args.groups}.")
+
+    # Insertion in function
+    lines += ["", "4.1 Insertion delay in function (ns)", ""]
+    rows = [["Clock", "From port", "Target", "Slow", "Typ", "Fast", "Spread, slow"]]
+    scopes = [(tree, tree, "registers", f"{INSERTION_TARGET[tree]:.1f}") for tree in TREES]
+    sram_trees = []
+    for tree in TREES:
+        found = [arrivals.get(("func", corner, "tree", tree, "macros")) for corner in CORNERS]
+        if any(row and number(row["count"]) for row in found):
+            sram_trees.append(tree)
+    for tree in sram_trees:
+        label = "SRAM clock pins" if len(sram_trees) == 1 else f"SRAM clock pins, {tree}"
+        scopes.append((label, tree, "macros", ""))
+    for label, tree, group, target in scopes:
+        values = {corner: arrival("func", corner, "tree", tree, group) for corner in CORNERS}
+        rows.append([label, TREE_PORTS[tree], target]
+                    + [figure(values[corner] and values[corner][1]) for corner in CORNERS] + [spread(values["slow"])])
+        for corner in CORNERS:
+            for quantity, value in zip(("min", "mean", "max"), values[corner] or []):
+                csv_rows.append(["4.1", label, "func", corner, quantity, f"{value:.4f}", "", ""])
+    lines += table(rows, "<" * 7, rst=True)
+
+    # Insertion in shift
+    lines += ["", "4.2 Insertion delay of scan_clk in shift (ns)", ""]
+    rows = [["Registers", "Slow", "Typ", "Fast"]]
+    scopes = [(f"{tree} tree", "tree", tree) for tree in TREES] + [("All", "design", "scan_clk")]
+    for label, section, name in scopes:
+        values = {corner: arrival("shift", corner, section, name, "registers") for corner in CORNERS}
+        rows.append([label if section == "tree" else "All, mean"]
+                    + [figure(values[corner] and values[corner][1]) for corner in CORNERS])
+        if section == "design":
+            rows.append(["All, spread"] + [spread(values[corner]) for corner in CORNERS])
+        for corner in CORNERS:
+            for quantity, value in zip(("min", "mean", "max"), values[corner] or []):
+                csv_rows.append(["4.2", label, "shift", corner, quantity, f"{value:.4f}", "", ""])
+    lines += table(rows, "<<<<", rst=True)
+
+    # bb_clk and the bb outputs
+    lines += ["", "4.3 bb_clk at its pin and the bb outputs (ns)", ""]
+    lines.append("The window runs from the hold slack plus the hold uncertainty and output delay to the capture "
+                 "edge less the setup uncertainty, output delay and slack, as the bb_clk path group's worst paths "
+                 "show them.")
+    lines.append("")
+    rows = [["Corner", "bb_clk at pin", "Setup slack", "Hold slack", "Outputs change after"]]
+    for corner in CORNERS:
+        pin = arrival("func", corner, "port", "bb_clk", "port")
+        found = {}
+        for check in ("setup", "hold"):
+            source = out / f"bb_{check}_func_{corner}.rpt"
+            if ("func", corner) not in read:
+                continue
+            try:
+                found[check] = read_bb_report(source)
+            except (OSError, ValueError) as error:
+                failures.append(f"func {corner}: no bb_clk {check} path: {error}")
+                continue
+            members = [slacks[key] for key, row in paths.items() if key[1:] == (check, "func", corner)
+                       and row["clock"] == "bb_clk" and slacks[key] is not None]
+            if not members or abs(min(members) - found[check]["slack"]) > 0.0005:
+                failures.append(f"func {corner}: the bb_clk {check} report's slack {found[check]['slack']:.4f} ns "
+                                f"is not the worst of the groups that bb_clk captures ({members and min(members)})")
+        window = ""
+        if len(found) == 2:
+            setup, hold = found["setup"], found["hold"]
+            early = hold["edge"] + hold["uncertainty"] + hold["external"] + hold["slack"]
+            late = setup["edge"] + setup["uncertainty"] + setup["external"] - setup["slack"]
+            window = f"{early:.2f} to {late:.2f}"
+            for quantity, value in (("window_from", early), ("window_to", late)):
+                csv_rows.append(["4.3", "bb outputs", "func", corner, quantity, f"{value:.4f}", "", ""])
+        rows.append([corner.capitalize(), figure(pin and pin[1]), figure(found.get("setup", {}).get("slack")),
+                     figure(found.get("hold", {}).get("slack")), window])
+        if pin:
+            csv_rows.append(["4.3", "bb_clk", "func", corner, "pin_arrival", f"{pin[1]:.4f}", "", ""])
+    lines += table(rows, "<<<<<", rst=True)
+
+    # Port groups
+    lines += ["", "5 Worst slack by port group over the three corners (ns)", ""]
+    rows = [["Ports", "Setup, func", "Hold, func", "Setup, shift", "Hold, shift"]]
+    off_corner = []
+    for group in groups:
+        row = [group]
+        for check, mode in GROUP_CHECKS:
+            found = [(slacks[key], key[3]) for corner in CORNERS
+                     if slacks.get(key := (group, check, mode, corner)) is not None]
+            row.append(figure(min(found)[0]) if found else "")
+            expected = slacks.get((group, check, mode, "slow" if check == "setup" else "fast"))
+            if found and (expected is None or expected > min(found)[0]):
+                off_corner.append(f"{group} ({check}, {mode}, {min(found)[1]})")
+            for corner in CORNERS:
+                key = (group, check, mode, corner)
+                if slacks.get(key) is not None:
+                    csv_rows.append(["5", group, mode, corner, check, f"{slacks[key]:.4f}",
+                                     paths[key]["startpoint"], paths[key]["endpoint"]])
+        rows.append(row)
+    lines += table(rows, "<<<<<", rst=True)
+    lines.append("")
+    if off_corner:
+        lines.append(f"Setup is worst at the slow corner and hold at the fast corner except for "
+                     f"{', '.join(off_corner)}.")
+    else:
+        lines.append("Setup is worst at the slow corner and hold at the fast corner throughout.")
+
+    # Block
+    lines += ["", "8 Worst slack of the block (ns)", ""]
+    rows = [["Mode", "Corner", "Setup slack", "Hold slack"]]
+    for mode, corner in read:
+        values = [block.get((check, mode, corner)) for check in ("setup", "hold")]
+        if None in values:
+            failures.append(f"{mode} {corner}: the port report lacks the block's worst slack")
+        rows.append([mode, corner] + [figure(value) for value in values])
+        for check, value in zip(("setup", "hold"), values):
+            if value is not None:
+                csv_rows.append(["8", "ddc", mode, corner, check, f"{value:.4f}", "", ""])
+    lines += table(rows, "<<<<", rst=True)
+
+    return finish(out, "integration_tables", lines, failures, {"integration_tables.csv": csv_rows})
+
+
+# --------------------------------------------------------------------------
 # Verdict
 # --------------------------------------------------------------------------
 
@@ -610,8 +863,8 @@ def finish(out, name, lines, failures, tables):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold table and clock report over corners and modes")
-    parser.add_argument("report", choices=["hold", "clock"])
+    parser = argparse.ArgumentParser(description="Hold table, clock report and integration tables")
+    parser.add_argument("report", choices=["hold", "clock", "ports"])
     parser.add_argument("--database", default="build/flow/final.odb")
     parser.add_argument("--out", default="build/timing")
     parser.add_argument("--jobs", type=int, default=4)
@@ -622,6 +875,8 @@ def main():
     parser.add_argument("--sdc-func", default="sdc/ddc_func.sdc")
     parser.add_argument("--sdc-shift", default="sdc/ddc_shift.sdc")
     parser.add_argument("--limits", default="signoff/ddc.limits.toml")
+    parser.add_argument("--groups", default="scripts/port_groups.txt",
+                        help="port groups of the budget table, with the cells that must hold a figure")
     args = parser.parse_args()
     args.sdc = {"func": args.sdc_func, "shift": args.sdc_shift}
     args.spef = None
@@ -632,7 +887,8 @@ def main():
     (out / "logs").mkdir(parents=True, exist_ok=True)
     start = time.time()
     prepare_parasitics(args, out)
-    status = hold_table(args, out) if args.report == "hold" else clock_report(args, out)
+    report = {"hold": hold_table, "clock": clock_report, "ports": port_tables}[args.report]
+    status = report(args, out)
     print(f"{args.report}: {time.time() - start:.0f} s in all, report in {out}")
     return status
 
