@@ -33,11 +33,27 @@ test-pin-table-bad: $(FLOW)/stitch.odb scripts/pin_table.tcl $(PIN_CASE)/produce
 # --------------------------------------------------------------------------
 
 PORT_GROUPS := scripts/port_groups.txt
+PORTS_CASE  := tests/cases/ports_bad
+PORTS_TESTS := $(INTEGRATION)/tests/ports
 
-.PHONY: integration-tables
+.PHONY: integration-tables test-integration-tables-bad
 
 # Insertion delays, the bb_clk window and the worst slack by port group, in
 # the notes' table layout, from one session per mode and corner
 integration-tables:
 	python3 scripts/timing_tables.py ports --database $(DATABASE) --out $(INTEGRATION)/tables \
 	  --groups $(PORT_GROUPS) $(SPEF_OPTION) $(WIRE_OPTION)
+
+# The tables must fail on a group list that drops hop_strobe, names a group
+# of no port and asks for a hold path from adc_rst_n in function, which the
+# constraints cut, and on nothing else.
+test-integration-tables-bad:
+	@mkdir -p $(PORTS_TESTS)
+	python3 scripts/timing_tables.py ports --database $(DATABASE) --out $(PORTS_TESTS) \
+	  --groups $(PORTS_CASE)/port_groups.txt $(SPEF_OPTION) $(WIRE_OPTION) > $(PORTS_TESTS)/tables.log 2>&1; \
+	  test $$? -ne 0
+	grep -qx 'FAIL  port hop_strobe is in no group of $(PORTS_CASE)/port_groups.txt' $(PORTS_TESTS)/tables.log
+	grep -qx 'FAIL  group hop_pulse matches no port' $(PORTS_TESTS)/tables.log
+	grep -qx 'FAIL  adc_rst_n has no constrained hold path in func at slow, typ, fast' $(PORTS_TESTS)/tables.log
+	test $$(grep -c '^FAIL' $(PORTS_TESTS)/tables.log) -eq 3
+	@echo "test-integration-tables-bad: the tables failed on the missing port, the empty group and the cut hold path"
