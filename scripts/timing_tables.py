@@ -688,9 +688,10 @@ def port_tables(args, out):
             else:
                 failures.append(f"{mode} {corner}: unknown section '{row['section']}' in the port report")
 
-    # Groups
+    # Groups. A clock port of one mode is known only when that mode was read.
     outside = {name for name, seen in kinds.items() if seen & OUTSIDE_KINDS}
-    for name in sorted(kinds):
+    judged = sorted(kinds) if {mode for mode, _ in read} == set(MODES) else []
+    for name in judged:
         if name in outside and grouped[name]:
             roles = "/".join(sorted(kinds[name] & OUTSIDE_KINDS))
             failures.append(f"port {name} ({roles}) is in group {grouped[name]}")
