@@ -1,15 +1,15 @@
 name,figure,value
 ddc,bench_out_per_kcycle,500
-ddc,cell_area_um2,1.37158e+06
+ddc,cell_area_um2,1.37224e+06
 ddc,core_area_um2,3.17628e+06
 ddc,die_area_um2,3.26001e+06
 ddc,excepted_endpoints,749
 ddc,exceptions,24
-ddc,hold_slack_ns,0.029269
+ddc,hold_slack_ns,0.01729
 ddc,max_delays_ns,79.126
 ddc,period_ns,7.042
-ddc,power_mw,190.514
-ddc,setup_slack_ns,0.015095
+ddc,power_mw,190.628
+ddc,setup_slack_ns,0.090948
 ddc,synth_cells,83218
 ddc,timed_endpoints,33326
-ddc,wire_length_um,4.04566e+06
+ddc,wire_length_um,4.04494e+06
