@@ -34,9 +34,9 @@ DRC 3 of 3). As a release of over 10,000 cells it leaves out the kit's
 extra DRC rules, which the closing run's sign-off ran and passed; neither
 run checks density.
 
-Release 1.0 is the commit that carries this README. Its flow, RTL,
-constraints and sign-off configuration are those of cca7e1b, which r20
-ran. The commits after cca7e1b add r20's runs/signoff.csv, the pending
+Release 1.0 is commit f6e5b7b; the commits after it change only run
+records and documents. Its flow, RTL, constraints and sign-off
+configuration are those of cca7e1b, which r20 ran. The commits after cca7e1b add r20's runs/signoff.csv, the pending
 list, the generator of the integration notes' timing tables (`make
 integration-tables`, which also writes the clock report's CSV at six
 decimals), the documents and the run records. None of these is an input
