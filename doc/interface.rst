@@ -139,11 +139,21 @@ Address  Name            Access  Reset     Fields
 0x044    SNAP_W_Q        RO      0x0000    [15:0] W_Q sign-extended
 0x045    SNAP_OUTS       RO      0x0000    [15:0] outputs delivered since the last reset of clk_adc, modulo 2^16
 0x046    SNAP_BLOCK      RO      0x0000    [15:0] k of the weight W(k) captured, modulo 2^16
+0x047    SNAP_SAT        RO      0x0000    [15:0] limited outputs since the last reset of clk_adc, from 1.1
 =======  ==============  ======  ========  ===================================================================
 
 Lane 3 of COEF_ADDR and RB_ADDR addresses no bank lane. A COEF_DATA write
 there is accepted and discarded, and a read-back there returns 0. COEF_ADDR
 counts modulo 1024.
+
+SNAP_SAT exists from release 1.1. It counts the delivered outputs on which
+the channel filter's or the DC loop's limiter acted, by the rule in section
+2.9 of the specification, and is captured in every snapshot together with
+SNAP_OUTS. A block of release 1.0 answers a read of 0x047 with 0 and a write
+with error, as for an unmapped address. From release 1.1 a write to 0x047
+still answers error and changes nothing, as for every read-only address. This
+holds during a reset of clk_adc as well, because an error takes precedence
+over a refusal.
 
 3.1 STATUS
 ----------
@@ -218,6 +228,38 @@ ring_rst_n falling near a committing strobe              the commit happens comp
 adc_rst_n falling at any time                            bb_valid low from the next clk_dec edge; bb_clk runs on
 SNAP while a snapshot is outstanding                     refused
 =======================================================  =====================================================================
+
+From release 1.1 the snapshot also carries SNAP_SAT. It is requested, taken
+in clk_dec, held and captured in clk_ring together with SNAP_OUTS, so the
+outcomes above for SNAP and SNAP_READY hold unchanged. The SNAP_* registers,
+SNAP_SAT among them, are cleared only by a ring reset and otherwise change
+only at the clk_ring edge that sets SNAP_READY. The count behind SNAP_SAT
+belongs to the clk_dec domain and is cleared only by a reset of clk_adc.
+The outcomes for SNAP_SAT are listed below.
+
+=======================================================  =====================================================================
+Case                                                     Outcome
+=======================================================  =====================================================================
+SNAP while adc_rst_n is low                              refused as every write, no snapshot, SNAP_SAT keeps its value
+SNAP while ring_rst_n is low or just released            dropped as every ring word, no snapshot
+SNAP at the earliest answering edge after ring_rst_n     refused, as STATUS.ADC_RESET reads 1 at that edge only
+adc_rst_n with a snapshot outstanding                    request dropped and SNAP_READY 0 after it, as for SNAP_OUTS;
+                                                         SNAP_SAT holds the previous snapshot, or the requested one if its
+                                                         capture precedes the clear in clk_ring (order free); SNAP again
+ring_rst_n with a snapshot outstanding                   request dropped, SNAP_READY 0 and SNAP_SAT 0, as for SNAP_OUTS;
+                                                         the count runs on; SNAP again
+Read of 0x047, first answered word after ring_rst_n      0, and 0 until the next snapshot is captured
+Read of 0x047 during adc_rst_n or first after it         the last snapshot captured before the reset (0 if none since the
+                                                         last ring reset) with SNAP_READY 0, not the cleared count
+Read of 0x047 while a snapshot is outstanding            the previous snapshot's value; SNAP_SAT changes at the capture edge
+ring_rst_n alone, then a new SNAP                        the count since the last adc_rst_n, outputs during the ring reset
+                                                         included, as SNAP_OUTS in the same snapshot
+=======================================================  =====================================================================
+
+A pair of reads of SNAP_OUTS and SNAP_SAT comes from one snapshot when
+STATUS.SNAP_READY reads 1 both before and after the pair and no SNAP is
+written in between. Reads made while a snapshot is outstanding can straddle
+the capture and mix two snapshots.
 
 6 Integration notes
 ===================

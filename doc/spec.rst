@@ -176,6 +176,11 @@ output still in accumulation when the new configuration reaches the filter
 is completed with its own taps, D and shift, since the first output of the
 new configuration needs 6D new samples. No output mixes two configurations.
 
+From release 1.1 the filter delivers a saturation flag with each output. The
+flag of y(m) is set when the sat16 above changed I, Q or both, that is when
+(acc(m) + r) >>> S lies outside the clamp range on either rail. It travels
+with y(m) to the DC loop, which counts it (section 2.9).
+
 2.8 Weight adaptation
 ---------------------
 
@@ -217,6 +222,23 @@ cleared by a reset of clk_adc. For each delivered output y(m), in order,
 K is the DC_STEP of the configuration that produced y(m). The output o(m)
 leaves on bb_i and bb_q with bb_valid for one clk_dec cycle, in the order of
 m across configurations.
+
+From release 1.1 the DC loop has a saturation flag of its own. The flag of
+o(m) is set when the sat16 above changed I, Q or both, that is when
+y(m) - ((e + 2^15) >>> 16) lies outside the clamp range on either rail.
+
+The DC loop counts its outputs, and from release 1.1 it also keeps a 16-bit
+saturation count beside the output count. Each delivered output o(m)
+advances the saturation count by one when the filter's flag of y(m) or the
+DC loop's flag of o(m) is set, and leaves it unchanged otherwise. The count
+therefore advances only on outputs that advance the output count, by at most
+one per output, and wraps modulo 2^16. A reset of clk_adc clears both counts.
+A ring reset alone clears neither, because they belong to the clk_dec domain.
+
+Both counts are read through a snapshot, as SNAP_OUTS and SNAP_SAT
+(Rainbowfish-DDC interface specification, section 3). They are taken in the
+same clk_dec cycle by the same request, so they describe the same outputs, and
+SNAP_SAT <= SNAP_OUTS in every snapshot until SNAP_OUTS wraps.
 
 2.10 Throughput
 ---------------
