@@ -48,8 +48,8 @@ gds: $(FLOW)/final.gds
 KEYS := $(FLOW)/keys
 
 define stage_key
-$(KEYS)/$(1).key: FORCE
-	@mkdir -p $(KEYS)
+$(or $(3),$(KEYS))/$(1).key: FORCE
+	@mkdir -p $(or $(3),$(KEYS))
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
@@ -234,7 +234,7 @@ ci:
 # Simulation
 # --------------------------------------------------------------------------
 
-SIM       := build/sim
+SIM       ?= build/sim
 NETLIST   ?= $(FLOW)/final.v
 SCAN_BAD  := tests/cases/scan_bad
 SCAN_SIM  := scripts/scan_shift.py scripts/scan_shift_tb.sv flow/settings.tcl
@@ -308,8 +308,11 @@ LAYOUT_BAD   := tests/cases/layout_bad
 check-routing: $(LAYOUT_DB)
 	CHECK_LAYOUT=$(LAYOUT_DB) $(OPENROAD) scripts/check_routing.tcl
 
+# An ECO layout is held to the floorplan of the layout it was made on.
+FLOORPLAN_DB ?= $(FLOW)/floorplan.odb
+
 check-floorplan-final: $(LAYOUT_DB)
-	CHECK_LAYOUT=$(LAYOUT_DB) CHECK_START=$(FLOW)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_LAYOUT=$(LAYOUT_DB) CHECK_START=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 check-gds: $(LAYOUT_GDS) $(LAYOUT_DEF)
 	$(PYTHON) scripts/check_gds.py $(LAYOUT_GDS) --def $(LAYOUT_DEF)
@@ -345,6 +348,8 @@ test-check-gds-bad: $(LAYOUT_GDS) $(LAYOUT_DEF)
 	@echo "test-check-gds-bad: the check failed on TopMetal2 and on TM2.bR"
 
 include mk/views.mk
+
+include eco/source.mk
 
 include mk/integration.mk
 

@@ -50,6 +50,41 @@ step model-checks python3 model/test_model.py
 step cases-regenerated cases_match
 
 # ------------------------------------------------------------------------------
+# Release 1.1: the patched copy, its model and cases
+# ------------------------------------------------------------------------------
+
+eco=build/eco
+
+eco_cases_match() {
+  rm -rf build/ci/eco-cases
+  mkdir -p build/ci/eco-cases
+  DDC_CASES_DIR=build/ci/eco-cases python3 "$eco/src/model/gen_cases.py" >/dev/null || return 1
+  local generated
+  for generated in build/ci/eco-cases/*; do
+    diff -rq "$generated" "$eco/src/tests/cases/$(basename "$generated")" || return 1
+  done
+}
+
+step eco-source make ECO="$eco" eco-source
+step eco-model-checks python3 "$eco/src/model/test_model.py"
+step eco-cases-regenerated eco_cases_match
+
+# The function checks of release 1.1 run beside those of 1.0.
+rm -f build/ci/eco-signoff.rc
+(
+  signoff run signoff/ddc_eco.toml --only design,bench,mutants,coverage --out build/ci/eco-signoff \
+    > build/ci/eco-signoff.log 2>&1
+  echo $? > build/ci/eco-signoff.rc
+) &
+eco_function_job=$!
+
+eco_function_result() {
+  wait "$eco_function_job"
+  cat build/ci/eco-signoff.log
+  [ "$(cat build/ci/eco-signoff.rc 2>/dev/null)" = 0 ]
+}
+
+# ------------------------------------------------------------------------------
 # Sign-off of the sources
 # ------------------------------------------------------------------------------
 
@@ -57,6 +92,7 @@ step signoff-function signoff run signoff/ddc.toml --only lock,design,bench,muta
 step bench-bad make test-bench-bad
 step four-state make four-state test-four-state-bad
 step eco-verdict make test-eco-verdict
+step eco-signoff-function eco_function_result
 
 # ------------------------------------------------------------------------------
 # Flow through the scan stitch, and its checks

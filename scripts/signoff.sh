@@ -6,19 +6,77 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flow=${FLOW:-build/flow}
+eco=${ECO:-build/eco}
+eco_flow=$eco/flow
 source scripts/steps.sh
 
 # ------------------------------------------------------------------------------
-# Sign-off command
+# Sign-off command, both releases side by side
 # ------------------------------------------------------------------------------
 
-# SIGNOFF OPEN exits 0 with every failure on the pending list; only
-# SIGNOFF PASS signs the block off.
-step signoff-run signoff run signoff/ddc.toml ${RECORD:+--record}
+# Release 1.0 is judged while the ECO of release 1.1 is built on its layout,
+# and 1.1 as soon as its layout exists. SIGNOFF OPEN exits 0 with every
+# failure on the pending list; only SIGNOFF PASS signs a release off.
+mkdir -p build/logs
+signoff run signoff/ddc.toml ${RECORD:+--record} > build/logs/signoff_ddc.log 2>&1 &
+release_1_0=$!
+
+step eco-layout make FLOW="$flow" ECO="$eco" eco-gds
+
+signoff run signoff/ddc_eco.toml ${RECORD:+--record} > build/logs/signoff_ddc_eco.log 2>&1 &
+release_1_1=$!
+
+verdict() {
+  wait "$1"
+  local code=$?
+  tail -3 "$2"
+  return $code
+}
 
 # ------------------------------------------------------------------------------
-# Own checks on the final layout
+# Own checks of a layout
 # ------------------------------------------------------------------------------
+
+# Arguments: step prefix, flow folder, sign-off output folder, design
+# description, RTL folder, case folder.
+own_checks() {
+  local prefix=$1 layout=$2 judged=$3 design=$4 rtl=$5 cases=$6
+  local spef=$judged/parasitics
+  local sim=build/sim/$prefix timing=build/timing/$prefix
+
+  step ${prefix}power-sources make FLOW="$layout" check-power-sources
+  step ${prefix}floorplan make FLOW="$layout" FLOORPLAN_DB="$flow/floorplan.odb" check-floorplan-final
+  step ${prefix}routing make FLOW="$layout" check-routing
+  step ${prefix}gds make FLOW="$layout" check-gds
+  step ${prefix}scan-shift make FLOW="$layout" SIM="$sim" scan-shift
+  step ${prefix}four-state python3 scripts/four_state.py --rtl "$rtl" --out "$sim/four_state"
+  step ${prefix}start-states python3 scripts/start_states.py --netlist "$layout/final.v" \
+    --out "build/gatelevel/$prefix/start_states" --seeds 8 --dividers 0,1 --tests nocommit \
+    --design "$design" ${cases:+--cases "$cases"}
+  step ${prefix}hold-table make FLOW="$layout" TIMING="$timing" SIGNOFF_SPEF="$spef" hold-table
+  step ${prefix}clock-report make FLOW="$layout" TIMING="$timing" SIGNOFF_SPEF="$spef" clock-report
+  step ${prefix}views make FLOW="$layout" SIGNOFF_SPEF="$spef" SIGNOFF_REPORT="$judged/report.json" views
+}
+
+# The checks must fail on bad inputs made from the layout.
+bad_input_checks() {
+  local prefix=$1 layout=$2
+  local sim=build/sim/$prefix timing=build/timing/$prefix
+
+  step ${prefix}routing-bad make FLOW="$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-routing-bad
+  step ${prefix}gds-bad make FLOW="$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-gds-bad
+  step ${prefix}scan-shift-bad make FLOW="$layout" SIM="$sim" test-scan-shift-bad
+  step ${prefix}start-states-bad make FLOW="$layout" GATELEVEL="build/gatelevel/$prefix" test-start-states-bad
+  step ${prefix}hold-table-bad make FLOW="$layout" TIMING="$timing" test-hold-table-bad
+  step ${prefix}clock-report-bad make FLOW="$layout" TIMING="$timing" test-clock-report-bad
+  step ${prefix}views-bad make FLOW="$layout" test-views-bad
+}
+
+# ------------------------------------------------------------------------------
+# Release 1.0
+# ------------------------------------------------------------------------------
+
+step signoff-run verdict $release_1_0 build/logs/signoff_ddc.log
 
 eco_loop_closed() {
   cat "$flow/reports/eco_loop.txt"
@@ -26,29 +84,21 @@ eco_loop_closed() {
 }
 step eco-loop eco_loop_closed
 
-step power-sources make FLOW="$flow" check-power-sources
-step floorplan make FLOW="$flow" check-floorplan-final
-step routing make FLOW="$flow" check-routing
-step gds make FLOW="$flow" check-gds
-step scan-shift make FLOW="$flow" scan-shift
-step four-state make four-state
-step start-states make FLOW="$flow" start-states
-spef=build/signoff/ddc/parasitics
-step hold-table make FLOW="$flow" SIGNOFF_SPEF="$spef" hold-table
-step clock-report make FLOW="$flow" SIGNOFF_SPEF="$spef" clock-report
-step views make FLOW="$flow" SIGNOFF_SPEF="$spef" SIGNOFF_REPORT=build/signoff/ddc/report.json views
-
-# ------------------------------------------------------------------------------
-# The checks on bad inputs
-# ------------------------------------------------------------------------------
-
-step routing-bad make FLOW="$flow" test-check-routing-bad
-step gds-bad make FLOW="$flow" test-check-gds-bad
-step scan-shift-bad make FLOW="$flow" test-scan-shift-bad
+own_checks "" "$flow" build/signoff/ddc design.json rtl ""
 step four-state-bad make test-four-state-bad
-step start-states-bad make FLOW="$flow" test-start-states-bad
-step hold-table-bad make FLOW="$flow" test-hold-table-bad
-step clock-report-bad make FLOW="$flow" test-clock-report-bad
-step views-bad make FLOW="$flow" test-views-bad
+bad_input_checks "" "$flow"
+
+# ------------------------------------------------------------------------------
+# Release 1.1
+# ------------------------------------------------------------------------------
+
+step eco-signoff-run verdict $release_1_1 build/logs/signoff_ddc_eco.log
+own_checks eco- "$eco_flow" build/signoff/ddc-eco "$eco/design.json" "$eco/src/rtl" "$eco/src/tests/cases"
+bad_input_checks eco- "$eco_flow"
+
+recorded_both() {
+  grep -q '^ddc,' runs/signoff.csv && grep -q '^ddc-eco,' runs/signoff.csv
+}
+[ -n "${RECORD:-}" ] && step record-both recorded_both
 
 summary

@@ -305,6 +305,8 @@ def compile_bench(design, netlist, out_dir, states):
     print(f"{len(cells)} kit cells modelled from {LIBERTY.name}")
     sources += [SRAM_DIR / name for name in SRAM_MODELS]
     sources += [ROOT / name for name in bench["files"]] + [WRAPPER]
+    bench_dir = (ROOT / bench["files"][0]).parent
+    rtl_dir = (ROOT / design["files"][0]).parent
     for path in sources:
         if not Path(path).is_file():
             fatal(f"missing file {path}")
@@ -315,7 +317,7 @@ def compile_bench(design, netlist, out_dir, states):
                "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
                "--top-module", "start_states_tb", "-j", "4", "--output-split-cfuncs", "1000",
                "-CFLAGS", "-O1", "--Mdir", str(object_dir), "-o", "bench",
-               f"-I{out_dir}", f"-I{ROOT / 'tb'}", f"-I{ROOT / 'rtl'}"] + [str(path) for path in sources]
+               f"-I{out_dir}", f"-I{bench_dir}", f"-I{rtl_dir}"] + [str(path) for path in sources]
     log = out_dir / "build.log"
     start = time.time()
     with open(log, "w") as handle:
@@ -336,9 +338,11 @@ def compile_bench(design, netlist, out_dir, states):
 # Runs
 # --------------------------------------------------------------------------
 
-def run_one(binary, out_dir, test, start):
+def run_one(binary, out_dir, test, start, cases):
     kind, value, divider = start
     arguments = [f"+test={test}"]
+    if cases:
+        arguments.append(f"+cases={cases}")
     if kind == "ones":
         arguments += [f"+verilator+rand+reset+{ONES}", "+verilator+seed+1"]
     elif kind == "seed":
@@ -389,9 +393,11 @@ def main():
                         help="divider start values for the seeds: drawn, or a comma-separated list of 0 and 1")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--reuse", action="store_true", help="run the bench already built in --out")
+    parser.add_argument("--design", type=Path, default=DESIGN, help="design description of the RTL and bench")
+    parser.add_argument("--cases", help="case folder of the bench, from the project's root")
     arguments = parser.parse_args()
 
-    design = json.loads(DESIGN.read_text())
+    design = json.loads(arguments.design.read_text())
     out_dir = arguments.out.resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     if arguments.netlist and not arguments.netlist.is_file():
@@ -424,7 +430,7 @@ def main():
 
     passed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=min(arguments.jobs, 4)) as pool:
-        futures = [pool.submit(run_one, binary, out_dir, test, start) for test, start in jobs]
+        futures = [pool.submit(run_one, binary, out_dir, test, start, arguments.cases) for test, start in jobs]
         for future in futures:
             passed += judge(*future.result())
 
