@@ -177,3 +177,127 @@ The findings and their resolution are listed below.
        off until a commit with the swap bit set.
      - ``nocommit``: no valid output before a swap commit, none after a
        retune-only first commit.
+
+3 Release 1.1 review
+====================
+
+Release 1.1 adds the saturation count SNAP_SAT by a functional ECO on the
+1.0 layout. Its plan was reviewed before the change was made, which gave
+E1 to E3. The change itself (specification, RTL and the ECO plan) was then
+reviewed by one reviewer who had only the requirements, the plan and the
+change, which gave E4 to E11. That reviewer proved the filter's limit flag
+equal to the sat16 condition for every 40-bit sum and every S, and the DC
+loop's flag equal to its sat16 condition, with Yosys ``sat``. Run r21 is
+the ECO on the 1.0 layout of run r20 (runs/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With S one step too small, half the outputs reached the DC loop
+       already limited by the channel filter, the DC estimate stayed near
+       zero, the DC loop's own sat16 never acted, and a count of that
+       limiter alone read 0 while bb_i sat at full scale.
+     - serious
+     - The filter's limit travels as a flag with its output into clk_dec,
+       and an output counts when either limiter acted on either rail.
+     - ``ring``: filter limiting at D = 1 and S = 12, and DC-loop limiting
+       on one sign only with no filter limiting, each count scored against
+       the model; bench defect ``sat_every_output``.
+   * - E2
+     - New sinks make their leaves later and move the hold of every path
+       on those leaves. The smallest hold of 1.0, +0.017 ns in shift at the
+       fast corner, lies on the snapshot word that the ECO widens, and
+       clk_dec's skew had 41 ps to spare.
+     - moderate
+     - Hold is repaired in both modes at every corner on every path of a
+       leaf that gains a sink. The clock report and hold table are the ECO
+       layout's first checks, and the rerouted nets are counted.
+     - r21: clock report and hold table before and after, by class.
+   * - E3
+     - Clock leaves are full at the kit's fanout limit, the count must sit
+       behind the DC loop's clock gate, copying the cone of ring_out_data
+       and sweeping dead gates removes start cells of the read
+       multiplexer, and a resized start cell counts as moved, so a keep
+       list of new flip-flops only cannot hold.
+     - moderate
+     - The read multiplexer is extended by added terms. Placement and
+       clock tree keep exceptions only for named cells that the patch
+       adds, and goals bound cells added, moved and removed.
+     - r21: sign-off's frozen and goals checks of ddc-eco.
+   * - E4
+     - The DC loop's update gate drives 112 sinks, exactly 14 leaves of 8,
+       so the 16 count bits fit on no existing leaf, and a split that moves
+       old sinks makes their leaf earlier and worsens their hold.
+     - moderate
+     - A full leaf gets a new leaf buffer beside it on the same parent net.
+       No 1.0 sink changes its leaf.
+     - r21: frozen clock_tree with the new leaf buffers as the only
+       exceptions; clock report.
+   * - E5
+     - The new flip-flops also load the reset nets (35 pins), scan enable
+       (51 pins) and the snapshot enable (16 loads), all of them buffered
+       at the same fanout limit, and the new reset pins need recovery and
+       removal checks.
+     - moderate
+     - The ECO buffers every net that would exceed the limit, beside its
+       new loads. Recovery and removal are timed with setup and hold.
+     - r21: sign-off's electrical (fanout) and slack checks.
+   * - E6
+     - The keep list allowed only new flip-flops, split leaves and resized
+       cells, while the patch also adds the two limit cones, the counter,
+       the read terms, the snapshot multiplexers and hold cells on old
+       paths.
+     - moderate
+     - The exceptions name each class of added cell with its reason, and
+       the cells_added goal covers all of them.
+     - r21: frozen and goals checks of ddc-eco.
+   * - E7
+     - The plan counted about 50 flip-flops and one clk_dec copy of the
+       flag, and named only the update gate, while prepared_sat belongs
+       behind the prepare gate.
+     - minor
+     - 51 flip-flops, two clk_dec copies of the flag, prepared_sat on a
+       leaf of the prepare gate.
+     - Equivalence and rtl checks of ddc-eco, register by register.
+   * - E8
+     - Leaves chosen by fanout alone can move a tree's arrival by more than
+       its skew margin, and setup of clk_adc to clk_dec paths launched from
+       a later leaf was not listed.
+     - minor
+     - New sinks join the nearest leaf of their own tree with spare fanout,
+       and the clock report and setup at every corner are judged after the
+       ECO.
+     - r21: clock report and sign-off's slack check.
+   * - E9
+     - The plan changed neither the bench nor the model, so mutants of the
+       new logic survive (``>=`` for ``>`` in the limit test misses a
+       shifted value of exactly 32768).
+     - moderate
+     - Model, bench and cases are part of the patch, and every snapshot
+       scores SNAP_SAT.
+     - ``ring``, with the SNAP_SAT read in every snapshot of every run;
+       ddc-eco mutants.
+   * - E10
+     - After an adc reset alone, 0x047 still reads the last snapshot
+       (SNAP_READY 0), while the register table gave 0x0000 as its reset.
+     - minor
+     - The interface specification states that the reset value of the
+       SNAP_* registers follows a ring reset, and that an adc reset leaves
+       the last snapshot readable.
+     - ``ring``: reads of 0x047 after an adc reset in traffic and in a
+       snapshot.
+   * - E11
+     - Release 1.0 and 1.1 cannot be told apart by software: ID reads
+       0xDDC3 in both, and 1.0 reads 0 at 0x047 as 1.1 does with no
+       limiting.
+     - minor
+     - None in the block, since the ECO adds only the count. The
+       integration notes tell the chip to record the block's release.
+     - Integration notes, section 1.

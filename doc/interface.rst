@@ -105,7 +105,9 @@ reset of clk_adc. A read of an unmapped address returns 0.
 ===========
 
 The register map is listed below. Shadow registers (S) are read back as
-written. Unused bits read as 0 and are ignored on write.
+written. Unused bits read as 0 and are ignored on write. The reset value of
+the SNAP_* registers is that after a ring reset. A reset of clk_adc alone
+leaves the last snapshot readable, with STATUS.SNAP_READY 0.
 
 =======  ==============  ======  ========  ===================================================================
 Address  Name            Access  Reset     Fields

@@ -1,3 +1,44 @@
+diff --git a/tb/bad_bench.sh b/tb/bad_bench.sh
+index d800547..8fd6c70 100755
+--- a/tb/bad_bench.sh
++++ b/tb/bad_bench.sh
+@@ -6,7 +6,7 @@ set -euo pipefail
+ cd "$(dirname "$0")/.."
+ 
+ if [ $# -ne 2 ]; then
+-  echo "usage: tb/bad_bench.sh DEFECT OUT_DIR  (DEFECT: tx_scan_clock or fifo_ring_clear)" >&2
++  echo "usage: tb/bad_bench.sh DEFECT OUT_DIR  (DEFECT: tx_scan_clock, fifo_ring_clear, sat_every_output or sat_ring_clear)" >&2
+   exit 2
+ fi
+ defect=$1
+@@ -29,6 +29,27 @@ case $defect in
+     run="+test=ring"
+     expect='ring: corrupted answer to op [0-9]* (READ, word 04330000)'
+     ;;
++  sat_every_output)
++    file=rtl/dc_loop.sv
++    edit="s/sat_count <= sat_count + 16'(limited);/sat_count <= sat_count + 16'd1;/"
++    run="+test=ring"
++    expect='ring: op [0-9]* SNAP_SAT after \([0-9]*\) outputs: expected [0-9]*, seen \1$'
++    ;;
++  sat_ring_clear)
++    # The snapshot takes the count less its value at the last ring reset, so
++    # a ring reset alone seems to clear it while SNAP_OUTS keeps running.
++    file=rtl/cfg_sync.sv
++    edit="s/snapshot_hold <= {sat_count,/snapshot_hold <= {sat_count - sat_base,/
++/^  logic \[111:0\] snapshot_hold;/a\\
++  logic [15:0] sat_base;\\
++\\
++  always_ff @(posedge clk_dec or negedge rst_dec_n) begin\\
++    if (!rst_dec_n) sat_base <= '0;\\
++    else if (!ring_clear_dec_n) sat_base <= sat_count;\\
++  end"
++    run="+test=ring"
++    expect='ring: op [0-9]* SNAP_SAT after [0-9]* outputs: expected [0-9]*, seen [0-9]*$'
++    ;;
+   *)
+     echo "bad_bench.sh: unknown defect $defect" >&2
+     exit 2
 diff --git a/tb/bench_pkg.sv b/tb/bench_pkg.sv
 index 7a9ff51..9bfd6d3 100644
 --- a/tb/bench_pkg.sv

@@ -93,6 +93,8 @@ step bench-bad make test-bench-bad
 step four-state make four-state test-four-state-bad
 step eco-verdict make test-eco-verdict
 step eco-signoff-function eco_function_result
+step eco-bench-bad "$eco/src/tb/bad_bench.sh" sat_every_output "$PWD/build/ci/eco-bench-bad"
+step eco-bench-bad-reset "$eco/src/tb/bad_bench.sh" sat_ring_clear "$PWD/build/ci/eco-bench-bad"
 
 # ------------------------------------------------------------------------------
 # Flow through the scan stitch, and its checks
