@@ -76,3 +76,69 @@ input_pct = [0.0, 30.0]
 name       = "scan_out*"
 modes      = ["func"]
 output_pct = [0.0, 30.0]
+
+# ------------------------------------------------------------------------------
+# Frozen 1.0 layout
+# ------------------------------------------------------------------------------
+
+# Ports, pins and outline are kept. Placement and clock tree are kept but for
+# the cells that the patch must add: the 51 new flip-flops, which are new
+# sinks of their trees, and the leaf buffers added beside full leaves, since
+# a leaf of the kit's fanout limit takes no further sink.
+[frozen]
+start  = "build/flow/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_chfilt.fo_sat*", "u_dc_loop.sample_sat*", "u_dc_loop.prepared_sat*", "u_dc_loop.sat_count*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[96]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[97]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[98]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[99]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[100]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[101]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[102]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[103]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[104]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[105]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[106]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[107]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[108]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[109]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[110]*",
+          "u_ctrl.u_cfg_sync.snapshot_hold[111]*",
+          "u_ctrl.u_cfg_sync.snap_word[96]*",
+          "u_ctrl.u_cfg_sync.snap_word[97]*",
+          "u_ctrl.u_cfg_sync.snap_word[98]*",
+          "u_ctrl.u_cfg_sync.snap_word[99]*",
+          "u_ctrl.u_cfg_sync.snap_word[100]*",
+          "u_ctrl.u_cfg_sync.snap_word[101]*",
+          "u_ctrl.u_cfg_sync.snap_word[102]*",
+          "u_ctrl.u_cfg_sync.snap_word[103]*",
+          "u_ctrl.u_cfg_sync.snap_word[104]*",
+          "u_ctrl.u_cfg_sync.snap_word[105]*",
+          "u_ctrl.u_cfg_sync.snap_word[106]*",
+          "u_ctrl.u_cfg_sync.snap_word[107]*",
+          "u_ctrl.u_cfg_sync.snap_word[108]*",
+          "u_ctrl.u_cfg_sync.snap_word[109]*",
+          "u_ctrl.u_cfg_sync.snap_word[110]*",
+          "u_ctrl.u_cfg_sync.snap_word[111]*",
+          "snap_sat_clock_*"]
+reason = "new flip-flops of SNAP_SAT, each a new sink of its own tree, and new leaf buffers beside full leaves"
+
+# The patch was estimated at 700 cells before the ECO run: 51 flip-flops,
+# about 520 gates of the new cones and read terms, 35 fanout buffers, 7
+# leaf buffers and some 90 hold buffers. No 1.0 cell may move or go.
+[[goal]]
+figure = "cells_added"
+max    = 1400
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
