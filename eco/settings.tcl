@@ -1,0 +1,60 @@
+# ==========================================================================
+# settings.tcl  Inputs, names and limits of the layout ECO
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Folders and netlists
+# --------------------------------------------------------------------------
+
+proc eco_setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+set eco_dir     [eco_setting ECO_DIR     build/eco]
+set eco_start   [eco_setting ECO_START   build/flow/final.odb]
+set eco_netlist [eco_setting ECO_NETLIST build/eco_synth/synth.v]
+
+# Sign-off's extraction of the start database, one SPEF a corner
+set eco_start_spef [eco_setting ECO_START_SPEF build/signoff/ddc/parasitics]
+
+# --------------------------------------------------------------------------
+# Names
+# --------------------------------------------------------------------------
+
+# Every cell and net that the ECO adds starts with this; the new
+# flip-flops keep their synthesis names.
+set eco_prefix snap_sat_
+
+# --------------------------------------------------------------------------
+# Read multiplexer
+# --------------------------------------------------------------------------
+
+# Response word of the register file and the new register's address,
+# decoded from the ring input word (address in bits 25:16, the operation
+# in bits 27:26, 0 for a write)
+set response_net  u_ctrl.resp_data
+set snap_sat_addr 0x047
+set snap_sat_word u_ctrl.u_cfg_sync.snap_word
+set snap_sat_low  96
+
+# Ring word bits that are set and clear in the address, and the
+# operation bits (both clear for a write)
+set address_ones  {16 17 18 22}
+set address_zeros {19 20 21 23 24 25}
+set write_bits    {26 27}
+
+# Buffer for nets that the patch takes past the kit's fanout limit
+set fanout_buffer sg13g2_buf_2
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+# Relaxation sweeps of the added cells' targets, and the largest net that
+# pulls on them
+set target_sweeps   60
+set target_net_pins 30
+
+# A new register takes a partner's reset net within this reach, or else
+# a reset buffer of its own
+set reset_reach 60.0
