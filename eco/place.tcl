@@ -21,10 +21,27 @@ set added  [added_insts $block]
 # Each added cell aims at the centroid of what it connects to. Cells that
 # only reach other added cells get their place from those, so the targets
 # are relaxed over a number of sweeps. Nets of many pins (the scan mode
-# and the resets) pull nothing.
+# and the resets) pull nothing. A new register is also pulled by the
+# nearest clock leaf of its partners, which the clock stage will hang it
+# on.
 set target {}
 foreach inst $added {
   dict set is_added $inst 1
+}
+set leaf_points {}
+foreach line [read_lines $eco_dir/clock_partners.txt] {
+  lassign $line name partners
+  set inst [$block findInst [db_name $name]]
+  set drivers {}
+  foreach partner $partners {
+    set other [$block findInst [db_name $partner]]
+    if {$other eq "NULL"} continue
+    set driver [net_driver_iterm [[$other findITerm CLK] getNet]]
+    if {$driver ne "" && [$driver getInst] ni $drivers} {
+      lappend drivers [$driver getInst]
+    }
+  }
+  dict set leaf_points $inst [lmap driver $drivers {centre_of $driver}]
 }
 proc signal_nets {inst} {
   set nets {}
@@ -64,6 +81,21 @@ for {set sweep 0} {$sweep < $target_sweeps} {incr sweep} {
         set sum_y [expr {$sum_y + $net_y / $pin_count}]
         incr count
       }
+    }
+    if {$count && [dict exists $leaf_points $inst]} {
+      set x [expr {$sum_x / $count}]
+      set y [expr {$sum_y / $count}]
+      set nearest ""
+      foreach point [dict get $leaf_points $inst] {
+        lassign $point lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $lx $ly]
+        }
+      }
+      set sum_x [expr {$sum_x + [lindex $nearest 1]}]
+      set sum_y [expr {$sum_y + [lindex $nearest 2]}]
+      incr count
     }
     if {$count} {
       dict set next $inst [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]

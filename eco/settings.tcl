@@ -58,3 +58,11 @@ set target_net_pins 30
 # A new register takes a partner's reset net within this reach, or else
 # a reset buffer of its own
 set reset_reach 60.0
+
+# --------------------------------------------------------------------------
+# Clock and scan
+# --------------------------------------------------------------------------
+
+# A new register joins a leaf whose buffer lies within this reach, or a
+# new leaf beside the nearest one
+set clock_reach 80.0

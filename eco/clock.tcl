@@ -1,0 +1,160 @@
+# ==========================================================================
+# clock.tcl  New registers on leaves of their own clock trees
+# ==========================================================================
+
+source flow/kit.tcl
+source flow/settings.tcl
+source eco/settings.tcl
+source eco/common.tcl
+source eco/gaps.tcl
+set_thread_count $thread_count
+
+read_db $eco_dir/place.odb
+set block  [ord::get_db_block]
+set report [open $eco_dir/clock.txt w]
+set reach  [expr {round($clock_reach * [$block getDbUnitsPerMicron])}]
+
+# --------------------------------------------------------------------------
+# Leaves
+# --------------------------------------------------------------------------
+
+# A new register's leaves are the clock nets of its partners, the
+# registers of its unit that share its clock net in synthesis. It joins
+# the nearest leaf within reach that has room under the fanout limit.
+# Where none has, the nearest leaf whose parent net has room is split: a
+# buffer of the leaf's cell beside the leaf buffer, on the same parent
+# net, drives the new registers of that place. Later registers of the
+# same tree may join such a new leaf too.
+proc leaf_driver {net} {
+  set driver [net_driver_iterm $net]
+  if {$driver eq ""} {
+    error "clock: leaf [$net getName] has no driver"
+  }
+  return [$driver getInst]
+}
+
+set leaf_count 0
+set new_leaves {}
+set split_buffers {}
+set twin_leaves {}
+set joined {}
+foreach line [read_lines $eco_dir/clock_partners.txt] {
+  lassign $line name partners
+  set inst [$block findInst [db_name $name]]
+  lassign [centre_of $inst] x y
+
+  set leaves {}
+  foreach partner $partners {
+    set other [$block findInst [db_name $partner]]
+    if {$other eq "NULL"} continue
+    set net [[$other findITerm CLK] getNet]
+    if {$net ne "NULL" && $net ni $leaves} {
+      lappend leaves $net
+    }
+  }
+  set tree_nets $leaves
+  foreach {leaf parent} $new_leaves {
+    if {$parent in [lmap net $tree_nets {[[leaf_driver $net] findITerm A] getNet}]} {
+      lappend leaves $leaf
+    }
+  }
+  set ranked {}
+  foreach net $leaves {
+    lassign [centre_of [leaf_driver $net]] lx ly
+    lappend ranked [list [expr {abs($lx - $x) + abs($ly - $y)}] $net]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+
+  set chosen ""
+  foreach item $ranked {
+    lassign $item distance net
+    if {$distance > $reach} break
+    if {[llength [net_loads $net]] < $clock_fanout} {
+      set chosen $net
+      set how "joins [$net getName] ([[leaf_driver $net] getName]) at [format %.1f [expr {$distance / 1000.0}]] um"
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    foreach item $ranked {
+      set net [lindex $item 1]
+      set driver [leaf_driver $net]
+      set input  [$driver findITerm A]
+      if {$input eq "NULL" || $net ni $tree_nets} continue
+      foreach leaf [expr {[dict exists $twin_leaves $driver] ? [dict get $twin_leaves $driver] : {}}] {
+        if {[llength [net_loads $leaf]] < $clock_fanout} {
+          set chosen $leaf
+          set how "joins the new leaf [$leaf getName] beside [$driver getName]"
+          break
+        }
+      }
+      if {$chosen ne ""} break
+      set parent [$input getNet]
+      if {[llength [net_loads $parent]] >= $clock_fanout} continue
+      set buffer [odb::dbInst_create $block [$driver getMaster] ${eco_prefix}clock_$leaf_count]
+      set chosen [odb::dbNet_create $block ${eco_prefix}clock_${leaf_count}_net]
+      $chosen setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $chosen
+      lappend new_leaves $chosen $parent
+      lappend split_buffers $buffer $driver
+      dict lappend twin_leaves $driver $chosen
+      set how "new leaf [$chosen getName]: [$buffer getName] ([[$driver getMaster] getName]) beside\
+        [$driver getName] on [$parent getName]"
+      incr leaf_count
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error "clock: no leaf and no parent with room for $name"
+  }
+  [$inst findITerm CLK] connect $chosen
+  dict lappend joined [$chosen getName] $name
+  puts $report "$name $how"
+}
+global_connect
+
+# --------------------------------------------------------------------------
+# Split buffers
+# --------------------------------------------------------------------------
+
+# Each new leaf buffer goes into the fill nearest its twin.
+set targets {}
+foreach {buffer twin} $split_buffers {
+  lappend targets $buffer {*}[centre_of $twin]
+}
+set removed {}
+set filled  {}
+if {[llength $targets]} {
+  find_gaps
+  set removed [place_in_gaps $targets]
+  set movable [lmap {buffer twin} $split_buffers {set buffer}]
+  puts $report "[legalize_added $movable] new leaf buffers moved by the legalizer"
+  set filled [refill ${eco_prefix}fill_clock_ $fill_cells]
+  global_connect
+}
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------
+
+puts $report "leaves that gained sinks"
+dict for {leaf names} $joined {
+  set net [$block findNet $leaf]
+  puts $report [format "  %-50s %2d sinks, %2d new" $leaf [llength [net_loads $net]] [llength $names]]
+}
+puts $report "$leaf_count new leaf buffers"
+foreach {buffer twin} $split_buffers {
+  puts $report "  [$buffer getName] [[$buffer getMaster] getName] beside [$twin getName]"
+}
+fill_summary $report "clock" $removed $filled
+
+set channel [open $eco_dir/clock_leaves.txt w]
+dict for {leaf names} $joined {
+  puts $channel $leaf
+}
+close $channel
+close $report
+
+write_db $eco_dir/clock.odb
