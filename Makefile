@@ -351,6 +351,8 @@ include mk/views.mk
 
 include eco/source.mk
 
+include eco/layout.mk
+
 include mk/integration.mk
 
 include mk/gatelevel.mk

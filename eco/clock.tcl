@@ -150,10 +150,20 @@ foreach {buffer twin} $split_buffers {
 }
 fill_summary $report "clock" $removed $filled
 
-set channel [open $eco_dir/clock_leaves.txt w]
-dict for {leaf names} $joined {
-  puts $channel $leaf
+# The clock nets whose sinks' timing the ECO changed: each leaf that
+# gained a sink, and every sibling of a new leaf buffer, whose parent net
+# took one more load
+set scope [dict keys $joined]
+foreach {buffer twin} $split_buffers {
+  foreach iterm [net_loads [[$buffer findITerm A] getNet]] {
+    set sibling [[$iterm getInst] findITerm X]
+    if {$sibling ne "NULL" && [$sibling getNet] ne "NULL"} {
+      lappend scope [[$sibling getNet] getName]
+    }
+  }
 }
+set channel [open $eco_dir/clock_scope.txt w]
+puts $channel [join [lsort -unique $scope] \n]
 close $channel
 close $report
 

@@ -93,3 +93,31 @@ proc past_input_buffers {net} {
     set net [$output getNet]
   }
 }
+
+# --------------------------------------------------------------------------
+# Start cells
+# --------------------------------------------------------------------------
+
+# Start cells whose master or place differ from the start, or that are
+# gone, as lines for a report; fill is counted apart.
+proc start_cell_changes {path} {
+  set block [ord::get_db_block]
+  set lines {}
+  set fill_removed 0
+  foreach line [read_lines $path] {
+    lassign $line name master x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      if {[string match sg13g2_fill_* $master]} {
+        incr fill_removed
+      } else {
+        lappend lines "removed $name ($master)"
+      }
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      lappend lines "resized $name ($master to [[$inst getMaster] getName])"
+    } elseif {[$inst getLocation] ne [list $x $y]} {
+      lappend lines "moved $name from ($x $y) to ([join [$inst getLocation]])"
+    }
+  }
+  return [list $lines $fill_removed]
+}

@@ -22,6 +22,13 @@ foreach net [$block getNets] {
 }
 close $signatures
 
+# Every start cell with its master and place, which later stages must keep
+set channel [open $eco_dir/start_cells.txt w]
+foreach inst [$block getInsts] {
+  puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+close $channel
+
 # --------------------------------------------------------------------------
 # Cone netlist
 # --------------------------------------------------------------------------

@@ -10,9 +10,9 @@ proc eco_setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
-set eco_dir     [eco_setting ECO_DIR     build/eco]
+set eco_dir     [eco_setting ECO_DIR     build/eco/flow]
 set eco_start   [eco_setting ECO_START   build/flow/final.odb]
-set eco_netlist [eco_setting ECO_NETLIST build/eco_synth/synth.v]
+set eco_netlist [eco_setting ECO_NETLIST $eco_dir/synth.v]
 
 # Sign-off's extraction of the start database, one SPEF a corner
 set eco_start_spef [eco_setting ECO_START_SPEF build/signoff/ddc/parasitics]
