@@ -6,19 +6,13 @@ yosys -import
 source flow/kit.tcl
 source flow/settings.tcl
 source eco/settings.tcl
+source eco/common.tcl
 
 foreach lib [corner_libs slow] {
   read_liberty -lib $lib
 }
 read_verilog $eco_netlist
 hierarchy -top $top
-
-proc read_lines {path} {
-  set channel [open $path]
-  set lines [split [string trim [read $channel]] \n]
-  close $channel
-  return $lines
-}
 
 proc write_lines {path lines} {
   set channel [open $path w]
@@ -85,7 +79,8 @@ select -write $eco_dir/cone.txt @cone t:* %i
 # ECO patches by hand
 select -set outputs @new %co:+\[Q\] @new %d
 select -write $eco_dir/outside_loads.txt @outputs %co t:* %i @cone %d
-puts "cones: [llength [read_lines $eco_dir/cone.txt]] cells in the cones and at their inputs"
+puts "cones: [llength [read_lines $eco_dir/cone.txt]] cells in the cones and at their inputs,\
+  [llength [read_lines $eco_dir/outside_loads.txt]] loads of new registers outside them"
 
 # --------------------------------------------------------------------------
 # Reset and clock partners

@@ -25,22 +25,19 @@ set report [open $eco_dir/route.txt w]
 
 # A net is changed when it is new or its pins differ from the start in
 # any way (a new, moved or flipped cell, or a pin moved to another net).
-# Each loses its wires, and its pins are joined again inside the
-# incremental session, so that the router takes it for edited.
-global_route -start_incremental
+# Each loses its wires. The incremental global router, started on a
+# database read from disk, found none of them edited (reconnected or moved
+# in its session, it rerouted 0 nets, and new nets kept no guide), so the
+# guides are made again for the whole block, with the start's capacity
+# adjustments. The wires of the other nets stay.
 set changed [changed_nets $eco_dir/start_nets.txt]
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
-global_route -end_incremental -congestion_iterations 100 \
-  -congestion_report_file $eco_dir/route_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $eco_dir/route_congestion.rpt
 puts $report "[llength $changed] changed nets routed again"
 
 set channel [open $eco_dir/changed_nets.txt w]

@@ -140,8 +140,11 @@ set chains_before [trace_chains]
 # --------------------------------------------------------------------------
 
 # Each new register goes between the two neighbours in a chain of its own
-# tree that lengthen the chain least, never after a synchronizer's first
-# stage. Its scan enable is the nearest scan enable net with room.
+# tree whose links to it are shortest together, never after a
+# synchronizer's first stage. Ranked by the added length alone, a register
+# on the line between two far neighbours took two long links, and one of
+# them broke the antenna rule on Metal3. Its scan enable is the nearest
+# scan enable net with room.
 set enables {}
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SCE]
@@ -164,9 +167,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         set from [lindex $chain $position]
         set to   [lindex $chain [expr {$position + 1}]]
         if {[first_stage $from $domain]} continue
-        set detour [expr {[distance $from $inst] + [distance $inst $to] - [distance $from $to]}]
-        if {$best eq "" || $detour < [lindex $best 0]} {
-          set best [list $detour $chain_index $position $from $to]
+        set links [expr {[distance $from $inst] + [distance $inst $to]}]
+        if {$best eq "" || $links < [lindex $best 0]} {
+          set best [list $links $chain_index $position $from $to]
         }
       }
     }
@@ -175,7 +178,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {$best eq ""} {
     error "scan: no chain on $domain for [$inst getName]"
   }
-  lassign $best detour chain_index position from to
+  lassign $best links chain_index position from to
   set feed [[$to findITerm SCD] getNet]
   [$inst findITerm SCD] connect $feed
   [$to findITerm SCD] disconnect
@@ -195,8 +198,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   [$inst findITerm SCE] connect $enable
   lappend enables $inst
-  puts $report [format "%s: chain %d (%s) between %s and %s, %.1f um longer; scan enable %s" \
-    [$inst getName] $chain_index $domain [$from getName] [$to getName] [expr {$detour / 1000.0}] [$enable getName]]
+  puts $report [format "%s: chain %d (%s) between %s and %s, links %.1f um; scan enable %s" \
+    [$inst getName] $chain_index $domain [$from getName] [$to getName] [expr {$links / 1000.0}] [$enable getName]]
 }
 
 # --------------------------------------------------------------------------
