@@ -1,5 +1,5 @@
 # ==========================================================================
-# route.tcl  Incremental routing of the nets that the ECO changed
+# route.tcl  Routing of the nets that the ECO changed
 # ==========================================================================
 
 source flow/kit.tcl

@@ -1,5 +1,5 @@
 # ==========================================================================
-# timing.tcl  Setup and hold repair of the ECO, one mode and corner
+# timing.tcl  Hold and setup repair for one mode and corner
 # ==========================================================================
 
 source flow/kit.tcl

@@ -1,5 +1,5 @@
 # ==========================================================================
-# move_cell.tcl  An ECO database with one start register moved a site
+# move_cell.tcl  ECO database with one start register moved
 # ==========================================================================
 
 read_db $::env(BAD_INPUT)
