@@ -20,7 +20,10 @@ set reach  [expr {round($clock_reach * [$block getDbUnitsPerMicron])}]
 
 # A new register's leaves are the clock nets of its partners, the
 # registers of its unit that share its clock net in synthesis. It joins
-# the nearest leaf within reach that has room under the fanout limit.
+# the nearest leaf within reach that has room under the fanout limit and
+# has taken fewer new sinks than the gain limit: clock_leaf_14, a buf_8
+# leaf of one register, took seven sat_count bits and brought them 0.05 ns
+# past the clk_dec skew limit at the slow corner.
 # Where none has, the nearest leaf whose parent net has room is split: a
 # buffer of the leaf's cell beside the leaf buffer, on the same parent
 # net, drives the new registers of that place. Later registers of the
@@ -31,6 +34,19 @@ proc leaf_driver {net} {
     error "clock: leaf [$net getName] has no driver"
   }
   return [$driver getInst]
+}
+
+proc below_leaf {net} {
+  set input [[leaf_driver $net] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [net_loads [$input getNet]] {
+    if {[[$iterm getInst] findITerm Q] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set leaf_count 0
@@ -52,6 +68,10 @@ foreach line [read_lines $eco_dir/clock_partners.txt] {
       lappend leaves $net
     }
   }
+  # A leaf whose parent net is itself a leaf (one register moved off a
+  # branch by the tree builder) lies a level deeper than its tree's other
+  # leaves, and takes no new sink.
+  set leaves [lmap net $leaves {expr {[below_leaf $net] ? [continue] : $net}}]
   set tree_nets $leaves
   foreach {leaf parent} $new_leaves {
     if {$parent in [lmap net $tree_nets {[[leaf_driver $net] findITerm A] getNet}]} {
@@ -69,7 +89,8 @@ foreach line [read_lines $eco_dir/clock_partners.txt] {
   foreach item $ranked {
     lassign $item distance net
     if {$distance > $reach} break
-    if {[llength [net_loads $net]] < $clock_fanout} {
+    set gained [expr {[dict exists $joined [$net getName]] ? [llength [dict get $joined [$net getName]]] : 0}]
+    if {[llength [net_loads $net]] < $clock_fanout && ($net in [dict keys $new_leaves] || $gained < $clock_leaf_gain)} {
       set chosen $net
       set how "joins [$net getName] ([[leaf_driver $net] getName]) at [format %.1f [expr {$distance / 1000.0}]] um"
       break

@@ -66,3 +66,6 @@ set reset_reach 60.0
 # A new register joins a leaf whose buffer lies within this reach, or a
 # new leaf beside the nearest one
 set clock_reach 80.0
+
+# New sinks that one start leaf may take
+set clock_leaf_gain 2
