@@ -7,7 +7,7 @@
 # with sign-off's extraction of it; the patched netlist is release 1.1's
 # synthesis (make eco-synth).
 ECO_START      ?= $(FLOW)/final.odb
-ECO_START_SPEF ?= build/signoff/ddc/parasitics
+ECO_START_SPEF ?= $(ECO)/start/parasitics
 ECO_NETLIST    ?= $(ECO_FLOW)/synth.v
 ECO_SCRIPTS    := eco/settings.tcl eco/common.tcl $(SETTINGS)
 ECO_ENV        := ECO_DIR=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \
@@ -74,7 +74,14 @@ $(ECO_FLOW)/scan.odb: $(ECO_FLOW)/clock.odb $(ECO_KEYS)/eco_scan.key
 # before; hold binds at the fast corner, which comes last in each mode.
 ECO_SESSIONS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
 
-$(ECO_FLOW)/timing.odb: $(ECO_FLOW)/scan.odb $(ECO_KEYS)/eco_timing.key
+# Sign-off's extraction of the start, in a run of its own, so that the ECO
+# does not wait for the sign-off of 1.0 that make signoff runs beside it
+$(ECO_START_SPEF)/fast_1p32V_m40C.spef: $(ECO_START)
+	signoff run signoff/ddc.toml --only parasitics --out $(ECO_START_SPEF:/parasitics=) > $(ECO)/start.log 2>&1 \
+	  || { tail -20 $(ECO)/start.log; exit 1; }
+	@test -s $(ECO_START_SPEF)/slow_1p08V_125C.spef && test -s $(ECO_START_SPEF)/typ_1p20V_25C.spef && test -s $@
+
+$(ECO_FLOW)/timing.odb: $(ECO_FLOW)/scan.odb $(ECO_START_SPEF)/fast_1p32V_m40C.spef $(ECO_KEYS)/eco_timing.key
 	@mkdir -p $(ECO_FLOW)/logs; \
 	input=$(ECO_FLOW)/scan.odb; \
 	for session in $(ECO_SESSIONS); do \

@@ -15,7 +15,7 @@ set eco_start   [eco_setting ECO_START   build/flow/final.odb]
 set eco_netlist [eco_setting ECO_NETLIST $eco_dir/synth.v]
 
 # Sign-off's extraction of the start database, one SPEF a corner
-set eco_start_spef [eco_setting ECO_START_SPEF build/signoff/ddc/parasitics]
+set eco_start_spef [eco_setting ECO_START_SPEF build/eco/start/parasitics]
 
 # --------------------------------------------------------------------------
 # Names

@@ -6,6 +6,9 @@ source scripts/timing_session.tcl
 
 set hold_pattern {^hold[0-9]+$}
 
+# The delay cells of a functional ECO's repair sessions count as hold buffers.
+set eco_hold_pattern {^snap_sat_(func|shift)_(slow|typ|fast)_[0-9]+$}
+
 # --------------------------------------------------------------------------
 # Pin sets
 # --------------------------------------------------------------------------
@@ -273,7 +276,8 @@ csv_line $channel area $mode $corner standard_cells [format %.2f $cell_area] "" 
 # Each buffer takes the class of the worst hold path through its output.
 set buffer_count 0
 foreach inst [$block getInsts] {
-  if {![regexp $hold_pattern [$inst getName]]} continue
+  set eco_delay [expr {[regexp $eco_hold_pattern [$inst getName]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]}]
+  if {![regexp $hold_pattern [$inst getName]] && !$eco_delay} continue
   incr buffer_count
   set name     [$inst getName]
   set master   [$inst getMaster]

@@ -37,6 +37,15 @@ verdict() {
 # Own checks of a layout
 # ------------------------------------------------------------------------------
 
+# The checks read a built layout and never remake it: an ECO's folder is
+# also the target of 1.0's stage rules once FLOW names it.
+layout_make() {
+  local layout=$1
+  shift
+  make FLOW="$layout" -o "$layout/final.odb" -o "$layout/final.gds" -o "$layout/final.def" \
+    -o "$layout/final.v" "$@"
+}
+
 # Arguments: step prefix, flow folder, sign-off output folder, design
 # description, RTL folder, case folder.
 own_checks() {
@@ -44,18 +53,18 @@ own_checks() {
   local spef=$judged/parasitics
   local sim=build/sim/$prefix timing=build/timing/$prefix
 
-  step ${prefix}power-sources make FLOW="$layout" check-power-sources
-  step ${prefix}floorplan make FLOW="$layout" FLOORPLAN_DB="$flow/floorplan.odb" check-floorplan-final
-  step ${prefix}routing make FLOW="$layout" check-routing
-  step ${prefix}gds make FLOW="$layout" check-gds
-  step ${prefix}scan-shift make FLOW="$layout" SIM="$sim" scan-shift
+  step ${prefix}power-sources layout_make "$layout" check-power-sources
+  step ${prefix}floorplan layout_make "$layout" FLOORPLAN_DB="$flow/floorplan.odb" check-floorplan-final
+  step ${prefix}routing layout_make "$layout" check-routing
+  step ${prefix}gds layout_make "$layout" check-gds
+  step ${prefix}scan-shift layout_make "$layout" SIM="$sim" scan-shift
   step ${prefix}four-state python3 scripts/four_state.py --rtl "$rtl" --out "$sim/four_state"
   step ${prefix}start-states python3 scripts/start_states.py --netlist "$layout/final.v" \
     --out "build/gatelevel/$prefix/start_states" --seeds 8 --dividers 0,1 --tests nocommit \
     --design "$design" ${cases:+--cases "$cases"}
-  step ${prefix}hold-table make FLOW="$layout" TIMING="$timing" SIGNOFF_SPEF="$spef" hold-table
-  step ${prefix}clock-report make FLOW="$layout" TIMING="$timing" SIGNOFF_SPEF="$spef" clock-report
-  step ${prefix}views make FLOW="$layout" SIGNOFF_SPEF="$spef" SIGNOFF_REPORT="$judged/report.json" views
+  step ${prefix}hold-table layout_make "$layout" TIMING="$timing" SIGNOFF_SPEF="$spef" hold-table
+  step ${prefix}clock-report layout_make "$layout" TIMING="$timing" SIGNOFF_SPEF="$spef" clock-report
+  step ${prefix}views layout_make "$layout" SIGNOFF_SPEF="$spef" SIGNOFF_REPORT="$judged/report.json" views
 }
 
 # The checks must fail on bad inputs made from the layout.
@@ -63,13 +72,13 @@ bad_input_checks() {
   local prefix=$1 layout=$2
   local sim=build/sim/$prefix timing=build/timing/$prefix
 
-  step ${prefix}routing-bad make FLOW="$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-routing-bad
-  step ${prefix}gds-bad make FLOW="$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-gds-bad
-  step ${prefix}scan-shift-bad make FLOW="$layout" SIM="$sim" test-scan-shift-bad
-  step ${prefix}start-states-bad make FLOW="$layout" GATELEVEL="build/gatelevel/$prefix" test-start-states-bad
-  step ${prefix}hold-table-bad make FLOW="$layout" TIMING="$timing" test-hold-table-bad
-  step ${prefix}clock-report-bad make FLOW="$layout" TIMING="$timing" test-clock-report-bad
-  step ${prefix}views-bad make FLOW="$layout" test-views-bad
+  step ${prefix}routing-bad layout_make "$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-routing-bad
+  step ${prefix}gds-bad layout_make "$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-gds-bad
+  step ${prefix}scan-shift-bad layout_make "$layout" SIM="$sim" test-scan-shift-bad
+  step ${prefix}start-states-bad layout_make "$layout" GATELEVEL="build/gatelevel/$prefix" test-start-states-bad
+  step ${prefix}hold-table-bad layout_make "$layout" TIMING="$timing" test-hold-table-bad
+  step ${prefix}clock-report-bad layout_make "$layout" TIMING="$timing" test-clock-report-bad
+  step ${prefix}views-bad layout_make "$layout" test-views-bad
 }
 
 # ------------------------------------------------------------------------------
