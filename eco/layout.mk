@@ -5,8 +5,9 @@
 # Each stage reads the database of the stage before and writes its own,
 # with its log under $(ECO_FLOW)/logs. The start is 1.0's final database,
 # with sign-off's extraction of it; the patched netlist is release 1.1's
-# synthesis (make eco-synth).
-ECO_START      ?= $(FLOW)/final.odb
+# synthesis (make eco-synth). The start is named apart from FLOW, which the
+# own checks of release 1.1 set to the ECO's folder.
+ECO_START      ?= build/flow/final.odb
 ECO_START_SPEF ?= build/signoff/ddc/parasitics
 ECO_NETLIST    ?= $(ECO_FLOW)/synth.v
 ECO_SCRIPTS    := eco/settings.tcl eco/common.tcl $(SETTINGS)
@@ -96,7 +97,7 @@ $(ECO_FLOW)/route.odb: $(ECO_FLOW)/timing.odb $(ECO_KEYS)/eco_route.key
 # The nets whose wires differ from the start's, by comparing the DEFs
 $(ECO_FLOW)/final.odb: $(ECO_FLOW)/route.odb $(ECO_KEYS)/eco_final.key
 	$(call eco_run,QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/finish.tcl,eco_final)
-	$(call eco_run,python3 eco/rerouted.py $(FLOW)/final.def $(ECO_FLOW)/final.def \
+	$(call eco_run,python3 eco/rerouted.py $(ECO_START:.odb=.def) $(ECO_FLOW)/final.def \
 	  --changed $(ECO_FLOW)/changed_nets.txt --out $(ECO_FLOW)/rerouted.txt,eco_rerouted)
 
 # 1.0's stream script, run on the ECO's folder
@@ -115,7 +116,7 @@ ECO_TESTS := $(ECO)/tests
 test-eco-bad: $(ECO_FLOW)/scan.odb
 	@mkdir -p $(ECO_TESTS)
 	cp $(ECO_FLOW)/registers_start.txt $(ECO_TESTS)/
-	ECO_DIR=$(ECO_TESTS) ECO_NETLIST=$(FLOW)/synth.v yosys -c eco/cones.tcl > $(ECO_TESTS)/cones.log 2>&1; test $$? -ne 0
+	ECO_DIR=$(ECO_TESTS) ECO_NETLIST=$(dir $(ECO_START))synth.v yosys -c eco/cones.tcl > $(ECO_TESTS)/cones.log 2>&1; test $$? -ne 0
 	grep -q 'cones: the netlist has no register that the database lacks' $(ECO_TESTS)/cones.log
 	BAD_INPUT=$(ECO_FLOW)/scan.odb BAD_OUTPUT=$(ECO_TESTS)/moved.odb BAD_NAME=$(ECO_TESTS)/moved.txt \
 	  $(OPENROAD) tests/cases/eco_bad/move_cell.tcl > $(ECO_TESTS)/moved.log 2>&1
