@@ -104,6 +104,7 @@ bad_input_checks "" "$flow"
 step eco-signoff-run verdict $release_1_1 build/logs/signoff_ddc_eco.log
 own_checks eco- "$eco_flow" build/signoff/ddc-eco "$eco/design.json" "$eco/src/rtl" "$eco/src/tests/cases"
 bad_input_checks eco- "$eco_flow"
+step eco-stage-bad make FLOW="$flow" ECO="$eco" test-eco-bad
 
 recorded_both() {
   grep -q '^ddc,' runs/signoff.csv && grep -q '^ddc-eco,' runs/signoff.csv
