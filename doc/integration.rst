@@ -470,3 +470,56 @@ the project's scripts on that run, are listed below.
   insertion delay may lie up to one cell from its target.
 * The drop is analysed for one offset of the chip's TopMetal2 straps only
   (section 3.2).
+
+10 Release 1.1
+==============
+
+Release 1.1 adds the read-only register SNAP_SAT at 0x047, the count of
+limited outputs (Rainbowfish-DDC interface specification, section 3), by a
+functional ECO on the 1.0 layout. Its RTL, model and bench are 1.0's with
+the patches in eco/ applied, and its layout is 1.0's final layout with the
+new cells placed in free sites, routed incrementally and judged by its own
+sign-off configuration, signoff/ddc_eco.toml. The figures of this section
+come from run r21, the ECO on the layout of run r20.
+
+10.1 What the chip sees
+-----------------------
+
+The outline, ports, pins, pin order and supply pins are those of 1.0, as
+sign-off's frozen check shows against the 1.0 layout. The changes that
+concern the chip are listed below.
+
+==========================  ==============================  ==============================
+Item                        Release 1.0 (r20)               Release 1.1 (r21)
+==========================  ==============================  ==============================
+Register 0x047              unmapped, reads 0               SNAP_SAT, reads the snapshot's
+                                                            count; a write answers error
+Scan chain 3 (clk_adc)      1,260 flip-flops                1,261
+Scan chain 5 (clk_dec)      712 flip-flops                  746
+Scan chain 6 (clk_ring)     496 flip-flops                  512
+Flip-flops in all chains    7,697                           7,748
+Insertion, slow, clk_dec    3.081 ns                        3.086 ns
+Insertion, slow, clk_ring   2.587 ns                        2.595 ns
+scan_clk spread, slow       0.578 ns                        0.582 ns
+bb_clk at its pin, slow     3.368 ns                        3.367 ns
+ring_in_data setup, func    18.585 ns                       18.438 ns
+ring_in_data hold, shift    0.020 ns                        0.026 ns
+==========================  ==============================  ==============================
+
+Every other insertion delay and port slack of sections 4 and 5 moved by
+0.08 ns or less in setup and 0.01 ns or less in hold (``make
+integration-tables`` on both layouts with sign-off's parasitics), the
+largest being the ring group's setup slacks. They fall because the new read
+terms lie between the ring input word and the ring output register.
+The test patterns must be built from 1.1's chain order, which the scan
+shift run writes.
+
+The hand-off views of release 1.1 are built from the ECO's layout by
+``make views FLOW=build/eco/flow`` and read back as in section 1.3. In run
+r21 they timed as the database to 0.0 ps in both modes at every corner, and
+the models timed the bb interface within 1.0 ps of the flat result.
+
+ID reads 0xDDC3 in both releases, and a 1.0 block reads 0 at 0x047, as a
+1.1 block does when no output was limited. Software cannot tell the two
+releases apart through the ring, so the chip must record which release of
+the block it carries.

@@ -13,3 +13,17 @@ ddc,setup_slack_ns,0.090948
 ddc,synth_cells,83218
 ddc,timed_endpoints,33326
 ddc,wire_length_um,4.04494e+06
+ddc-eco,bench_out_per_kcycle,500
+ddc-eco,cell_area_um2,1.38124e+06
+ddc-eco,core_area_um2,3.17628e+06
+ddc-eco,die_area_um2,3.26001e+06
+ddc-eco,excepted_endpoints,781
+ddc-eco,exceptions,24
+ddc-eco,hold_slack_ns,0.02257
+ddc-eco,max_delays_ns,79.126
+ddc-eco,period_ns,7.042
+ddc-eco,power_mw,191.027
+ddc-eco,setup_slack_ns,0.090682
+ddc-eco,synth_cells,83534
+ddc-eco,timed_endpoints,33565
+ddc-eco,wire_length_um,4.08711e+06
