@@ -221,10 +221,11 @@ test-adder-timing-bad: $(FLOW)/synth.v
 # --------------------------------------------------------------------------
 
 # The full run: every stage to GDS, the sign-off command and the project's
-# own checks. RECORD=1 renews runs/signoff.csv.
+# own checks (scripts/signoff.sh). RECORD=1 renews runs/signoff.csv; RELEASE=1
+# applies the release bars to both sign-off runs.
 .PHONY: signoff
-signoff: gds
-	FLOW=$(FLOW) RECORD=$(RECORD) scripts/signoff.sh
+signoff:
+	FLOW=$(FLOW) RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff.sh
 
 .PHONY: ci
 ci:

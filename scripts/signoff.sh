@@ -2,40 +2,113 @@
 # ==============================================================================
 # signoff.sh  Full sign-off run and the project's own checks
 # ==============================================================================
+# Builds release 1.0 to GDS and release 1.1's ECO on it, judges both layouts
+# with the sign-off command and runs the project's own checks on each.
+#
+#   RECORD=1   both sign-off runs write their figures to runs/signoff.csv
+#   RELEASE=1  both sign-off runs apply the release bars (signoff run
+#              --release): nothing may be open, and the figures are compared
+#              with runs/signoff.csv, which a release run does not write
+#
+# The own checks run in lanes beside the ECO and the sign-off runs, each lane
+# a background shell at low priority with its log in build/logs/lane_*.log;
+# a lane whose checks read sign-off's parasitics or report waits for that
+# run to end.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flow=${FLOW:-build/flow}
 eco=${ECO:-build/eco}
 eco_flow=$eco/flow
+logs=build/logs
 source scripts/steps.sh
 
+if [ -n "${RELEASE:-}" ] && [ -n "${RECORD:-}" ]; then
+  echo "signoff.sh: a release run compares its figures with runs/signoff.csv and writes none: give RECORD=1 or RELEASE=1"
+  exit 2
+fi
+judge_flags=()
+[ -n "${RECORD:-}" ] && judge_flags+=(--record)
+[ -n "${RELEASE:-}" ] && judge_flags+=(--release)
+
+mkdir -p "$logs"
+
 # ------------------------------------------------------------------------------
-# Sign-off command, both releases side by side
+# Helpers
 # ------------------------------------------------------------------------------
 
-# Release 1.0 is judged while the ECO of release 1.1 is built on its layout,
-# and 1.1 as soon as its layout exists. SIGNOFF OPEN exits 0 with every
-# failure on the pending list; only SIGNOFF PASS signs a release off.
-mkdir -p build/logs
-signoff run signoff/ddc.toml ${RECORD:+--record} > build/logs/signoff_ddc.log 2>&1 &
-release_1_0=$!
-
-step eco-layout make FLOW="$flow" ECO="$eco" eco-gds
-
-signoff run signoff/ddc_eco.toml ${RECORD:+--record} > build/logs/signoff_ddc_eco.log 2>&1 &
-release_1_1=$!
-
-verdict() {
+# A background job's end: its log is printed and its exit code returned.
+joined() {
   wait "$1"
   local code=$?
-  tail -3 "$2"
+  cat "$2"
   return $code
 }
 
-# ------------------------------------------------------------------------------
-# Own checks of a layout
-# ------------------------------------------------------------------------------
+# A sign-off run in the background; its exit code lands in LOG.rc when it
+# ends, which the lanes that read its parasitics or report wait for.
+judge() {
+  local config=$1 log=$2
+  rm -f "$log.rc"
+  ( signoff run "$config" "${judge_flags[@]}" > "$log" 2>&1; echo $? > "$log.rc" ) &
+}
+
+verdict() {
+  local log=$1
+  until [ -f "$log.rc" ]; do sleep 30; done
+  tail -3 "$log"
+  return "$(cat "$log.rc")"
+}
+
+# Waits inside a lane for a sign-off run to end; the lane's later steps run
+# whatever its verdict, since they judge the layout and not the verdict.
+judged_after() {
+  until [ -f "$1.rc" ]; do sleep 30; done
+  echo "sign-off run ended with exit code $(cat "$1.rc"): $(tail -1 "$1")"
+}
+
+# At most this many of the lanes' steps run at once, for the machine's
+# memory beside the layout and sign-off runs.
+slots=5
+slotted() {
+  local i fd code
+  while :; do
+    for ((i = 1; i <= slots; i++)); do
+      exec {fd}> "$logs/slot.$i"
+      if flock -n "$fd"; then
+        "$@"
+        code=$?
+        exec {fd}>&-
+        return $code
+      fi
+      exec {fd}>&-
+    done
+    sleep 10
+  done
+}
+
+# A lane: the named function's steps in order, in a shell of its own at
+# nice 10, so that the layout and sign-off runs come first.
+lane_jobs=()
+lane() {
+  local name=$1
+  shift
+  (
+    renice -n 10 -p "$BASHPID" > /dev/null
+    passed=0 failed=0 failures=()
+    "$@"
+    summary
+  ) > "$logs/lane_$name.log" 2>&1 &
+  lane_jobs+=("$name:$!")
+}
+
+join_lanes() {
+  local entry
+  for entry in "${lane_jobs[@]}"; do
+    step "lane-${entry%%:*}" joined "${entry#*:}" "$logs/lane_${entry%%:*}.log"
+  done
+  lane_jobs=()
+}
 
 # The checks read a built layout and never remake it: an ECO's folder is
 # also the target of 1.0's stage rules once FLOW names it.
@@ -46,65 +119,113 @@ layout_make() {
     -o "$layout/final.v" "$@"
 }
 
-# Arguments: step prefix, flow folder, sign-off output folder, design
-# description, RTL folder, case folder.
-own_checks() {
-  local prefix=$1 layout=$2 judged=$3 design=$4 rtl=$5 cases=$6
-  local spef=$judged/parasitics
-  local sim=build/sim/$prefix timing=build/timing/$prefix
+# ------------------------------------------------------------------------------
+# Own checks of a layout, by lane
+# ------------------------------------------------------------------------------
 
-  step ${prefix}power-sources layout_make "$layout" check-power-sources
-  step ${prefix}floorplan layout_make "$layout" FLOORPLAN_DB="$flow/floorplan.odb" check-floorplan-final
-  step ${prefix}routing layout_make "$layout" check-routing
-  step ${prefix}gds layout_make "$layout" check-gds
-  step ${prefix}scan-shift layout_make "$layout" SIM="$sim" scan-shift
-  step ${prefix}four-state python3 scripts/four_state.py --rtl "$rtl" --out "$sim/four_state"
-  step ${prefix}start-states python3 scripts/start_states.py --netlist "$layout/final.v" \
+# Arguments of every lane: step prefix, flow folder, sign-off output folder,
+# sign-off log, design description, RTL folder, case folder.
+
+lane_layout() {
+  local prefix=$1 layout=$2
+  step ${prefix}power-sources slotted layout_make "$layout" check-power-sources
+  step ${prefix}floorplan slotted layout_make "$layout" FLOORPLAN_DB="$flow/floorplan.odb" check-floorplan-final
+  step ${prefix}routing slotted layout_make "$layout" check-routing
+  step ${prefix}gds slotted layout_make "$layout" check-gds
+  step ${prefix}four-state slotted python3 scripts/four_state.py --rtl "$6" --out "build/sim/$prefix/four_state"
+  step ${prefix}routing-bad slotted layout_make "$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-routing-bad
+  step ${prefix}gds-bad slotted layout_make "$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-gds-bad
+  # the four-state bad-input test runs on the RTL of 1.0 only
+  [ -n "$prefix" ] || step four-state-bad slotted make test-four-state-bad
+}
+
+lane_scan() {
+  local prefix=$1 layout=$2 sim=build/sim/$1
+  step ${prefix}scan-shift slotted layout_make "$layout" SIM="$sim" scan-shift
+  step ${prefix}scan-shift-bad slotted layout_make "$layout" SIM="$sim" test-scan-shift-bad
+}
+
+lane_start() {
+  local prefix=$1 layout=$2 design=$5 cases=$7
+  step ${prefix}start-states slotted python3 scripts/start_states.py --netlist "$layout/final.v" \
     --out "build/gatelevel/$prefix/start_states" --seeds 8 --dividers 0,1 --tests nocommit \
     --design "$design" ${cases:+--cases "$cases"}
-  step ${prefix}hold-table layout_make "$layout" TIMING="$timing" SIGNOFF_SPEF="$spef" hold-table
-  step ${prefix}clock-report layout_make "$layout" TIMING="$timing" SIGNOFF_SPEF="$spef" clock-report
-  step ${prefix}views layout_make "$layout" SIGNOFF_SPEF="$spef" SIGNOFF_REPORT="$judged/report.json" views
+  step ${prefix}start-states-bad slotted layout_make "$layout" GATELEVEL="build/gatelevel/$prefix" test-start-states-bad
 }
 
-# The checks must fail on bad inputs made from the layout.
-bad_input_checks() {
-  local prefix=$1 layout=$2
-  local sim=build/sim/$prefix timing=build/timing/$prefix
-
-  step ${prefix}routing-bad layout_make "$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-routing-bad
-  step ${prefix}gds-bad layout_make "$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-gds-bad
-  step ${prefix}scan-shift-bad layout_make "$layout" SIM="$sim" test-scan-shift-bad
-  step ${prefix}start-states-bad layout_make "$layout" GATELEVEL="build/gatelevel/$prefix" test-start-states-bad
-  step ${prefix}hold-table-bad layout_make "$layout" TIMING="$timing" test-hold-table-bad
-  step ${prefix}clock-report-bad layout_make "$layout" TIMING="$timing" test-clock-report-bad
-  step ${prefix}views-bad layout_make "$layout" test-views-bad
+lane_hold() {
+  local prefix=$1 layout=$2 judged=$3 timing=build/timing/$1
+  judged_after "$4"
+  step ${prefix}hold-table slotted layout_make "$layout" TIMING="$timing" SIGNOFF_SPEF="$judged/parasitics" hold-table
+  step ${prefix}hold-table-bad slotted layout_make "$layout" TIMING="$timing" test-hold-table-bad
 }
 
-# ------------------------------------------------------------------------------
-# Release 1.0
-# ------------------------------------------------------------------------------
+lane_clock() {
+  local prefix=$1 layout=$2 judged=$3 timing=build/timing/$1
+  judged_after "$4"
+  step ${prefix}clock-report slotted layout_make "$layout" TIMING="$timing" SIGNOFF_SPEF="$judged/parasitics" clock-report
+  step ${prefix}clock-report-bad slotted layout_make "$layout" TIMING="$timing" test-clock-report-bad
+}
 
-step signoff-run verdict $release_1_0 build/logs/signoff_ddc.log
+# The views and their bad inputs need nothing of sign-off; the hold table
+# of the views and the comparison with sign-off's slacks come after it.
+lane_views() {
+  local prefix=$1 layout=$2 judged=$3
+  step ${prefix}views-bad slotted layout_make "$layout" -j2 test-views-bad
+  judged_after "$4"
+  step ${prefix}views slotted layout_make "$layout" -j2 SIGNOFF_SPEF="$judged/parasitics" \
+    SIGNOFF_REPORT="$judged/report.json" views
+}
+
+own_checks() {
+  local prefix=$1
+  lane ${prefix}layout lane_layout "$@"
+  lane ${prefix}scan lane_scan "$@"
+  lane ${prefix}start lane_start "$@"
+  lane ${prefix}hold lane_hold "$@"
+  lane ${prefix}clock lane_clock "$@"
+  lane ${prefix}views lane_views "$@"
+}
 
 eco_loop_closed() {
   cat "$flow/reports/eco_loop.txt"
   [ ! -f "$flow/eco_loop.failed" ]
 }
+
+# ------------------------------------------------------------------------------
+# Layouts and sign-off
+# ------------------------------------------------------------------------------
+
+# Release 1.1's patched sources and their synthesis need nothing of 1.0's
+# layout, and are built beside its flow.
+make ECO="$eco" eco-synth > "$logs/eco_synth.log" 2>&1 &
+eco_synth=$!
+
+step flow make FLOW="$flow" gds
+step eco-synth joined $eco_synth "$logs/eco_synth.log"
+[ "$failed" -eq 0 ] || { summary; exit 1; }
+
+# Release 1.0 is judged while the ECO of release 1.1 is built on its layout.
+# SIGNOFF OPEN exits 0 with every failure on the pending list; only SIGNOFF
+# PASS signs a release off.
+judge signoff/ddc.toml "$logs/signoff_ddc.log"
 step eco-loop eco_loop_closed
+own_checks "" "$flow" build/signoff/ddc "$logs/signoff_ddc.log" design.json rtl ""
 
-own_checks "" "$flow" build/signoff/ddc design.json rtl ""
-step four-state-bad make test-four-state-bad
-bad_input_checks "" "$flow"
+# The ECO's start extraction (a parasitics run of its own) goes beside its
+# first stages.
+step eco-layout make -j2 FLOW="$flow" ECO="$eco" eco-gds
 
-# ------------------------------------------------------------------------------
-# Release 1.1
-# ------------------------------------------------------------------------------
+if [ -f "$eco_flow/final.gds" ]; then
+  judge signoff/ddc_eco.toml "$logs/signoff_ddc_eco.log"
+  own_checks eco- "$eco_flow" build/signoff/ddc-eco "$logs/signoff_ddc_eco.log" "$eco/design.json" \
+    "$eco/src/rtl" "$eco/src/tests/cases"
+  step eco-stage-bad nice -n 10 make FLOW="$flow" ECO="$eco" test-eco-bad
+fi
 
-step eco-signoff-run verdict $release_1_1 build/logs/signoff_ddc_eco.log
-own_checks eco- "$eco_flow" build/signoff/ddc-eco "$eco/design.json" "$eco/src/rtl" "$eco/src/tests/cases"
-bad_input_checks eco- "$eco_flow"
-step eco-stage-bad make FLOW="$flow" ECO="$eco" test-eco-bad
+step signoff-run verdict "$logs/signoff_ddc.log"
+[ -f "$eco_flow/final.gds" ] && step eco-signoff-run verdict "$logs/signoff_ddc_eco.log"
+join_lanes
 
 recorded_both() {
   grep -q '^ddc,' runs/signoff.csv && grep -q '^ddc-eco,' runs/signoff.csv

@@ -151,7 +151,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `make gds` | every stage of release 1.0 from synthesis to build/flow/final.gds; a stage runs again only when the content of its inputs changed |
 | `make eco-source eco-synth` | release 1.1's sources: 1.0's with the patches in eco/ applied, in build/eco/src, and their synthesis by 1.0's script |
 | `make eco-gds` | release 1.1's ECO on 1.0's final layout, stage by stage (eco/layout.mk), to build/eco/flow/final.gds |
-| `make signoff` | 1.0 to GDS, then `signoff run signoff/ddc.toml` beside the ECO, then `signoff run signoff/ddc_eco.toml`, and the project's own checks on both layouts, each with its bad-input test |
+| `make signoff` | 1.0 to GDS (release 1.1's synthesis beside it), then `signoff run signoff/ddc.toml` beside the ECO, then `signoff run signoff/ddc_eco.toml`, and the project's own checks on both layouts, each with its bad-input test, in lanes beside the ECO and the sign-off runs (scripts/signoff.sh); `RECORD=1` writes the figures to runs/signoff.csv, `RELEASE=1` runs both configurations with `--release` |
 | `make views` | the hand-off views, each read back |
 | `make integration-tables SIGNOFF_SPEF=build/signoff/ddc/parasitics` | the integration notes' insertion, bb_clk and port-slack tables from the final layout with sign-off's parasitics |
 | `make clock-report DATABASE=build/flow/cts.odb PARASITICS=global_route` | the clock report of a placed database's trees on global routes, which go round the macros as the routed wires do (without the two settings: the final layout) |
