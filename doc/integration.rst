@@ -480,7 +480,10 @@ functional ECO on the 1.0 layout. Its RTL, model and bench are 1.0's with
 the patches in eco/ applied, and its layout is 1.0's final layout with the
 new cells placed in free sites, routed incrementally and judged by its own
 sign-off configuration, signoff/ddc_eco.toml. The figures of this section
-come from run r21, the ECO on the layout of run r20.
+come from run r21, the ECO on the layout of run r20. The release run r22
+rebuilt both layouts from an empty build folder, and its final netlists and
+DEFs are byte for byte those of r20 and r21, so the figures are those of
+the released block (release 1.1 is commit 068d09a).
 
 10.1 What the chip sees
 -----------------------

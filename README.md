@@ -18,7 +18,7 @@ with eight SRAM macros, and placed twice on the chip.
 | Release | Commit | Layout | Sign-off | State |
 |---|---|---|---|---|
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
-| 1.1 | not yet released | r21, the ECO on r20's layout | `SIGNOFF FAIL ddc-eco: 30 passed; failed: record`, the one failure being that runs/signoff.csv held no figures of ddc-eco yet | not signed off: no release run yet |
+| 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 
 **Release 1.0 is signed off.** The closing run r20 ran `make signoff RECORD=1` from a
 fresh clone of commit cca7e1b into an empty build folder, with no step
@@ -42,26 +42,41 @@ constraints and sign-off configuration are those of cca7e1b, which r20
 ran, and every stage key of r20's build folder matches the files of this
 commit too, so `make gds` still rebuilds the 1.0 layout unchanged.
 
-**Release 1.1 is not signed off.** It adds the read-only register SNAP_SAT
+**Release 1.1 is signed off.** It adds the read-only register SNAP_SAT
 (0x047), the count of outputs that either limiter acted on, by a
 functional ECO on the 1.0 layout (integration notes, section 10). Its RTL,
 model, bench and cases are 1.0's with the patches in eco/ applied to a copy
 under build/eco/, and its ECO is the scripted stage of eco/layout.mk, with
 its own sign-off configuration, signoff/ddc_eco.toml (the same limits, a
-frozen 1.0 layout and goals on the cells added, moved and removed). Run r21
-made the ECO on r20's layout and judged it: `SIGNOFF FAIL ddc-eco: 30 passed; failed: record`. Every check of the layout passed (frozen 7 of 7, goals 6 of 6 with 654 cells added and none moved, removed or resized, equivalence with the patched RTL's synthesis, RTL match with the patched RTL, slack 36 of 36, clocks 19 of 19, DRC 3 of 3, LVS 11 of 11); record failed because runs/signoff.csv had no ddc-eco row, which a recording run of its figure checks then wrote. The project's own checks on that layout passed: feed points, floorplan, routing layers, GDS, scan shift through 7,748 flip-flops in eight chains, four-state, 18 of 18 start states, the hold table (runs/r21_hold_table.txt), the clock report (runs/r21_clock_report.txt) and the hand-off views (runs/r21_views.txt), with the bad-input tests of routing, GDS, scan shift, start states, hold table, clock report and views and the ECO stage's own bad-input test (runs/README.rst, section 2.25).
-What 1.1 still lacks is its release run, `make signoff` from a fresh clone
-into an empty build folder, which builds 1.0 to GDS, then the ECO, and
-judges both layouts with sign-off and the project's checks; signoff/pending
-holds that row.
+frozen 1.0 layout and goals on the cells added, moved and removed). The
+release run r22 ran `make signoff RELEASE=1` from a fresh clone of 068d09a
+into an empty build folder, with nothing done by hand: 1.0 to GDS, the ECO
+on it, both configurations with `--release`, and the project's own checks
+on both layouts, in 5 h 12 min (runs/README.rst, section 2.26). Both
+layouts are byte for byte those of r20 and r21 (final netlist and DEF).
+Sign-off passed both: `SIGNOFF PASS ddc-eco: 31 passed` (lock, frozen 7 of
+7, goals 6 of 6 with 654 cells added and none moved, removed or resized,
+equivalence with the patched RTL's synthesis, RTL match with the patched
+RTL, slack 36 of 36, clocks 19 of 19, DRC 3 of 3, LVS 11 of 11, record 16
+of 16 against runs/signoff.csv) and `SIGNOFF PASS ddc: 30 passed`. As
+releases of over 10,000 cells these runs leave out the kit's extra DRC
+rules, which the full runs of r20 and r21 ran and passed on the same
+layouts; no run checks density. The project's own checks passed on both
+layouts: feed points, floorplan, routing layers, GDS, scan shift (7,748
+flip-flops in eight chains in 1.1), four-state, 18 of 18 start states, the
+hold table, the clock report and the hand-off views, with the bad-input
+tests of routing, GDS, scan shift, four-state, start states, hold table,
+clock report, views and the ECO stage. Release 1.1 is commit 068d09a,
+the commit that r22 ran; the commits after it change only the run record,
+its excerpts in runs/ and the documents.
 
-Open, each in signoff/pending: the release run of 1.1, and the block's LEF
-abstract, which the sign-off command judges only for cell libraries and
-analog blocks, so the project's own read-back checks it. The thinnest
-margins are listed with the known weaknesses (runs/README.rst, section 4):
-the shift spread over all registers (0.578 ns in 1.0, 0.582 ns in 1.1,
-against 0.6 ns) and the smallest hold slack (+0.017 ns in 1.0, +0.023 ns
-in 1.1, in shift at the fast corner).
+Open, in signoff/pending: the block's LEF abstract, which the sign-off
+command judges only for cell libraries and analog blocks, so the project's
+own read-back checks it. The thinnest margins are listed with the known
+weaknesses (runs/README.rst, section 4): the shift spread over all
+registers (0.578 ns in 1.0, 0.582 ns in 1.1, against 0.6 ns) and the
+smallest hold slack (+0.017 ns in 1.0, +0.023 ns in 1.1, in shift at the
+fast corner).
 
 ## Targets
 
@@ -72,7 +87,7 @@ r20's layout (section 2.25). Timing is sign-off's, on its own extraction of the
 routed block, with the limits' clock uncertainty and 5% derate; corners
 are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
-| Target | Limit | 1.0, measured on r20 | 1.1, measured on r21 | State |
+| Target | Limit | 1.0, measured on r20 (r22 the same) | 1.1, measured on r21 (r22 the same) | State |
 |---|---|---|---|---|
 | Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | 500 | met |
 | Testbench runs, RTL | all pass | 18 of 18 | 18 of 18 (SNAP_SAT in every snapshot) | met |
