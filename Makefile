@@ -354,6 +354,10 @@ include eco/source.mk
 
 include eco/layout.mk
 
+include grade/source.mk
+
+include grade/flow.mk
+
 include mk/integration.mk
 
 include mk/gatelevel.mk

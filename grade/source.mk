@@ -1,0 +1,40 @@
+# ==========================================================================
+# source.mk  Patched sources of the 150 MHz grade
+# ==========================================================================
+
+# Release 2.0 is release 1.1 laid out again at 150 MHz. Its sources are the
+# whole project with eco/*.patch and then grade/*.patch applied, in a copy
+# under build/g150/src, so that 1.0 and 1.1 keep building from files that
+# stay as released. The grade's cases replace 1.1's in the copy under the
+# same test names. The copy's build folder is the grade's, so that the flow
+# runs in the copy as it does in the project.
+G150         ?= build/g150
+G150_SRC     := $(G150)/src
+G150_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+G150_COPIED  := Makefile mk rtl model tb design.json flow sdc scripts signoff eco grade
+G150_CASES   := tests/cases/g150
+G150_DESIGN  := $(G150)/design.json
+G150_KEYS    := $(G150)/keys
+
+G150_INPUTS_source := grade/source.mk eco/design_json.py $(G150_PATCHES) \
+                      $(sort $(shell find $(G150_COPIED) tests/cases -type f 2>/dev/null))
+
+$(eval $(call stage_key,source,$(G150_INPUTS_source),$(G150_KEYS)))
+
+.PHONY: g150-source
+
+g150-source: $(G150_SRC)/applied
+
+$(G150_SRC)/applied: $(G150_KEYS)/source.key
+	rm -rf $(G150_SRC)
+	mkdir -p $(G150_SRC)/tests/cases
+	cp -r $(G150_COPIED) $(G150_SRC)/
+	find tests/cases -mindepth 1 -maxdepth 1 ! -name g150 -exec cp -r {} $(G150_SRC)/tests/cases/ \;
+	for patch in $(G150_PATCHES); do \
+	  patch -p1 -s -N -d $(G150_SRC) < $$patch || exit 1; \
+	done
+	! find $(G150_SRC) -name '*.rej' -o -name '*.orig' | grep .
+	test ! -d $(G150_CASES) || cp -r $(G150_CASES)/. $(G150_SRC)/tests/cases/
+	python3 eco/design_json.py $(G150_SRC)/design.json --root $(G150_SRC) --out $(G150_DESIGN)
+	ln -s $(abspath $(G150)) $(G150_SRC)/build
+	touch $@
