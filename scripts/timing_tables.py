@@ -848,6 +848,89 @@ def port_tables(args, out):
 # Verdict
 # --------------------------------------------------------------------------
 
+# --------------------------------------------------------------------------
+# Setup endpoints by class
+# --------------------------------------------------------------------------
+
+def register_family(pin):
+    """A register bank's name: the pin, bit indices, mapper suffixes and lane numbers taken off."""
+    name = pin.rsplit("/", 1)[0] if "/" in pin else pin
+    name = re.sub(r"\$_.*$", "", name)
+    name = re.sub(r"\[[0-9]+\]", "", name)
+    name = re.sub(r"(u_[a-z_]+?)[0-9]+(?=\.|$)", r"\1*", name)
+    return name
+
+
+def setup_classes(args, out):
+    outcome = run_sessions(args, "setup_paths", out, {"SETUP_MARGIN": f"{args.margin}"})
+    failures = []
+    paths = []
+    sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
+    for mode, corner in sessions:
+        source = out / f"setup_{mode}_{corner}.csv"
+        if outcome[(mode, corner)] or not source.exists():
+            failures.append(f"{mode} {corner}: no setup report, {outcome[(mode, corner)] or 'no CSV'}")
+            continue
+        for row in read_rows(source):
+            if number(row["slack"]) is None:
+                failures.append(f"{mode} {corner}: unreadable slack '{row['slack']}' at {row['endpoint']}")
+                continue
+            paths.append(row)
+
+    classes = {}
+    for row in paths:
+        key = (row["mode"], row["corner"], register_family(row["startpoint"]), register_family(row["endpoint"]))
+        entry = classes.setdefault(key, {"count": 0, "worst": None, "total": 0.0})
+        slack = number(row["slack"])
+        entry["count"] += 1
+        entry["total"] += slack
+        if entry["worst"] is None or slack < number(entry["worst"]["slack"]):
+            entry["worst"] = row
+
+    lines = [f"Setup endpoints under {args.margin:+.3f} ns of {args.database}", ""]
+    lines.append("1 Endpoints by class")
+    lines.append("")
+    lines.append("A class is the register bank of the startpoint and of the endpoint, with bit indices and lane "
+                 "numbers taken off. The worst path of each class is given by its logic levels and by its cell "
+                 "and wire delay.")
+    lines.append("")
+    rows = [["Mode", "Corner", "From", "To", "Endpoints", "Worst", "Total", "Levels", "Cells", "Wires"]]
+    csv_rows = [["mode", "corner", "from", "to", "endpoints", "worst_slack_ns", "total_slack_ns", "levels",
+                 "cell_ns", "wire_ns", "startpoint", "endpoint", "cells"]]
+    for key, entry in sorted(classes.items(), key=lambda item: number(item[1]["worst"]["slack"])):
+        mode, corner, start, end = key
+        worst = entry["worst"]
+        rows.append([mode, corner, start, end, str(entry["count"]), figure(number(worst["slack"])),
+                     figure(entry["total"]), worst["levels"], figure(number(worst["cell_ns"])),
+                     figure(number(worst["wire_ns"]))])
+        csv_rows.append([mode, corner, start, end, entry["count"], worst["slack"], f"{entry['total']:.4f}",
+                         worst["levels"], worst["cell_ns"], worst["wire_ns"], worst["startpoint"],
+                         worst["endpoint"], worst["cells"]])
+    if len(rows) > 1:
+        lines += table(rows, "<<<<>>>>>>")
+    else:
+        lines.append("No endpoint lies under the margin.")
+
+    lines += ["", "2 Endpoints by mode and corner", ""]
+    lines.append("Each session lists every setup endpoint under the margin with its worst path.")
+    lines.append("")
+    rows = [["Mode", "Corner", "Endpoints", "Worst", "Total"]]
+    for mode, corner in sessions:
+        found = [number(row["slack"]) for row in paths if row["mode"] == mode and row["corner"] == corner]
+        rows.append([mode, corner, str(len(found)), figure(min(found)) if found else "none",
+                     figure(sum(found)) if found else "0"])
+    lines += table(rows, "<<>>>")
+
+    lines += ["", "3 Worst path of each class", ""]
+    lines.append("The cells of each class's worst path, startpoint to endpoint.")
+    lines.append("")
+    for key, entry in sorted(classes.items(), key=lambda item: number(item[1]["worst"]["slack"])):
+        worst = entry["worst"]
+        lines.append(f"{key[0]} {key[1]}  {worst['slack']} ns  {worst['startpoint']} to {worst['endpoint']}")
+        lines.append(f"    {worst['cells']}")
+    return finish(out, "setup_classes", lines, failures, {"setup_classes.csv": csv_rows})
+
+
 def finish(out, name, lines, failures, tables):
     lines += ["", "Result", ""]
     if failures:
@@ -864,8 +947,8 @@ def finish(out, name, lines, failures, tables):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold table, clock report and integration tables")
-    parser.add_argument("report", choices=["hold", "clock", "ports"])
+    parser = argparse.ArgumentParser(description="Hold table, clock report, setup classes and integration tables")
+    parser.add_argument("report", choices=["hold", "clock", "ports", "setup"])
     parser.add_argument("--database", default="build/flow/final.odb")
     parser.add_argument("--out", default="build/timing")
     parser.add_argument("--jobs", type=int, default=4)
@@ -876,6 +959,7 @@ def main():
     parser.add_argument("--sdc-func", default="sdc/ddc_func.sdc")
     parser.add_argument("--sdc-shift", default="sdc/ddc_shift.sdc")
     parser.add_argument("--limits", default="signoff/ddc.limits.toml")
+    parser.add_argument("--margin", type=float, default=0.0, help="setup endpoints under this slack, in ns")
     parser.add_argument("--groups", default="scripts/port_groups.txt",
                         help="port groups of the budget table, with the cells that must hold a figure")
     args = parser.parse_args()
@@ -888,7 +972,7 @@ def main():
     (out / "logs").mkdir(parents=True, exist_ok=True)
     start = time.time()
     prepare_parasitics(args, out)
-    report = {"hold": hold_table, "clock": clock_report, "ports": port_tables}[args.report]
+    report = {"hold": hold_table, "clock": clock_report, "ports": port_tables, "setup": setup_classes}[args.report]
     status = report(args, out)
     print(f"{args.report}: {time.time() - start:.0f} s in all, report in {out}")
     return status
