@@ -37,6 +37,24 @@ OUT_EN     = 0x80
 
 
 # ========================================================================
+# Time base
+# ========================================================================
+
+DEFAULT_PERIOD = model.ADC_PERIOD
+
+
+def set_adc_period(period):
+    # Edge 0 lies at half a period, rounded down, as the testbench places it.
+    model.ADC_PERIOD = period
+    model.ADC_FIRST_EDGE = period // 2
+
+
+def edges_lasting(edges):
+    """clk_adc edges at the set period that last as long as edges at the default one."""
+    return -(-edges * DEFAULT_PERIOD // model.ADC_PERIOD)
+
+
+# ========================================================================
 # Filter design
 # ========================================================================
 
@@ -452,7 +470,8 @@ def test_resets():
 
 
 def test_reset_sweep():
-    case = Case("reset_sweep", 14000)
+    # The sweep is paced by clk_ring, so its length is held as a time.
+    case = Case("reset_sweep", edges_lasting(14000))
     case.adc = modulator_stream(case.length, tones_for(1), CHANNEL, seed=16)
     freqs = [freq_word(CHANNEL), freq_word(CHANNEL + 0.004)]
     taps = channel_taps(1)
@@ -715,19 +734,6 @@ def test_scan():
 
 TESTS = [test_workload, test_d_mid, test_d32, test_hop, test_resets, test_reset_sweep,
          test_ring, test_iq, test_nocommit, test_tx, test_ratios, test_scan]
-
-
-# ========================================================================
-# Time base
-# ========================================================================
-
-DEFAULT_PERIOD = model.ADC_PERIOD
-
-
-def set_adc_period(period):
-    # Edge 0 lies at half a period, rounded down, as the testbench places it.
-    model.ADC_PERIOD = period
-    model.ADC_FIRST_EDGE = period // 2
 
 
 def main(names, period=DEFAULT_PERIOD):
