@@ -65,9 +65,18 @@ eco_cases_match() {
   done
 }
 
+# The 150 MHz grade's cases come from 1.1's generator at clk_adc 6667 ps.
+g150_cases_match() {
+  rm -rf build/ci/g150-cases
+  mkdir -p build/ci/g150-cases
+  DDC_CASES_DIR=build/ci/g150-cases python3 "$eco/src/model/gen_cases.py" --period 6667 >/dev/null || return 1
+  diff -rq build/ci/g150-cases tests/cases/g150
+}
+
 step eco-source make ECO="$eco" eco-source
 step eco-model-checks python3 "$eco/src/model/test_model.py"
 step eco-cases-regenerated eco_cases_match
+step g150-cases-regenerated g150_cases_match
 
 # The function checks of release 1.1 run beside those of 1.0.
 rm -f build/ci/eco-signoff.rc
