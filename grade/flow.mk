@@ -27,7 +27,7 @@ g150-gds: $(G150_SRC)/applied
 # content here; a run that stops (exit 2) or leaves no parasitics fails.
 define setup_classes
 	@mkdir -p $(2)
-	signoff run signoff/ddc_150.toml -D layout=$(1) --only timing --out $(2)/signoff > $(2)/signoff.log 2>&1; \
+	signoff run signoff/ddc_150.toml -D grade=$(G150) -D layout=$(1) --only timing --out $(2)/signoff > $(2)/signoff.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|SIGNOFF|        fail)' $(2)/signoff.log; test $$status -le 1
 	python3 scripts/timing_tables.py setup --database $(1) --signoff-parasitics $(2)/signoff/parasitics \
 	  --sdc-func $(G150_SRC)/sdc/ddc_func.sdc --sdc-shift $(G150_SRC)/sdc/ddc_shift.sdc --out $(2) --jobs 6 \

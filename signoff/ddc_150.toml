@@ -8,26 +8,28 @@
 # signoff/ddc.toml, which stays as 1.0 signed it off.
 include  = ["signoff/ddc_150.limits.toml", "signoff/ddc.power.toml", "signoff/ddc.coverage.toml", "signoff/ddc.crossings.toml"]
 name     = "ddc-150"
-design   = "build/g150/design.json"
+design   = "$grade/design.json"
 patience = 4
 
+# A trial in another build folder is judged by -D grade=... -D layout=...
 [vars]
+grade  = "build/g150"
 layout = "build/g150/flow/final.odb"
 stream = "build/g150/flow/final.gds"
 
 # Equivalence compares the grade's netlist with its own RTL.
 [files]
-synth = "build/g150/flow/synth.v"
+synth = "$grade/flow/synth.v"
 odb   = "$layout"
 gds   = "$stream"
 
 [[mode]]
 name = "func"
-sdc  = ["build/g150/src/sdc/ddc_func.sdc"]
+sdc  = ["$grade/src/sdc/ddc_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["build/g150/src/sdc/ddc_shift.sdc"]
+sdc  = ["$grade/src/sdc/ddc_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros
