@@ -30,7 +30,8 @@ define setup_classes
 	signoff run signoff/ddc_150.toml -D grade=$(G150) -D layout=$(1) --only timing --out $(2)/signoff > $(2)/signoff.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|SIGNOFF|        fail)' $(2)/signoff.log; test $$status -le 1
 	python3 scripts/timing_tables.py setup --database $(1) --signoff-parasitics $(2)/signoff/parasitics \
-	  --sdc-func $(G150_SRC)/sdc/ddc_func.sdc --sdc-shift $(G150_SRC)/sdc/ddc_shift.sdc --out $(2) --jobs 6 \
+	  --signoff-report $(2)/signoff/report.json --sdc-func $(G150_SRC)/sdc/ddc_func.sdc \
+	  --sdc-shift $(G150_SRC)/sdc/ddc_shift.sdc --out $(2) --jobs 6 \
 	  > $(2)/classes.log 2>&1 || { tail -20 $(2)/classes.log; exit 1; }
 	@sed -n '/^1 Endpoints by class/,/^3 Worst path/p' $(2)/setup_classes.txt
 endef

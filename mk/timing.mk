@@ -83,3 +83,33 @@ test-correlate-bad:
 	  --tables-only > $(TIMING)/bad/correlate/table.log 2>&1; test $$? -ne 0
 	grep -q '^FAIL  correlate: .*paths_setup.csv: section global has 0 of 100 paths' $(TIMING)/bad/correlate/table.log
 	@echo "test-correlate-bad: the comparison failed without the slow SPEF, with a net missing and without a section"
+
+# Setup endpoints by class, from sign-off's parasitics and checked against
+# its report (make g150-classes and g150-trial use the same table).
+SETUP_REPORT ?= build/signoff/ddc/report.json
+SETUP_SDC    ?= sdc
+
+.PHONY: setup-classes test-setup-classes-bad
+
+setup-classes:
+	python3 scripts/timing_tables.py setup --database $(DATABASE) --out $(TIMING)/setup $(SPEF_OPTION) \
+	  --signoff-report $(SETUP_REPORT) --sdc-func $(SETUP_SDC)/ddc_func.sdc --sdc-shift $(SETUP_SDC)/ddc_shift.sdc
+
+# The table must fail on a report that counts one more failing endpoint
+# than the sessions find, and on a slow SPEF that lacks a net.
+test-setup-classes-bad:
+	@rm -rf $(TIMING)/bad/setup && mkdir -p $(TIMING)/bad/setup/short
+	python3 $(TIMING_BAD)/add_setup_miss.py $(SETUP_REPORT) $(TIMING)/bad/setup/report.json
+	python3 scripts/timing_tables.py setup --database $(DATABASE) --out $(TIMING)/bad/setup/count $(SPEF_OPTION) \
+	  --signoff-report $(TIMING)/bad/setup/report.json --sdc-func $(SETUP_SDC)/ddc_func.sdc \
+	  --sdc-shift $(SETUP_SDC)/ddc_shift.sdc > $(TIMING)/bad/setup/count.log 2>&1; test $$? -ne 0
+	grep -q '^FAIL  func slow: [0-9]* endpoints under 0 here, [0-9]* in sign-off.s report' $(TIMING)/bad/setup/count.log
+	ln -s $(abspath $(SIGNOFF_SPEF))/typ_1p20V_25C.spef $(abspath $(SIGNOFF_SPEF))/fast_1p32V_m40C.spef \
+	  $(TIMING)/bad/setup/short/
+	awk '/^\*D_NET/ { nets++ } nets == 1 && /^\*D_NET/, nets == 1 && /^\*END/ { next } { print }' \
+	  $(SIGNOFF_SPEF)/slow_1p08V_125C.spef > $(TIMING)/bad/setup/short/slow_1p08V_125C.spef
+	python3 scripts/timing_tables.py setup --database $(DATABASE) --out $(TIMING)/bad/setup/spef \
+	  --signoff-parasitics $(TIMING)/bad/setup/short --sdc-func $(SETUP_SDC)/ddc_func.sdc \
+	  --sdc-shift $(SETUP_SDC)/ddc_shift.sdc > $(TIMING)/bad/setup/spef.log 2>&1; test $$? -ne 0
+	grep -q '^FAIL  func slow: no setup report, .*loaded nets lack parasitics' $(TIMING)/bad/setup/spef.log
+	@echo "test-setup-classes-bad: the table failed on a miscounted report and on a short SPEF"

@@ -877,6 +877,27 @@ def setup_classes(args, out):
                 continue
             paths.append(row)
 
+    # The sessions must agree with sign-off's own count and worst slack.
+    if args.signoff_report:
+        import json
+        report = json.loads(Path(args.signoff_report).read_text())
+        items = {item["name"]: item["text"] for item in report["checks"]["slack"]["items"]}
+        for mode, corner in sessions:
+            text = items.get(f"setup/{mode}/{SIGNOFF_CORNERS[corner]}")
+            if text is None:
+                failures.append(f"{mode} {corner}: sign-off's report has no setup item")
+                continue
+            found = [number(row["slack"]) for row in paths if row["mode"] == mode and row["corner"] == corner]
+            signoff_worst = float(text.split()[0])
+            missed = re.search(r"([0-9]+) of [0-9]+ endpoints miss", text)
+            signoff_count = int(missed.group(1)) if missed else 0
+            if signoff_worst < args.margin and (not found or abs(min(found) - signoff_worst) > 0.001):
+                failures.append(f"{mode} {corner}: worst setup {min(found) if found else 'none'} ns here, "
+                                f"{signoff_worst} ns in sign-off's report")
+            if args.margin == 0.0 and len(found) != signoff_count:
+                failures.append(f"{mode} {corner}: {len(found)} endpoints under 0 here, {signoff_count} in "
+                                f"sign-off's report")
+
     classes = {}
     for row in paths:
         key = (row["mode"], row["corner"], register_family(row["startpoint"]), register_family(row["endpoint"]))
@@ -960,6 +981,7 @@ def main():
     parser.add_argument("--sdc-shift", default="sdc/ddc_shift.sdc")
     parser.add_argument("--limits", default="signoff/ddc.limits.toml")
     parser.add_argument("--margin", type=float, default=0.0, help="setup endpoints under this slack, in ns")
+    parser.add_argument("--signoff-report", default="", help="sign-off's report.json of the same parasitics")
     parser.add_argument("--groups", default="scripts/port_groups.txt",
                         help="port groups of the budget table, with the cells that must hold a figure")
     args = parser.parse_args()
