@@ -7,12 +7,14 @@ Rainbowfish-DDC specification
 
 Rainbowfish-DDC is the digital down-converter that follows the radio's
 quadrature bandpass sigma-delta modulator. It takes eight complex 4+4-bit
-samples per clk_adc cycle (1.136 GS/s at 142 MHz), corrects the modulator's
-I/Q mismatch, mixes the wanted channel to zero frequency, decimates it by
-16 x D (D from 1 to 32), removes residual DC and delivers one 16+16-bit
-complex sample per output cycle to the baseband processor on clk_dec, the
-block's own divide-by-2 clock. It is built in IHP SG13G2 as one flat level,
-``ddc``, which the chip places twice (main and diversity receive paths).
+samples per clk_adc cycle, corrects the modulator's I/Q mismatch, mixes the
+wanted channel to zero frequency, decimates it by 16 x D (D from 1 to 32),
+removes residual DC and delivers one 16+16-bit complex sample per output
+cycle to the baseband processor on clk_dec, the block's own divide-by-2
+clock. It is built in IHP SG13G2 as one flat level, ``ddc``, which the chip
+places twice (main and diversity receive paths). It comes in two speed
+grades, with clk_adc at 142 MHz (1.136 GS/s) or 150 MHz (1.2 GS/s), which
+section 11 describes.
 
 The block also carries the transmit path's 97-bit sample bus through two
 register stages on clk_tx, and a node of the chip's configuration ring on
@@ -309,18 +311,19 @@ Macro          Clock to data out  Address hold   Data and mask hold  Hold, fast 
 4.1 Clocks
 ----------
 
-The clocks are listed below. The constraints use exactly these names.
+The clocks of both speed grades (section 11) are listed below. The
+constraints use exactly these names.
 
-=========  =======================================  ==================  ============  ==================
-Clock      Source                                   Period              Sinks, about  Insertion target
-=========  =======================================  ==================  ============  ==================
-clk_adc    port, west                               7.042 ns            4,600 + 14    2.7 ns
-clk_dec    divide-by-2 register off clk_adc         14.084 ns           700           3.0 ns from clk_adc
-bb_clk     clk_dec forwarded to its port, east      14.084 ns
-clk_tx     port, north                              8.0 ns              194           2.7 ns
-clk_ring   port, east                               50.0 ns (at least)  600           2.7 ns
-scan_clk   port, south                              40.0 ns             all in shift
-=========  =======================================  ==================  ============  ==================
+=========  =======================================  ==================  ==================  ============  ==================
+Clock      Source                                   Period, 142 MHz     Period, 150 MHz     Sinks, about  Insertion target
+=========  =======================================  ==================  ==================  ============  ==================
+clk_adc    port, west                               7.042 ns            6.667 ns            4,600 + 14    2.7 ns
+clk_dec    divide-by-2 register off clk_adc         14.084 ns           13.334 ns           700           3.0 ns from clk_adc
+bb_clk     clk_dec forwarded to its port, east      14.084 ns           13.334 ns
+clk_tx     port, north                              8.0 ns              8.0 ns              194           2.7 ns
+clk_ring   port, east                               50.0 ns (at least)  50.0 ns (at least)  600           2.7 ns
+scan_clk   port, south                              40.0 ns             40.0 ns             all in shift
+=========  =======================================  ==================  ==================  ============  ==================
 
 clk_adc and clk_dec are related and timed both ways. clk_tx, clk_ring and
 clk_adc are asynchronous to each other. clk_ring may run at any period from
@@ -425,8 +428,10 @@ vector sampled at edge s + 1 is the commit vector c of the new
 configuration. A rising edge with the staged flag clear is counted in
 IGNORED_COUNT and changes nothing, so one configuration never commits twice
 and a strobe held high commits once. From the commit the tuning word reaches
-the mixer output in seven clk_adc cycles: the input register, the commit,
-the lane phase add, two table stages and two mixer stages.
+the mixer output in seven clk_adc cycles in both speed grades, of the eight
+allowed: the input register, the commit, the lane phase add, two table
+stages and two mixer stages. The first input sample to meet a new phase is
+therefore the same in both grades.
 
 The half-band filter and the channel filter take the staged values when the
 commit reaches them through the pipeline. The commit is acknowledged back to
@@ -445,15 +450,26 @@ The crossings and their timing bounds are listed below.
 Crossing                              Scheme                      Bound
 ====================================  ==========================  ===========================================
 arm level, ack level, resets          two-stage synchronizer      one destination period
-shadow values into staged registers   held data, qualified        one destination period (7.042 ns)
-coefficient FIFO pointers             Gray code                   7.042 ns, the shorter period
-coefficient FIFO words                held data, qualified        7.042 ns
-COMMIT_COUNT, IGNORED_COUNT           Gray code                   7.042 ns
+shadow values into staged registers   held data, qualified        one destination period (clk_adc)
+coefficient FIFO pointers             Gray code                   one clk_adc period, the shorter period
+coefficient FIFO words                held data, qualified        one clk_adc period
+COMMIT_COUNT, IGNORED_COUNT           Gray code                   one clk_adc period, the shorter period
 read-back and snapshot data           held data, 4-phase          one destination period
 ====================================  ==========================  ===========================================
 
 A Gray-coded bus is bounded by the shorter period so that its bits arrive in
-order. Each bound is a set_max_delay with set_false_path -hold.
+order. Each bound is a set_max_delay with set_false_path -hold. The bounds
+in each speed grade are listed below.
+
+===========================================  =========  =========
+Destination                                  142 MHz    150 MHz
+===========================================  =========  =========
+clk_adc, and every Gray-coded bus            7.042 ns   6.667 ns
+clk_dec                                      14.084 ns  13.334 ns
+clk_ring                                     50.0 ns    50.0 ns
+===========================================  =========  =========
+
+The clk_ring bound is taken at the shortest clk_ring period.
 
 6 Transmit pass-through
 =======================
@@ -556,12 +572,13 @@ valid and the shadow register banks on their write enables.
 10 Timing
 =========
 
-The limits of the specification are summarized below.
+The limits of the specification are summarized below. They hold in both
+speed grades.
 
 ==========================================  ============================================
 Item                                        Figure
 ==========================================  ============================================
-Setup uncertainty                           3% of each period (211 ps on clk_adc)
+Setup uncertainty                           3% of each period
 Hold uncertainty                            50 ps
 Corners                                     slow 1.08 V 125 C; typical; fast 1.32 V -40 C
 Derate                                      5% early and late
@@ -575,7 +592,84 @@ Hold buffers                                under 8% of standard-cell area
 Static IR drop                              3% per rail
 ==========================================  ============================================
 
+The figures that depend on the speed grade are listed below in ns.
+
+==========================================  =========  =========
+Item                                        142 MHz    150 MHz
+==========================================  =========  =========
+Setup uncertainty, clk_adc                  0.211      0.200
+Setup uncertainty, clk_dec and bb_clk       0.423      0.400
+clk_adc to clk_dec transfers, setup         6.619      6.267
+==========================================  =========  =========
+
+The clk_adc to clk_dec transfers are timed in one clk_adc period less
+clk_dec's setup uncertainty. Their hold is a zero-cycle check, the same in
+both grades.
+
 The paths expected to bind at the slow corner are the phase-accumulator
 update, the macro reads into their capture registers, the 16 x 16
 multipliers (two stages each) and the clk_adc to clk_dec transfers, whose
 hold is hardest at the fast corner.
+
+11 Speed grades
+===============
+
+The speed grades and their releases are listed below.
+
+=========  =======  ===================================================  ==============
+Grade      Release  Sources                                              Sign-off name
+=========  =======  ===================================================  ==============
+142 MHz    1.0      ``rtl/``                                             ddc
+142 MHz    1.1      1.0 with ``eco/*.patch``, in ``build/eco/src``       ddc-eco
+150 MHz    2.0      1.1 with ``grade/*.patch``, in ``build/g150/src``    ddc-150
+=========  =======  ===================================================  ==============
+
+Release 1.1 adds SNAP_SAT at 0x047 to 1.0 by a functional ECO on the 1.0
+layout. Releases 1.0 and 1.1 stay as released at 142 MHz. Release 2.0 is
+release 1.1 at 150 MHz for the radio's wideband standard, with the same
+function, ports, registers, modes and testbench, and is laid out again from
+synthesis. Its sources are made with ``make g150-source``.
+
+Each grade's design description holds its clk_adc period. In the 150 MHz
+grade every figure of the constraints and flow settings that depends on a
+period is derived from it by ``flow/period.tcl``: the clock periods, the
+setup uncertainties, the crossing and reset bounds, the scan ports' budgets
+in func and the synthesis delay target. The project's simulation and view
+scripts read the period from the same description. The synthesis delay
+target is the clk_adc period less 2,542 ps, which covers the uncertainty, a
+register's clock to output and setup, the derate and the wires that the
+mapper does not see. That is 4,500 ps at 7.042 ns and 4,125 ps at 6.667 ns.
+
+The latencies of the 150 MHz grade differ from release 1.1's as listed
+below, in clk_adc cycles.
+
+====================================  =====  ================================================================
+Path                                  Added  Stage
+====================================  =====  ================================================================
+hop commit to mixer output            0      none, and the limit of section 5 leaves room for one
+channel filter, input to output       1      a register inside each MAC pair's multiplier compression tree
+====================================  =====  ================================================================
+
+The rounding bias, the first-product flags and the output tags of the
+channel filter are delayed with its register. Outputs are specified by
+sample index and order (sections 2.7 and 2.9), so the added cycle shows
+neither at the ports nor in the output sequence. The sustained output rate
+of section 2.10 holds in both grades, as the testbench's figure
+bench_out_per_kcycle shows.
+
+The 150 MHz grade keeps the floorplan of section 7. As for release 1.0,
+its outline is derived from its own netlist at 52% starting utilization and
+1.5:1 until RTL freeze, and frozen then. The macro rows stand flush with the
+east edge with their pins towards the middle, the coefficient banks at
+mid-height and the TX corridor at the west end of the rows. Every pin keeps
+the edge and the order along it that it has in release 1.0. The trees are
+padded to the mean insertion measured on release 1.1 rather than to the
+targets of section 4.1, so that the chip's balance holds for either release
+(Rainbowfish-DDC integration notes, section 11).
+
+Both grades run the same testbench. Its cases are generated by
+``model/gen_cases.py``, which takes the clk_adc period in ps
+(``--period``). The 150 MHz grade's cases are generated at 6,667 ps into
+``tests/cases/g150``, under the same test names. At 7,042 ps the generator
+reproduces the committed cases of releases 1.0 and 1.1 byte for byte. CI
+regenerates all three sets and fails on any difference.
