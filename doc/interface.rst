@@ -6,16 +6,17 @@ Rainbowfish-DDC interface specification
 =======
 
 Every digital input is registered at its first flip-flop and every output
-leaves a register. The ports are listed below by edge.
+leaves a register. The ports are listed below by edge, with the clock rates
+of both speed grades (Rainbowfish-DDC specification, section 11).
 
 =====================  =====  ======  =========  ===================================================
 Port                   Dir    Width   Clock      Use
 =====================  =====  ======  =========  ===================================================
-clk_adc                in     1                  modulator clock, 142 MHz, west
+clk_adc                in     1                  modulator clock, 142 or 150 MHz by grade, west
 adc_rst_n              in     1       async      reset of clk_adc and clk_dec, active low, west
 adc_data               in     64      clk_adc    eight 4+4-bit samples, west
 hop_strobe             in     1       clk_adc    commit strobe, rising edge, west
-bb_clk                 out    1                  clk_dec forwarded, 71 MHz, east
+bb_clk                 out    1                  clk_dec forwarded, 71 or 75 MHz by grade, east
 bb_i, bb_q             out    16      bb_clk     output sample, east
 bb_valid               out    1       bb_clk     output sample valid, east
 clk_ring               in     1                  register ring clock, 10 to 20 MHz, east
