@@ -526,3 +526,94 @@ ID reads 0xDDC3 in both releases, and a 1.0 block reads 0 at 0x047, as a
 1.1 block does when no output was limited. Software cannot tell the two
 releases apart through the ring, so the chip must record which release of
 the block it carries.
+
+11 Release 2.0
+==============
+
+Release 2.0 is the 150 MHz speed grade of release 1.1 (Rainbowfish-DDC
+specification, section 11). It has 1.1's function, ports, registers, modes
+and testbench, is laid out again from synthesis and is judged by its own
+sign-off configuration, ddc-150 (signoff/ddc_150.toml). Sections 1 to 10
+describe releases 1.0 and 1.1, which stay as released at 142 MHz. ID reads
+0xDDC3 in release 2.0 as well, and the chip must record the grade of the
+block that it carries as it records the release (section 10.1).
+
+Release 2.0 is in progress, and its figures come from the runs of the run
+table (Rainbowfish-DDC runs, section 1). Run r23 timed release 1.1's routed
+layout with the grade's constraints. Its worst setup slack is -0.273 ns at
+the slow corner in function, with 57 of 15,924 endpoints failing, on the
+paths from the coefficient capture to the MAC pairs' first multiplier stage.
+The grade's register inside each MAC pair's multiplier compression tree
+splits these paths. Run r24, the grade's first routed trial, is running.
+
+11.1 Clocks and port budgets
+----------------------------
+
+The grade runs clk_adc at 150 MHz and clk_dec and bb_clk at 75 MHz, with
+clk_tx, clk_ring and scan_clk as in release 1.1 (Rainbowfish-DDC
+specification, section 4.1). The port budgets of section 5 are times set by
+the modulator and the baseband processor. They stay as they are, and the
+shorter periods come out of the block's share. The figures that change
+with the period are listed below in ns.
+
+===================================  ==========================================  ===========  ===========
+Item                                 Rule                                        Release 1.1  Release 2.0
+===================================  ==========================================  ===========  ===========
+adc_data, hop_strobe, in the block   clk_adc period less uncertainty and 3.2     3.631        3.267
+bb_i, bb_q, bb_valid, in the block   clk_dec period less uncertainty and 5.6     8.061        7.334
+scan_in, scan_out, chains 0 to 4     30% of the clk_adc period, func             2.113        2.000
+scan_in, scan_out, chain 5           30% of the clk_dec period, func             4.225        4.000
+scan_in, scan_out, chain 6           30% of the clk_ring period, func            15.0         15.0
+scan_in, scan_out, chain 7           30% of the clk_tx period, func              2.4          2.4
+===================================  ==========================================  ===========  ===========
+
+For adc_data and hop_strobe, which arrive up to 3.2 ns after clk_adc
+(0.3 ns at least), the figure is the time left from the port to the first
+registers, for example 6.667 - 0.200 - 3.2 ns. For the bb outputs, which
+keep 5.6 ns against bb_clk at its pin of the 13.334 ns period, it is the
+time from bb_clk at its pin to the data at theirs (section 4.3). Each scan
+chain is budgeted on the clock whose tree it is on (section 7). The TX, ring
+and shift budgets of section 5 do not depend on clk_adc and are unchanged.
+
+11.2 Clock balance
+------------------
+
+The chip balances its trees against the block's measured mean insertion
+delay (section 4.1). The grade's trees are therefore padded to release
+1.1's mean insertion at the slow corner, not to the specification's
+targets, so that the chip's balance holds for either release. Each pad
+target lies within 10% of the specification's target. The specification's
+targets and release 1.1's mean insertion, to which the grade is padded, are
+listed below in ns. The last column is filled with the grade's measured
+insertion at its first full layout.
+
+=========  =========  =============  ===========  ===========
+Clock      From port  Specification  Release 1.1  Release 2.0
+=========  =========  =============  ===========  ===========
+clk_adc    clk_adc    2.7            2.844        open
+clk_dec    clk_adc    3.0            3.086        open
+clk_tx     clk_tx     2.7            2.774        open
+clk_ring   clk_ring   2.7            2.595        open
+=========  =========  =============  ===========  ===========
+
+11.3 Outline and pins
+---------------------
+
+The grade's outline follows the rule of release 1.0 (Rainbowfish-DDC
+specification, section 11). It is derived from the grade's own netlist
+until RTL freeze and frozen then. Release 1.1's RTL, synthesized at the
+grade, gave a derived die of 2,230.20 x 1,496.88 um (3,338,342 um2) at a
+starting utilization of 0.519 in the routed trial r24. The frozen outline
+and the pin positions are given at RTL freeze. Every pin keeps its edge and
+its order along the edge, and the orientation table of section 1.2 holds for
+the grade.
+
+The items below are open until the grade's RTL freeze or its first full
+layout.
+
+* The frozen outline and the pin positions (sections 1.1 and 2).
+* The measured insertion delays (section 11.2).
+* Every other figure of sections 1 to 9, which are those of release 1.0's
+  layout: supply straps and feed points, drop, port slacks, scan chains,
+  sign-off timing and the hand-off views. They are renewed from the grade's
+  first full layout.
