@@ -5,7 +5,7 @@
 # The flow runs in the patched copy as it does in the project, with the
 # copy's build/flow in the grade's build folder.
 G150_FLOW := $(G150)/flow
-G150_MAKE := $(MAKE) -C $(G150_SRC) FLOW=build/flow
+G150_MAKE := flock $(G150_LOCK) $(MAKE) -C $(G150_SRC) FLOW=build/flow
 
 .PHONY: g150-synth g150-route g150-gds g150-trial g150-classes
 

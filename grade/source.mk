@@ -10,7 +10,9 @@
 # runs in the copy as it does in the project.
 G150         ?= build/g150
 G150_SRC     := $(G150)/src
-G150_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+# A trial may take fewer of the grade's patches (G150_GRADE=grade/1-flow.patch).
+G150_GRADE   ?= $(sort $(wildcard grade/*.patch))
+G150_PATCHES := $(ECO_PATCHES) $(G150_GRADE)
 G150_COPIED  := Makefile mk rtl model tb design.json flow sdc scripts signoff eco grade
 G150_CASES   := tests/cases/g150
 G150_DESIGN  := $(G150)/design.json
@@ -25,7 +27,13 @@ $(eval $(call stage_key,source,$(G150_INPUTS_source),$(G150_KEYS)))
 
 g150-source: $(G150_SRC)/applied
 
+# A flow running in the copy holds its lock, and the copy is never made
+# again under it.
+G150_LOCK := $(G150)/src.lock
+
 $(G150_SRC)/applied: $(G150_KEYS)/source.key
+	@mkdir -p $(G150)
+	@flock -n $(G150_LOCK) true || { echo "g150-source: a flow runs in $(G150_SRC)"; exit 1; }
 	rm -rf $(G150_SRC)
 	mkdir -p $(G150_SRC)/tests/cases
 	cp -r $(G150_COPIED) $(G150_SRC)/
