@@ -235,11 +235,14 @@ ci:
 # Simulation
 # --------------------------------------------------------------------------
 
+# Simulations take the clk_adc period from DESIGN, which a grade with a
+# period of its own sets to its own description.
 SIM       ?= build/sim
 NETLIST   ?= $(FLOW)/final.v
+DESIGN    ?= design.json
 SCAN_BAD  := tests/cases/scan_bad
-SCAN_SIM  := scripts/scan_shift.py scripts/scan_shift_tb.sv flow/settings.tcl
-STATE_SIM := scripts/four_state.py scripts/four_state_tb.sv $(RTL)
+SCAN_SIM  := scripts/scan_shift.py scripts/scan_shift_tb.sv scripts/design_periods.py flow/settings.tcl $(DESIGN)
+STATE_SIM := scripts/four_state.py scripts/four_state_tb.sv scripts/design_periods.py $(DESIGN) $(RTL)
 
 .PHONY: place-netlist scan-shift test-scan-shift-bad four-state test-four-state-bad
 
@@ -252,7 +255,7 @@ place-netlist:
 	$(OPENROAD) <(printf 'read_db $(FLOW)/place.odb\nwrite_verilog $(SIM)/place.v\n') > $(SIM)/place_netlist.log 2>&1
 
 scan-shift: $(NETLIST) $(SCAN_SIM)
-	python3 scripts/scan_shift.py --netlist $(NETLIST) --out $(SIM)/scan_shift
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --out $(SIM)/scan_shift --design $(DESIGN)
 
 # The trace must fail on every bad netlist, and the shift, with the good
 # netlist's lengths, on the broken and the crossed one.
@@ -268,7 +271,8 @@ test-scan-shift-bad: $(NETLIST) $(SCAN_SIM) $(SCAN_BAD)/produce.py
 	grep -q '^MISS  chain 7: ends on .*stage1.*, named as a synchronizer' $(SIM)/scan_bad/first_stage.log
 	for name in broken crossed; do \
 	  python3 scripts/scan_shift.py --netlist $(SIM)/scan_bad/$$name.v --out $(SIM)/scan_bad/$$name \
-	    --lengths $(SIM)/scan_bad/good/chains.json --cases all_high > $(SIM)/scan_bad/$$name.log 2>&1 & \
+	    --lengths $(SIM)/scan_bad/good/chains.json --cases all_high --design $(DESIGN) \
+	    > $(SIM)/scan_bad/$$name.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do if wait $$pid; then exit 1; fi; done
@@ -279,12 +283,12 @@ test-scan-shift-bad: $(NETLIST) $(SCAN_SIM) $(SCAN_BAD)/produce.py
 	@echo "test-scan-shift-bad: the trace failed on all four bad netlists, the shift on both it ran"
 
 four-state: $(STATE_SIM)
-	python3 scripts/four_state.py --out $(SIM)/four_state
+	python3 scripts/four_state.py --out $(SIM)/four_state --design $(DESIGN)
 
 # The simulation must fail on bb_valid when fo_toggle has lost its reset.
 test-four-state-bad: $(STATE_SIM) tests/cases/four_state_bad/produce.sh
 	tests/cases/four_state_bad/produce.sh $(SIM)/four_state_bad/source
-	python3 scripts/four_state.py --rtl $(SIM)/four_state_bad/source --out $(SIM)/four_state_bad \
+	python3 scripts/four_state.py --rtl $(SIM)/four_state_bad/source --out $(SIM)/four_state_bad --design $(DESIGN) \
 	  > $(SIM)/four_state_bad/run.log 2>&1; test $$? -ne 0
 	for name in divider0_fast divider1_fast divider0_slow divider1_slow; do \
 	  grep -q "^MISS  $$name: bb_valid unknown in" $(SIM)/four_state_bad/run.log || exit 1; \

@@ -13,6 +13,8 @@ import sys
 import time
 from pathlib import Path
 
+import design_periods
+
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "scripts" / "four_state_tb.sv"
 
@@ -143,9 +145,10 @@ def compile_bench(rtl_files, out_dir):
     return image
 
 
-def run_case(image, out_dir, name, timeout):
+def run_case(image, out_dir, name, adc_period, timeout):
     divider, ring_period, tx_period = RUNS[name]
-    arguments = [f"+divider={divider}", f"+ring_period_ps={ring_period}", f"+tx_period_ps={tx_period}"]
+    arguments = [f"+divider={divider}", f"+adc_period_ps={adc_period}", f"+ring_period_ps={ring_period}",
+                 f"+tx_period_ps={tx_period}"]
     log = out_dir / f"{name}.log"
     start = time.time()
     try:
@@ -198,16 +201,24 @@ def main():
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--out", default="build/sim/four_state")
     parser.add_argument("--timeout", type=int, default=600, help="seconds per simulation")
+    parser.add_argument("--design", type=Path, default=design_periods.DESIGN,
+                        help="design description that gives the clk_adc period")
     options = parser.parse_args()
 
     started = time.time()
+    try:
+        periods = design_periods.clock_periods(options.design)
+    except ValueError as error:
+        fatal(str(error))
+    print(design_periods.period_line(periods))
     out_dir = Path(options.out)
     out_dir.mkdir(parents=True, exist_ok=True)
     rtl_files = copy_rtl(Path(options.rtl), out_dir)
     image = compile_bench(rtl_files, out_dir)
 
+    adc_period = periods["clk_adc"]
     with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
-        results = list(pool.map(lambda name: run_case(image, out_dir, name, options.timeout), RUNS))
+        results = list(pool.map(lambda name: run_case(image, out_dir, name, adc_period, options.timeout), RUNS))
     for name, code, seconds, log in results:
         divider, ring_period, tx_period = RUNS[name]
         before = len(failures)

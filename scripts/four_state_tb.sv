@@ -2,14 +2,15 @@
 // four_state_tb.sv  Unknown values on control outputs after reset
 // ==========================================================================
 
-`timescale 1ns/10ps
+// The bench steps in 1 ps so that clk_adc runs at exactly its period. At
+// 10 ps a 7.042 ns period ran at 7.040 ns.
+`timescale 1ns/1ps
 
 module four_state_tb;
 
   // ------------------------------------------------------------------------
   // Timing
   // ------------------------------------------------------------------------
-  localparam real ADC_HALF_NS  = 3.521;
   localparam real SCAN_HALF_NS = 20.0;
 
   // Resets fall together and rise after their minimum lengths
@@ -21,6 +22,11 @@ module four_state_tb;
   localparam int IDLE_RING_CYCLES = 100;
   localparam int TX_WORDS         = 16;
   localparam int REPORTS          = 5;
+
+  // clk_adc's period is the design description's. An odd period in ps is
+  // split into halves 1 ps apart.
+  real adc_low_ns;
+  real adc_high_ns;
 
   // clk_ring and clk_tx may run anywhere in their ranges
   real ring_half_ns;
@@ -77,26 +83,33 @@ module four_state_tb;
     .scan_out       (scan_out)
   );
 
-  always #(ADC_HALF_NS)  clk_adc  = ~clk_adc;
   always #(SCAN_HALF_NS) scan_clk = ~scan_clk;
 
   // The divider register has no reset, so its phase is set here, before the
   // first clk_adc edge.
   int divider_start;
+  int adc_period_ps;
   int ring_period_ps;
   int tx_period_ps;
 
   initial begin
-    if (!$value$plusargs("divider=%d", divider_start) || !$value$plusargs("ring_period_ps=%d", ring_period_ps) ||
+    if (!$value$plusargs("divider=%d", divider_start) || !$value$plusargs("adc_period_ps=%d", adc_period_ps) ||
+        !$value$plusargs("ring_period_ps=%d", ring_period_ps) ||
         !$value$plusargs("tx_period_ps=%d", tx_period_ps)) begin
-      $display("MISS  plusargs divider, ring_period_ps and tx_period_ps are needed");
+      $display("MISS  plusargs divider, adc_period_ps, ring_period_ps and tx_period_ps are needed");
       $display("FOUR-STATE FAIL");
       $finish;
     end
     dut.u_clk_div2.divided = divider_start[0];
+    adc_low_ns   = (adc_period_ps / 2) / 1000.0;
+    adc_high_ns  = (adc_period_ps - adc_period_ps / 2) / 1000.0;
     ring_half_ns = ring_period_ps / 2000.0;
     tx_half_ns   = tx_period_ps / 2000.0;
     fork
+      forever begin
+        #(adc_low_ns)  clk_adc = 1'b1;
+        #(adc_high_ns) clk_adc = 1'b0;
+      end
       forever #(ring_half_ns) clk_ring = ~clk_ring;
       forever #(tx_half_ns)   clk_tx   = ~clk_tx;
     join_none
@@ -205,7 +218,7 @@ module four_state_tb;
   // Sequence
   // ------------------------------------------------------------------------
   initial begin
-    $timeformat(-9, 2, " ns", 0);
+    $timeformat(-9, 3, " ns", 0);
     #(RESET_FALL_NS);
     adc_rst_n  = 1'b0;
     ring_rst_n = 1'b0;
@@ -216,8 +229,8 @@ module four_state_tb;
       #(TX_RESET_NS)   tx_rst_n   = 1'b1;
     join
     checking = 1'b1;
-    $display("resets released at %t, divider started at %0d, clk_ring %0d ps, clk_tx %0d ps", $realtime,
-             divider_start, ring_period_ps, tx_period_ps);
+    $display("resets released at %t, divider started at %0d, clk_adc %0d ps, clk_ring %0d ps, clk_tx %0d ps",
+             $realtime, divider_start, adc_period_ps, ring_period_ps, tx_period_ps);
     sample_outputs("release");
 
     // Idle inputs

@@ -13,6 +13,8 @@ import sys
 import time
 from pathlib import Path
 
+import design_periods
+
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "scripts" / "scan_shift_tb.sv"
 SETTINGS = ROOT / "flow" / "settings.tcl"
@@ -476,10 +478,10 @@ def compile_bench(netlist_path, out_dir):
     return image
 
 
-def run_case(image, out_dir, name, levels, lengths, seed, timeout):
+def run_case(image, out_dir, name, levels, lengths, adc_period, seed, timeout):
     adc, ring, tx = levels
     arguments = [f"+adc_rst_n={adc}", f"+ring_rst_n={ring}", f"+tx_rst_n={tx}",
-                 f"+seed={seed}", f"+pattern_bits={PATTERN_BITS}"]
+                 f"+seed={seed}", f"+pattern_bits={PATTERN_BITS}", f"+adc_period_ps={adc_period}"]
     arguments += [f"+length{index}={length}" for index, length in enumerate(lengths)]
     log = out_dir / f"{name}.log"
     start = time.time()
@@ -543,6 +545,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per simulation")
+    parser.add_argument("--design", type=Path, default=design_periods.DESIGN,
+                        help="design description that gives the clk_adc period")
     options = parser.parse_args()
 
     started = time.time()
@@ -595,6 +599,11 @@ def main():
         fatal(f"unusable chain lengths {lengths}")
 
     # Simulation
+    try:
+        periods = design_periods.clock_periods(options.design)
+    except ValueError as error:
+        fatal(str(error))
+    print(design_periods.period_line(periods))
     compiled = time.time()
     image = compile_bench(netlist_path, out_dir)
     print(f"compiled in {time.time() - compiled:.0f} s")
@@ -603,7 +612,7 @@ def main():
         if name not in RESET_CASES:
             fatal(f"unknown reset case {name}")
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        runs = [pool.submit(run_case, image, out_dir, name, RESET_CASES[name], lengths,
+        runs = [pool.submit(run_case, image, out_dir, name, RESET_CASES[name], lengths, periods["clk_adc"],
                             options.seed + number, options.timeout)
                 for number, name in enumerate(names)]
         results = [run.result() for run in runs]

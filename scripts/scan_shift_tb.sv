@@ -2,7 +2,9 @@
 // scan_shift_tb.sv  Gate-level shift through the eight scan chains
 // ==========================================================================
 
-`timescale 1ns/10ps
+// The bench steps in 1 ps so that clk_adc runs at exactly its period. At
+// 10 ps a 7.042 ns period ran at 7.040 ns.
+`timescale 1ns/1ps
 
 module scan_shift_tb;
 
@@ -63,7 +65,12 @@ module scan_shift_tb;
   // Clocks
   // ------------------------------------------------------------------------
   // The functional clocks run as well, and the multiplexers must hide them.
-  always #3.521 clk_adc  = ~clk_adc;
+  // clk_adc's period is the design description's. An odd period in ps is
+  // split into halves 1 ps apart.
+  int  adc_period_ps;
+  real adc_low_ns;
+  real adc_high_ns;
+
   always #25.0  clk_ring = ~clk_ring;
   always #4.0   clk_tx   = ~clk_tx;
 
@@ -108,11 +115,20 @@ module scan_shift_tb;
     string name;
 
     if (!$value$plusargs("adc_rst_n=%d", adc_level) || !$value$plusargs("ring_rst_n=%d", ring_level) ||
-        !$value$plusargs("tx_rst_n=%d", tx_level) || !$value$plusargs("pattern_bits=%d", pattern_bits)) begin
-      $display("MISS  plusargs: the three reset levels and pattern_bits are needed");
+        !$value$plusargs("tx_rst_n=%d", tx_level) || !$value$plusargs("pattern_bits=%d", pattern_bits) ||
+        !$value$plusargs("adc_period_ps=%d", adc_period_ps)) begin
+      $display("MISS  plusargs: the three reset levels, pattern_bits and adc_period_ps are needed");
       $display("SCAN FAIL");
       $finish;
     end
+    adc_low_ns  = (adc_period_ps / 2) / 1000.0;
+    adc_high_ns = (adc_period_ps - adc_period_ps / 2) / 1000.0;
+    fork
+      forever begin
+        #(adc_low_ns)  clk_adc = 1'b1;
+        #(adc_high_ns) clk_adc = 1'b0;
+      end
+    join_none
     for (int chain = 0; chain < CHAINS; chain++) begin
       name = $sformatf("length%0d=%%d", chain);
       if (!$value$plusargs(name, value) || value < 1) begin
@@ -146,8 +162,8 @@ module scan_shift_tb;
       for (int position = 0; position < total_bits; position++)
         stream[chain][position] = pattern_bit(chain, position);
 
-    $display("shift: adc_rst_n %0d ring_rst_n %0d tx_rst_n %0d, %0d bits", adc_rst_n, ring_rst_n, tx_rst_n,
-             total_bits);
+    $display("shift: adc_rst_n %0d ring_rst_n %0d tx_rst_n %0d, %0d bits, clk_adc %0d ps", adc_rst_n, ring_rst_n,
+             tx_rst_n, total_bits, adc_period_ps);
 
     // Edge k rises at 40k + 20 ns. Bit k is applied at 40k + 5 ns, and the
     // sample at 40k + 15 ns follows k edges, so it holds bit k - length.

@@ -13,6 +13,8 @@ import sys
 import time
 from pathlib import Path
 
+import design_periods
+
 ROOT = Path(__file__).resolve().parent.parent
 WRAPPER = ROOT / "scripts" / "start_states_tb.sv"
 STATE_DIR = ROOT / "tests" / "cases" / "start_states"
@@ -38,7 +40,6 @@ RANDOM = 2
 # The clk_adc/2 divider, which has no reset, in both views
 DIVIDER = ("u_clk_div2.divided", "u_clk_div2.divided")
 
-CLOCK_PERIOD_NS = 7.042
 RUN_SECONDS = 120
 
 failures = []
@@ -338,7 +339,7 @@ def compile_bench(design, netlist, out_dir, states):
 # Runs
 # --------------------------------------------------------------------------
 
-def run_one(binary, out_dir, test, start, cases):
+def run_one(binary, out_dir, test, start, cases, adc_period):
     kind, value, divider = start
     arguments = [f"+test={test}"]
     if cases:
@@ -351,7 +352,7 @@ def run_one(binary, out_dir, test, start, cases):
         arguments += [f"+verilator+rand+reset+{ZEROS}", f"+start_state={value}"]
     if divider is not None:
         arguments.append(f"+divider={divider}")
-    arguments.append(f"+period_ns={CLOCK_PERIOD_NS}")
+    arguments.append(f"+period_ns={adc_period / 1000:.3f}")
     name = f"{test}.{value}" if kind == "state" else f"{test}.{kind}{value}"
     if divider is not None:
         name += f".divider{divider}"
@@ -398,6 +399,11 @@ def main():
     arguments = parser.parse_args()
 
     design = json.loads(arguments.design.read_text())
+    try:
+        periods = design_periods.clock_periods(arguments.design)
+    except ValueError as error:
+        fatal(str(error))
+    print(design_periods.period_line(periods))
     out_dir = arguments.out.resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     if arguments.netlist and not arguments.netlist.is_file():
@@ -429,8 +435,10 @@ def main():
         fatal("no run chosen")
 
     passed = 0
+    adc_period = periods["clk_adc"]
     with concurrent.futures.ThreadPoolExecutor(max_workers=min(arguments.jobs, 4)) as pool:
-        futures = [pool.submit(run_one, binary, out_dir, test, start, arguments.cases) for test, start in jobs]
+        futures = [pool.submit(run_one, binary, out_dir, test, start, arguments.cases, adc_period)
+                   for test, start in jobs]
         for future in futures:
             passed += judge(*future.result())
 
