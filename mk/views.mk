@@ -89,9 +89,10 @@ $(VIEWS_CHECK)/timing_database_%.log: $(VIEWS_FILES) scripts/views_timing.tcl
 	mv $@.part $@
 
 # The timing model's arcs, and the baseband interface timed through it
-$(VIEWS_CHECK)/liberty_%.log: $(VIEWS_DIR)/ddc_%.lib $(VIEWS_DIR)/ddc.v scripts/views_liberty.tcl
+$(VIEWS_CHECK)/liberty_%.log: $(VIEWS_DIR)/ddc_%.lib $(VIEWS_DIR)/ddc.v scripts/views_liberty.tcl $(DESIGN)
 	@mkdir -p $(VIEWS_CHECK)
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* $(VIEWS_STA) scripts/views_liberty.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* VIEWS_DESIGN=$(DESIGN) $(VIEWS_STA) scripts/views_liberty.tcl \
+	  > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 
 views-check: $(VIEWS_FILES) $(VIEWS_TIMING) $(VIEWS_MODELS)
@@ -124,7 +125,7 @@ test-views-bad: $(VIEWS_FILES) $(VIEWS_CHECK)/timing_views_func_slow.log $(VIEWS
 	  > $(VIEWS_CHECK)/bad/gds.log 2>&1; test $$? -ne 0
 	grep -q '^MISS  chip         1 TopMetal2 shapes$$' $(VIEWS_CHECK)/bad/gds.log
 	python3 $(VIEWS_BAD)/produce.py liberty $(VIEWS_DIR)/ddc_slow.lib $(VIEWS_CHECK)/bad/ddc_slow.lib --pin bb_valid
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=slow CHECK_LIBERTY=$(VIEWS_CHECK)/bad/ddc_slow.lib \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=slow VIEWS_DESIGN=$(DESIGN) CHECK_LIBERTY=$(VIEWS_CHECK)/bad/ddc_slow.lib \
 	  $(VIEWS_STA) scripts/views_liberty.tcl > $(VIEWS_CHECK)/bad/liberty.log 2>&1; test $$? -ne 0
 	grep -q '^MISS  arcs         1 of [0-9]* ports without an arc bb_valid$$' $(VIEWS_CHECK)/bad/liberty.log
 	grep -q '^MISS  arcs         1 baseband outputs without an arc from bb_clk bb_valid$$' $(VIEWS_CHECK)/bad/liberty.log
@@ -133,7 +134,7 @@ test-views-bad: $(VIEWS_FILES) $(VIEWS_CHECK)/timing_views_func_slow.log $(VIEWS
 	python3 scripts/views_compare.py $(VIEWS_CHECK)/bad/timing_views_func_slow.log \
 	  $(VIEWS_CHECK)/timing_database_func_slow.log > $(VIEWS_CHECK)/bad/compare.log 2>&1; test $$? -ne 0
 	grep -q '^MISS  timing       func slow: views and database differ by ' $(VIEWS_CHECK)/bad/compare.log
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=slow CHECK_LIBERTY=$(VIEWS_DIR)/ddc_typ.lib \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=slow VIEWS_DESIGN=$(DESIGN) CHECK_LIBERTY=$(VIEWS_DIR)/ddc_typ.lib \
 	  $(VIEWS_STA) scripts/views_liberty.tcl > $(VIEWS_CHECK)/bad/liberty_typ.log 2>&1
 	python3 scripts/views_compare.py $(VIEWS_CHECK)/bad/liberty_typ.log $(VIEWS_CHECK)/timing_views_func_slow.log \
 	  $(VIEWS_CHECK)/timing_database_func_slow.log > $(VIEWS_CHECK)/bad/compare_model.log 2>&1; test $$? -ne 0

@@ -2,6 +2,8 @@
 # views_liberty.tcl  Timing model arcs and its use in a wrapper
 # ==========================================================================
 
+package require json
+
 set views_dir    $::env(VIEWS_DIR)
 set views_corner $::env(VIEWS_CORNER)
 set top          ddc
@@ -107,9 +109,29 @@ close $channel
 read_verilog $wrapper
 link_design wrapper
 
-create_clock -name clk_adc -period 7.042 [get_ports clk_adc]
+# clk_adc's period from the design description, bb_clk at twice it with a
+# setup uncertainty of 3% of its period
+set design [expr {[info exists ::env(VIEWS_DESIGN)] ? $::env(VIEWS_DESIGN) :
+                  [file join [file dirname [file dirname [file normalize [info script]]]] design.json]}]
+set channel [open $design]
+set clocks [dict get [json::json2dict [read $channel]] clocks]
+close $channel
+set adc_period [lmap clock $clocks {
+  if {[dict get $clock port] ne "clk_adc"} continue
+  dict get $clock period_ns
+}]
+if {[llength $adc_period] != 1 || ![string is double -strict $adc_period] || $adc_period <= 0
+    || abs(round(1000.0 * $adc_period) - 1000.0 * $adc_period) > 1e-6} {
+  puts "MISS  period       $design: no single clk_adc period_ns in whole picoseconds"
+  exit 1
+}
+set bb_period      [expr {2 * $adc_period}]
+set bb_uncertainty [expr {round(30.0 * $bb_period) / 1000.0}]
+puts [format "period: clk_adc %.3f ns, bb_clk %.3f ns" $adc_period $bb_period]
+
+create_clock -name clk_adc -period $adc_period [get_ports clk_adc]
 create_generated_clock -name bb_clk -source [get_ports clk_adc] -divide_by 2 [get_pins u_$top/bb_clk]
-set_clock_uncertainty -setup 0.423 [get_clocks bb_clk]
+set_clock_uncertainty -setup $bb_uncertainty [get_clocks bb_clk]
 set_clock_uncertainty -hold  0.05  [get_clocks bb_clk]
 set_propagated_clock [all_clocks]
 set_load 0.020 [all_outputs]
@@ -117,6 +139,7 @@ set_load 0.020 [all_outputs]
 set outputs [get_ports {bb_i[*] bb_q[*] bb_valid}]
 set_output_delay -clock bb_clk -max 5.6 $outputs
 set_output_delay -clock bb_clk -min 0.0 $outputs
+write_sdc -no_timestamp $work_dir/wrapper_$views_corner.sdc
 
 set paths [find_timing_paths -to $outputs -path_delay max]
 if {![llength $paths]} {
