@@ -132,7 +132,8 @@ lane_layout() {
   step ${prefix}floorplan slotted layout_make "$layout" FLOORPLAN_DB="$flow/floorplan.odb" check-floorplan-final
   step ${prefix}routing slotted layout_make "$layout" check-routing
   step ${prefix}gds slotted layout_make "$layout" check-gds
-  step ${prefix}four-state slotted python3 scripts/four_state.py --rtl "$6" --out "build/sim/$prefix/four_state"
+  step ${prefix}four-state slotted python3 scripts/four_state.py --rtl "$6" --out "build/sim/$prefix/four_state" \
+    --design "$5"
   step ${prefix}routing-bad slotted layout_make "$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-routing-bad
   step ${prefix}gds-bad slotted layout_make "$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-gds-bad
   # the four-state bad-input test runs on the RTL of 1.0 only
@@ -141,8 +142,8 @@ lane_layout() {
 
 lane_scan() {
   local prefix=$1 layout=$2 sim=build/sim/$1
-  step ${prefix}scan-shift slotted layout_make "$layout" SIM="$sim" scan-shift
-  step ${prefix}scan-shift-bad slotted layout_make "$layout" SIM="$sim" test-scan-shift-bad
+  step ${prefix}scan-shift slotted layout_make "$layout" SIM="$sim" DESIGN="$5" scan-shift
+  step ${prefix}scan-shift-bad slotted layout_make "$layout" SIM="$sim" DESIGN="$5" test-scan-shift-bad
 }
 
 lane_start() {
@@ -171,9 +172,9 @@ lane_clock() {
 # of the views and the comparison with sign-off's slacks come after it.
 lane_views() {
   local prefix=$1 layout=$2 judged=$3
-  step ${prefix}views-bad slotted layout_make "$layout" -j2 test-views-bad
+  step ${prefix}views-bad slotted layout_make "$layout" -j2 DESIGN="$5" test-views-bad
   judged_after "$4"
-  step ${prefix}views slotted layout_make "$layout" -j2 SIGNOFF_SPEF="$judged/parasitics" \
+  step ${prefix}views slotted layout_make "$layout" -j2 DESIGN="$5" SIGNOFF_SPEF="$judged/parasitics" \
     SIGNOFF_REPORT="$judged/report.json" views
 }
 

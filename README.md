@@ -180,6 +180,13 @@ report (skew, insertion and the slew at every tree pin by tree, mode and
 corner), utilization, outline, pin edges, macro orientation, routing layers,
 the absence of TopMetal2, the drop's feed points and the hand-off views.
 
+The scan shift, four-state and start-state simulations and the views' timing
+model take clk_adc's period from the design description (clocks, period_ns).
+clk_dec runs at twice it, and the timing model's bb_clk carries a setup
+uncertainty of 3% of its period, rounded to the picosecond. The make targets
+read design.json unless `DESIGN=` names another, and each run prints the
+periods it used.
+
 ## Documents
 
 | Document | Content |
