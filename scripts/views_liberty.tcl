@@ -110,7 +110,7 @@ read_verilog $wrapper
 link_design wrapper
 
 # clk_adc's period from the design description, bb_clk at twice it with a
-# setup uncertainty of 3% of its period
+# setup uncertainty of 3% of its period, rounded to the picosecond
 set design [expr {[info exists ::env(VIEWS_DESIGN)] ? $::env(VIEWS_DESIGN) :
                   [file join [file dirname [file dirname [file normalize [info script]]]] design.json]}]
 set channel [open $design]
