@@ -185,7 +185,9 @@ model take clk_adc's period from the design description (clocks, period_ns).
 clk_dec runs at twice it, and the timing model's bb_clk carries a setup
 uncertainty of 3% of its period, rounded to the picosecond. The make targets
 read design.json unless `DESIGN=` names another, and each run prints the
-periods it used.
+periods it used. The start-state runs are scored against the cases in
+tests/cases, which the model generates for a 7.042 ns clk_adc, so another
+period needs cases generated for it.
 
 ## Documents
 
