@@ -47,3 +47,13 @@ G150_TRIAL ?= $(G150_FLOW)/antenna.odb
 
 g150-trial: g150-route
 	$(call setup_classes,$(G150_TRIAL),$(G150)/trial)
+
+# --------------------------------------------------------------------------
+# Full run
+# --------------------------------------------------------------------------
+
+# The grade to GDS, its sign-off and the project's own checks on its layout
+.PHONY: signoff-150
+
+signoff-150:
+	G150=$(G150) scripts/signoff_150.sh

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# signoff_150.sh  Full run of the 150 MHz grade
+# ==============================================================================
+# Builds the grade's copy and its layout to GDS, judges it with the sign-off
+# command and runs the project's own checks on it, in lanes as for 1.0. The
+# checks run in the copy, whose constraints, settings, design description
+# and cases are the grade's.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+root=$PWD
+g150=${G150:-build/g150}
+logs=$root/$g150/logs
+judge_log=$logs/signoff_ddc_150.log
+judged=$root/build/signoff/ddc-150
+source scripts/steps.sh
+
+judge_flags=()
+mkdir -p "$logs"
+source scripts/lanes.sh
+
+# ------------------------------------------------------------------------------
+# Layout and sign-off
+# ------------------------------------------------------------------------------
+
+step source make G150="$g150" g150-source
+step flow make G150="$g150" g150-gds
+[ -f "$g150/flow/final.gds" ] || { summary; exit 1; }
+
+judge signoff/ddc_150.toml "$judge_log" -D grade="$g150"
+
+# ------------------------------------------------------------------------------
+# Own checks, in the copy
+# ------------------------------------------------------------------------------
+
+cd "$g150/src"
+flow=build/flow
+
+eco_loop_closed() {
+  cat "$flow/reports/eco_loop.txt"
+  [ ! -f "$flow/eco_loop.failed" ]
+}
+
+step eco-loop eco_loop_closed
+own_checks g150- "$flow" "$judged" "$judge_log" design.json rtl tests/cases
+
+step signoff-run verdict "$judge_log"
+join_lanes
+summary
