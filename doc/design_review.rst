@@ -301,3 +301,81 @@ the ECO on the 1.0 layout of run r20 (runs/README.rst).
      - None in the block, since the ECO adds only the count. The
        integration notes tell the chip to record the block's release.
      - Integration notes, section 1.
+
+4 Release 2.0 review
+====================
+
+Release 2.0 is the 150 MHz speed grade of release 1.1 (specification,
+section 11). Its plan was reviewed by one reviewer before the grade's work
+began, which gave S1 to S4, and finding C3 of an earlier, withdrawn plan
+for the grade was carried into it. Runs r23 onwards are recorded in
+runs/README.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The testbench's cases are timed for 7.042 ns: resets in
+       picoseconds and host operations in clk_ring cycles, while events
+       and expected results are indexed by clk_adc edges. At 6.667 ns the
+       first edge after the workload's reset moves from 57 to 61, the ARM
+       lands four edges early and the first output is scored as corrupted.
+     - serious
+     - The case generator takes the clk_adc period as an argument and
+       makes the grade's cases at 6,667 ps under the same test names
+       (tests/cases/g150). The reset sweep's length is held as a time and
+       the ring test's count-wrap commit at the same place in its
+       repeating block, so that both tests still generate at 6,667 ps.
+     - CI: the generator at 7,042 ps reproduces the cases of 1.0 and 1.1
+       byte for byte, and at 6,667 ps the grade's. Release 1.1's RTL on
+       the grade's cases at 6.667 ns: bench 18 of 18, 500 outputs per
+       thousand cycles; on its own cases at 6.667 ns, 11 of 12 runs fail.
+   * - S2
+     - Period figures outside the constraints were not derived again: the
+       views' timing model, the start-state, four-state and scan-shift
+       runs and the synthesis delay target kept 7.042 ns.
+     - moderate
+     - The design description holds one period per grade. The grade's
+       constraints and settings take every period figure from it
+       (flow/period.tcl), the synthesis target becomes 4,125 ps, and the
+       simulation and views scripts read the same description and print
+       the period they used.
+     - At 7.042 ns the scripts give the results of release 1.0 exactly;
+       at 6.667 ns each prints and uses 6.667 and 13.334 ns. The views
+       of the grade's own layout are judged at its first full pass.
+   * - S3
+     - A placed or global-route report misses classes that fail after
+       routing, since those estimates read up to 0.9 ns optimistic on
+       1.0's paths.
+     - moderate
+     - The failing classes come from release 1.1's routed layout timed
+       with sign-off's extraction under the grade's constraints, and each
+       fix is judged on a routed and extracted trial of the grade.
+     - r23 (make g150-classes): 57 endpoints in 9 classes, worst
+       -0.273 ns. Trials r24 and r25 (make g150-trial), each with its
+       table by class.
+   * - S4
+     - Merging the coefficient capture into the multiplier would leave the
+       bank read about 0.6 ns, behind a 5.59 ns derated macro output.
+     - moderate
+     - The capture stays. Each MAC pair's multiplier tree is registered
+       after its second 3:2 level, with the first-product flag, valid,
+       last, output tag and rounding bias delayed beside it
+       (grade/2-rtl.patch), which adds one clk_adc cycle to the channel
+       filter.
+     - Bench 18 of 18 on the patched RTL with both case sets; coverage
+       and mutants of the grade's RTL; the coefficient classes of r25.
+   * - C3
+     - Trees padded only to the 2.7 and 3.0 ns targets would move the
+       chip's balance by up to 0.144 ns against release 1.1.
+     - minor
+     - The grade's trees are padded to release 1.1's mean insertions
+       (2.844, 3.086, 2.774 and 2.595 ns at the slow corner).
+     - The mean arrivals of the trials' sign-off timing, and the clock
+       report of the first full pass.

@@ -42,10 +42,16 @@ G150_BEFORE ?= build/eco/flow/final.odb
 g150-classes: $(G150_SRC)/applied
 	$(call setup_classes,$(G150_BEFORE),$(G150)/classes_1.1)
 
-# A routed trial: the grade's layout before its rounds of extraction and repair
-G150_TRIAL ?= $(G150_FLOW)/antenna.odb
+# A routed trial: the grade's layout after detailed routing, before its
+# antenna repair and its rounds of extraction and repair
+G150_TRIAL ?= $(G150_FLOW)/route.odb
+
+.PHONY: g150-trial-timing
 
 g150-trial: g150-route
+	$(MAKE) G150=$(G150) G150_TRIAL=$(G150_TRIAL) g150-trial-timing
+
+g150-trial-timing:
 	$(call setup_classes,$(G150_TRIAL),$(G150)/trial)
 
 # --------------------------------------------------------------------------
