@@ -46,3 +46,24 @@ $(G150_SRC)/applied: $(G150_KEYS)/source.key
 	python3 eco/design_json.py $(G150_SRC)/design.json --root $(G150_SRC) --out $(G150_DESIGN)
 	ln -s $(abspath $(G150)) $(G150_SRC)/build
 	touch $@
+
+# --------------------------------------------------------------------------
+# Half-band check
+# --------------------------------------------------------------------------
+
+# The grade's half-band must give release 1.1's outputs one clk_adc cycle
+# later. Release 1.1 leaves rtl/halfband.sv as 1.0 had it, so rtl/ is the
+# reference, renamed to sit beside the copy's module.
+G150_HB_CHECK := $(G150)/halfband_check
+
+.PHONY: g150-halfband-check
+
+g150-halfband-check: $(G150_SRC)/applied
+	@mkdir -p $(G150_HB_CHECK)
+	sed 's/^module halfband (/module halfband_released (/' rtl/halfband.sv > $(G150_HB_CHECK)/halfband_released.sv
+	verilator --binary -Wno-fatal -Wno-lint -Wno-style --top-module halfband_check_tb \
+	  --Mdir $(G150_HB_CHECK)/obj -o check grade/halfband_check_tb.sv $(G150_HB_CHECK)/halfband_released.sv \
+	  $(G150_SRC)/rtl/halfband.sv $(G150_SRC)/rtl/carry_save_tree.sv $(G150_SRC)/rtl/flag_copy.sv \
+	  > $(G150_HB_CHECK)/build.log 2>&1 || { tail -20 $(G150_HB_CHECK)/build.log; exit 1; }
+	$(G150_HB_CHECK)/obj/check | tee $(G150_HB_CHECK)/check.log
+	grep -qx 'HALFBAND CHECK PASS' $(G150_HB_CHECK)/check.log
