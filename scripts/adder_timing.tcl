@@ -40,7 +40,7 @@ set adders {
   {nco_accumulator   {u_frontend.u_nco.accumulator\[*}}
   {nco_lane_phases   {u_frontend.u_nco.lane_phase\[* u_frontend.u_nco.g_table*phase\[*}}
   {cic_sections      {u_frontend.u_cic.*sum* u_frontend.u_cic.*outer* u_frontend.u_cic.*inner*}}
-  {halfband          {u_frontend.u_halfband.*total_* u_frontend.u_halfband.*high_* u_frontend.u_halfband.hb_*}}
+  {halfband          {u_frontend.u_halfband.*product_* u_frontend.u_halfband.*total_* u_frontend.u_halfband.*high_* u_frontend.u_halfband.hb_*}}
   {mixer             {u_frontend.u_mixer.*}}
   {iq_correction     {u_frontend.u_iq_correct.*}}
   {canceller         {u_iq_canceller.*}}
