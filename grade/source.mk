@@ -6,8 +6,9 @@
 # whole project with eco/*.patch and then grade/*.patch applied, in a copy
 # under build/g150/src, so that 1.0 and 1.1 keep building from files that
 # stay as released. The grade's cases replace 1.1's in the copy under the
-# same test names. The copy's build folder is the grade's, so that the flow
-# runs in the copy as it does in the project.
+# same test names, and the grade's feed points replace 1.0's. The copy's
+# build folder is the grade's, so that the flow runs in the copy as it does
+# in the project.
 G150         ?= build/g150
 G150_SRC     := $(G150)/src
 # A trial may take fewer of the grade's patches (G150_GRADE=grade/1-flow.patch).
@@ -43,6 +44,7 @@ $(G150_SRC)/applied: $(G150_KEYS)/source.key
 	done
 	! find $(G150_SRC) -name '*.rej' -o -name '*.orig' | grep .
 	test ! -d $(G150_CASES) || cp -r $(G150_CASES)/. $(G150_SRC)/tests/cases/
+	test ! -f signoff/ddc_150.power.toml || cp signoff/ddc_150.power.toml $(G150_SRC)/signoff/ddc.power.toml
 	python3 eco/design_json.py $(G150_SRC)/design.json --root $(G150_SRC) --out $(G150_DESIGN)
 	ln -s $(abspath $(G150)) $(G150_SRC)/build
 	touch $@
