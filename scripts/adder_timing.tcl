@@ -34,7 +34,7 @@ if {[info exists ::env(ADDER_NETLIST)]} {
 # Each group names the registers that take an adder's sum. A group that
 # matches no register fails the script, so that a renamed register is seen.
 set adders {
-  {mac_accumulators  {u_chfilt.acc_?\[* u_chfilt.u_mac_pair*.acc_?\[*}}
+  {mac_accumulators  {u_chfilt.acc_?\[* u_chfilt.u_mac_pair*.acc_?\[* u_chfilt.u_mac_pair*.acc_sum_?\[* u_chfilt.u_mac_pair*.acc_carry_?\[*}}
   {mac_products      {u_chfilt.u_mac_pair*.product_?\[* u_chfilt.product_?\[*}}
   {pair_totals       {u_chfilt.sum_?\[*}}
   {nco_accumulator   {u_frontend.u_nco.accumulator\[*}}
