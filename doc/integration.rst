@@ -543,8 +543,10 @@ table (Rainbowfish-DDC runs, section 1). Run r23 timed release 1.1's routed
 layout with the grade's constraints. Its worst setup slack is -0.273 ns at
 the slow corner in function, with 57 of 15,924 endpoints failing, on the
 paths from the coefficient capture to the MAC pairs' first multiplier stage.
-The grade's register inside each MAC pair's multiplier compression tree
-splits these paths. Run r24, the grade's first routed trial, is running.
+The routed trials r24 to r27 judged the grade's RTL changes: a register
+inside each MAC pair's multiplier tree, a carry-save register in the
+half-band's tree and carry-save MAC accumulators (specification, section
+11), each at a class that the trial before it showed failing.
 
 11.1 Clocks and port budgets
 ----------------------------

@@ -647,13 +647,18 @@ below, in clk_adc cycles.
 Path                                  Added  Stage
 ====================================  =====  ================================================================
 hop commit to mixer output            0      none, and the limit of section 5 leaves room for one
-channel filter, input to output       1      a register inside each MAC pair's multiplier compression tree
+half-band filter, input to output     1      a carry-save register inside the product tree
+channel filter, input to output       2      a register inside each MAC pair's multiplier compression tree,
+                                             and the accumulators' carry-propagate add one cycle after the
+                                             last product
 ====================================  =====  ================================================================
 
-The rounding bias, the first-product flags and the output tags of the
-channel filter are delayed with its register. Outputs are specified by
-sample index and order (sections 2.7 and 2.9), so the added cycle shows
-neither at the ports nor in the output sequence. The sustained output rate
+The half-band's fold rows, live select and centre sample, and the channel
+filter's rounding bias, first-product flags, done flags and output tags
+move with these registers. The half-band passes the commit mark on with its
+outputs (hb_first), and outputs are specified by sample index and order
+(sections 2.7 and 2.9), so the added cycles show neither at the ports nor
+in the output sequence. The sustained output rate
 of section 2.10 holds in both grades, as the testbench's figure
 bench_out_per_kcycle shows.
 
