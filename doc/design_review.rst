@@ -347,8 +347,9 @@ runs/README.rst.
        simulation and views scripts read the same description and print
        the period they used.
      - At 7.042 ns the scripts give the results of release 1.0 exactly;
-       at 6.667 ns each prints and uses 6.667 and 13.334 ns. The views
-       of the grade's own layout are judged at its first full pass.
+       at 6.667 ns each prints and uses 6.667 and 13.334 ns; sign-off's
+       sdc check passes on every trial (23 of 23). The views of the
+       grade's own layout are judged at its first full pass (open).
    * - S3
      - A placed or global-route report misses classes that fail after
        routing, since those estimates read up to 0.9 ns optimistic on
@@ -358,8 +359,9 @@ runs/README.rst.
        with sign-off's extraction under the grade's constraints, and each
        fix is judged on a routed and extracted trial of the grade.
      - r23 (make g150-classes): 57 endpoints in 9 classes, worst
-       -0.273 ns. Trials r24 and r25 (make g150-trial), each with its
-       table by class.
+       -0.273 ns. Trials r24 to r27 (make g150-trial), each with its
+       table by class; r27 -0.013 ns after one round of extraction and
+       repair.
    * - S4
      - Merging the coefficient capture into the multiplier would leave the
        bank read about 0.6 ns, behind a 5.59 ns derated macro output.
@@ -370,12 +372,15 @@ runs/README.rst.
        (grade/2-rtl.patch), which adds one clk_adc cycle to the channel
        filter.
      - Bench 18 of 18 on the patched RTL with both case sets; coverage
-       and mutants of the grade's RTL; the coefficient classes of r25.
+       and mutants of the grade's RTL; r25: coef_capture to the partial
+       register +0.687 ns (r24: -0.219 ns into the product).
    * - C3
      - Trees padded only to the 2.7 and 3.0 ns targets would move the
        chip's balance by up to 0.144 ns against release 1.1.
      - minor
      - The grade's trees are padded to release 1.1's mean insertions
        (2.844, 3.086, 2.774 and 2.595 ns at the slow corner).
-     - The mean arrivals of the trials' sign-off timing, and the clock
-       report of the first full pass.
+     - The trials' mean arrivals by sign-off (r27 after one round: 2.820,
+       2.999, 2.765 and 2.574 ns, all within 10% of the targets, clk_dec
+       0.087 ns under 1.1's mean); the clock report of the first full pass
+       is open.

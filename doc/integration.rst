@@ -602,18 +602,34 @@ clk_ring   clk_ring   2.7            2.595        open
 ---------------------
 
 The grade's outline follows the rule of release 1.0 (Rainbowfish-DDC
-specification, section 11). It is derived from the grade's own netlist
-until RTL freeze and frozen then. Release 1.1's RTL, synthesized at the
-grade, gave a derived die of 2,230.20 x 1,496.88 um (3,338,342 um2) at a
-starting utilization of 0.519 in the routed trial r24. The frozen outline
-and the pin positions are given at RTL freeze. Every pin keeps its edge and
-its order along the edge, and the orientation table of section 1.2 holds for
-the grade.
+specification, section 11). It was derived from the grade's own netlist
+until RTL freeze and is frozen since: 52% starting utilization at 1.5:1 on
+the frozen netlist gives a die of 2,302.20 x 1,542.24 um (3,550,545 um2),
+against 2,205.72 x 1,477.98 um for releases 1.0 and 1.1. Every pin keeps
+its edge and layer, and the orientation table of section 1.2 holds for the
+grade. The TopMetal1 straps keep their width and pitch (2.2 um at 75.6 um,
+30 of each net), and the block is fed at 450 points a rail where the chip's
+assumed TopMetal2 straps cross them (signoff/ddc_150.power.toml).
 
-The items below are open until the grade's RTL freeze or its first full
-layout.
+The pin positions below are those of the routed trial r27, whose outline
+and netlist are the frozen ones. The pin placer sets them from the
+placement, so the grade's first full layout gives the final figures.
 
-* The frozen outline and the pin positions (sections 1.1 and 2).
+=====  ===============================  ================================
+Edge   Groups                           Span along the edge (um)
+=====  ===============================  ================================
+west   clk_adc, adc_rst_n, adc_data,    adc_data 1,024.38 to 1,078.98,
+       hop_strobe                       clk_adc at 991.62
+east   bb_clk, bb_i, bb_q, bb_valid,    bb_i and bb_q 1,037.82 to
+       clk_ring and the ring ports      1,150.38, bb_clk at 351.54
+north  clk_tx, tx_rst_n, tx_in          tx_in 835.68 to 928.80
+south  tx_out and the scan ports        tx_out 836.64 to 928.80, scan
+                                        ports 630.24 to 929.76
+=====  ===============================  ================================
+
+The items below are open until the grade's first full layout.
+
+* The final pin positions (sections 1.1 and 2).
 * The measured insertion delays (section 11.2).
 * Every other figure of sections 1 to 9, which are those of release 1.0's
   layout: supply straps and feed points, drop, port slacks, scan chains,

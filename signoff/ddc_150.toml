@@ -6,7 +6,7 @@
 # sources, constraints and settings are the patched copy under build/g150
 # (grade/source.mk). Modes, macros, scan and port budgets repeat
 # signoff/ddc.toml, which stays as 1.0 signed it off.
-include  = ["signoff/ddc_150.limits.toml", "signoff/ddc.power.toml", "signoff/ddc.coverage.toml", "signoff/ddc.crossings.toml"]
+include  = ["signoff/ddc_150.limits.toml", "signoff/ddc_150.power.toml", "signoff/ddc.coverage.toml", "signoff/ddc.crossings.toml"]
 name     = "ddc-150"
 design   = "$grade/design.json"
 patience = 4

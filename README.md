@@ -19,6 +19,7 @@ with eight SRAM macros, and placed twice on the chip.
 |---|---|---|---|---|
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
+| 2.0 (150 MHz) | main | routed trials r24 to r27 (`make g150-trial`), no full layout yet | timing only, on the trials: `SIGNOFF FAIL ddc-150` | in progress: RTL frozen, first full pass open |
 
 **Release 1.0 is signed off.** The closing run r20 ran `make signoff RECORD=1` from a
 fresh clone of commit cca7e1b into an empty build folder, with no step
@@ -69,6 +70,43 @@ tests of routing, GDS, scan shift, four-state, start states, hold table,
 clock report, views and the ECO stage. Release 1.1 is commit 068d09a,
 the commit that r22 ran; the commits after it change only the run record,
 its excerpts in runs/ and the documents.
+
+**Release 2.0, the 150 MHz speed grade, is in progress.** It is release
+1.1 with clk_adc at 6.667 ns and clk_dec at 13.334 ns, the same function,
+ports, modes and bench, laid out again from synthesis (specification,
+section 11; integration notes, section 11). Its sources are the project
+with eco/ and grade/ patches applied to a copy under build/g150
+(`make g150-source`), so that 1.0 and 1.1 build from files that stay as
+released: in a fresh clone every stage key of 1.0 and of 1.1's ECO layout
+equals r22's, and both synthesized netlists are byte for byte r20's and
+r21's. Closed so far:
+
+- The case generator takes the period (`--period`), and the grade's cases
+  (tests/cases/g150) are generated at 6,667 ps under the same test names;
+  at 7,042 ps the generator still reproduces 1.0's and 1.1's cases byte
+  for byte, and CI checks all three sets. Release 1.1's RTL passes the
+  locked bench on them at 6.667 ns, 18 of 18 at 500 outputs per thousand
+  cycles.
+- Every figure that depends on a period comes from the design description
+  (grade/1-flow.patch and the simulation and views scripts), and the
+  synthesis delay target is 4,125 ps.
+- The failing classes were read from release 1.1's routed layout with
+  sign-off's extraction (r23: -0.273 ns, 57 endpoints), and each was fixed
+  at its cause and judged on a routed and extracted trial: a register in
+  each MAC pair's multiplier tree (grade/2-rtl.patch, r25), a carry-save
+  register in the half-band's tree (3-halfband.patch, r26) and carry-save
+  MAC accumulators (4-accumulator.patch, r27). The locked bench passes all
+  18 runs on the grade's RTL at 500 outputs per thousand cycles, and
+  coverage (99.2% of lines, 98.9% of branches) and mutants (29 of 30, 18
+  of 20, 1.1's three survivors) pass on it.
+- RTL freeze and outline (runs/README.rst, section 3.1).
+
+Open: the grade's first full pass (`make signoff-150`: its layout to GDS,
+`signoff run signoff/ddc_150.toml` in both modes at all corners, and the
+own checks in the copy), which has not run yet; the views of the grade;
+the integration notes' figures of the grade's layout; and release 2.0
+itself. The trials' remaining failures are listed in runs/README.rst,
+sections 2.28 to 2.31.
 
 Open, in signoff/pending: the block's LEF abstract, which the sign-off
 command judges only for cell libraries and analog blocks, so the project's
@@ -167,6 +205,11 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `make eco-source eco-synth` | release 1.1's sources: 1.0's with the patches in eco/ applied, in build/eco/src, and their synthesis by 1.0's script |
 | `make eco-gds` | release 1.1's ECO on 1.0's final layout, stage by stage (eco/layout.mk), to build/eco/flow/final.gds |
 | `make signoff` | 1.0 to GDS (release 1.1's synthesis beside it), then `signoff run signoff/ddc.toml` beside the ECO, then `signoff run signoff/ddc_eco.toml`, and the project's own checks on both layouts, each with its bad-input test, in lanes beside the ECO and the sign-off runs (scripts/signoff.sh); `RECORD=1` writes the figures to runs/signoff.csv, `RELEASE=1` runs both configurations with `--release` |
+| `make g150-source` | the 150 MHz grade's sources: the project with eco/ and grade/ patches applied, in build/g150/src, with the grade's cases and its design description build/g150/design.json |
+| `make g150-classes G150_BEFORE=build/eco/flow/final.odb` | release 1.1's routed layout timed with the grade's constraints by sign-off's extraction, and its setup endpoints by class (build/g150/classes_1.1) |
+| `make g150-trial` | a routed trial of the grade: its flow in the copy to the detailed route, sign-off's timing of it, and its setup classes (build/g150/trial); `G150=` names another build folder, `G150_GRADE=` a subset of the grade's patches |
+| `make signoff-150` | the grade's full run: its layout to GDS, `signoff run signoff/ddc_150.toml`, and the project's own checks in lanes inside the copy (scripts/signoff_150.sh); written, not yet run |
+| `make g150-halfband-check` | the grade's half-band against release 1.1's on 200,000 random cycles, outputs one cycle later |
 | `make views` | the hand-off views, each read back |
 | `make integration-tables SIGNOFF_SPEF=build/signoff/ddc/parasitics` | the integration notes' insertion, bb_clk and port-slack tables from the final layout with sign-off's parasitics |
 | `make clock-report DATABASE=build/flow/cts.odb PARASITICS=global_route` | the clock report of a placed database's trees on global routes, which go round the macros as the routed wires do (without the two settings: the final layout) |
@@ -198,5 +241,6 @@ period needs cases generated for it.
 | doc/integration.rst | placement on the chip, pins, supply, insertion delays, port budgets, scan chains, hand-off views |
 | doc/design_review.rst | review findings and the tests that cover them, release 1.1's among them |
 | eco/ | release 1.1: the patches of RTL, model, bench and cases, and the ECO stage's scripts |
+| grade/ | release 2.0: the patches of constraints, settings and RTL, with a record of each RTL patch, and the grade's make targets |
 | model/README.rst | the reference model and the case files |
 | runs/README.rst | the table of runs and the run records |
