@@ -13,7 +13,12 @@ root=$PWD
 g150=${G150:-build/g150}
 logs=$root/$g150/logs
 judge_log=$logs/signoff_ddc_150.log
-judged=$root/build/signoff/ddc-150
+# The hold table, clock report and views read sign-off's parasitics and
+# slacks from a timing run of their own, which ends long before the full
+# run's DRC does, so that the lanes run beside it and the whole run stays
+# within its six hours.
+timing_log=$logs/timing_ddc_150.log
+timed=$root/build/signoff/ddc-150-timing
 source scripts/steps.sh
 
 judge_flags=()
@@ -29,6 +34,7 @@ step flow make G150="$g150" g150-gds
 [ -f "$g150/flow/final.gds" ] || { summary; exit 1; }
 
 judge signoff/ddc_150.toml "$judge_log" -D grade="$g150"
+judge signoff/ddc_150.toml "$timing_log" -D grade="$g150" --only timing --out "$timed"
 
 # ------------------------------------------------------------------------------
 # Own checks, in the copy
@@ -43,8 +49,9 @@ eco_loop_closed() {
 }
 
 step eco-loop eco_loop_closed
-own_checks g150- "$flow" "$judged" "$judge_log" design.json rtl tests/cases
+own_checks g150- "$flow" "$timed" "$timing_log" design.json rtl tests/cases
 
+step signoff-timing verdict "$timing_log"
 step signoff-run verdict "$judge_log"
 join_lanes
 summary
