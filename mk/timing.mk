@@ -49,7 +49,10 @@ test-clock-report-bad:
 	  --parasitics placement > $(TIMING)/bad/clock_report.log 2>&1; test $$? -ne 0
 	grep '^FAIL  func fast: clk_adc registers skew' $(TIMING)/bad/clock_report.log \
 	  | grep -qF "$$(cat $(TIMING)/bad/skew_bad.register)/CLK"
-	sed '$$a set_max_transition 0.05 -clock_path [all_clocks]' sdc/ddc_func.sdc > $(TIMING)/bad/slew_func.sdc
+	# The bad SDC sources the committed one from where it lies, since the
+	# 150 MHz grade's SDC finds its periods from its own folder.
+	printf 'source %s\nset_max_transition 0.05 -clock_path [all_clocks]\n' $(abspath sdc/ddc_func.sdc) \
+	  > $(TIMING)/bad/slew_func.sdc
 	python3 scripts/timing_tables.py clock --database $(DATABASE) --out $(TIMING)/bad/slew \
 	  --sdc-func $(TIMING)/bad/slew_func.sdc > $(TIMING)/bad/clock_slew.log 2>&1; test $$? -ne 0
 	grep -q '^FAIL  func fast: clk_adc clock slew .* over 50 ps (the SDC limit)' $(TIMING)/bad/clock_slew.log
