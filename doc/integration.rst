@@ -539,7 +539,9 @@ describe releases 1.0 and 1.1, which stay as released at 142 MHz. ID reads
 block that it carries as it records the release (section 10.1).
 
 Release 2.0 is in progress, and its figures come from the runs of the run
-table (Rainbowfish-DDC runs, section 1). Run r23 timed release 1.1's routed
+table (Rainbowfish-DDC runs, section 1); those of its layout come from
+r28, the grade's first full run (commit de31ecd on the layout that c575c6c
+built, runs section 2.32). Run r23 timed release 1.1's routed
 layout with the grade's constraints. Its worst setup slack is -0.273 ns at
 the slow corner in function, with 57 of 15,924 endpoints failing, on the
 paths from the coefficient capture to the MAC pairs' first multiplier stage.
@@ -585,18 +587,23 @@ delay (section 4.1). The grade's trees are therefore padded to release
 1.1's mean insertion at the slow corner, not to the specification's
 targets, so that the chip's balance holds for either release. Each pad
 target lies within 10% of the specification's target. The specification's
-targets and release 1.1's mean insertion, to which the grade is padded, are
-listed below in ns. The last column is filled with the grade's measured
-insertion at its first full layout.
+targets, release 1.1's mean insertion, to which the grade is padded, and
+the grade's measured mean insertion on r28 (sign-off's clocks, the slow
+corner in function) are listed below in ns.
 
 =========  =========  =============  ===========  ===========
 Clock      From port  Specification  Release 1.1  Release 2.0
 =========  =========  =============  ===========  ===========
-clk_adc    clk_adc    2.7            2.844        open
-clk_dec    clk_adc    3.0            3.086        open
-clk_tx     clk_tx     2.7            2.774        open
-clk_ring   clk_ring   2.7            2.595        open
+clk_adc    clk_adc    2.7            2.844        2.825
+clk_dec    clk_adc    3.0            3.086        3.007
+clk_tx     clk_tx     2.7            2.774        2.758
+clk_ring   clk_ring   2.7            2.595        2.563
 =========  =========  =============  ===========  ===========
+
+Every tree lies within 10% of its target, but under release 1.1's mean:
+by 0.019, 0.079, 0.016 and 0.032 ns. A chip balanced for release 1.1
+therefore sees the grade's clk_dec registers 0.079 ns early, which its
+balance must allow for until the grade is padded to the mean.
 
 11.3 Outline and pins
 ---------------------
@@ -611,9 +618,11 @@ grade. The TopMetal1 straps keep their width and pitch (2.2 um at 75.6 um,
 30 of each net), and the block is fed at 450 points a rail where the chip's
 assumed TopMetal2 straps cross them (signoff/ddc_150.power.toml).
 
-The pin positions below are those of the routed trial r27, whose outline
-and netlist are the frozen ones. The pin placer sets them from the
-placement, so the grade's first full layout gives the final figures.
+The pin positions below are those of r28's final layout, equal pin for
+pin to those of the routed trial r27 (runs/r27_pin_table.txt), whose
+netlist and outline are the same. The pin placer sets them from the
+placement, so they differ from release 1.0's: a chip that carries both
+grades needs the grade's own pin table.
 
 =====  ===============================  ================================
 Edge   Groups                           Span along the edge (um)
@@ -627,11 +636,35 @@ south  tx_out and the scan ports        tx_out 836.64 to 928.80, scan
                                         ports 630.24 to 929.76
 =====  ===============================  ================================
 
-The items below are open until the grade's first full layout.
+11.4 Figures of the grade's layout
+----------------------------------
 
-* The final pin positions (sections 1.1 and 2).
-* The measured insertion delays (section 11.2).
-* Every other figure of sections 1 to 9, which are those of release 1.0's
-  layout: supply straps and feed points, drop, port slacks, scan chains,
-  sign-off timing and the hand-off views. They are renewed from the grade's
-  first full layout.
+The figures of sections 1 to 9 that differ in the grade are listed below,
+from r28 (sign-off of commit de31ecd and the project's own checks,
+runs/README.rst section 2.32). Sections 1 to 9 otherwise hold as written
+for release 1.0.
+
+=============================  ==============================================
+Item                           Release 2.0, r28
+=============================  ==============================================
+Supply straps                  TopMetal1, 2.2 um at 75.6 um, 30 of each net
+Feed points and drop           450 a rail; static drop VDD 4.69 mV (0.391%),
+                               VSS 3.76 mV (0.313%)
+Worst port slacks              output setup +1.844 ns (tx_out, func, slow);
+                               output hold +0.093 ns (bb_clk, shift, fast);
+                               input hold +0.021 ns (ring_in_data, shift,
+                               fast)
+Scan chains                    8 chains, 9,089 flip-flops: 1,525, 1,525,
+                               1,525, 1,527 and 1,531 on clk_adc, 746 on
+                               clk_dec, 512 on clk_ring, 198 on clk_tx
+Sign-off timing                setup +0.003 ns, hold +0.021 ns; 38,937
+                               timed endpoints
+Power, typical, workload run   220.3 mW
+Hand-off views                 made and read back on r28 (views check:
+                               0.0 ps from the database, the baseband model
+                               within 0.8 ps); not yet issued as a release
+=============================  ==============================================
+
+Open for the chip: the grade's pin positions (section 11.3), clk_dec's
+insertion against release 1.1's mean (section 11.2) and the thin setup
+margin of +0.003 ns, which closure of the grade is to widen.

@@ -19,7 +19,7 @@ with eight SRAM macros, and placed twice on the chip.
 |---|---|---|---|---|
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
-| 2.0 (150 MHz) | main | routed trials r24 to r27 (`make g150-trial`), no full layout yet | timing only, on the trials: `SIGNOFF FAIL ddc-150` | in progress: RTL frozen, first full pass open |
+| 2.0 (150 MHz) | main | r28, `make signoff-150`: de31ecd on the layout that c575c6c built from an empty build folder | `SIGNOFF FAIL ddc-150: 28 passed; failed: record` (rows written since) | in progress: RTL frozen, first full pass run; the floorplan check's TX corridor open |
 
 **Release 1.0 is signed off.** The closing run r20 ran `make signoff RECORD=1` from a
 fresh clone of commit cca7e1b into an empty build folder, with no step
@@ -100,17 +100,49 @@ r21's. Closed so far:
   coverage (99.2% of lines, 98.9% of branches) and mutants (29 of 30, 18
   of 20, 1.1's three survivors) pass on it.
 - RTL freeze and outline (runs/README.rst, section 3.1).
+- The first full pass, r28 (runs/README.rst, section 2.32):
+  `make signoff-150` built the grade's layout from an empty build folder
+  (commit c575c6c, 8,694 s to the GDS), and the script of de31ecd then
+  judged it on the same build folder (5,282 s), 3 h 53 min in all. Its ECO
+  loop ended clean after one round. Sign-off read `SIGNOFF FAIL ddc-150:
+  28 passed; failed: record`, with DRC 3 of 3 (the kit's extra rules
+  included), LVS 11 of 11, slack 36 of 36, setup +0.0032 ns and hold
+  +0.0211 ns. The only failure was the missing ddc-150 rows of
+  runs/signoff.csv, which a recording run on the same layout wrote. Of
+  the own checks, all but two passed: the floorplan check, and the clock
+  report's bad-input test, whose SDC copy could not find the grade's
+  periods (fixed in 1561daf and run again, passing).
 
-Open: the grade's first full pass (`make signoff-150`: its layout to GDS,
-`signoff run signoff/ddc_150.toml` in both modes at all corners, and the
-own checks in the copy), which has not run yet; the views of the grade;
-the integration notes' figures of the grade's layout; and release 2.0
-itself. The trials' remaining failures are listed in runs/README.rst,
-sections 2.28 to 2.31.
+The figures of release 2.0 below come from r28 (commit de31ecd on the
+layout of c575c6c), against the grade's limits (signoff/ddc_150.toml):
+
+| Target | Limit | 2.0, measured on r28 | State |
+|---|---|---|---|
+| Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | met |
+| Testbench, gate-level and start-state runs | all pass | bench 18 of 18 on the grade's cases, gatesim 24 of 24, start states 18 of 18 | met |
+| Coverage; mutants | 90%; 85% and 70% | 99.24% of lines, 98.94% of branches; 29 of 30 and 18 of 20 | met |
+| Cells, synthesized, buffers aside | 93,000 | 81,441 (87,141 with buffers and ties), 9,089 flip-flops | met |
+| Outline | 52% at 1.5:1 from the grade's netlist | 2,302.20 x 1,542.24 um, 3,550,545 um2, 0.520 at the start; 57.5% of the core after routing | met |
+| Setup, func, slow / typ / fast | 0 ns or more | +0.003 / +2.168 / +2.558 ns | met |
+| Hold, func / shift, worst corner | 0 ns or more | +0.029 / +0.021 ns, both fast | met |
+| Skew: domains, shift, crossings | 0.6 ns | clk_adc 0.413, clk_dec 0.174, clk_tx 0.020, clk_ring 0.290 ns; shift 0.413 ns; crossing pair 0.377 ns | met |
+| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10% | clk_adc 2.826, clk_dec 3.007, clk_tx 2.758, clk_ring 2.563 ns | met |
+| Hold buffers | under 8% of cell area | 985 cells, 1.05% (runs/r28_hold_table.txt) | met |
+| Static IR drop per rail | 3% | VDD 0.391%, VSS 0.313%, at 450 feed points a rail | met |
+| Power, typical corner, workload run | none set | 220.3 mW | |
+| Electrical, routing, antennas, LVS, DRC | clean | electrical 19 of 19, routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 | met |
+| TX registers in the TX corridor | all | 196 of 198 (signoff/pending) | open |
+
+Open: the TX corridor (signoff/pending, g150-floorplan); the thin setup
+margin of +0.003 ns; the grade's pin positions, which differ from 1.0's;
+clk_dec's insertion, 0.079 ns under release 1.1's mean; and release 2.0
+itself (closure, a release run and the views as a release). The grade's
+weaknesses are listed in runs/README.rst, section 4.
 
 Open, in signoff/pending: the block's LEF abstract, which the sign-off
 command judges only for cell libraries and analog blocks, so the project's
-own read-back checks it. The thinnest margins are listed with the known
+own read-back checks it (a 'tool:' row); and the grade's TX corridor
+(g150-floorplan, a row of the project's own check). The thinnest margins are listed with the known
 weaknesses (runs/README.rst, section 4): the shift spread over all
 registers (0.578 ns in 1.0, 0.582 ns in 1.1, against 0.6 ns) and the
 smallest hold slack (+0.017 ns in 1.0, +0.023 ns in 1.1, in shift at the
@@ -208,7 +240,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `make g150-source` | the 150 MHz grade's sources: the project with eco/ and grade/ patches applied, in build/g150/src, with the grade's cases and its design description build/g150/design.json |
 | `make g150-classes G150_BEFORE=build/eco/flow/final.odb` | release 1.1's routed layout timed with the grade's constraints by sign-off's extraction, and its setup endpoints by class (build/g150/classes_1.1) |
 | `make g150-trial` | a routed trial of the grade: its flow in the copy to the detailed route, sign-off's timing of it, and its setup classes (build/g150/trial); `G150=` names another build folder, `G150_GRADE=` a subset of the grade's patches |
-| `make signoff-150` | the grade's full run: its layout to GDS, `signoff run signoff/ddc_150.toml`, and the project's own checks in lanes inside the copy (scripts/signoff_150.sh); written, not yet run |
+| `make signoff-150` | the grade's full run: its layout to GDS, `signoff run signoff/ddc_150.toml` beside a timing run for the lanes that read sign-off's parasitics, and the project's own checks in lanes inside the copy (scripts/signoff_150.sh); about 3 h 53 min from an empty build folder by r28's two parts |
 | `make g150-halfband-check` | the grade's half-band against release 1.1's on 200,000 random cycles, outputs one cycle later |
 | `make views` | the hand-off views, each read back |
 | `make integration-tables SIGNOFF_SPEF=build/signoff/ddc/parasitics` | the integration notes' insertion, bb_clk and port-slack tables from the final layout with sign-off's parasitics |
