@@ -58,8 +58,9 @@ g150-trial-timing:
 # Full run
 # --------------------------------------------------------------------------
 
-# The grade to GDS, its sign-off and the project's own checks on its layout
+# The grade to GDS, its sign-off and the project's own checks on its
+# layout; RELEASE=1 applies the release bars
 .PHONY: signoff-150
 
 signoff-150:
-	G150=$(G150) scripts/signoff_150.sh
+	G150=$(G150) RELEASE=$(RELEASE) scripts/signoff_150.sh

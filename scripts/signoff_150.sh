@@ -19,6 +19,7 @@ judge_log=$logs/signoff_ddc_150.log
 # within its six hours.
 timing_log=$logs/timing_ddc_150.log
 timed=$root/build/signoff/ddc-150-timing
+release_log=$logs/release_ddc_150.log
 source scripts/steps.sh
 
 judge_flags=()
@@ -33,7 +34,14 @@ step source make G150="$g150" g150-source
 step flow make G150="$g150" g150-gds
 [ -f "$g150/flow/final.gds" ] || { summary; exit 1; }
 
-judge signoff/ddc_150.toml "$judge_log" -D grade="$g150"
+# RELEASE=1 adds a run under the release bars beside the full run, the two
+# sharing the machine's cores.
+if [ -n "${RELEASE:-}" ]; then
+  judge signoff/ddc_150.toml "$release_log" -D grade="$g150" --release --out "$root/build/signoff/ddc-150-release" -j 7
+  judge signoff/ddc_150.toml "$judge_log" -D grade="$g150" -j 7
+else
+  judge signoff/ddc_150.toml "$judge_log" -D grade="$g150"
+fi
 judge signoff/ddc_150.toml "$timing_log" -D grade="$g150" --only timing --out "$timed"
 
 # ------------------------------------------------------------------------------
@@ -53,5 +61,6 @@ own_checks g150- "$flow" "$timed" "$timing_log" design.json rtl tests/cases
 
 step signoff-timing verdict "$timing_log"
 step signoff-run verdict "$judge_log"
+[ -z "${RELEASE:-}" ] || step signoff-release verdict "$release_log"
 join_lanes
 summary

@@ -106,3 +106,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_out_per_kcycle"
 min    = 500
+
+# outline frozen at the grade's RTL freeze, 52% starting utilization at 1.5:1, die 2,302.20 x 1,542.24 um
+[[goal]]
+figure = "die_area_um2"
+max    = 3551000
