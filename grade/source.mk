@@ -69,3 +69,47 @@ g150-halfband-check: $(G150_SRC)/applied
 	  > $(G150_HB_CHECK)/build.log 2>&1 || { tail -20 $(G150_HB_CHECK)/build.log; exit 1; }
 	$(G150_HB_CHECK)/obj/check | tee $(G150_HB_CHECK)/check.log
 	grep -qx 'HALFBAND CHECK PASS' $(G150_HB_CHECK)/check.log
+
+# --------------------------------------------------------------------------
+# Lane offset check
+# --------------------------------------------------------------------------
+
+# The grade's lane offsets settle one edge later than release 1.1's, and
+# every output must equal 1.1's outside that cycle. rtl/hop_ctrl.sv is 1.1's,
+# renamed to sit beside the copy's module. G150_OFF_RTL names another
+# module under check, as the bad variants below do.
+G150_OFF_CHECK ?= $(G150)/offsets_check
+G150_OFF_RTL   ?= $(G150_SRC)/rtl/hop_ctrl.sv
+
+.PHONY: g150-offsets-check test-g150-offsets-check-bad
+
+g150-offsets-check: $(G150_SRC)/applied
+	@mkdir -p $(G150_OFF_CHECK)
+	sed 's/^module hop_ctrl (/module hop_ctrl_released (/' rtl/hop_ctrl.sv > $(G150_OFF_CHECK)/hop_ctrl_released.sv
+	verilator --binary --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style --top-module offsets_check_tb \
+	  --Mdir $(G150_OFF_CHECK)/obj -o check grade/offsets_check_tb.sv $(G150_OFF_CHECK)/hop_ctrl_released.sv \
+	  $(G150_OFF_RTL) > $(G150_OFF_CHECK)/build.log 2>&1 || { tail -20 $(G150_OFF_CHECK)/build.log; exit 1; }
+	$(G150_OFF_CHECK)/obj/check +verilator+seed+1 | tee $(G150_OFF_CHECK)/check.log
+	grep -qx 'OFFSETS CHECK PASS' $(G150_OFF_CHECK)/check.log
+
+# Bad variants of the copy's module: no carry into the high half of 3F, no
+# carry in at the low half of 7F, and the low half of 5F taken straight
+# from its adder, so one edge ahead of its carry. Each must fail the check.
+G150_OFF_BAD := $(G150)/offsets_check_bad
+
+test-g150-offsets-check-bad: $(G150_SRC)/applied
+	@mkdir -p $(G150_OFF_BAD)
+	sed '/offset3 <=/s/ + 16.(low3\[16\])//' $(G150_SRC)/rtl/hop_ctrl.sv > $(G150_OFF_BAD)/no_carry3.sv
+	sed '/low7 *<=/s/ + 17.d1//' $(G150_SRC)/rtl/hop_ctrl.sv > $(G150_OFF_BAD)/no_carry_in7.sv
+	sed '/offset5 <=/s/low5\[15:0\]}/times4[15:0] + stg_freq[15:0]}/' $(G150_SRC)/rtl/hop_ctrl.sv \
+	  > $(G150_OFF_BAD)/early_low5.sv
+	for variant in no_carry3 no_carry_in7 early_low5; do \
+	  ! cmp -s $(G150_SRC)/rtl/hop_ctrl.sv $(G150_OFF_BAD)/$$variant.sv || { echo "$$variant: no change"; exit 1; }; \
+	  if $(MAKE) --no-print-directory G150=$(G150) G150_OFF_CHECK=$(G150_OFF_BAD)/$$variant \
+	       G150_OFF_RTL=$(G150_OFF_BAD)/$$variant.sv g150-offsets-check > $(G150_OFF_BAD)/$$variant.log 2>&1; then \
+	    echo "$$variant: the check passed"; exit 1; \
+	  fi; \
+	  grep -qx 'OFFSETS CHECK FAIL' $(G150_OFF_BAD)/$$variant.log || { tail -20 $(G150_OFF_BAD)/$$variant.log; exit 1; }; \
+	  grep '^offsets check: ' $(G150_OFF_BAD)/$$variant.log | sed "s/^/$$variant: /"; \
+	done
+	@echo "test-g150-offsets-check-bad: the check failed on every bad variant"

@@ -78,12 +78,15 @@ step eco-model-checks python3 "$eco/src/model/test_model.py"
 step eco-cases-regenerated eco_cases_match
 step g150-cases-regenerated g150_cases_match
 
-# The 150 MHz grade's copy, the locked bench on its RTL with its cases, and
-# its half-band against release 1.1's
+# The 150 MHz grade's copy, the locked bench on its RTL with its cases, its
+# half-band and lane offsets against release 1.1's, and the offsets' bad
+# variants
 g150=build/g150
 step g150-source make G150="$g150" g150-source
 step g150-bench signoff run signoff/ddc_150.toml -D grade="$g150" --only design,bench --out build/ci/g150-signoff
 step g150-halfband-check make G150="$g150" g150-halfband-check
+step g150-offsets-check make G150="$g150" g150-offsets-check
+step g150-offsets-check-bad make G150="$g150" test-g150-offsets-check-bad
 
 # The function checks of release 1.1 run beside those of 1.0.
 rm -f build/ci/eco-signoff.rc

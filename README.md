@@ -232,7 +232,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (720 s alone on a fresh clone of 6f66b12, 18 passed; 785 s on 3b7ab2c): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, and half-band check, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
+| `make ci` | the test command (720 s alone on a fresh clone of 6f66b12, 18 passed; 785 s on 3b7ab2c): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
 | `make gds` | every stage of release 1.0 from synthesis to build/flow/final.gds; a stage runs again only when the content of its inputs changed |
 | `make eco-source eco-synth` | release 1.1's sources: 1.0's with the patches in eco/ applied, in build/eco/src, and their synthesis by 1.0's script |
 | `make eco-gds` | release 1.1's ECO on 1.0's final layout, stage by stage (eco/layout.mk), to build/eco/flow/final.gds |
@@ -242,6 +242,8 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `make g150-trial` | a routed trial of the grade: its flow in the copy to the detailed route, sign-off's timing of it, and its setup classes (build/g150/trial); `G150=` names another build folder, `G150_GRADE=` a subset of the grade's patches |
 | `make signoff-150` | the grade's full run: its layout to GDS, `signoff run signoff/ddc_150.toml` beside a timing run for the lanes that read sign-off's parasitics, and the project's own checks in lanes inside the copy (scripts/signoff_150.sh); about 3 h 53 min from an empty build folder by r28's two parts |
 | `make g150-halfband-check` | the grade's half-band against release 1.1's on 200,000 random cycles, outputs one cycle later |
+| `make g150-offsets-check` | the grade's hop_ctrl against release 1.1's on 200,000 random cycles: every output equal outside the cycle in which the grade's lane offsets settle, that cycle as the two-step adders give it, and every lane k x F at each commit |
+| `make test-g150-offsets-check-bad` | the lane offset check on three bad variants of the grade's hop_ctrl (no carry into 3F's high half, no carry in at 7F's low half, 5F's low half a cycle early), each of which must fail |
 | `make views` | the hand-off views, each read back |
 | `make integration-tables SIGNOFF_SPEF=build/signoff/ddc/parasitics` | the integration notes' insertion, bb_clk and port-slack tables from the final layout with sign-off's parasitics |
 | `make clock-report DATABASE=build/flow/cts.odb PARASITICS=global_route` | the clock report of a placed database's trees on global routes, which go round the macros as the routed wires do (without the two settings: the final layout) |
