@@ -25,6 +25,25 @@ judge() {
   ( signoff run "$config" "$@" "${judge_flags[@]}" > "$log" 2>&1; echo $? > "$log.rc" ) &
 }
 
+# Two sign-off runs of one configuration, one after the other in the
+# background: the first with the common flags, the second with them and the
+# flags after "--". Each run's exit code lands in its LOG.rc.
+judge_then() {
+  local config=$1 first=$2 second=$3
+  shift 3
+  local common=() extra=()
+  while [ $# -gt 0 ] && [ "$1" != "--" ]; do common+=("$1"); shift; done
+  [ $# -gt 0 ] && shift
+  extra=("$@")
+  rm -f "$first.rc" "$second.rc"
+  (
+    signoff run "$config" "${common[@]}" "${judge_flags[@]}" > "$first" 2>&1
+    echo $? > "$first.rc"
+    signoff run "$config" "${common[@]}" "${extra[@]}" "${judge_flags[@]}" > "$second" 2>&1
+    echo $? > "$second.rc"
+  ) &
+}
+
 verdict() {
   local log=$1
   until [ -f "$log.rc" ]; do sleep 30; done

@@ -34,11 +34,13 @@ step source make G150="$g150" g150-source
 step flow make G150="$g150" g150-gds
 [ -f "$g150/flow/final.gds" ] || { summary; exit 1; }
 
-# RELEASE=1 adds a run under the release bars beside the full run, the two
-# sharing the machine's cores.
+# RELEASE=1 adds a run under the release bars once the full run has ended.
+# The two side by side did not fit the machine's 48 GiB beside the timing
+# run and the lanes: in r31 the kernel stopped the full run for want of
+# memory 690 s in, while both runs' DRC was running.
 if [ -n "${RELEASE:-}" ]; then
-  judge signoff/ddc_150.toml "$release_log" -D grade="$g150" --release --out "$root/build/signoff/ddc-150-release" -j 7
-  judge signoff/ddc_150.toml "$judge_log" -D grade="$g150" -j 7
+  judge_then signoff/ddc_150.toml "$judge_log" "$release_log" -D grade="$g150" -- \
+    --release --out "$root/build/signoff/ddc-150-release"
 else
   judge signoff/ddc_150.toml "$judge_log" -D grade="$g150"
 fi
