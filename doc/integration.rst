@@ -538,10 +538,11 @@ describe releases 1.0 and 1.1, which stay as released at 142 MHz. ID reads
 0xDDC3 in release 2.0 as well, and the chip must record the grade of the
 block that it carries as it records the release (section 10.1).
 
-Release 2.0 is in progress, and its figures come from the runs of the run
+Release 2.0 is commit e0b078b. Its figures come from the runs of the run
 table (Rainbowfish-DDC runs, section 1); those of its layout come from
-r28, the grade's first full run (commit de31ecd on the layout that c575c6c
-built, runs section 2.32). Run r23 timed release 1.1's routed
+r32, its release run (``make signoff-150 RELEASE=1`` from a fresh clone of
+e0b078b into an empty build folder, runs section 2.36), unless a table
+names another run. Run r23 timed release 1.1's routed
 layout with the grade's constraints. Its worst setup slack is -0.273 ns at
 the slow corner in function, with 57 of 15,924 endpoints failing, on the
 paths from the coefficient capture to the MAC pairs' first multiplier stage.
@@ -586,24 +587,32 @@ The chip balances its trees against the block's measured mean insertion
 delay (section 4.1). The grade's trees are therefore padded to release
 1.1's mean insertion at the slow corner, not to the specification's
 targets, so that the chip's balance holds for either release. Each pad
-target lies within 10% of the specification's target. The specification's
-targets, release 1.1's mean insertion, to which the grade is padded, and
-the grade's measured mean insertion on r28 (sign-off's clocks, the slow
-corner in function) are listed below in ns.
+target lies within 10% of the specification's target. The specification
+(section 11) sets a window of 0.05 ns either side of 1.1's mean, and the
+clock report fails a tree outside it. The specification's targets,
+release 1.1's mean insertion, to which the grade is padded, and the
+grade's measured mean insertion on r32 (the clock report and sign-off's
+clocks on sign-off's extraction, the slow corner in function) are listed
+below in ns.
 
 =========  =========  =============  ===========  ===========
 Clock      From port  Specification  Release 1.1  Release 2.0
 =========  =========  =============  ===========  ===========
-clk_adc    clk_adc    2.7            2.844        2.825
-clk_dec    clk_adc    3.0            3.086        3.007
-clk_tx     clk_tx     2.7            2.774        2.758
-clk_ring   clk_ring   2.7            2.595        2.563
+clk_adc    clk_adc    2.7            2.844        2.844
+clk_dec    clk_adc    3.0            3.086        3.072
+clk_tx     clk_tx     2.7            2.774        2.805
+clk_ring   clk_ring   2.7            2.595        2.628
 =========  =========  =============  ===========  ===========
 
-Every tree lies within 10% of its target, but under release 1.1's mean:
-by 0.019, 0.079, 0.016 and 0.032 ns. A chip balanced for release 1.1
-therefore sees the grade's clk_dec registers 0.079 ns early, which its
-balance must allow for until the grade is padded to the mean.
+Every tree lies within 10% of its target and within its window about
+release 1.1's mean: clk_adc on it, clk_dec 0.014 ns under it, clk_tx
+0.031 ns and clk_ring 0.033 ns over it. A chip balanced for release 1.1
+therefore sees the grade's registers within 0.033 ns of where it expects
+them (r28's clk_dec, unpadded, lay 0.079 ns early). At the slow corner
+the clk_adc to clk_dec crossing pair reads 0.430 ns and the spread of
+scan_clk over all registers in shift 0.400 ns, each against 0.6 ns, and
+the worst hold slack of a crossing path +0.453 ns at the fast corner
+(runs/r32_clock_report.txt and r32_hold_table.txt).
 
 11.3 Outline and pins
 ---------------------
@@ -618,21 +627,22 @@ grade. The TopMetal1 straps keep their width and pitch (2.2 um at 75.6 um,
 30 of each net), and the block is fed at 450 points a rail where the chip's
 assumed TopMetal2 straps cross them (signoff/ddc_150.power.toml).
 
-The pin positions below are those of r28's final layout, equal pin for
-pin to those of the routed trial r27 (runs/r27_pin_table.txt), whose
-netlist and outline are the same. The pin placer sets them from the
-placement, so they differ from release 1.0's: a chip that carries both
-grades needs the grade's own pin table.
+The pin positions below are those of r32's final layout, the release
+(runs/r32_pin_table.txt). The pin placer sets them from the placement, so
+they differ from release 1.0's and from the earlier trials of the grade
+(r27 and r28, whose netlist lacked grade/6-offsets.patch): a chip that
+carries both grades needs the grade's own pin table, and r32's is the one
+to use.
 
 =====  ===============================  ================================
 Edge   Groups                           Span along the edge (um)
 =====  ===============================  ================================
 west   clk_adc, adc_rst_n, adc_data,    adc_data 1,024.38 to 1,078.98,
-       hop_strobe                       clk_adc at 991.62
-east   bb_clk, bb_i, bb_q, bb_valid,    bb_i and bb_q 1,037.82 to
-       clk_ring and the ring ports      1,150.38, bb_clk at 351.54
-north  clk_tx, tx_rst_n, tx_in          tx_in 835.68 to 928.80
-south  tx_out and the scan ports        tx_out 836.64 to 928.80, scan
+       hop_strobe                       clk_adc at 992.46
+east   bb_clk, bb_i, bb_q, bb_valid,    bb_i and bb_q 1,018.50 to
+       clk_ring and the ring ports      1,189.86, bb_clk at 370.86
+north  clk_tx, tx_rst_n, tx_in          tx_in 834.72 to 928.80
+south  tx_out and the scan ports        tx_out 835.68 to 927.84, scan
                                         ports 630.24 to 929.76
 =====  ===============================  ================================
 
@@ -640,31 +650,76 @@ south  tx_out and the scan ports        tx_out 836.64 to 928.80, scan
 ----------------------------------
 
 The figures of sections 1 to 9 that differ in the grade are listed below,
-from r28 (sign-off of commit de31ecd and the project's own checks,
-runs/README.rst section 2.32). Sections 1 to 9 otherwise hold as written
+from r32 (sign-off of commit e0b078b and the project's own checks,
+runs/README.rst section 2.36). Sections 1 to 9 otherwise hold as written
 for release 1.0.
 
 =============================  ==============================================
-Item                           Release 2.0, r28
+Item                           Release 2.0, r32
 =============================  ==============================================
 Supply straps                  TopMetal1, 2.2 um at 75.6 um, 30 of each net
-Feed points and drop           450 a rail; static drop VDD 4.69 mV (0.391%),
-                               VSS 3.76 mV (0.313%)
-Worst port slacks              output setup +1.844 ns (tx_out, func, slow);
-                               output hold +0.093 ns (bb_clk, shift, fast);
-                               input hold +0.021 ns (ring_in_data, shift,
-                               fast)
-Scan chains                    8 chains, 9,089 flip-flops: 1,525, 1,525,
-                               1,525, 1,527 and 1,531 on clk_adc, 746 on
+Feed points and drop           450 a rail (signoff/ddc_150.power.toml);
+                               static drop VDD 4.70 mV (0.391%), VSS
+                               3.59 mV (0.299%)
+Worst port slacks              input setup +1.424 ns (adc_data, func,
+                               slow); output setup +1.741 ns (tx_out,
+                               func, slow); output hold +0.071 ns (bb_clk,
+                               shift, fast); input hold +0.021 ns
+                               (ring_in_data, shift, fast)
+bb_clk and the bb outputs      bb_clk at its pin 3.262 / 2.058 / 1.394 ns
+                               after clk_adc at its pin (slow / typ /
+                               fast); the outputs change 3.59 to 4.71 ns
+                               (slow) and 1.55 to 1.95 ns (fast) after
+                               bb_clk, as section 4.3 counts them
+Scan chains                    8 chains, 9,149 flip-flops: 1,537, 1,537,
+                               1,537, 1,537 and 1,545 on clk_adc, 746 on
                                clk_dec, 512 on clk_ring, 198 on clk_tx
-Sign-off timing                setup +0.003 ns, hold +0.021 ns; 38,937
+Sign-off timing                setup +0.033 ns, hold +0.021 ns; 39,237
                                timed endpoints
-Power, typical, workload run   220.3 mW
-Hand-off views                 made and read back on r28 (views check:
-                               0.0 ps from the database, the baseband model
-                               within 0.8 ps); not yet issued as a release
+Power, typical, workload run   221.4 mW (release 1.1: 191.0 mW at 142 MHz)
+Hand-off views                 from r32's layout, each read back (views
+                               check: 0.0 ps from the database in both
+                               modes at the three corners, the baseband
+                               model within 0.8 ps)
 =============================  ==============================================
 
-Open for the chip: the grade's pin positions (section 11.3), clk_dec's
-insertion against release 1.1's mean (section 11.2) and the thin setup
-margin of +0.003 ns, which closure of the grade is to widen.
+11.5 What the chip changes for release 2.0
+------------------------------------------
+
+A chip that takes release 2.0 in place of release 1.1 changes the items
+listed below. Everything else, the function, registers, ring protocol,
+modes and scan ports, is release 1.1's.
+
+============================  ===============================================
+Item                          Change
+============================  ===============================================
+Outline                       2,302.20 x 1,542.24 um (1.1: 2,205.72 x
+                              1,477.98 um); the orientation table of section
+                              1.2 holds
+Pins                          same edges, layers and order along each edge;
+                              positions as in section 11.3
+                              (runs/r32_pin_table.txt)
+Clocks                        clk_adc at 6.667 ns, clk_dec and bb_clk at
+                              13.334 ns (section 11.1)
+Insertion                     within 0.033 ns of release 1.1's means
+                              (section 11.2)
+Port budgets                  the times of section 5, with the block's
+                              share of section 11.1
+Power                         221.4 mW at the typical corner on the workload
+                              run
+Feed points                   450 a rail, where the chip's TopMetal2 straps
+                              cross the block's TopMetal1 straps
+                              (signoff/ddc_150.power.toml)
+Views                         build/g150/flow/views/ after ``make
+                              signoff-150``: ddc.gds, ddc.lef, ddc.v and
+                              ddc_pg.v, ddc_slow.spef, ddc_typ.spef and
+                              ddc_fast.spef, ddc_slow.lib, ddc_typ.lib and
+                              ddc_fast.lib (each written with its corner
+                              alone loaded), ddc_func.sdc and ddc_shift.sdc
+                              (stand-alone, after ``set ddc_corner``), and
+                              hold_table.txt
+============================  ===============================================
+
+The views of release 2.0 are rebuilt by ``make signoff-150`` from commit
+e0b078b into an empty build folder; none of them is committed. Their
+read-back figures on r32's layout are in runs/README.rst, section 2.36.

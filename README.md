@@ -9,7 +9,8 @@ a polyphase CIC, a half-band filter and a time-shared FIR of three MAC pairs
 on the divided clock clk_dec. It also carries the TX sample bus through two
 register stages and a node of the chip's configuration ring. The block is
 hardened once in IHP SG13G2 as the flat level `ddc`, 2,205.72 x 1,477.98 um
-with eight SRAM macros, and placed twice on the chip.
+(2,302.20 x 1,542.24 um for the 150 MHz grade, release 2.0) with eight SRAM
+macros, and placed twice on the chip.
 
 <img src="runs/r20_final.png" alt="Routed layout of run r20, the closing run of release 1.0" width="440">
 
@@ -19,7 +20,7 @@ with eight SRAM macros, and placed twice on the chip.
 |---|---|---|---|---|
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
-| 2.0 (150 MHz) | main | r28, `make signoff-150`: de31ecd on the layout that c575c6c built from an empty build folder | `SIGNOFF FAIL ddc-150: 28 passed; failed: record` (rows written since) | in progress: RTL frozen, first full pass run; the floorplan check's TX corridor open |
+| 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
 
 **Release 1.0 is signed off.** The closing run r20 ran `make signoff RECORD=1` from a
 fresh clone of commit cca7e1b into an empty build folder, with no step
@@ -71,22 +72,37 @@ clock report, views and the ECO stage. Release 1.1 is commit 068d09a,
 the commit that r22 ran; the commits after it change only the run record,
 its excerpts in runs/ and the documents.
 
-**Release 2.0, the 150 MHz speed grade, is in progress.** It is release
+**Release 2.0, the 150 MHz speed grade, is signed off.** It is release
 1.1 with clk_adc at 6.667 ns and clk_dec at 13.334 ns, the same function,
 ports, modes and bench, laid out again from synthesis (specification,
 section 11; integration notes, section 11). Its sources are the project
 with eco/ and grade/ patches applied to a copy under build/g150
 (`make g150-source`), so that 1.0 and 1.1 build from files that stay as
-released: in a fresh clone every stage key of 1.0 and of 1.1's ECO layout
-equals r22's, and both synthesized netlists are byte for byte r20's and
-r21's. Closed so far:
+released: in a fresh clone of fce6b12 every stage key of 1.0 (16) and of
+1.1's ECO layout (8) equals that of a fresh clone of 068d09a, release
+1.1's commit. The release run r32 ran `make signoff-150 RELEASE=1` from a
+fresh clone of e0b078b into an empty build folder, with the locked files
+beside the clone and nothing done by hand, in 8,684 s (2 h 25 min)
+(runs/README.rst, section 2.36): the grade's layout to GDS, `signoff run
+signoff/ddc_150.toml` in full (the kit's extra DRC rules included) and
+then with `--release`, and the project's own checks on the same layout.
+Sign-off passed both: `SIGNOFF PASS ddc-150: 30 passed` and `SIGNOFF PASS ddc-150: 30 passed`
+with `--release` (lock 3 of 3 against the locked limits, record 16 of 16
+against runs/signoff.csv's ddc-150 rows). The own checks passed: the ECO
+loop (clean before round 2), feed points, the floorplan with 198 of 198
+TX registers in the TX corridor, routing layers, GDS, four-state, scan
+shift through 9,149 flip-flops in 8 chains in five reset cases, 18 of 18
+start states, the hold table, the clock report with every tree inside
+its insertion window, and the views, with the bad-input tests of each.
+Release 2.0 is commit e0b078b; the commits after it change only the run
+record, its excerpts in runs/ and the documents.
+
+The grade got there in these steps:
 
 - The case generator takes the period (`--period`), and the grade's cases
   (tests/cases/g150) are generated at 6,667 ps under the same test names;
   at 7,042 ps the generator still reproduces 1.0's and 1.1's cases byte
-  for byte, and CI checks all three sets. Release 1.1's RTL passes the
-  locked bench on them at 6.667 ns, 18 of 18 at 500 outputs per thousand
-  cycles.
+  for byte, and CI checks all three sets.
 - Every figure that depends on a period comes from the design description
   (grade/1-flow.patch and the simulation and views scripts), and the
   synthesis delay target is 4,125 ps.
@@ -95,58 +111,63 @@ r21's. Closed so far:
   at its cause and judged on a routed and extracted trial: a register in
   each MAC pair's multiplier tree (grade/2-rtl.patch, r25), a carry-save
   register in the half-band's tree (3-halfband.patch, r26) and carry-save
-  MAC accumulators (4-accumulator.patch, r27). The locked bench passes all
-  18 runs on the grade's RTL at 500 outputs per thousand cycles, and
-  coverage (99.2% of lines, 98.9% of branches) and mutants (29 of 30, 18
-  of 20, 1.1's three survivors) pass on it.
-- RTL freeze and outline (runs/README.rst, section 3.1).
-- The first full pass, r28 (runs/README.rst, section 2.32):
-  `make signoff-150` built the grade's layout from an empty build folder
-  (commit c575c6c, 8,694 s to the GDS), and the script of de31ecd then
-  judged it on the same build folder (5,282 s), 3 h 53 min in all. Its ECO
-  loop ended clean after one round. Sign-off read `SIGNOFF FAIL ddc-150:
-  28 passed; failed: record`, with DRC 3 of 3 (the kit's extra rules
-  included), LVS 11 of 11, slack 36 of 36, setup +0.0032 ns and hold
-  +0.0211 ns. The only failure was the missing ddc-150 rows of
-  runs/signoff.csv, which a recording run on the same layout wrote. Of
-  the own checks, all but two passed: the floorplan check, and the clock
-  report's bad-input test, whose SDC copy could not find the grade's
-  periods (fixed in 1561daf and run again, passing).
+  MAC accumulators (4-accumulator.patch, r27). RTL freeze and outline are
+  in runs/README.rst, section 3.1.
+- The first full pass, r28 (runs/README.rst, section 2.32), failed only
+  record, with setup +0.0032 ns, and of the own checks the floorplan (2 of
+  198 TX registers outside their corridor).
+- Closure (sections 2.33 to 2.36): the antenna repair on the global routes
+  runs a pass a call and sets the fixed cells FIRM again after each, so
+  the TX registers stay put (grade/5-closure.patch); clk_dec is padded to
+  1.1's mean, and a pad cell that would overshoot by more than the
+  tolerance gives way to a smaller one; the lane offsets are added in two
+  cycles (grade/6-offsets.patch, after the freeze, with its own check in
+  CI), and the ECO rounds repair setup to a 0.03 ns margin; the repair on
+  the global routes works to slew and load margins of 45% and 30%, which
+  cover the coupling of the read-back nets round the coefficient banks.
 
-The figures of release 2.0 below come from r28 (commit de31ecd on the
-layout of c575c6c), against the grade's limits (signoff/ddc_150.toml):
+<img src="runs/r32_final.png" alt="Routed layout of run r32, the release run of release 2.0" width="440">
 
-| Target | Limit | 2.0, measured on r28 | State |
+The figures of release 2.0 below come from r32 (commit e0b078b), against
+the grade's limits (signoff/ddc_150.toml); timing is sign-off's, on its
+own extraction of the routed block.
+
+| Target | Limit | 2.0, measured on r32 | State |
 |---|---|---|---|
 | Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | met |
 | Testbench, gate-level and start-state runs | all pass | bench 18 of 18 on the grade's cases, gatesim 24 of 24, start states 18 of 18 | met |
-| Coverage; mutants | 90%; 85% and 70% | 99.24% of lines, 98.94% of branches; 29 of 30 and 18 of 20 | met |
-| Cells, synthesized, buffers aside | 93,000 | 81,441 (87,141 with buffers and ties), 9,089 flip-flops | met |
-| Outline | 52% at 1.5:1 from the grade's netlist | 2,302.20 x 1,542.24 um, 3,550,545 um2, 0.520 at the start; 57.5% of the core after routing | met |
-| Setup, func, slow / typ / fast | 0 ns or more | +0.003 / +2.168 / +2.558 ns | met |
-| Hold, func / shift, worst corner | 0 ns or more | +0.029 / +0.021 ns, both fast | met |
-| Skew: domains, shift, crossings | 0.6 ns | clk_adc 0.413, clk_dec 0.174, clk_tx 0.020, clk_ring 0.290 ns; shift 0.413 ns; crossing pair 0.377 ns | met |
-| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10% | clk_adc 2.826, clk_dec 3.007, clk_tx 2.758, clk_ring 2.563 ns | met |
-| Hold buffers | under 8% of cell area | 985 cells, 1.05% (runs/r28_hold_table.txt) | met |
-| Static IR drop per rail | 3% | VDD 0.391%, VSS 0.313%, at 450 feed points a rail | met |
-| Power, typical corner, workload run | none set | 220.3 mW | |
-| Electrical, routing, antennas, LVS, DRC | clean | electrical 19 of 19, routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 | met |
-| TX registers in the TX corridor | all | 196 of 198 (signoff/pending) | open |
-
-Open: the TX corridor (signoff/pending, g150-floorplan); the thin setup
-margin of +0.003 ns; the grade's pin positions, which differ from 1.0's;
-clk_dec's insertion, 0.079 ns under release 1.1's mean; and release 2.0
-itself (closure, a release run and the views as a release). The grade's
-weaknesses are listed in runs/README.rst, section 4.
+| Coverage; mutants | 90%; 85% and 70% | 99.25% of lines, 98.94% of branches; 29 of 30 (96.7%) and 18 of 20 (90%) | met |
+| Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL match 6 of 6, structure 6 of 6, crossings 9 of 9 | met |
+| Cells, synthesized, buffers aside | 93,000 | 81,516 (87,235 with buffers and ties), 9,149 flip-flops | met |
+| Outline | 52% at 1.5:1 from the grade's netlist; die at most 3,551,000 um2 | 2,302.20 x 1,542.24 um, 3,550,545 um2; 57.6% of the core after routing | met |
+| Setup, func, slow / typ / fast | 0 ns or more | +0.033 / +2.145 / +2.544 ns (worst at an SRAM read, u_chfilt.u_dline_q2.u_mem/B_DOUT[1]) | met |
+| Setup, shift, slow / typ / fast | 0 ns or more | +6.195 / +6.374 / +6.552 ns | met |
+| Hold, func, slow / typ / fast | 0 ns or more | +0.118 / +0.105 / +0.028 ns | met |
+| Hold, shift, slow / typ / fast | 0 ns or more | +0.025 / +0.028 / +0.021 ns | met |
+| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.375, clk_dec 0.262, clk_tx 0.017, clk_ring 0.169 ns | met |
+| Skew over all registers, shift | 0.6 ns | 0.400 ns at slow | met |
+| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.430 ns (worst of 914 pairs, slow); crossing hold +0.453 ns at fast | met |
+| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10%; release 1.1's mean within 0.05 ns | clk_adc 2.844 (1.1: 2.844), clk_dec 3.072 (3.086), clk_tx 2.805 (2.774), clk_ring 2.628 ns (2.595) | met |
+| Clock slew at typical | 150 ps | 44.1 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 97.1 ps (clock report) | met |
+| Port budgets (integration notes, sections 5 and 11.1) | met at every port | worst input setup +1.424 ns (adc_data), output setup +1.741 ns (tx_out), output hold +0.071 ns (bb_clk, shift), input hold +0.021 ns (ring_in_data, shift) | met |
+| Hold buffers | under 8% of cell area | 974 cells, 1.05% (runs/r32_hold_table.txt) | met |
+| Static IR drop per rail | 3% | VDD 0.391%, VSS 0.299%, at 450 feed points a rail | met |
+| Power, typical corner, workload run | none set | 221.4 mW | |
+| Electrical, routing, antennas, LVS, DRC | clean | electrical 19 of 19, routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 with the kit's extra rules | met |
+| TX registers in the TX corridor | all | 198 of 198 (floorplan check) | met |
+| Scan shift, eight chains | every chain shifts, resets high and low | 9,149 flip-flops in 8 chains, every chain shifts in all five reset cases | met |
+| Commit to mixer output | 8 clk_adc cycles at most | 7 cycles (specification, section 5); the lane offsets settle two edges after a copy and are read only at a commit | met |
 
 Open, in signoff/pending: the block's LEF abstract, which the sign-off
 command judges only for cell libraries and analog blocks, so the project's
-own read-back checks it (a 'tool:' row); and the grade's TX corridor
-(g150-floorplan, a row of the project's own check). The thinnest margins are listed with the known
-weaknesses (runs/README.rst, section 4): the shift spread over all
-registers (0.578 ns in 1.0, 0.582 ns in 1.1, against 0.6 ns) and the
-smallest hold slack (+0.017 ns in 1.0, +0.023 ns in 1.1, in shift at the
-fast corner).
+own read-back checks it (a 'tool:' row). The thinnest margins are listed
+with the known weaknesses (runs/README.rst, section 4): in 1.0 and 1.1
+the shift spread over all registers (0.578 and 0.582 ns against 0.6 ns)
+and the smallest hold slack (+0.017 and +0.023 ns, in shift at the fast
+corner); in 2.0 the setup slack of +0.033 ns, the hold slack of
++0.021 ns, and clk_tx and clk_ring within 0.019 and 0.017 ns of their
+insertion windows' upper edges. The grade's pin positions differ from
+1.0's, so the two grades have no shared footprint.
 
 ## Targets
 
@@ -207,7 +228,14 @@ time the bb interface within 1.0 ps of the flat result, and the LEF and GDS
 agree with the database. On r21's layout, release 1.1's, the same holds
 (runs/r21_views.txt): 0.0 ps from the database in both modes at the three
 corners, the stand-alone SDCs within 0.1 ps of the committed ones, and the
-models within 1.0 ps of the flat result.
+models within 1.0 ps of the flat result. Release 2.0's views are built by
+`make signoff-150` from the grade's layout into build/g150/flow/views/,
+under the same names, with Liberty at the grade's periods; on r32's
+layout every view was built and read back: 0.0 ps from the database in
+both modes at the three corners, the stand-alone SDCs +0.0 ps against the
+committed ones, the models within 0.8 ps of the flat result, and the LEF
+(386 pins) and GDS agree with the database (runs/README.rst, section
+2.36).
 
 | View | Path under build/flow/views/ | Read back by |
 |---|---|---|
@@ -232,7 +260,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (720 s alone on a fresh clone of 6f66b12, 18 passed; 785 s on 3b7ab2c): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
+| `make ci` | the test command (578 s on a fresh clone of e0b078b, 20 passed, 0 failed, beside a sign-off run; 482 s on fce6b12, 20 passed): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
 | `make gds` | every stage of release 1.0 from synthesis to build/flow/final.gds; a stage runs again only when the content of its inputs changed |
 | `make eco-source eco-synth` | release 1.1's sources: 1.0's with the patches in eco/ applied, in build/eco/src, and their synthesis by 1.0's script |
 | `make eco-gds` | release 1.1's ECO on 1.0's final layout, stage by stage (eco/layout.mk), to build/eco/flow/final.gds |
@@ -240,7 +268,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `make g150-source` | the 150 MHz grade's sources: the project with eco/ and grade/ patches applied, in build/g150/src, with the grade's cases and its design description build/g150/design.json |
 | `make g150-classes G150_BEFORE=build/eco/flow/final.odb` | release 1.1's routed layout timed with the grade's constraints by sign-off's extraction, and its setup endpoints by class (build/g150/classes_1.1) |
 | `make g150-trial` | a routed trial of the grade: its flow in the copy to the detailed route, sign-off's timing of it, and its setup classes (build/g150/trial); `G150=` names another build folder, `G150_GRADE=` a subset of the grade's patches |
-| `make signoff-150` | the grade's full run: its layout to GDS, `signoff run signoff/ddc_150.toml` beside a timing run for the lanes that read sign-off's parasitics, and the project's own checks in lanes inside the copy (scripts/signoff_150.sh); about 3 h 53 min from an empty build folder by r28's two parts |
+| `make signoff-150` | the grade's full run: its layout to GDS, `signoff run signoff/ddc_150.toml` beside a timing run for the lanes that read sign-off's parasitics, and the project's own checks in lanes inside the copy (scripts/signoff_150.sh); `RELEASE=1` adds the run with `--release` once the full run has ended; 8,684 s (2 h 25 min) from an empty build folder with `RELEASE=1` (r32) |
 | `make g150-halfband-check` | the grade's half-band against release 1.1's on 200,000 random cycles, outputs one cycle later |
 | `make g150-offsets-check` | the grade's hop_ctrl against release 1.1's on 200,000 random cycles: every output equal outside the cycle in which the grade's lane offsets settle, that cycle as the two-step adders give it, and every lane k x F at each commit |
 | `make test-g150-offsets-check-bad` | the lane offset check on three bad variants of the grade's hop_ctrl (no carry into 3F's high half, no carry in at 7F's low half, 5F's low half a cycle early), each of which must fail |
