@@ -1,5 +1,5 @@
 diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
-index 621aca9..d5bdaa0 100644
+index fd8a711..8f76d03 100644
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
 @@ -38,7 +38,7 @@ module cfg_regs #(
@@ -28,10 +28,10 @@ index 621aca9..d5bdaa0 100644
      endcase
  
 diff --git a/rtl/cfg_sync.sv b/rtl/cfg_sync.sv
-index db05cb4..cc5e4fc 100644
+index b3738b2..44bb9d9 100644
 --- a/rtl/cfg_sync.sv
 +++ b/rtl/cfg_sync.sv
-@@ -27,7 +27,7 @@ module cfg_sync (
+@@ -28,7 +28,7 @@ module cfg_sync (
    output logic [15:0] rb_word,
    output logic        snap_pending,
    output logic        snap_ready,
@@ -40,7 +40,7 @@ index db05cb4..cc5e4fc 100644
    output logic        ring_bank,
    output logic        ring_out_en,
    output logic [7:0]  ring_commit_count,
-@@ -59,7 +59,8 @@ module cfg_sync (
+@@ -60,7 +60,8 @@ module cfg_sync (
    input  logic [11:0] w_new_i,
    input  logic [11:0] w_new_q,
    input  logic [15:0] w_block,
@@ -50,7 +50,7 @@ index db05cb4..cc5e4fc 100644
  );
  
    logic        write_clear;
-@@ -91,7 +92,7 @@ module cfg_sync (
+@@ -93,7 +94,7 @@ module cfg_sync (
    logic        snapshot_ack_ring;
    logic        snapshot_take;
    logic        snapshot_capture;
@@ -59,7 +59,7 @@ index db05cb4..cc5e4fc 100644
  
    logic [7:0]  commit_gray;
    logic [7:0]  ignored_gray;
-@@ -338,7 +339,8 @@ module cfg_sync (
+@@ -348,7 +349,8 @@ module cfg_sync (
  
    always_ff @(posedge clk_dec) begin
      if (snapshot_take) begin
@@ -119,7 +119,7 @@ index 0610b4b..a5ac322 100644
        end
      end
 diff --git a/rtl/ctrl.sv b/rtl/ctrl.sv
-index cb590f0..c99510f 100644
+index 1aec03c..f2075db 100644
 --- a/rtl/ctrl.sv
 +++ b/rtl/ctrl.sv
 @@ -47,7 +47,8 @@ module ctrl #(
@@ -132,7 +132,7 @@ index cb590f0..c99510f 100644
  );
  
    logic        rst_ring_n;
-@@ -84,7 +85,7 @@ module ctrl #(
+@@ -86,7 +87,7 @@ module ctrl #(
    logic [15:0] rb_word;
    logic        snap_pending;
    logic        snap_ready;
@@ -141,7 +141,7 @@ index cb590f0..c99510f 100644
    logic        ring_bank;
    logic        ring_out_en;
    logic [7:0]  ring_commit_count;
-@@ -246,7 +247,8 @@ module ctrl #(
+@@ -260,7 +261,8 @@ module ctrl #(
      .w_new_i            (w_new_i),
      .w_new_q            (w_new_q),
      .w_block            (w_block),
@@ -152,7 +152,7 @@ index cb590f0..c99510f 100644
  
    // ------------------------------------------------------------------------
 diff --git a/rtl/dc_loop.sv b/rtl/dc_loop.sv
-index 8caa6f1..b96d861 100644
+index 62c2a97..74a7141 100644
 --- a/rtl/dc_loop.sv
 +++ b/rtl/dc_loop.sv
 @@ -9,10 +9,12 @@ module dc_loop (
@@ -207,7 +207,7 @@ index 8caa6f1..b96d861 100644
      end
    end
  
-@@ -105,6 +112,7 @@ module dc_loop (
+@@ -110,6 +117,7 @@ module dc_loop (
        prepared_target_q <= '0;
        prepared_step     <= '0;
        prepared_mask     <= '0;
@@ -215,7 +215,7 @@ index 8caa6f1..b96d861 100644
      end else begin
        prepared_y_i      <= sample_i;
        prepared_y_q      <= sample_q;
-@@ -112,6 +120,7 @@ module dc_loop (
+@@ -117,6 +125,7 @@ module dc_loop (
        prepared_target_q <= $signed({sample_q, 16'd0}) >>> sample_step;
        prepared_step     <= sample_step;
        prepared_mask     <= 15'((16'd1 << sample_step) - 16'd1);
@@ -223,7 +223,7 @@ index 8caa6f1..b96d861 100644
      end
    end
  
-@@ -130,6 +139,12 @@ module dc_loop (
+@@ -135,6 +144,12 @@ module dc_loop (
    assign corrected_i = 18'(prepared_y_i) + ~18'($signed(dc_e_i[31:16])) + 18'(!dc_e_i[15]);
    assign corrected_q = 18'(prepared_y_q) + ~18'($signed(dc_e_q[31:16])) + 18'(!dc_e_q[15]);
  
@@ -236,17 +236,17 @@ index 8caa6f1..b96d861 100644
    clk_gate u_clk_gate_update (
      .clk     (clk),
      .en      (prepared_valid),
-@@ -142,6 +157,7 @@ module dc_loop (
+@@ -147,6 +162,7 @@ module dc_loop (
        dc_e_i    <= '0;
        dc_e_q    <= '0;
        out_count <= '0;
 +      sat_count <= '0;
-       out_i     <= '0;
-       out_q     <= '0;
      end else begin
-@@ -153,6 +169,7 @@ module dc_loop (
-       out_i     <= sat16(corrected_i);
-       out_q     <= sat16(corrected_q);
+       if (prepared_step != 4'd0) begin
+         dc_e_i <= dc_e_i + prepared_target_i + inverse_shifted_i + 32'(fraction_zero_i);
+@@ -154,6 +170,7 @@ module dc_loop (
+       end
+ 
        out_count <= out_count + 16'd1;
 +      sat_count <= sat_count + 16'(limited);
      end

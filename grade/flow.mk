@@ -59,8 +59,9 @@ g150-trial-timing:
 # --------------------------------------------------------------------------
 
 # The grade to GDS, its sign-off and the project's own checks on its
-# layout; RELEASE=1 applies the release bars
+# layout; RECORD=1 has the full run write runs/signoff.csv, and RELEASE=1
+# adds a run under the release bars after it
 .PHONY: signoff-150
 
 signoff-150:
-	G150=$(G150) RELEASE=$(RELEASE) scripts/signoff_150.sh
+	G150=$(G150) RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff_150.sh

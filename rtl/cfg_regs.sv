@@ -6,7 +6,7 @@ module cfg_regs #(
   parameter int NUM_PAIRS = 3
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_clocked_n,
   input  logic        scan_mode,
   input  logic        adc_clear_n,
 
@@ -160,15 +160,15 @@ module cfg_regs #(
   for (genvar index = 0; index < NUM_SHADOW; index++) begin : g_shadow
     clk_gate u_clk_gate (
       .clk     (clk),
-      .en      (shadow_write[index]),
+      .en      (shadow_write[index] || !rst_clocked_n),
       .test_en (scan_mode),
       .gclk    (shadow_clk[index])
     );
 
     logic [15:0] value;
 
-    always_ff @(posedge shadow_clk[index] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge shadow_clk[index]) begin
+      if (!rst_clocked_n) begin
         value <= '0;
       end else begin
         value <= req_data & SHADOW_MASK[index];
@@ -189,8 +189,8 @@ module cfg_regs #(
   // ------------------------------------------------------------------------
   // Control registers
   // ------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
       coef_addr <= '0;
       rb_addr   <= '0;
       swap      <= 1'b0;
@@ -215,16 +215,16 @@ module cfg_regs #(
 
   // adc_seen restarts at 0 with a ring reset, so the first word answered
   // after it reads ADC_RESET = 1 and is refused if it is a write.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
       adc_seen <= 1'b0;
     end else begin
       adc_seen <= adc_clear_n;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_clocked_n) begin
       xreset <= 1'b1;
     end else if (!adc_clear_n) begin
       xreset <= 1'b1;

@@ -4,12 +4,13 @@
 
 module cfg_sync (
   input  logic        clk_ring,
-  input  logic        rst_ring_n,
+  input  logic        rst_ring_clocked_n,
   input  logic        ring_clear_n,
   input  logic        adc_clear_n,
   input  logic        clk_adc,
   input  logic        rst_adc_n,
   input  logic        ring_clear_adc_n,
+  input  logic        adc_clear_adc_n,
   input  logic        clk_dec,
   input  logic        rst_dec_n,
   input  logic        ring_clear_dec_n,
@@ -64,6 +65,7 @@ module cfg_sync (
 
   logic        write_clear;
   logic        read_clear;
+  logic        pointer_clear;
   logic [26:0] head;
   logic        head_read;
   logic [1:0]  head_lane;
@@ -115,21 +117,25 @@ module cfg_sync (
   assign write_clear = !ring_clear_n || !adc_clear_n;
   assign read_clear  = !ring_clear_adc_n;
 
+  // The read pointer has no asynchronous reset, so it is cleared by the adc
+  // reset taken as a level, while clk_ring ignores it behind write_clear.
+  assign pointer_clear = read_clear || !adc_clear_adc_n;
+
   coef_fifo #(
     .WIDTH (27)
   ) u_coef_fifo (
-    .clk_write   (clk_ring),
-    .rst_write_n (rst_ring_n),
-    .write_clear (write_clear),
-    .push        (push),
-    .push_entry  ({push_read, push_addr, push_data}),
-    .full        (fifo_full),
-    .clk_read    (clk_adc),
-    .rst_read_n  (rst_adc_n),
-    .read_clear  (read_clear),
-    .pop         (pop),
-    .head        (head),
-    .empty       (fifo_empty)
+    .clk_write           (clk_ring),
+    .rst_write_clocked_n (rst_ring_clocked_n),
+    .write_clear         (write_clear),
+    .push                (push),
+    .push_entry          ({push_read, push_addr, push_data}),
+    .full                (fifo_full),
+    .clk_read            (clk_adc),
+    .rst_read_n          (rst_adc_n),
+    .read_clear          (pointer_clear),
+    .pop                 (pop),
+    .head                (head),
+    .empty               (fifo_empty)
   );
 
   assign head_read    = head[26];
@@ -168,8 +174,8 @@ module cfg_sync (
   // ------------------------------------------------------------------------
   // Arm level and acknowledge
   // ------------------------------------------------------------------------
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_clocked_n) begin
       arm_request <= 1'b0;
     end else if (!adc_clear_n || ack_ring) begin
       arm_request <= 1'b0;
@@ -187,9 +193,11 @@ module cfg_sync (
     .q     (arm_level)
   );
 
-  sync_2ff u_ack_sync (
+  sync_2ff #(
+    .CLOCKED (1'b1)
+  ) u_ack_sync (
     .clk   (clk_ring),
-    .rst_n (rst_ring_n),
+    .rst_n (rst_ring_clocked_n),
     .d     (arm_ack),
     .q     (ack_ring)
   );
@@ -231,15 +239,17 @@ module cfg_sync (
     end
   end
 
-  sync_2ff u_readback_full_sync (
+  sync_2ff #(
+    .CLOCKED (1'b1)
+  ) u_readback_full_sync (
     .clk   (clk_ring),
-    .rst_n (rst_ring_n),
+    .rst_n (rst_ring_clocked_n),
     .d     (readback_full),
     .q     (readback_full_ring)
   );
 
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_clocked_n) begin
       readback_taken <= 1'b0;
     end else begin
       readback_taken <= readback_full_ring;
@@ -255,8 +265,8 @@ module cfg_sync (
 
   assign readback_capture = readback_full_ring && !readback_taken && rb_pending && adc_clear_n;
 
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_clocked_n) begin
       rb_pending <= 1'b0;
       rb_ready   <= 1'b0;
       rb_word    <= '0;
@@ -286,8 +296,8 @@ module cfg_sync (
   // ------------------------------------------------------------------------
   assign snapshot_capture = snapshot_request && snapshot_ack_ring;
 
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_clocked_n) begin
       snapshot_request <= 1'b0;
       snap_pending     <= 1'b0;
     end else if (!adc_clear_n) begin
@@ -303,8 +313,8 @@ module cfg_sync (
     end
   end
 
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_clocked_n) begin
       snap_ready <= 1'b0;
       snap_word  <= '0;
     end else if (!adc_clear_n || snap_set) begin
@@ -347,9 +357,11 @@ module cfg_sync (
     end
   end
 
-  sync_2ff u_snapshot_ack_sync (
+  sync_2ff #(
+    .CLOCKED (1'b1)
+  ) u_snapshot_ack_sync (
     .clk   (clk_ring),
-    .rst_n (rst_ring_n),
+    .rst_n (rst_ring_clocked_n),
     .d     (snapshot_ack),
     .q     (snapshot_ack_ring)
   );
@@ -357,51 +369,62 @@ module cfg_sync (
   // ------------------------------------------------------------------------
   // Counters and levels for STATUS
   // ------------------------------------------------------------------------
+  // The Gray counts have no asynchronous reset, so they change only at clk_adc
+  // edges, after the reset has reached the counts' mask in clk_ring.
+  always_ff @(posedge clk_adc) begin
+    commit_gray  <= commit_count ^ (commit_count >> 1);
+    ignored_gray <= ignored_count ^ (ignored_count >> 1);
+  end
+
   always_ff @(posedge clk_adc or negedge rst_adc_n) begin
     if (!rst_adc_n) begin
-      commit_gray  <= '0;
-      ignored_gray <= '0;
-      bank_adc     <= 1'b0;
-      out_en_adc   <= 1'b0;
+      bank_adc   <= 1'b0;
+      out_en_adc <= 1'b0;
     end else begin
-      commit_gray  <= commit_count ^ (commit_count >> 1);
-      ignored_gray <= ignored_count ^ (ignored_count >> 1);
-      bank_adc     <= active_bank;
-      out_en_adc   <= out_en;
+      bank_adc   <= active_bank;
+      out_en_adc <= out_en;
     end
   end
 
   sync_2ff #(
-    .WIDTH (8)
+    .WIDTH   (8),
+    .CLOCKED (1'b1)
   ) u_commit_sync (
     .clk   (clk_ring),
-    .rst_n (rst_ring_n),
+    .rst_n (rst_ring_clocked_n),
     .d     (commit_gray),
     .q     (commit_gray_ring)
   );
 
   sync_2ff #(
-    .WIDTH (8)
+    .WIDTH   (8),
+    .CLOCKED (1'b1)
   ) u_ignored_sync (
     .clk   (clk_ring),
-    .rst_n (rst_ring_n),
+    .rst_n (rst_ring_clocked_n),
     .d     (ignored_gray),
     .q     (ignored_gray_ring)
   );
 
-  assign ring_commit_count  = gray_to_binary(commit_gray_ring);
-  assign ring_ignored_count = gray_to_binary(ignored_gray_ring);
+  // adc_clear_n samples adc_rst_n itself, so it falls no later than the first
+  // synchronizer stage can see the counts change.
+  assign ring_commit_count  = adc_clear_n ? gray_to_binary(commit_gray_ring) : 8'd0;
+  assign ring_ignored_count = adc_clear_n ? gray_to_binary(ignored_gray_ring) : 8'd0;
 
-  sync_2ff u_bank_sync (
+  sync_2ff #(
+    .CLOCKED (1'b1)
+  ) u_bank_sync (
     .clk   (clk_ring),
-    .rst_n (rst_ring_n),
+    .rst_n (rst_ring_clocked_n),
     .d     (bank_adc),
     .q     (ring_bank)
   );
 
-  sync_2ff u_out_en_sync (
+  sync_2ff #(
+    .CLOCKED (1'b1)
+  ) u_out_en_sync (
     .clk   (clk_ring),
-    .rst_n (rst_ring_n),
+    .rst_n (rst_ring_clocked_n),
     .d     (out_en_adc),
     .q     (ring_out_en)
   );

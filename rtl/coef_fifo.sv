@@ -6,7 +6,7 @@ module coef_fifo #(
   parameter int WIDTH = 27
 ) (
   input  logic             clk_write,
-  input  logic             rst_write_n,
+  input  logic             rst_write_clocked_n,
   input  logic             write_clear,
   input  logic             push,
   input  logic [WIDTH-1:0] push_entry,
@@ -58,26 +58,27 @@ module coef_fifo #(
   end
 
   sync_2ff #(
-    .WIDTH (3)
+    .WIDTH   (3),
+    .CLOCKED (1'b1)
   ) u_read_sync (
     .clk   (clk_write),
-    .rst_n (rst_write_n),
+    .rst_n (rst_write_clocked_n),
     .d     (read_gray),
     .q     (read_gray_write)
   );
 
-  assign full = (write_gray == {~read_gray_write[2:1], read_gray_write[0]});
+  // The read pointer is cleared by either reset while the writer may still
+  // sample it, so the flag waits for the writer's own clear.
+  assign full = !write_clear && (write_gray == {~read_gray_write[2:1], read_gray_write[0]});
 
   // ------------------------------------------------------------------------
   // Read side
   // ------------------------------------------------------------------------
   assign read_next = read_count + 3'd1;
 
-  always_ff @(posedge clk_read or negedge rst_read_n) begin
-    if (!rst_read_n) begin
-      read_count <= '0;
-      read_gray  <= '0;
-    end else if (read_clear) begin
+  // No asynchronous reset on the read pointer either, for the same reason
+  always_ff @(posedge clk_read) begin
+    if (read_clear) begin
       read_count <= '0;
       read_gray  <= '0;
     end else if (pop) begin

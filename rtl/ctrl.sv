@@ -51,9 +51,11 @@ module ctrl #(
 );
 
   logic        rst_ring_n;
+  logic        rst_ring_clocked_n;
   logic        ring_clear_n;
   logic        adc_clear_n;
   logic        ring_clear_adc_n;
+  logic        adc_clear_adc_n;
   logic        ring_clear_dec_n;
 
   logic        req_valid;
@@ -100,11 +102,14 @@ module ctrl #(
   // ------------------------------------------------------------------------
   // Reset synchronizers
   // ------------------------------------------------------------------------
-  reset_sync u_ring_reset (
-    .clk       (clk_ring),
-    .rst_n_in  (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (rst_ring_n)
+  reset_sync #(
+    .CLOCKED_OUTPUT (1'b1)
+  ) u_ring_reset (
+    .clk           (clk_ring),
+    .rst_n_in      (ring_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (rst_ring_n),
+    .rst_n_clocked (rst_ring_clocked_n)
   );
 
   reset_level_sync u_ring_clear (
@@ -119,6 +124,13 @@ module ctrl #(
     .rst_n_in  (adc_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (adc_clear_n)
+  );
+
+  reset_level_sync u_adc_clear_adc (
+    .clk       (clk_adc),
+    .rst_n_in  (adc_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (adc_clear_adc_n)
   );
 
   reset_level_sync u_ring_clear_adc (
@@ -141,6 +153,7 @@ module ctrl #(
   ring_node u_ring_node (
     .clk            (clk_ring),
     .rst_n          (rst_ring_n),
+    .rst_clocked_n  (rst_ring_clocked_n),
     .clear_n        (ring_clear_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -157,7 +170,7 @@ module ctrl #(
     .NUM_PAIRS (NUM_PAIRS)
   ) u_cfg_regs (
     .clk           (clk_ring),
-    .rst_n         (rst_ring_n),
+    .rst_clocked_n (rst_ring_clocked_n),
     .scan_mode     (scan_mode),
     .adc_clear_n   (adc_clear_n),
     .req_valid     (req_valid),
@@ -198,12 +211,13 @@ module ctrl #(
   // ------------------------------------------------------------------------
   cfg_sync u_cfg_sync (
     .clk_ring           (clk_ring),
-    .rst_ring_n         (rst_ring_n),
+    .rst_ring_clocked_n (rst_ring_clocked_n),
     .ring_clear_n       (ring_clear_n),
     .adc_clear_n        (adc_clear_n),
     .clk_adc            (clk_adc),
     .rst_adc_n          (rst_adc_n),
     .ring_clear_adc_n   (ring_clear_adc_n),
+    .adc_clear_adc_n    (adc_clear_adc_n),
     .clk_dec            (clk_dec),
     .rst_dec_n          (rst_dec_n),
     .ring_clear_dec_n   (ring_clear_dec_n),

@@ -78,11 +78,16 @@ module dc_loop (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prepared_valid <= 1'b0;
-      out_valid      <= 1'b0;
     end else begin
       prepared_valid <= new_sample;
-      out_valid      <= prepared_valid;
     end
+  end
+
+  // The output registers feed the port registers and have no reset, so the
+  // reset reaches the port through bb_valid alone. out_valid falls at the
+  // first edge after prepared_valid is cleared.
+  always_ff @(posedge clk) begin
+    out_valid <= prepared_valid;
   end
 
   // ------------------------------------------------------------------------
@@ -142,18 +147,19 @@ module dc_loop (
       dc_e_i    <= '0;
       dc_e_q    <= '0;
       out_count <= '0;
-      out_i     <= '0;
-      out_q     <= '0;
     end else begin
       if (prepared_step != 4'd0) begin
         dc_e_i <= dc_e_i + prepared_target_i + inverse_shifted_i + 32'(fraction_zero_i);
         dc_e_q <= dc_e_q + prepared_target_q + inverse_shifted_q + 32'(fraction_zero_q);
       end
 
-      out_i     <= sat16(corrected_i);
-      out_q     <= sat16(corrected_q);
       out_count <= out_count + 16'd1;
     end
+  end
+
+  always_ff @(posedge clk_update) begin
+    out_i <= sat16(corrected_i);
+    out_q <= sat16(corrected_q);
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module ring_node (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_clocked_n,
   input  logic        clear_n,
   input  logic        ring_in_valid,
   input  logic [31:0] ring_in_data,
@@ -21,16 +22,19 @@ module ring_node (
   logic [1:0]  op;
   logic        request;
   logic        accept;
+  logic        take;
   logic [31:0] word_out;
 
   assign hop     = ring_in_data[31:28];
   assign op      = ring_in_data[27:26];
   assign request = !op[1];
 
-  // rst_n falls asynchronously and only drops words here. The port register
-  // itself is cleared through clear_n, which is synchronized on assertion,
-  // so a word already on ring_out is never cut short.
+  // rst_n falls asynchronously and reaches the valid bit alone, so a word is
+  // either taken whole or dropped. The data bits and the answer are gated by
+  // the same reset taken at a clock edge, and the port registers have no
+  // reset, so a word already on ring_out is never cut short.
   assign accept = ring_in_valid && rst_n && clear_n;
+  assign take   = ring_in_valid && rst_clocked_n && clear_n;
 
   // Request for this node
   assign req_valid = accept && request && (hop == 4'd0);
@@ -50,7 +54,7 @@ module ring_node (
 
   always_ff @(posedge clk) begin
     ring_out_valid <= accept;
-    ring_out_data  <= accept ? word_out : 32'd0;
+    ring_out_data  <= take ? word_out : 32'd0;
   end
 
 endmodule

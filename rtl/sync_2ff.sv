@@ -4,7 +4,8 @@
 
 module sync_2ff #(
   parameter int               WIDTH       = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit               CLOCKED     = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,8 +16,16 @@ module sync_2ff #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  logic             clear_n;
+
+  // CLOCKED takes rst_n as a synchronous clear instead
+  assign clear_n = CLOCKED ? 1'b1 : rst_n;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
+    end else if (CLOCKED && !rst_n) begin
       stage1 <= RESET_VALUE;
       stage2 <= RESET_VALUE;
     end else begin

@@ -110,6 +110,10 @@ eco_function_result() {
 step signoff-function signoff run signoff/ddc.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff
 step bench-bad make test-bench-bad
 step four-state make four-state test-four-state-bad
+step reset-reach make reset-reach
+step reset-reach-eco make ROOT="$eco/src" reset-reach
+step reset-reach-g150 make ROOT="$g150/src" reset-reach
+step reset-reach-bad make test-reset-reach-bad
 step eco-verdict make test-eco-verdict
 step eco-signoff-function eco_function_result
 step eco-bench-bad "$eco/src/tb/bad_bench.sh" sat_every_output "$PWD/build/ci/eco-bench-bad"

@@ -26,8 +26,9 @@ judge() {
 }
 
 # Two sign-off runs of one configuration, one after the other in the
-# background: the first with the common flags, the second with them and the
-# flags after "--". Each run's exit code lands in its LOG.rc.
+# background: the first with the common flags and judge_flags, the second
+# with the common flags and those after "--". Each run's exit code lands in
+# its LOG.rc.
 judge_then() {
   local config=$1 first=$2 second=$3
   shift 3
@@ -39,7 +40,7 @@ judge_then() {
   (
     signoff run "$config" "${common[@]}" "${judge_flags[@]}" > "$first" 2>&1
     echo $? > "$first.rc"
-    signoff run "$config" "${common[@]}" "${extra[@]}" "${judge_flags[@]}" > "$second" 2>&1
+    signoff run "$config" "${common[@]}" "${extra[@]}" > "$second" 2>&1
     echo $? > "$second.rc"
   ) &
 }

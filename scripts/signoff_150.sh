@@ -37,13 +37,17 @@ step flow make G150="$g150" g150-gds
 # RELEASE=1 adds a run under the release bars once the full run has ended.
 # The two side by side did not fit the machine's 48 GiB beside the timing
 # run and the lanes: in r31 the kernel stopped the full run for want of
-# memory 690 s in, while both runs' DRC was running.
+# memory 690 s in, while both runs' DRC was running. RECORD=1 has the full
+# run write its figures to runs/signoff.csv, which the release run then
+# compares with.
+[ -n "${RECORD:-}" ] && judge_flags=(--record)
 if [ -n "${RELEASE:-}" ]; then
   judge_then signoff/ddc_150.toml "$judge_log" "$release_log" -D grade="$g150" -- \
     --release --out "$root/build/signoff/ddc-150-release"
 else
   judge signoff/ddc_150.toml "$judge_log" -D grade="$g150"
 fi
+judge_flags=()
 judge signoff/ddc_150.toml "$timing_log" -D grade="$g150" --only timing --out "$timed"
 
 # ------------------------------------------------------------------------------

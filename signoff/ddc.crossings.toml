@@ -24,17 +24,19 @@ reason = "single-bit levels and Gray-coded counts between clk_ring, clk_adc and 
 scheme = "reset"
 from   = ["adc_rst_n"]
 to     = ["u_reset_adc.stage1", "u_reset_adc.stage2", "u_reset_dec.stage1", "u_reset_dec.stage2",
-          "u_bb_output.u_reset_level.stage1", "u_ctrl.u_adc_clear.stage1"]
+          "u_bb_output.u_reset_level.stage1", "u_ctrl.u_adc_clear.stage1", "u_ctrl.u_adc_clear_adc.stage1"]
 modes  = ["func"]
-reason = "adc_rst_n is asserted asynchronously and released through a synchronizer in clk_adc and clk_dec, and taken as a level in clk_ring and at the output register"
+reason = "adc_rst_n is asserted asynchronously and released through a synchronizer in clk_adc and clk_dec, and taken as a level in clk_ring, in clk_adc for the FIFO read pointer and at the output register"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-to     = ["u_ctrl.u_ring_reset.stage1", "u_ctrl.u_ring_reset.stage2", "u_ctrl.u_ring_clear.stage1",
+to     = ["u_ctrl.u_ring_reset.stage1", "u_ctrl.u_ring_reset.stage2",
+          "u_ctrl.u_ring_reset.g_clocked.stage1_clocked",
+          "u_ctrl.u_ring_clear.stage1",
           "u_ctrl.u_ring_clear_adc.stage1", "u_ctrl.u_ring_clear_dec.stage1"]
 modes  = ["func"]
-reason = "ring_rst_n is asserted asynchronously and released through a synchronizer in clk_ring, and taken as a level in clk_adc and clk_dec"
+reason = "ring_rst_n is asserted asynchronously and released through a synchronizer in clk_ring, whose second chain asserts it at a clock edge for the clk_ring registers, and taken as a level in clk_adc and clk_dec"
 
 [[crossing]]
 scheme = "reset"
