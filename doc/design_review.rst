@@ -105,10 +105,12 @@ The findings and their resolution are listed below.
      - An asynchronous reset could clear a port word bit by bit inside the
        receiver's capture window.
      - moderate
-     - Port valid registers have no asynchronous reset and clear from the
-       reset synchronized on assertion.
+     - Output port registers have no asynchronous reset, and a reset's
+       asynchronous assertion reaches only the valid bits' inputs, never
+       the data bits or a multi-bit crossing (specification, section 4.3).
      - Every test: the testbench checks that bb_valid, ring_out_valid and
-       tx_out[96] change only after their clock's edge.
+       tx_out[96] change only after their clock's edge. CI: the reset-reach
+       check of each release's sources.
    * - R11
      - With every TopMetal1 strap fed along its length, the IR check judged
        nothing.

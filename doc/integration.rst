@@ -382,8 +382,11 @@ tx_rst_n    clk_tx domain (the valid bit of both stages)       100 ns
 Each reset may be asserted alone, with the effect that the specification
 gives for it. A reset that falls inside the setup window of a clock edge can
 leave the domain's port valid bit undecided for that one cycle
-(Rainbowfish-DDC specification, section 4.3). In scan_mode every reset
-synchronizer holds its output inactive.
+(Rainbowfish-DDC specification, section 4.3). The data bits load as usual
+at the first edge after a reset falls, so a word taken with its valid bit
+high is whole, and the receiver must judge the word by the valid bit alone
+at that edge (Rainbowfish-DDC interface specification, section 5). In
+scan_mode every reset synchronizer holds its output inactive.
 
 7 Scan
 ======

@@ -40,8 +40,9 @@ adc_data lane k is bits 8k+7 to 8k, with I in bits 8k+3 to 8k and Q in bits
 8k+7 to 8k+4, both signed, and lane 0 the earliest sample. bb_i, bb_q and
 bb_valid change only after a rising edge of bb_clk, and bb_valid is high
 for one bb_clk cycle per output sample. While bb_valid is low, bb_i and
-bb_q hold their last value. ring_out_data is zero while ring_out_valid is
-low. tx_out[96] is the valid bit, and tx_out[95:0] follows tx_in[95:0] two
+bb_q hold their last value, and ring_out_data is zero while ring_out_valid
+is low, except at the edges after a reset falls that section 5 lists.
+tx_out[96] is the valid bit, and tx_out[95:0] follows tx_in[95:0] two
 clk_tx cycles later whatever the valid bit.
 
 2 Register ring
@@ -141,9 +142,13 @@ Address  Name            Access  Reset     Fields
 0x043    SNAP_W_I        RO      0x0000    [15:0] W_I sign-extended
 0x044    SNAP_W_Q        RO      0x0000    [15:0] W_Q sign-extended
 0x045    SNAP_OUTS       RO      0x0000    [15:0] outputs delivered since the last reset of clk_adc, modulo 2^16
-0x046    SNAP_BLOCK      RO      0x0000    [15:0] k of the weight W(k) captured, modulo 2^16
+0x046    SNAP_BLOCK      RO      0x0000    [15:0] k of the newest weight computed at the capture (b + 1 once that update is made in block b, the previous k before it, 0 before the first), modulo 2^16
 0x047    SNAP_SAT        RO      0x0000    [15:0] limited outputs since the last reset of clk_adc, from 1.1
 =======  ==============  ======  ========  ===================================================================
+
+In SNAP_BLOCK, b is the block of the vector at the snapshot's capture. The
+update from block b - 1 is made early in block b, and the first update is
+made in block 1.
 
 Lane 3 of COEF_ADDR and RB_ADDR addresses no bank lane. A COEF_DATA write
 there is accepted and discarded, and a read-back there returns 0. COEF_ADDR
@@ -180,8 +185,9 @@ Bit    Name         Reset   Meaning
 ADC_RESET reads 1 after a ring reset until clk_ring has seen clk_adc out of
 reset: its synchronizer is set by ring_rst_n, so the first answered word
 after a ring reset reads ADC_RESET = 1 and the next reads the level of
-adc_rst_n. A reset of clk_adc clears RB_READY and SNAP_READY with the
-outstanding requests.
+adc_rst_n. BANK and OUT_EN read 0 in the first two answered words after a
+ring reset and the clk_adc levels from the third. A reset of clk_adc clears
+RB_READY and SNAP_READY with the outstanding requests.
 
 4 Hop commit
 ============
@@ -201,11 +207,35 @@ A configuration is loaded and committed in the order below.
 Tap t of a configuration with decimation D lies at word t mod 2D, lane
 t div 2D, for t = 0 to 6D - 1.
 
+The longest time of each handshake is listed below, derived from the RTL
+with each two-stage synchronizer taking up to three edges of its clock.
+A flag's time runs to the clk_ring edge that sets or clears it, so a host
+that reads it every cycle sees the change one clk_ring cycle later. Tadc
+and Tring are the clk_adc and clk_ring periods, D_old is the decimation of
+the configuration in force before a commit, and the figures in parentheses
+are release 2.0's where they differ.
+
+=====================================  ====================================  ================================================================
+Handshake                              From                                  Longest time
+=====================================  ====================================  ================================================================
+RB_ADDR write to RB_READY, FIFO empty  the clk_ring edge that takes it       5 clk_ring cycles, or 4 for lane 3 or when Tring > 9 Tadc;
+                                                                             8 when written at the first edge after the previous RB_READY
+SNAP write to SNAP_READY               the clk_ring edge that takes it       6 clk_ring cycles, or 5 when Tring > 8 Tadc; 9 when written at
+                                                                             the first edge after the previous SNAP_READY
+Commit to the fall of ARMED            the commit edge s + 1 (section 5 of   G clk_adc cycles, rounded up to clk_ring cycles, and 7 clk_ring
+                                       the specification)                    cycles, with G = max(44, 18 + 2 D_old) (max(45, 19 + 2 D_old));
+                                                                             the new D has no effect; 19 clk_ring cycles at D_old = 32 and
+                                                                             Tring = 50 ns
+COEF_DATA write to its FIFO read       the clk_ring edge that takes it       4 clk_adc cycles, so before the next clk_ring edge
+Output m to bb_valid                   the clk_adc edge that samples T(m)    2D + 31 clk_adc cycles (2D + 34)
+=====================================  ====================================  ================================================================
+
 5 Outcomes where requests meet
 ==============================
 
 The outcomes where requests can meet on one address or resource are listed
-below.
+below. In the table, e0 is the first clk_adc edge that samples adc_rst_n high
+and er0 the first clk_adc edge that samples ring_rst_n high.
 
 =======================================================  =====================================================================
 Case                                                     Outcome
@@ -222,13 +252,26 @@ Strobe first sampled at edge a + 5 after the ARM write   ignored and counted; th
 Strobe first sampled at edge a + 6 or later              commits
 ARM write while ARMED                                    refused
 Ring word while ring_rst_n is low or just released       dropped: not answered, not forwarded
-Ring word while adc_rst_n is low                         answered; every write refused
+Ring word while adc_rst_n is low                         answered; every write refused from the third clk_ring edge after
+                                                         adc_rst_n falls; a write at the first two may be accepted, and the
+                                                         reset then treats it as a write made before it
 First ring word after ring_rst_n                         answered if sampled at or after the second clk_ring edge after the first edge that samples ring_rst_n high
 First vector after adc_rst_n                             vector 0, sampled at the second clk_adc edge after the first edge that samples adc_rst_n high
+First strobe after adc_rst_n                             sampled from edge e0 + 1, one edge ahead of vector 0; the sample
+                                                         before it counts as low, so a strobe already high then is a rising
+                                                         edge
+Strobe sampled from the fall of ring_rst_n to edge er0   not counted; counting restarts with the strobe sampled at er0 + 1
 First TX word after tx_rst_n                             passed if sampled at or after the second clk_tx edge after the first edge that samples tx_rst_n high
 Old output at a commit                                   delivered if it uses only vectors before the commit vector, else never
 ring_rst_n falling near a committing strobe              the commit happens completely or not at all
 adc_rst_n falling at any time                            bb_valid low from the next clk_dec edge; bb_clk runs on
+adc_rst_n falling, first clk_dec edge after it           bb_i and bb_q can take the output that was due there, whole, with
+                                                         bb_valid low; if the fall lies in that edge's setup window, bb_valid
+                                                         is undecided there and bb_i and bb_q can change at the next edge
+ring_rst_n falling, first clk_ring edge after it         ring_out_data can carry the word taken there with ring_out_valid
+                                                         low; if the fall lies in that edge's setup window,
+                                                         ring_out_valid is undecided there and ring_out_data can be nonzero
+                                                         at the next edge; a word with ring_out_valid high is always whole
 SNAP while a snapshot is outstanding                     refused
 =======================================================  =====================================================================
 

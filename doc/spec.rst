@@ -368,26 +368,53 @@ A reset of one domain alone acts as follows.
   clk_dec edge and stays low. In clk_ring, the arm, the coefficient FIFO,
   the read-back and snapshot requests are cleared, STATUS.XRESET is set,
   every write is refused while STATUS.ADC_RESET is 1, and the shadow
-  registers keep their values. The shadow bank's content is undefined and
-  must be reloaded.
-* ring_rst_n: the clk_ring registers take their reset values and
-  ring_out_valid falls at the next clk_ring edge. In clk_adc, the staged
-  configuration and the FIFO's read side are cleared. The active
-  configuration and the data path run on, so the output continues.
+  registers, COEF_ADDR, RB_ADDR and RB_DATA keep their values, though
+  RB_DATA may still take the word of a read-back that the reset overtakes
+  (order free). The shadow bank's content is undefined and must be
+  reloaded.
+* ring_rst_n: ring_out_valid falls at the next clk_ring edge and the
+  clk_ring registers take their reset values at the edge after it. In
+  clk_adc, the staged configuration and the FIFO's read side are cleared.
+  The active configuration and the data path run on, so the output
+  continues.
 * tx_rst_n: the valid bit of both stages is cleared at the next clk_tx edges.
 
 The crossings between clk_ring and clk_adc are reset as one unit by either
 reset. Each side takes the other side's reset through a two-stage
 synchronizer on both assertion and release, and uses it only as a
 synchronous clear. A commit therefore happens completely or not at all when
-ring_rst_n falls close to the strobe. The registers that drive
-ring_out_valid, bb_valid and tx_out[96] have no asynchronous reset, so a
-reset never cuts a word at a port. Their input is gated by the domain's
-reset synchronizer output, which is asserted asynchronously, so the valid
-bit falls at the first edge after the reset falls, and by the reset
-synchronized on assertion, which holds it low until release. A reset that
-falls inside the setup window of that edge can leave the valid bit
-undecided for that one cycle, while the data bits are loaded as usual.
+ring_rst_n falls close to the strobe.
+
+A reset's asynchronous assertion reaches the input of a port's valid bit
+and of no other port register, and never the data input of a multi-bit
+register that samples another clock's bus, so one edge never takes part of
+a reset's change. The rules below follow from this.
+
+* The registers that drive ring_out_valid, bb_valid and tx_out[96] have no
+  asynchronous reset, so a reset never cuts a word at a port. Their input
+  is gated by the domain's reset synchronizer output, which is asserted
+  asynchronously, so the valid bit falls at the first edge after the reset
+  falls, and by the reset synchronized on assertion, which holds it low
+  until release. A reset that falls inside the setup window of that edge
+  can leave the valid bit undecided for that one edge.
+* The data bits of every port have no reset and load as usual at the
+  first edge after the reset falls. The ring node gates ring_out_data and its answers with a copy of
+  the synchronizer's second stage that has no asynchronous clear, which is
+  released with the synchronizer and asserted at the first clk_ring edge
+  after the reset falls. The DC loop's output registers, which feed bb_i,
+  bb_q and bb_valid, have no reset.
+* The clk_ring registers have no asynchronous reset and clear through the
+  same copy, one edge after ring_out_valid has fallen, so every value that
+  an answer reads changes only at clk_ring edges.
+* COMMIT_COUNT's and IGNORED_COUNT's Gray codes and the FIFO's read pointer
+  have no asynchronous reset and change only at clk_adc edges. clk_ring
+  reads both counts as 0, and the FIFO as not full, while its level
+  synchronizer of adc_rst_n reads the reset. That synchronizer samples
+  adc_rst_n itself, so it sees the reset no later than the first stage of a
+  Gray bus can see the bus change.
+
+The cycles in which a port's data bits do not keep the idle rules are given
+in the interface specification, section 5.
 
 At power-up, bb_valid, bb_i and bb_q are undefined until the first clk_dec
 edge that follows a clk_adc edge after adc_rst_n is asserted. Neither the
@@ -422,10 +449,9 @@ counted as ignored.
 
 hop_strobe is sampled by the input register. A rising edge of the sampled
 strobe (high now, low at the previous edge) at edge s, with the staged flag
-set, commits at edge s + 1: the NCO loads A = P0 and the new F, the active
-bank is exchanged if ARM's swap bit was set, and the staged flag clears. The
-vector sampled at edge s + 1 is the commit vector c of the new
-configuration. A rising edge with the staged flag clear is counted in
+set, commits at edge s + 1: the NCO loads A = P0 and the new F, and the
+staged flag clears. The vector sampled at edge s + 1 is the commit vector c
+of the new configuration. A rising edge with the staged flag clear is counted in
 IGNORED_COUNT and changes nothing, so one configuration never commits twice
 and a strobe held high commits once. From the commit the tuning word reaches
 the mixer output in seven clk_adc cycles in both speed grades, of the eight
@@ -434,8 +460,10 @@ stages and two mixer stages. The first input sample to meet a new phase is
 therefore the same in both grades.
 
 The half-band filter and the channel filter take the staged values when the
-commit reaches them through the pipeline. The commit is acknowledged back to
-clk_ring once the channel filter has taken them. The acknowledgement clears
+commit reaches them through the pipeline. The channel filter exchanges the
+active bank, if ARM's swap bit was set, when it takes them, and STATUS.BANK
+and OUT_EN change then, before ARMED falls. The commit is acknowledged back
+to clk_ring once the channel filter has taken them. The acknowledgement clears
 the arm level, and the exchange completes when clk_adc has seen the arm
 level fall and clk_ring has seen the acknowledgement fall. Until then
 STATUS.ARMED is 1. The staged values therefore stay unchanged until every
@@ -662,8 +690,10 @@ The half-band's fold rows, live select and centre sample, and the channel
 filter's rounding bias, first-product flags, done flags and output tags
 move with these registers. The half-band passes the commit mark on with its
 outputs (hb_first), and outputs are specified by sample index and order
-(sections 2.7 and 2.9), so the added cycles show neither at the ports nor
-in the output sequence. The sustained output rate
+(sections 2.7 and 2.9), so the added cycles change neither the index nor
+the order of the outputs. Measured from its last vector, each output
+reaches bb_valid three clk_adc cycles later than in release 1.1 (interface
+specification, section 4). The sustained output rate
 of section 2.10 holds in both grades, as the testbench's figure
 bench_out_per_kcycle shows.
 
