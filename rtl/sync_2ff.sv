@@ -18,18 +18,17 @@ module sync_2ff #(
 
   logic             clear_n;
 
-  // CLOCKED takes rst_n as a synchronous clear instead
+  // CLOCKED takes rst_n as a synchronous clear of the first stage, which the
+  // second follows an edge later, so that the second stage still loads
+  // straight from the first.
   assign clear_n = CLOCKED ? 1'b1 : rst_n;
 
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
       stage1 <= RESET_VALUE;
       stage2 <= RESET_VALUE;
-    end else if (CLOCKED && !rst_n) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
     end else begin
-      stage1 <= d;
+      stage1 <= (CLOCKED && !rst_n) ? RESET_VALUE : d;
       stage2 <= stage1;
     end
   end
