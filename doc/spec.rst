@@ -373,7 +373,7 @@ A reset of one domain alone acts as follows.
   (order free). The shadow bank's content is undefined and must be
   reloaded.
 * ring_rst_n: ring_out_valid falls at the next clk_ring edge and the
-  clk_ring registers take their reset values at the edge after it. In
+  clk_ring registers take their reset values just after it. In
   clk_adc, the staged configuration and the FIFO's read side are cleared.
   The active configuration and the data path run on, so the output
   continues.
@@ -398,20 +398,23 @@ a reset's change. The rules below follow from this.
   until release. A reset that falls inside the setup window of that edge
   can leave the valid bit undecided for that one edge.
 * The data bits of every port have no reset and load as usual at the
-  first edge after the reset falls. The ring node gates ring_out_data and its answers with a copy of
-  the synchronizer's second stage that has no asynchronous clear, which is
-  released with the synchronizer and asserted at the first clk_ring edge
-  after the reset falls. The DC loop's output registers, which feed bb_i,
-  bb_q and bb_valid, have no reset.
-* The clk_ring registers have no asynchronous reset and clear through the
-  same copy, one edge after ring_out_valid has fallen, so every value that
-  an answer reads changes only at clk_ring edges.
-* COMMIT_COUNT's and IGNORED_COUNT's Gray codes and the FIFO's read pointer
-  have no asynchronous reset and change only at clk_adc edges. clk_ring
-  reads both counts as 0, and the FIFO as not full, while its level
-  synchronizer of adc_rst_n reads the reset. That synchronizer samples
-  adc_rst_n itself, so it sees the reset no later than the first stage of a
-  Gray bus can see the bus change.
+  first edge after the reset falls.
+* Each reset synchronizer that clears such logic has a second chain whose
+  last stage has no asynchronous clear. It is released with the
+  synchronizer and asserted at the first edge after the reset falls, so
+  the registers that take it at their clear pins clear just after that
+  edge, with their clear timed like their release.
+* In clk_ring this clocked reset gates ring_out_data and the node's
+  answers, and clears the registers of the configuration and its
+  crossings, so every value that an answer reads changes only in step
+  with clk_ring.
+* In clk_dec it clears the DC loop's output registers, which feed bb_i, bb_q
+  and bb_valid. In clk_adc it clears COMMIT_COUNT's and IGNORED_COUNT's
+  Gray codes and the FIFO's read pointer, which clk_ring samples.
+* clk_ring reads both counts as 0, and the FIFO as not full, while its
+  level synchronizer of adc_rst_n reads the reset. That synchronizer
+  samples adc_rst_n itself, so it sees the reset before the Gray buses can
+  change with it.
 
 The cycles in which a port's data bits do not keep the idle rules are given
 in the interface specification, section 5.

@@ -1,5 +1,5 @@
 diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
-index fd8a711..8f76d03 100644
+index 94dbaa9..6fee72b 100644
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
 @@ -38,7 +38,7 @@ module cfg_regs #(
@@ -19,7 +19,7 @@ index fd8a711..8f76d03 100644
  
    localparam int NUM_SHADOW = 13;
  
-@@ -262,6 +263,7 @@ module cfg_regs #(
+@@ -264,6 +265,7 @@ module cfg_regs #(
        ADDR_SNAP_W_Q:   read_value = snap_word[63:48];
        ADDR_SNAP_OUTS:  read_value = snap_word[79:64];
        ADDR_SNAP_BLOCK: read_value = snap_word[95:80];
@@ -28,7 +28,7 @@ index fd8a711..8f76d03 100644
      endcase
  
 diff --git a/rtl/cfg_sync.sv b/rtl/cfg_sync.sv
-index b3738b2..44bb9d9 100644
+index 98ef58d..17a6238 100644
 --- a/rtl/cfg_sync.sv
 +++ b/rtl/cfg_sync.sv
 @@ -28,7 +28,7 @@ module cfg_sync (
@@ -50,7 +50,7 @@ index b3738b2..44bb9d9 100644
  );
  
    logic        write_clear;
-@@ -93,7 +94,7 @@ module cfg_sync (
+@@ -92,7 +93,7 @@ module cfg_sync (
    logic        snapshot_ack_ring;
    logic        snapshot_take;
    logic        snapshot_capture;
@@ -59,7 +59,7 @@ index b3738b2..44bb9d9 100644
  
    logic [7:0]  commit_gray;
    logic [7:0]  ignored_gray;
-@@ -348,7 +349,8 @@ module cfg_sync (
+@@ -340,7 +341,8 @@ module cfg_sync (
  
    always_ff @(posedge clk_dec) begin
      if (snapshot_take) begin
@@ -119,10 +119,10 @@ index 0610b4b..a5ac322 100644
        end
      end
 diff --git a/rtl/ctrl.sv b/rtl/ctrl.sv
-index 1aec03c..f2075db 100644
+index 411da03..5ab1e39 100644
 --- a/rtl/ctrl.sv
 +++ b/rtl/ctrl.sv
-@@ -47,7 +47,8 @@ module ctrl #(
+@@ -48,7 +48,8 @@ module ctrl #(
    input  logic [11:0]  w_new_i,
    input  logic [11:0]  w_new_q,
    input  logic [15:0]  w_block,
@@ -141,7 +141,7 @@ index 1aec03c..f2075db 100644
    logic        ring_bank;
    logic        ring_out_en;
    logic [7:0]  ring_commit_count;
-@@ -260,7 +261,8 @@ module ctrl #(
+@@ -253,7 +254,8 @@ module ctrl #(
      .w_new_i            (w_new_i),
      .w_new_q            (w_new_q),
      .w_block            (w_block),
@@ -152,10 +152,10 @@ index 1aec03c..f2075db 100644
  
    // ------------------------------------------------------------------------
 diff --git a/rtl/dc_loop.sv b/rtl/dc_loop.sv
-index 62c2a97..74a7141 100644
+index 3caf8e1..5793015 100644
 --- a/rtl/dc_loop.sv
 +++ b/rtl/dc_loop.sv
-@@ -9,10 +9,12 @@ module dc_loop (
+@@ -10,10 +10,12 @@ module dc_loop (
    input  logic signed [15:0] fo_i,
    input  logic signed [15:0] fo_q,
    input  logic        [3:0]  fo_dc_step,
@@ -168,7 +168,7 @@ index 62c2a97..74a7141 100644
    output logic signed [15:0] out_i,
    output logic signed [15:0] out_q,
    output logic               out_valid
-@@ -23,6 +25,7 @@ module dc_loop (
+@@ -24,6 +26,7 @@ module dc_loop (
    logic signed [15:0] sample_i;
    logic signed [15:0] sample_q;
    logic        [3:0]  sample_step;
@@ -176,7 +176,7 @@ index 62c2a97..74a7141 100644
    logic               new_sample;
    logic               clk_prepare;
  
-@@ -32,6 +35,7 @@ module dc_loop (
+@@ -33,6 +36,7 @@ module dc_loop (
    logic signed [31:0] prepared_target_q;
    logic        [3:0]  prepared_step;
    logic        [14:0] prepared_mask;
@@ -184,7 +184,7 @@ index 62c2a97..74a7141 100644
    logic               prepared_valid;
    logic               clk_update;
  
-@@ -41,6 +45,7 @@ module dc_loop (
+@@ -42,6 +46,7 @@ module dc_loop (
    logic               fraction_zero_q;
    logic signed [17:0] corrected_i;
    logic signed [17:0] corrected_q;
@@ -192,7 +192,7 @@ index 62c2a97..74a7141 100644
  
    function automatic logic signed [15:0] sat16(input logic signed [17:0] value);
      if (value > 18'sd32767) begin
-@@ -64,12 +69,14 @@ module dc_loop (
+@@ -65,12 +70,14 @@ module dc_loop (
        sample_i      <= '0;
        sample_q      <= '0;
        sample_step   <= '0;
@@ -207,7 +207,7 @@ index 62c2a97..74a7141 100644
      end
    end
  
-@@ -110,6 +117,7 @@ module dc_loop (
+@@ -115,6 +122,7 @@ module dc_loop (
        prepared_target_q <= '0;
        prepared_step     <= '0;
        prepared_mask     <= '0;
@@ -215,7 +215,7 @@ index 62c2a97..74a7141 100644
      end else begin
        prepared_y_i      <= sample_i;
        prepared_y_q      <= sample_q;
-@@ -117,6 +125,7 @@ module dc_loop (
+@@ -122,6 +130,7 @@ module dc_loop (
        prepared_target_q <= $signed({sample_q, 16'd0}) >>> sample_step;
        prepared_step     <= sample_step;
        prepared_mask     <= 15'((16'd1 << sample_step) - 16'd1);
@@ -223,7 +223,7 @@ index 62c2a97..74a7141 100644
      end
    end
  
-@@ -135,6 +144,12 @@ module dc_loop (
+@@ -140,6 +149,12 @@ module dc_loop (
    assign corrected_i = 18'(prepared_y_i) + ~18'($signed(dc_e_i[31:16])) + 18'(!dc_e_i[15]);
    assign corrected_q = 18'(prepared_y_q) + ~18'($signed(dc_e_q[31:16])) + 18'(!dc_e_q[15]);
  
@@ -236,7 +236,7 @@ index 62c2a97..74a7141 100644
    clk_gate u_clk_gate_update (
      .clk     (clk),
      .en      (prepared_valid),
-@@ -147,6 +162,7 @@ module dc_loop (
+@@ -152,6 +167,7 @@ module dc_loop (
        dc_e_i    <= '0;
        dc_e_q    <= '0;
        out_count <= '0;
@@ -244,7 +244,7 @@ index 62c2a97..74a7141 100644
      end else begin
        if (prepared_step != 4'd0) begin
          dc_e_i <= dc_e_i + prepared_target_i + inverse_shifted_i + 32'(fraction_zero_i);
-@@ -154,6 +170,7 @@ module dc_loop (
+@@ -159,6 +175,7 @@ module dc_loop (
        end
  
        out_count <= out_count + 16'd1;
@@ -253,10 +253,10 @@ index 62c2a97..74a7141 100644
    end
  
 diff --git a/rtl/ddc.sv b/rtl/ddc.sv
-index 61751f7..14d3ce7 100644
+index 83fd778..caf4e8c 100644
 --- a/rtl/ddc.sv
 +++ b/rtl/ddc.sv
-@@ -85,11 +85,13 @@ module ddc (
+@@ -87,11 +87,13 @@ module ddc (
    logic [15:0]  fo_i;
    logic [15:0]  fo_q;
    logic [3:0]   fo_dc_step;
@@ -270,7 +270,7 @@ index 61751f7..14d3ce7 100644
    logic [15:0]  out_i;
    logic [15:0]  out_q;
    logic         out_valid;
-@@ -214,6 +216,7 @@ module ddc (
+@@ -222,6 +224,7 @@ module ddc (
      .fo_i        (fo_i),
      .fo_q        (fo_q),
      .fo_dc_step  (fo_dc_step),
@@ -278,26 +278,26 @@ index 61751f7..14d3ce7 100644
      .fo_toggle   (fo_toggle)
    );
  
-@@ -259,7 +262,8 @@ module ddc (
-     .w_new_i        (w_new_i),
-     .w_new_q        (w_new_q),
-     .w_block        (w_block),
--    .out_count      (out_count)
-+    .out_count      (out_count),
-+    .sat_count      (sat_count)
+@@ -268,7 +271,8 @@ module ddc (
+     .w_new_i           (w_new_i),
+     .w_new_q           (w_new_q),
+     .w_block           (w_block),
+-    .out_count         (out_count)
++    .out_count         (out_count),
++    .sat_count         (sat_count)
    );
  
    // ------------------------------------------------------------------------
-@@ -288,10 +292,12 @@ module ddc (
-     .fo_i       (fo_i),
-     .fo_q       (fo_q),
-     .fo_dc_step (fo_dc_step),
-+    .fo_sat     (fo_sat),
-     .fo_toggle  (fo_toggle),
-     .dc_e_i     (dc_e_i),
-     .dc_e_q     (dc_e_q),
-     .out_count  (out_count),
-+    .sat_count  (sat_count),
-     .out_i      (out_i),
-     .out_q      (out_q),
-     .out_valid  (out_valid)
+@@ -298,10 +302,12 @@ module ddc (
+     .fo_i          (fo_i),
+     .fo_q          (fo_q),
+     .fo_dc_step    (fo_dc_step),
++    .fo_sat        (fo_sat),
+     .fo_toggle     (fo_toggle),
+     .dc_e_i        (dc_e_i),
+     .dc_e_q        (dc_e_q),
+     .out_count     (out_count),
++    .sat_count     (sat_count),
+     .out_i         (out_i),
+     .out_q         (out_q),
+     .out_valid     (out_valid)

@@ -160,14 +160,14 @@ module cfg_regs #(
   for (genvar index = 0; index < NUM_SHADOW; index++) begin : g_shadow
     clk_gate u_clk_gate (
       .clk     (clk),
-      .en      (shadow_write[index] || !rst_clocked_n),
+      .en      (shadow_write[index]),
       .test_en (scan_mode),
       .gclk    (shadow_clk[index])
     );
 
     logic [15:0] value;
 
-    always_ff @(posedge shadow_clk[index]) begin
+    always_ff @(posedge shadow_clk[index] or negedge rst_clocked_n) begin
       if (!rst_clocked_n) begin
         value <= '0;
       end else begin
@@ -189,7 +189,7 @@ module cfg_regs #(
   // ------------------------------------------------------------------------
   // Control registers
   // ------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
     if (!rst_clocked_n) begin
       coef_addr <= '0;
       rb_addr   <= '0;
@@ -215,7 +215,7 @@ module cfg_regs #(
 
   // adc_seen restarts at 0 with a ring reset, so the first word answered
   // after it reads ADC_RESET = 1 and is refused if it is a write.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
     if (!rst_clocked_n) begin
       adc_seen <= 1'b0;
     end else begin
@@ -223,7 +223,7 @@ module cfg_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
     if (!rst_clocked_n) begin
       xreset <= 1'b1;
     end else if (!adc_clear_n) begin
@@ -246,13 +246,15 @@ module cfg_regs #(
   // ------------------------------------------------------------------------
   assign status_word = {8'd0, out_en, fifo_full, bank, snap_ready, rb_ready, xreset, adc_reset, armed};
 
+  // adc_clear_n samples adc_rst_n itself, so the counts read 0 before an adc
+  // reset can change their Gray codes on the way from clk_adc.
   always_comb begin
     read_value = '0;
     case (req_addr)
       ADDR_ID:         read_value = ID_VALUE;
       ADDR_STATUS:     read_value = status_word;
-      ADDR_COMMITS:    read_value = {8'd0, commit_count};
-      ADDR_IGNORED:    read_value = {8'd0, ignored_count};
+      ADDR_COMMITS:    if (adc_clear_n) read_value = {8'd0, commit_count};
+      ADDR_IGNORED:    if (adc_clear_n) read_value = {8'd0, ignored_count};
       ADDR_COEF_ADDR:  read_value = {6'd0, coef_addr};
       ADDR_RB_ADDR:    read_value = {6'd0, rb_addr};
       ADDR_RB_DATA:    read_value = rb_word;

@@ -10,7 +10,7 @@ module cfg_sync (
   input  logic        clk_adc,
   input  logic        rst_adc_n,
   input  logic        ring_clear_adc_n,
-  input  logic        adc_clear_adc_n,
+  input  logic        rst_adc_clocked_n,
   input  logic        clk_dec,
   input  logic        rst_dec_n,
   input  logic        ring_clear_dec_n,
@@ -65,7 +65,6 @@ module cfg_sync (
 
   logic        write_clear;
   logic        read_clear;
-  logic        pointer_clear;
   logic [26:0] head;
   logic        head_read;
   logic [1:0]  head_lane;
@@ -117,10 +116,6 @@ module cfg_sync (
   assign write_clear = !ring_clear_n || !adc_clear_n;
   assign read_clear  = !ring_clear_adc_n;
 
-  // The read pointer has no asynchronous reset, so it is cleared by the adc
-  // reset taken as a level, while clk_ring ignores it behind write_clear.
-  assign pointer_clear = read_clear || !adc_clear_adc_n;
-
   coef_fifo #(
     .WIDTH (27)
   ) u_coef_fifo (
@@ -132,7 +127,8 @@ module cfg_sync (
     .full                (fifo_full),
     .clk_read            (clk_adc),
     .rst_read_n          (rst_adc_n),
-    .read_clear          (pointer_clear),
+    .rst_read_clocked_n  (rst_adc_clocked_n),
+    .read_clear          (read_clear),
     .pop                 (pop),
     .head                (head),
     .empty               (fifo_empty)
@@ -174,7 +170,7 @@ module cfg_sync (
   // ------------------------------------------------------------------------
   // Arm level and acknowledge
   // ------------------------------------------------------------------------
-  always_ff @(posedge clk_ring) begin
+  always_ff @(posedge clk_ring or negedge rst_ring_clocked_n) begin
     if (!rst_ring_clocked_n) begin
       arm_request <= 1'b0;
     end else if (!adc_clear_n || ack_ring) begin
@@ -193,9 +189,7 @@ module cfg_sync (
     .q     (arm_level)
   );
 
-  sync_2ff #(
-    .CLOCKED (1'b1)
-  ) u_ack_sync (
+  sync_2ff u_ack_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_clocked_n),
     .d     (arm_ack),
@@ -239,16 +233,14 @@ module cfg_sync (
     end
   end
 
-  sync_2ff #(
-    .CLOCKED (1'b1)
-  ) u_readback_full_sync (
+  sync_2ff u_readback_full_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_clocked_n),
     .d     (readback_full),
     .q     (readback_full_ring)
   );
 
-  always_ff @(posedge clk_ring) begin
+  always_ff @(posedge clk_ring or negedge rst_ring_clocked_n) begin
     if (!rst_ring_clocked_n) begin
       readback_taken <= 1'b0;
     end else begin
@@ -265,7 +257,7 @@ module cfg_sync (
 
   assign readback_capture = readback_full_ring && !readback_taken && rb_pending && adc_clear_n;
 
-  always_ff @(posedge clk_ring) begin
+  always_ff @(posedge clk_ring or negedge rst_ring_clocked_n) begin
     if (!rst_ring_clocked_n) begin
       rb_pending <= 1'b0;
       rb_ready   <= 1'b0;
@@ -296,7 +288,7 @@ module cfg_sync (
   // ------------------------------------------------------------------------
   assign snapshot_capture = snapshot_request && snapshot_ack_ring;
 
-  always_ff @(posedge clk_ring) begin
+  always_ff @(posedge clk_ring or negedge rst_ring_clocked_n) begin
     if (!rst_ring_clocked_n) begin
       snapshot_request <= 1'b0;
       snap_pending     <= 1'b0;
@@ -313,7 +305,7 @@ module cfg_sync (
     end
   end
 
-  always_ff @(posedge clk_ring) begin
+  always_ff @(posedge clk_ring or negedge rst_ring_clocked_n) begin
     if (!rst_ring_clocked_n) begin
       snap_ready <= 1'b0;
       snap_word  <= '0;
@@ -357,9 +349,7 @@ module cfg_sync (
     end
   end
 
-  sync_2ff #(
-    .CLOCKED (1'b1)
-  ) u_snapshot_ack_sync (
+  sync_2ff u_snapshot_ack_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_clocked_n),
     .d     (snapshot_ack),
@@ -369,11 +359,17 @@ module cfg_sync (
   // ------------------------------------------------------------------------
   // Counters and levels for STATUS
   // ------------------------------------------------------------------------
-  // The Gray counts have no asynchronous reset, so they change only at clk_adc
-  // edges, after the reset has reached the counts' mask in clk_ring.
-  always_ff @(posedge clk_adc) begin
-    commit_gray  <= commit_count ^ (commit_count >> 1);
-    ignored_gray <= ignored_count ^ (ignored_count >> 1);
+  // The Gray counts clear through the reset taken at a clock edge, so they
+  // change only in step with clk_adc, after the reset has reached the
+  // counts' mask in clk_ring.
+  always_ff @(posedge clk_adc or negedge rst_adc_clocked_n) begin
+    if (!rst_adc_clocked_n) begin
+      commit_gray  <= '0;
+      ignored_gray <= '0;
+    end else begin
+      commit_gray  <= commit_count ^ (commit_count >> 1);
+      ignored_gray <= ignored_count ^ (ignored_count >> 1);
+    end
   end
 
   always_ff @(posedge clk_adc or negedge rst_adc_n) begin
@@ -387,8 +383,7 @@ module cfg_sync (
   end
 
   sync_2ff #(
-    .WIDTH   (8),
-    .CLOCKED (1'b1)
+    .WIDTH (8)
   ) u_commit_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_clocked_n),
@@ -397,8 +392,7 @@ module cfg_sync (
   );
 
   sync_2ff #(
-    .WIDTH   (8),
-    .CLOCKED (1'b1)
+    .WIDTH (8)
   ) u_ignored_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_clocked_n),
@@ -406,23 +400,17 @@ module cfg_sync (
     .q     (ignored_gray_ring)
   );
 
-  // adc_clear_n samples adc_rst_n itself, so it falls no later than the first
-  // synchronizer stage can see the counts change.
-  assign ring_commit_count  = adc_clear_n ? gray_to_binary(commit_gray_ring) : 8'd0;
-  assign ring_ignored_count = adc_clear_n ? gray_to_binary(ignored_gray_ring) : 8'd0;
+  assign ring_commit_count  = gray_to_binary(commit_gray_ring);
+  assign ring_ignored_count = gray_to_binary(ignored_gray_ring);
 
-  sync_2ff #(
-    .CLOCKED (1'b1)
-  ) u_bank_sync (
+  sync_2ff u_bank_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_clocked_n),
     .d     (bank_adc),
     .q     (ring_bank)
   );
 
-  sync_2ff #(
-    .CLOCKED (1'b1)
-  ) u_out_en_sync (
+  sync_2ff u_out_en_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_clocked_n),
     .d     (out_en_adc),

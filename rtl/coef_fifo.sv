@@ -14,6 +14,7 @@ module coef_fifo #(
 
   input  logic             clk_read,
   input  logic             rst_read_n,
+  input  logic             rst_read_clocked_n,
   input  logic             read_clear,
   input  logic             pop,
   output logic [WIDTH-1:0] head,
@@ -58,8 +59,7 @@ module coef_fifo #(
   end
 
   sync_2ff #(
-    .WIDTH   (3),
-    .CLOCKED (1'b1)
+    .WIDTH (3)
   ) u_read_sync (
     .clk   (clk_write),
     .rst_n (rst_write_clocked_n),
@@ -76,9 +76,13 @@ module coef_fifo #(
   // ------------------------------------------------------------------------
   assign read_next = read_count + 3'd1;
 
-  // No asynchronous reset on the read pointer either, for the same reason
-  always_ff @(posedge clk_read) begin
-    if (read_clear) begin
+  // The read pointer clears through the reset taken at a clock edge, so
+  // that it changes only in step with clk_read.
+  always_ff @(posedge clk_read or negedge rst_read_clocked_n) begin
+    if (!rst_read_clocked_n) begin
+      read_count <= '0;
+      read_gray  <= '0;
+    end else if (read_clear) begin
       read_count <= '0;
       read_gray  <= '0;
     end else if (pop) begin

@@ -11,6 +11,7 @@ module ctrl #(
   input  logic         ring_rst_n,
   input  logic         adc_rst_n,
   input  logic         rst_adc_n,
+  input  logic         rst_adc_clocked_n,
   input  logic         rst_dec_n,
   input  logic         scan_mode,
 
@@ -55,7 +56,6 @@ module ctrl #(
   logic        ring_clear_n;
   logic        adc_clear_n;
   logic        ring_clear_adc_n;
-  logic        adc_clear_adc_n;
   logic        ring_clear_dec_n;
 
   logic        req_valid;
@@ -124,13 +124,6 @@ module ctrl #(
     .rst_n_in  (adc_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (adc_clear_n)
-  );
-
-  reset_level_sync u_adc_clear_adc (
-    .clk       (clk_adc),
-    .rst_n_in  (adc_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (adc_clear_adc_n)
   );
 
   reset_level_sync u_ring_clear_adc (
@@ -217,7 +210,7 @@ module ctrl #(
     .clk_adc            (clk_adc),
     .rst_adc_n          (rst_adc_n),
     .ring_clear_adc_n   (ring_clear_adc_n),
-    .adc_clear_adc_n    (adc_clear_adc_n),
+    .rst_adc_clocked_n  (rst_adc_clocked_n),
     .clk_dec            (clk_dec),
     .rst_dec_n          (rst_dec_n),
     .ring_clear_dec_n   (ring_clear_dec_n),

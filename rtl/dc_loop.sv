@@ -5,6 +5,7 @@
 module dc_loop (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               rst_clocked_n,
   input  logic               scan_mode,
   input  logic signed [15:0] fo_i,
   input  logic signed [15:0] fo_q,
@@ -83,11 +84,15 @@ module dc_loop (
     end
   end
 
-  // The output registers feed the port registers and have no reset, so the
-  // reset reaches the port through bb_valid alone. out_valid falls at the
-  // first edge after prepared_valid is cleared.
-  always_ff @(posedge clk) begin
-    out_valid <= prepared_valid;
+  // The output registers feed the port registers, so they clear through the
+  // reset taken at a clock edge, and the reset reaches the port through
+  // bb_valid alone.
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= prepared_valid;
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -157,9 +162,14 @@ module dc_loop (
     end
   end
 
-  always_ff @(posedge clk_update) begin
-    out_i <= sat16(corrected_i);
-    out_q <= sat16(corrected_q);
+  always_ff @(posedge clk_update or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= sat16(corrected_i);
+      out_q <= sat16(corrected_q);
+    end
   end
 
 endmodule

@@ -40,7 +40,9 @@ module ddc (
   logic         clk_half;
   logic         clk_dec;
   logic         rst_adc_n;
+  logic         rst_adc_clocked_n;
   logic         rst_dec_n;
+  logic         rst_dec_clocked_n;
 
   logic         commit;
   logic [31:0]  stg_freq;
@@ -136,18 +138,24 @@ module ddc (
   // Resets
   // ------------------------------------------------------------------------
   // The clk_ring and clk_tx synchronizers sit inside ctrl and tx_pipe.
-  reset_sync u_reset_adc (
-    .clk       (clk_adc_root),
-    .rst_n_in  (adc_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (rst_adc_n)
+  reset_sync #(
+    .CLOCKED_OUTPUT (1'b1)
+  ) u_reset_adc (
+    .clk           (clk_adc_root),
+    .rst_n_in      (adc_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (rst_adc_n),
+    .rst_n_clocked (rst_adc_clocked_n)
   );
 
-  reset_sync u_reset_dec (
-    .clk       (clk_dec),
-    .rst_n_in  (adc_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (rst_dec_n)
+  reset_sync #(
+    .CLOCKED_OUTPUT (1'b1)
+  ) u_reset_dec (
+    .clk           (clk_dec),
+    .rst_n_in      (adc_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (rst_dec_n),
+    .rst_n_clocked (rst_dec_clocked_n)
   );
 
   // ------------------------------------------------------------------------
@@ -221,45 +229,46 @@ module ddc (
   // Ring, configuration and commit
   // ------------------------------------------------------------------------
   ctrl u_ctrl (
-    .clk_ring       (clk_ring_root),
-    .clk_adc        (clk_adc_root),
-    .clk_dec        (clk_dec),
-    .ring_rst_n     (ring_rst_n),
-    .adc_rst_n      (adc_rst_n),
-    .rst_adc_n      (rst_adc_n),
-    .rst_dec_n      (rst_dec_n),
-    .scan_mode      (scan_mode),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .strobe_q       (strobe_q),
-    .commit         (commit),
-    .stg_freq       (stg_freq),
-    .stg_off        (stg_off),
-    .stg_phase      (stg_phase),
-    .stg_decim      (stg_decim),
-    .stg_shift      (stg_shift),
-    .stg_dc_step    (stg_dc_step),
-    .stg_iq_step    (stg_iq_step),
-    .stg_hb_coef    (stg_hb_coef),
-    .stg_swap       (stg_swap),
-    .cfg_taken      (cfg_taken),
-    .active_bank    (active_bank),
-    .out_en         (out_en),
-    .cw_valid       (cw_valid),
-    .cw_read        (cw_read),
-    .cw_lane        (cw_lane),
-    .cw_word        (cw_word),
-    .cw_data        (cw_data),
-    .rb_valid       (rb_valid),
-    .rb_data        (rb_data),
-    .dc_e_i         (dc_e_i),
-    .dc_e_q         (dc_e_q),
-    .w_new_i        (w_new_i),
-    .w_new_q        (w_new_q),
-    .w_block        (w_block),
-    .out_count      (out_count)
+    .clk_ring          (clk_ring_root),
+    .clk_adc           (clk_adc_root),
+    .clk_dec           (clk_dec),
+    .ring_rst_n        (ring_rst_n),
+    .adc_rst_n         (adc_rst_n),
+    .rst_adc_n         (rst_adc_n),
+    .rst_adc_clocked_n (rst_adc_clocked_n),
+    .rst_dec_n         (rst_dec_n),
+    .scan_mode         (scan_mode),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .strobe_q          (strobe_q),
+    .commit            (commit),
+    .stg_freq          (stg_freq),
+    .stg_off           (stg_off),
+    .stg_phase         (stg_phase),
+    .stg_decim         (stg_decim),
+    .stg_shift         (stg_shift),
+    .stg_dc_step       (stg_dc_step),
+    .stg_iq_step       (stg_iq_step),
+    .stg_hb_coef       (stg_hb_coef),
+    .stg_swap          (stg_swap),
+    .cfg_taken         (cfg_taken),
+    .active_bank       (active_bank),
+    .out_en            (out_en),
+    .cw_valid          (cw_valid),
+    .cw_read           (cw_read),
+    .cw_lane           (cw_lane),
+    .cw_word           (cw_word),
+    .cw_data           (cw_data),
+    .rb_valid          (rb_valid),
+    .rb_data           (rb_data),
+    .dc_e_i            (dc_e_i),
+    .dc_e_q            (dc_e_q),
+    .w_new_i           (w_new_i),
+    .w_new_q           (w_new_q),
+    .w_block           (w_block),
+    .out_count         (out_count)
   );
 
   // ------------------------------------------------------------------------
@@ -282,19 +291,20 @@ module ddc (
   );
 
   dc_loop u_dc_loop (
-    .clk        (clk_dec),
-    .rst_n      (rst_dec_n),
-    .scan_mode  (scan_mode),
-    .fo_i       (fo_i),
-    .fo_q       (fo_q),
-    .fo_dc_step (fo_dc_step),
-    .fo_toggle  (fo_toggle),
-    .dc_e_i     (dc_e_i),
-    .dc_e_q     (dc_e_q),
-    .out_count  (out_count),
-    .out_i      (out_i),
-    .out_q      (out_q),
-    .out_valid  (out_valid)
+    .clk           (clk_dec),
+    .rst_n         (rst_dec_n),
+    .rst_clocked_n (rst_dec_clocked_n),
+    .scan_mode     (scan_mode),
+    .fo_i          (fo_i),
+    .fo_q          (fo_q),
+    .fo_dc_step    (fo_dc_step),
+    .fo_toggle     (fo_toggle),
+    .dc_e_i        (dc_e_i),
+    .dc_e_q        (dc_e_q),
+    .out_count     (out_count),
+    .out_i         (out_i),
+    .out_q         (out_q),
+    .out_valid     (out_valid)
   );
 
   bb_output u_bb_output (

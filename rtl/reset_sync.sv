@@ -33,8 +33,9 @@ module reset_sync #(
 
   // A second chain gives the reset taken at a clock edge: released with
   // rst_n_out, but asserted only at the first edge after the reset falls,
-  // so that logic cleared through it changes at clock edges. Both first
-  // stages carry keep, because synthesis would merge them into one.
+  // so that the registers it clears change just after an edge and their
+  // clear is timed like their release. Both first stages carry keep,
+  // because synthesis would merge them into one.
   if (CLOCKED_OUTPUT) begin : g_clocked
     (* keep *) logic stage1_clocked;
     logic            stage2_clocked;

@@ -8,7 +8,10 @@ port register or of a multi-bit crossing register.
 The netlist is Yosys's generic synthesis of the RTL (proc, flatten, memories
 as registers), so every register keeps its RTL name. A reset reaches a data
 input through logic from a reset net, a reset port, or the output of a
-register that a reset clears asynchronously. Port registers may take no such
+register that a reset clears asynchronously. A clear pin driven only by
+registers of the same clock that have no clear of their own (and by
+static ports such as scan_mode) is a clocked clear: it changes just after
+a clock edge, like any register, so it counts as neither. Port registers may take no such
 path, except the valid bits named in VALID_BITS. A register that samples
 another clock's register is a crossing register; if it is wider than one bit,
 no reset net and no asynchronously cleared register of the other clock may
@@ -147,6 +150,40 @@ def registers(net):
     return found
 
 
+def clear_sources(net, regs, bit, seen):
+    """Registers and ports behind a clear pin, through logic."""
+    if bit in seen or not isinstance(bit, int):
+        return set()
+    seen.add(bit)
+    if bit in net.input_bits:
+        return {("port", net.input_bits[bit][0])}
+    if bit not in net.driver:
+        return set()
+    name, _, _ = net.driver[bit]
+    if name in regs:
+        return {("register", name)}
+    cell = net.cells[name]
+    directions = cell.get("port_directions", {})
+    found = set()
+    for pin, bits in cell["connections"].items():
+        if directions.get(pin) == "input":
+            for source in bits:
+                found |= clear_sources(net, regs, source, seen)
+    return found
+
+
+def mark_clocked(net, regs, group, reset_ports):
+    """A register whose clears all come from plain registers of its own clock."""
+    for name, reg in regs.items():
+        sources = set()
+        for bit in reg["async"]:
+            sources |= clear_sources(net, regs, bit, set())
+        reg["clocked"] = bool(reg["async"]) and all(
+            (kind == "port" and origin not in reset_ports)
+            or (kind == "register" and not regs[origin]["async"] and group[origin] == group[name])
+            for kind, origin in sources)
+
+
 def clock_group(net, regs, bit, seen=None):
     """Root clock ports behind a clock pin; a divided clock joins its source."""
     seen = seen or set()
@@ -191,11 +228,12 @@ def propagate(net, regs, group, reset_ports):
             queue.append(bit)
 
     for name, reg in regs.items():
-        for bit in reg["async"]:
+        cleared = reg["async"] and not reg["clocked"]
+        for bit in reg["async"] if cleared else []:
             add(bit, ("R", None), net.names.get(bit, name))
         for bit in reg["q"]:
             add(bit, ("Q", group[name]), name)
-            if reg["async"]:
+            if cleared:
                 add(bit, ("A", group[name]), name)
     for bit, (port, _) in net.input_bits.items():
         if port in reset_ports:
@@ -258,6 +296,7 @@ def check(net, reset_ports):
         if len(roots) > 1:
             roots.discard("scan_clk")
         group[name] = "+".join(sorted(roots)) or "none"
+    mark_clocked(net, regs, group, reset_ports)
     labels = propagate(net, regs, group, reset_ports)
     findings = []
 
@@ -272,7 +311,7 @@ def check(net, reset_ports):
         if bits <= VALID_BITS:
             continue
         port_count += 1
-        if regs[name]["async"]:
+        if regs[name]["async"] and not regs[name]["clocked"]:
             findings.append(f"port register {name} has an asynchronous reset")
         for (kind, _), origin in sorted(data_labels(net, regs, labels, name).items(), key=str):
             if kind in ("R", "A"):
@@ -300,7 +339,8 @@ def check(net, reset_ports):
                 findings.append(f"crossing register {name} ({group[name]}): asynchronously cleared "
                                 f"{origin} ({origin_group}) reaches its data input")
 
-    print(f"reset-reach: {len(regs)} registers, {port_count} port registers, "
+    clocked = sum(1 for reg in regs.values() if reg.get("clocked"))
+    print(f"reset-reach: {len(regs)} registers ({clocked} with a clocked clear), {port_count} port registers, "
           f"{crossing_count} multi-bit crossing registers ({single_bit} single-bit synchronizer stages not judged)")
     if port_count == 0 or crossing_count == 0:
         fail("found no port or no crossing register to judge")

@@ -24,9 +24,10 @@ reason = "single-bit levels and Gray-coded counts between clk_ring, clk_adc and 
 scheme = "reset"
 from   = ["adc_rst_n"]
 to     = ["u_reset_adc.stage1", "u_reset_adc.stage2", "u_reset_dec.stage1", "u_reset_dec.stage2",
-          "u_bb_output.u_reset_level.stage1", "u_ctrl.u_adc_clear.stage1", "u_ctrl.u_adc_clear_adc.stage1"]
+          "u_reset_adc.g_clocked.stage1_clocked", "u_reset_dec.g_clocked.stage1_clocked",
+          "u_bb_output.u_reset_level.stage1", "u_ctrl.u_adc_clear.stage1"]
 modes  = ["func"]
-reason = "adc_rst_n is asserted asynchronously and released through a synchronizer in clk_adc and clk_dec, and taken as a level in clk_ring, in clk_adc for the FIFO read pointer and at the output register"
+reason = "adc_rst_n is asserted asynchronously and released through a synchronizer in clk_adc and clk_dec, each with a second chain that asserts it at a clock edge for the registers that feed a port or a crossing, and taken as a level in clk_ring and at the output register"
 
 [[crossing]]
 scheme = "reset"
