@@ -21,6 +21,25 @@ macros, and placed twice on the chip.
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
+| 1.2 and 2.1 (reset rules) | 66b8b3a | not laid out yet: `make signoff RECORD=1` and `make signoff-150 RECORD=1 RELEASE=1` build them | not run | RTL, bench and own checks done; layouts open |
+
+**Releases 1.2 and 2.1 are in work.** They are 1.1 and 2.0 with the reset
+rules of the specification, section 4.3: a reset's asynchronous assertion
+reaches only a port's valid bit, and never a port's data bits or a
+multi-bit crossing, so a ring word or baseband sample taken with its valid
+bit high is whole, and COMMIT_COUNT, IGNORED_COUNT and FIFO_FULL never read
+a value that did not exist. The RTL change is in rtl/, which 1.1 and 2.0
+share with 1.0, so 1.2 is built by `make signoff` (1.0's flow on the new
+RTL, then 1.1's ECO on it) and 2.1 by `make signoff-150`. The project's
+check of the rule, `make reset-reach` (scripts/reset_reach.py), reports 15
+findings on the RTL of 4a8f8e0 and none on 66b8b3a's three source trees,
+and `make test-reset-reach-bad` puts three of the faults back and must see
+them. On 66b8b3a the locked bench passes 18 of 18 on each set of cases,
+the four-state run passes, and so do `make ci-flow` (start utilization
+0.5298) and sign-off's crossings check on its stitched database (9 of 9).
+No layout of 1.2 or 2.1 has been routed or signed off yet
+(runs/README.rst, section 2.37, r33 to r35). Releases 1.0, 1.1 and 2.0 build from
+their own commits, listed above, and no longer from the head of main.
 
 **Release 1.0 is signed off.** The closing run r20 ran `make signoff RECORD=1` from a
 fresh clone of commit cca7e1b into an empty build folder, with no step
@@ -42,7 +61,7 @@ extra DRC rules, which the closing run's sign-off ran and passed; neither
 run checks density. Release 1.0 is commit f6e5b7b. Its flow, RTL,
 constraints and sign-off configuration are those of cca7e1b, which r20
 ran, and every stage key of r20's build folder matches the files of this
-commit too, so `make gds` still rebuilds the 1.0 layout unchanged.
+commit too, so `make gds` at f6e5b7b rebuilds the 1.0 layout unchanged.
 
 **Release 1.1 is signed off.** It adds the read-only register SNAP_SAT
 (0x047), the count of outputs that either limiter acted on, by a
@@ -77,8 +96,8 @@ its excerpts in runs/ and the documents.
 ports, modes and bench, laid out again from synthesis (specification,
 section 11; integration notes, section 11). Its sources are the project
 with eco/ and grade/ patches applied to a copy under build/g150
-(`make g150-source`), so that 1.0 and 1.1 build from files that stay as
-released: in a fresh clone of fce6b12 every stage key of 1.0 (16) and of
+(`make g150-source`), so that 1.0 and 1.1 built from files that stayed as
+released up to the reset rules: in a fresh clone of fce6b12 every stage key of 1.0 (16) and of
 1.1's ECO layout (8) equals that of a fresh clone of 068d09a, release
 1.1's commit. The release run r32 ran `make signoff-150 RELEASE=1` from a
 fresh clone of e0b078b into an empty build folder, with the locked files
@@ -260,7 +279,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (615 s alone on a fresh clone of a873eda, 20 passed, 0 failed; 578 s on e0b078b beside a sign-off run): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
+| `make ci` | the test command (24 passed, 0 failed in 834 s on a fresh clone of 66b8b3a at nice 10 beside two flows; 615 s alone on a873eda, before the reset-reach steps): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the reset-reach check on the sources of 1.0, 1.1 and the grade with its bad case, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
 | `make gds` | every stage of release 1.0 from synthesis to build/flow/final.gds; a stage runs again only when the content of its inputs changed |
 | `make eco-source eco-synth` | release 1.1's sources: 1.0's with the patches in eco/ applied, in build/eco/src, and their synthesis by 1.0's script |
 | `make eco-gds` | release 1.1's ECO on 1.0's final layout, stage by stage (eco/layout.mk), to build/eco/flow/final.gds |
@@ -272,6 +291,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `make g150-halfband-check` | the grade's half-band against release 1.1's on 200,000 random cycles, outputs one cycle later |
 | `make g150-offsets-check` | the grade's hop_ctrl against release 1.1's on 200,000 random cycles: every output equal outside the cycle in which the grade's lane offsets settle, that cycle as the two-step adders give it, and every lane k x F at each commit |
 | `make test-g150-offsets-check-bad` | the lane offset check on three bad variants of the grade's hop_ctrl (no carry into 3F's high half, no carry in at 7F's low half, 5F's low half a cycle early), each of which must fail |
+| `make reset-reach` | the reset rule of specification section 4.3 on Yosys's generic synthesis of a source tree (`ROOT=build/eco/src` or `ROOT=build/g150/src` for the copies); `make test-reset-reach-bad` puts three faults back and must find them |
 | `make views` | the hand-off views, each read back |
 | `make integration-tables SIGNOFF_SPEF=build/signoff/ddc/parasitics` | the integration notes' insertion, bb_clk and port-slack tables from the final layout with sign-off's parasitics |
 | `make clock-report DATABASE=build/flow/cts.odb PARASITICS=global_route` | the clock report of a placed database's trees on global routes, which go round the macros as the routed wires do (without the two settings: the final layout) |
