@@ -279,7 +279,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (24 passed, 0 failed in 834 s on a fresh clone of 66b8b3a at nice 10 beside two flows; 615 s alone on a873eda, before the reset-reach steps): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the reset-reach check on the sources of 1.0, 1.1 and the grade with its bad case, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
+| `make ci` | the test command (24 passed, 0 failed in 843 s on a fresh clone of 66b8b3a at nice 10 beside two flows; 615 s alone on a873eda, before the reset-reach steps): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the reset-reach check on the sources of 1.0, 1.1 and the grade with its bad case, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
 | `make gds` | every stage of release 1.0 from synthesis to build/flow/final.gds; a stage runs again only when the content of its inputs changed |
 | `make eco-source eco-synth` | release 1.1's sources: 1.0's with the patches in eco/ applied, in build/eco/src, and their synthesis by 1.0's script |
 | `make eco-gds` | release 1.1's ECO on 1.0's final layout, stage by stage (eco/layout.mk), to build/eco/flow/final.gds |
