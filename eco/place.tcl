@@ -183,7 +183,13 @@ foreach line [read_lines $eco_dir/reset_partners.txt] {
     if {$feed eq "" || $leaf_driver eq ""} {
       error "place: no reset net with room for $name"
     }
-    set buffer [odb::dbInst_create $block [[$leaf_driver getInst] getMaster] ${eco_prefix}reset_$reset_count]
+    # A copy of the leaf's buffer, or the patch's buffer where the leaf
+    # is driven by a gate (the scan mode's bypass of a reset synchronizer)
+    set buffer_master [[$leaf_driver getInst] getMaster]
+    if {[$buffer_master findMTerm A] eq "NULL" || [$buffer_master findMTerm X] eq "NULL"} {
+      set buffer_master [[ord::get_db] findMaster $fanout_buffer]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master ${eco_prefix}reset_$reset_count]
     set net [odb::dbNet_create $block ${eco_prefix}reset_${reset_count}_net]
     [$buffer findITerm A] connect $feed
     [$buffer findITerm X] connect $net
