@@ -222,10 +222,11 @@ test-adder-timing-bad: $(FLOW)/synth.v
 
 # The full run: every stage to GDS, the sign-off command and the project's
 # own checks (scripts/signoff.sh). RECORD=1 renews runs/signoff.csv; RELEASE=1
-# applies the release bars to both sign-off runs.
+# applies the release bars to both sign-off runs; ONLY_ECO=1 judges and
+# checks release 1.1's layout alone, on a build whose 1.0 layout was judged.
 .PHONY: signoff
 signoff:
-	FLOW=$(FLOW) RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff.sh
+	FLOW=$(FLOW) RECORD=$(RECORD) RELEASE=$(RELEASE) ONLY_ECO=$(ONLY_ECO) scripts/signoff.sh
 
 .PHONY: ci
 ci:

@@ -9,6 +9,9 @@
 #   RELEASE=1  both sign-off runs apply the release bars (signoff run
 #              --release): nothing may be open, and the figures are compared
 #              with runs/signoff.csv, which a release run does not write
+#   ONLY_ECO=1 judges and checks release 1.1's layout alone, for a run on a
+#              build folder whose 1.0 layout is current and was judged before
+#              (1.0's sign-off run and its own checks are left out)
 #
 # The own checks run in lanes beside the ECO and the sign-off runs, each lane
 # a background shell at low priority with its log in build/logs/lane_*.log;
@@ -56,9 +59,9 @@ step eco-synth joined $eco_synth "$logs/eco_synth.log"
 # Release 1.0 is judged while the ECO of release 1.1 is built on its layout.
 # SIGNOFF OPEN exits 0 with every failure on the pending list; only SIGNOFF
 # PASS signs a release off.
-judge signoff/ddc.toml "$logs/signoff_ddc.log"
+[ -z "${ONLY_ECO:-}" ] && judge signoff/ddc.toml "$logs/signoff_ddc.log"
 step eco-loop eco_loop_closed
-own_checks "" "$flow" build/signoff/ddc "$logs/signoff_ddc.log" design.json rtl ""
+[ -z "${ONLY_ECO:-}" ] && own_checks "" "$flow" build/signoff/ddc "$logs/signoff_ddc.log" design.json rtl ""
 
 # The ECO's start extraction (a parasitics run of its own) goes beside its
 # first stages.
@@ -71,12 +74,12 @@ if [ -f "$eco_flow/final.gds" ]; then
   step eco-stage-bad nice -n 10 make FLOW="$flow" ECO="$eco" test-eco-bad
 fi
 
-step signoff-run verdict "$logs/signoff_ddc.log"
+[ -z "${ONLY_ECO:-}" ] && step signoff-run verdict "$logs/signoff_ddc.log"
 [ -f "$eco_flow/final.gds" ] && step eco-signoff-run verdict "$logs/signoff_ddc_eco.log"
 join_lanes
 
 recorded_both() {
-  grep -q '^ddc,' runs/signoff.csv && grep -q '^ddc-eco,' runs/signoff.csv
+  { [ -n "${ONLY_ECO:-}" ] || grep -q '^ddc,' runs/signoff.csv; } && grep -q '^ddc-eco,' runs/signoff.csv
 }
 [ -n "${RECORD:-}" ] && step record-both recorded_both
 
