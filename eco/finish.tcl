@@ -9,7 +9,7 @@ source eco/settings.tcl
 source eco/common.tcl
 set_thread_count $thread_count
 
-read_db $eco_dir/route.odb
+read_db $eco_dir/diodes.odb
 read_kit_libs {slow fast}
 set ::clock_tree_built 1
 read_sdc $sdc_func

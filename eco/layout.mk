@@ -32,9 +32,10 @@ ECO_INPUTS_clock  := eco/clock.tcl eco/gaps.tcl $(ECO_SCRIPTS)
 ECO_INPUTS_scan   := eco/scan.tcl flow/scan.tcl $(ECO_SCRIPTS)
 ECO_INPUTS_timing := eco/timing.tcl eco/gaps.tcl flow/eco_nets.tcl sdc/ddc_func.sdc sdc/ddc_shift.sdc $(ECO_SCRIPTS)
 ECO_INPUTS_route  := eco/route.tcl eco/gaps.tcl $(ECO_SCRIPTS)
+ECO_INPUTS_diodes := eco/diodes.tcl $(ECO_SCRIPTS)
 ECO_INPUTS_final  := eco/finish.tcl eco/rerouted.py flow/reports.tcl $(ECO_SCRIPTS)
 
-ECO_STAGES := cones patch place clock scan timing route final
+ECO_STAGES := cones patch place clock scan timing route diodes final
 $(foreach stage,$(ECO_STAGES),$(eval $(call stage_key,eco_$(stage),$(ECO_INPUTS_$(stage)),$(ECO_KEYS))))
 
 .PHONY: eco-cones eco-patch eco-place eco-clock eco-scan eco-timing eco-route eco-final eco-gds
@@ -101,8 +102,12 @@ $(ECO_FLOW)/timing.odb: $(ECO_FLOW)/scan.odb $(ECO_START_SPEF)/fast_1p32V_m40C.s
 $(ECO_FLOW)/route.odb: $(ECO_FLOW)/timing.odb $(ECO_KEYS)/eco_route.key
 	$(call eco_run,$(OPENROAD) eco/route.tcl,eco_route)
 
+# The nets that got an antenna diode, routed again in full
+$(ECO_FLOW)/diodes.odb: $(ECO_FLOW)/route.odb $(ECO_KEYS)/eco_diodes.key
+	$(call eco_run,$(OPENROAD) eco/diodes.tcl,eco_diodes)
+
 # The nets whose wires differ from the start's, by comparing the DEFs
-$(ECO_FLOW)/final.odb: $(ECO_FLOW)/route.odb $(ECO_KEYS)/eco_final.key
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/diodes.odb $(ECO_KEYS)/eco_final.key
 	$(call eco_run,QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/finish.tcl,eco_final)
 	$(call eco_run,python3 eco/rerouted.py $(ECO_START:.odb=.def) $(ECO_FLOW)/final.def \
 	  --changed $(ECO_FLOW)/changed_nets.txt --out $(ECO_FLOW)/rerouted.txt,eco_rerouted)
