@@ -21,25 +21,56 @@ macros, and placed twice on the chip.
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
-| 1.2 and 2.1 (reset rules) | 66b8b3a | not laid out yet: `make signoff RECORD=1` and `make signoff-150 RECORD=1 RELEASE=1` build them | not run | RTL, bench and own checks done; layouts open |
+| 1.2 (reset rules) | d116ca1 | r37, `make signoff RECORD=1 ONLY_ECO=1` in the clone and build folder of r35 | `SIGNOFF FAIL ddc-eco` on the layout before d116ca1 (routing: one net open at an ECO antenna diode); not yet run after it | layout open |
+| 2.1 (150 MHz, reset rules) | bf9023c | r36, `make signoff-150 RECORD=1 RELEASE=1` in the clone and build folder of r35, whose stages up to the ECO loop were found current | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off; the project's clock report fails clk_adc's insertion window by 0.050 ns |
 
-**Releases 1.2 and 2.1 are in work.** They are 1.1 and 2.0 with the reset
-rules of the specification, section 4.3: a reset's asynchronous assertion
-reaches only a port's valid bit, and never a port's data bits or a
-multi-bit crossing, so a ring word or baseband sample taken with its valid
-bit high is whole, and COMMIT_COUNT, IGNORED_COUNT and FIFO_FULL never read
-a value that did not exist. The RTL change is in rtl/, which 1.1 and 2.0
-share with 1.0, so 1.2 is built by `make signoff` (1.0's flow on the new
-RTL, then 1.1's ECO on it) and 2.1 by `make signoff-150`. The project's
-check of the rule, `make reset-reach` (scripts/reset_reach.py), reports 15
-findings on the RTL of 4a8f8e0 and none on 66b8b3a's three source trees,
-and `make test-reset-reach-bad` puts three of the faults back and must see
-them. On 66b8b3a the locked bench passes 18 of 18 on each set of cases,
-the four-state run passes, and so do `make ci-flow` (start utilization
-0.5298) and sign-off's crossings check on its stitched database (9 of 9).
-No layout of 1.2 or 2.1 has been routed or signed off yet
-(runs/README.rst, section 2.37, r33 to r35). Releases 1.0, 1.1 and 2.0 build from
-their own commits, listed above, and no longer from the head of main.
+**Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
+the reset rules of the specification, section 4.3: a reset's asynchronous
+assertion reaches only a port's valid bit, and never a port's data bits or
+a multi-bit crossing, so a ring word or baseband sample taken with its
+valid bit high is whole, and COMMIT_COUNT, IGNORED_COUNT and FIFO_FULL
+never read a value that did not exist. The RTL change is in rtl/, which
+1.1 and 2.0 share with 1.0, so 1.2 is built by `make signoff` (1.0's flow
+on the new RTL, then 1.1's ECO on it) and 2.1 by `make signoff-150`. The
+project's check of the rule, `make reset-reach` (scripts/reset_reach.py),
+reports 15 findings on the RTL of 4a8f8e0 and none on the three source
+trees since 66b8b3a, and `make test-reset-reach-bad` puts three of the
+faults back and must see them. Releases 1.0, 1.1 and 2.0 build from their
+own commits, listed above, and no longer from the head of main. No
+script or patch of an earlier ECO was retired: 1.2 takes 1.1's ECO (eco/)
+on its new 1.0 layout, and 2.1 all of the grade's patches (grade/) and a
+new one.
+
+**Release 2.1 is signed off; the project's clock report fails one tree.**
+Run r36 (runs/README.rst, section 2.38) went on from r35's build folder in
+the same clone at bf9023c: the stages up to the grade's ECO loop were
+found current by content, and the loop had ended with one hold miss
+(-0.0197 ns at an SRAM address pin, fast corner). A new scripted step on
+the routed database (grade/7-hold.patch: scripts/eco_hold.sh and
+flow/eco_hold.tcl) put four delay cells in front of the SRAM pins under
+the hold margin on sign-off's parasitics, routed the eight changed nets,
+and sign-off's timing of the result was clean. `signoff run
+signoff/ddc_150.toml` in full passed it, `SIGNOFF PASS ddc-150: 29
+passed` (DRC 3 of 3 with the kit's extra rules, LVS 11 of 11, slack 36 of
+36, setup +0.039 ns and hold +0.015 ns), and so did the release run,
+`SIGNOFF PASS ddc-150: 30 passed` with `--release` (record 16 of 16
+against the rows that the full run wrote). Every own check passed but the
+clock report: clk_adc's mean insertion is 2.944 ns at the slow corner,
+0.050 ns over the window round release 1.1's mean that the specification
+sets for the grade, from a pad that the ECO loop's last round put at the
+root of the clk_adc register tree (integration notes, section 12.2). The
+layout is not changed for it. A chip that takes 2.1 takes its pin table
+(runs/r36_pin_table.txt) and its insertion delays.
+
+**Release 1.2 is not signed off yet.** Its layout is 1.0's flow on the
+new RTL, with 1.1's ECO on it, in r35's build folder. In r37 (runs/README.rst,
+section 2.38) sign-off of the ECO layout failed routing alone among the
+checks that had ended: one net was open, at an antenna diode that the
+ECO's antenna rounds had added and their detailed routes had not reached.
+Commit d116ca1 routes every net with an ECO diode again in full, in a
+stage of its own after the ECO's route; its run had not ended when this
+was written. The pins of 1.2's layout lie elsewhere along their edges
+than 1.1's (runs/r37_pin_table.txt).
 
 **Release 1.0 is signed off.** The closing run r20 ran `make signoff RECORD=1` from a
 fresh clone of commit cca7e1b into an empty build folder, with no step
@@ -146,36 +177,38 @@ The grade got there in these steps:
   cover the coupling of the read-back nets round the coefficient banks.
 
 <img src="runs/r32_final.png" alt="Routed layout of run r32, the release run of release 2.0" width="440">
+<img src="runs/r36_final.png" alt="Routed layout of run r36, the run of release 2.1" width="440">
 
-The figures of release 2.0 below come from r32 (commit e0b078b), against
-the grade's limits (signoff/ddc_150.toml); timing is sign-off's, on its
-own extraction of the routed block.
+The figures of releases 2.0 and 2.1 below come from r32 (commit e0b078b)
+and r36 (commit bf9023c), against the grade's limits
+(signoff/ddc_150.toml); timing is sign-off's, on its own extraction of the
+routed block.
 
-| Target | Limit | 2.0, measured on r32 | State |
-|---|---|---|---|
-| Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | met |
-| Testbench, gate-level and start-state runs | all pass | bench 18 of 18 on the grade's cases, gatesim 24 of 24, start states 18 of 18 | met |
-| Coverage; mutants | 90%; 85% and 70% | 99.25% of lines, 98.94% of branches; 29 of 30 (96.7%) and 18 of 20 (90%) | met |
-| Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL match 6 of 6, structure 6 of 6, crossings 9 of 9 | met |
-| Cells, synthesized, buffers aside | 93,000 | 81,516 (87,235 with buffers and ties), 9,149 flip-flops | met |
-| Outline | 52% at 1.5:1 from the grade's netlist; die at most 3,551,000 um2 | 2,302.20 x 1,542.24 um, 3,550,545 um2; 57.6% of the core after routing | met |
-| Setup, func, slow / typ / fast | 0 ns or more | +0.033 / +2.145 / +2.544 ns (worst at an SRAM read, u_chfilt.u_dline_q2.u_mem/B_DOUT[1]) | met |
-| Setup, shift, slow / typ / fast | 0 ns or more | +6.195 / +6.374 / +6.552 ns | met |
-| Hold, func, slow / typ / fast | 0 ns or more | +0.118 / +0.105 / +0.028 ns | met |
-| Hold, shift, slow / typ / fast | 0 ns or more | +0.025 / +0.028 / +0.021 ns | met |
-| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.375, clk_dec 0.262, clk_tx 0.017, clk_ring 0.169 ns | met |
-| Skew over all registers, shift | 0.6 ns | 0.400 ns at slow | met |
-| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.430 ns (worst of 914 pairs, slow); crossing hold +0.453 ns at fast | met |
-| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10%; release 1.1's mean within 0.05 ns | clk_adc 2.844 (1.1: 2.844), clk_dec 3.072 (3.086), clk_tx 2.805 (2.774), clk_ring 2.628 ns (2.595) | met |
-| Clock slew at typical | 150 ps | 44.1 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 97.1 ps (clock report) | met |
-| Port budgets (integration notes, sections 5 and 11.1) | met at every port | worst input setup +1.424 ns (adc_data), output setup +1.741 ns (tx_out), output hold +0.071 ns (bb_clk, shift), input hold +0.021 ns (ring_in_data, shift) | met |
-| Hold buffers | under 8% of cell area | 974 cells, 1.05% (runs/r32_hold_table.txt) | met |
-| Static IR drop per rail | 3% | VDD 0.391%, VSS 0.299%, at 450 feed points a rail | met |
-| Power, typical corner, workload run | none set | 221.4 mW | |
-| Electrical, routing, antennas, LVS, DRC | clean | electrical 19 of 19, routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 with the kit's extra rules | met |
-| TX registers in the TX corridor | all | 198 of 198 (floorplan check) | met |
-| Scan shift, eight chains | every chain shifts, resets high and low | 9,149 flip-flops in 8 chains, every chain shifts in all five reset cases | met |
-| Commit to mixer output | 8 clk_adc cycles at most | 7 cycles (specification, section 5); the lane offsets settle two edges after a copy and are read only at a commit | met |
+| Target | Limit | 2.0, measured on r32 | 2.1, measured on r36 | State |
+|---|---|---|---|---|
+| Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | 500 | met |
+| Testbench, gate-level and start-state runs | all pass | bench 18 of 18 on the grade's cases, gatesim 24 of 24, start states 18 of 18 | bench 18 of 18 on the grade's cases, gatesim 24 of 24, start states 18 of 18 | met |
+| Coverage; mutants | 90%; 85% and 70% | 99.25% of lines, 98.94% of branches; 29 of 30 (96.7%) and 18 of 20 (90%) | 99.26% of lines, 98.47% of branches; 29 of 30 (96.7%) and 18 of 20 (90%) | met |
+| Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL match 6 of 6, structure 6 of 6, crossings 9 of 9 | equivalence 6 of 6, RTL match 6 of 6, structure 6 of 6, crossings 9 of 9 | met |
+| Cells, synthesized, buffers aside | 93,000 | 81,516 (87,235 with buffers and ties), 9,149 flip-flops | 81,498 (87,211 with buffers and ties), 9,155 flip-flops | met |
+| Outline | 52% at 1.5:1 from the grade's netlist; die at most 3,551,000 um2 | 2,302.20 x 1,542.24 um, 3,550,545 um2; 57.6% of the core after routing | the same; 57.6% of the core after routing | met |
+| Setup, func, slow / typ / fast | 0 ns or more | +0.033 / +2.145 / +2.544 ns (worst at an SRAM read, u_chfilt.u_dline_q2.u_mem/B_DOUT[1]) | +0.039 / +2.130 / +2.529 ns (worst at an SRAM read, u_chfilt.u_coef_bank1.u_mem/A_DOUT[38]) | met |
+| Setup, shift, slow / typ / fast | 0 ns or more | +6.195 / +6.374 / +6.552 ns | +6.221 / +6.388 / +6.558 ns | met |
+| Hold, func, slow / typ / fast | 0 ns or more | +0.118 / +0.105 / +0.028 ns | +0.165 / +0.078 / +0.015 ns | met |
+| Hold, shift, slow / typ / fast | 0 ns or more | +0.025 / +0.028 / +0.021 ns | +0.092 / +0.064 / +0.030 ns | met |
+| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.375, clk_dec 0.262, clk_tx 0.017, clk_ring 0.169 ns | clk_adc 0.366, clk_dec 0.267, clk_tx 0.010, clk_ring 0.211 ns | met |
+| Skew over all registers, shift | 0.6 ns | 0.400 ns at slow | 0.366 ns at slow | met |
+| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.430 ns (worst of 914 pairs, slow); crossing hold +0.453 ns at fast | 0.282 ns (worst of 914 pairs, slow); crossing hold +0.386 ns at fast | met |
+| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10%; release 1.1's mean within 0.05 ns | clk_adc 2.844 (1.1: 2.844), clk_dec 3.072 (3.086), clk_tx 2.805 (2.774), clk_ring 2.628 ns (2.595) | clk_adc 2.944 (1.1: 2.844), clk_dec 3.108 (3.086), clk_tx 2.733 (2.774), clk_ring 2.591 ns (2.595); clk_adc 0.05 ns outside the window round 1.1's mean | met by 2.0; not met by 2.1 (clk_adc) |
+| Clock slew at typical | 150 ps | 44.1 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 97.1 ps (clock report) | 41.3 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.0 ps (clock report) | met |
+| Port budgets (integration notes, sections 5 and 11.1) | met at every port | worst input setup +1.424 ns (adc_data), output setup +1.741 ns (tx_out), output hold +0.071 ns (bb_clk, shift), input hold +0.021 ns (ring_in_data, shift) | worst input setup +1.381 ns (adc_data), output setup +1.742 ns (tx_out), output hold +0.058 ns (bb_clk, shift), input hold +0.051 ns (tx_in, shift) | met |
+| Hold buffers | under 8% of cell area | 974 cells, 1.05% (runs/r32_hold_table.txt) | 1,076 cells, 1.16% (runs/r36_hold_table.txt) | met |
+| Static IR drop per rail | 3% | VDD 0.391%, VSS 0.299%, at 450 feed points a rail | VDD 0.390%, VSS 0.310%, at 450 feed points a rail | met |
+| Power, typical corner, workload run | none set | 221.4 mW | 221.7 mW | |
+| Electrical, routing, antennas, LVS, DRC | clean | electrical 19 of 19, routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 with the kit's extra rules | electrical 19 of 19, routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 with the kit's extra rules | met |
+| TX registers in the TX corridor | all | 198 of 198 (floorplan check) | 198 of 198 (floorplan check) | met |
+| Scan shift, eight chains | every chain shifts, resets high and low | 9,149 flip-flops in 8 chains, every chain shifts in all five reset cases | 9,155 flip-flops in 8 chains, every chain shifts in all five reset cases | met |
+| Commit to mixer output | 8 clk_adc cycles at most | 7 cycles (specification, section 5); the lane offsets settle two edges after a copy and are read only at a commit | 7 cycles, as 2.0 | met |
 
 Open, in signoff/pending: the block's LEF abstract, which the sign-off
 command judges only for cell libraries and analog blocks, so the project's
@@ -185,7 +218,9 @@ the shift spread over all registers (0.578 and 0.582 ns against 0.6 ns)
 and the smallest hold slack (+0.017 and +0.023 ns, in shift at the fast
 corner); in 2.0 the setup slack of +0.033 ns, the hold slack of
 +0.021 ns, and clk_tx and clk_ring within 0.019 and 0.017 ns of their
-insertion windows' upper edges. The grade's pin positions differ from
+insertion windows' upper edges; in 2.1 the setup slack of +0.039 ns and
+the hold slack of +0.015 ns (at an SRAM address pin that the hold step
+padded), with clk_adc 0.050 ns outside its insertion window. The grade's pin positions differ from
 1.0's, so the two grades have no shared footprint.
 
 ## Targets
@@ -279,7 +314,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (24 passed, 0 failed in 843 s on a fresh clone of 66b8b3a at nice 10 beside two flows; 615 s alone on a873eda, before the reset-reach steps): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the reset-reach check on the sources of 1.0, 1.1 and the grade with its bad case, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
+| `make ci` | the test command (24 passed, 0 failed in 1,152 s on a fresh clone of 083c43a at nice 5 beside two sign-off runs, and in 843 s on 66b8b3a at nice 10 beside two flows; 615 s alone on a873eda, before the reset-reach steps): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the reset-reach check on the sources of 1.0, 1.1 and the grade with its bad case, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
 | `make gds` | every stage of release 1.0 from synthesis to build/flow/final.gds; a stage runs again only when the content of its inputs changed |
 | `make eco-source eco-synth` | release 1.1's sources: 1.0's with the patches in eco/ applied, in build/eco/src, and their synthesis by 1.0's script |
 | `make eco-gds` | release 1.1's ECO on 1.0's final layout, stage by stage (eco/layout.mk), to build/eco/flow/final.gds |
