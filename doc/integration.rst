@@ -746,8 +746,9 @@ that takes the new release takes its pin table.
 ----------------
 
 Release 1.2 is not signed off yet (runs/README.rst, section 2.38): its
-layout is 1.0's flow on the new RTL with 1.1's ECO on it, and its figures
-are given here once sign-off has passed it. Its outline, supply straps and
+layout is 1.0's flow on the new RTL with 1.1's ECO on it, its clock report
+fails the crossing pair (0.668 ns) and the shift spread (0.612 ns) against
+0.6 ns, and its figures are given here once a layout has passed. Its outline, supply straps and
 feed points are 1.1's. Its pins keep their edges, layers and groups, but
 not their positions (runs/r37_pin_table.txt): adc_data spans 868.14 to
 1,034.46 um on the west edge (1.1: 826.14 to 1,034.46 um), bb_clk lies at

@@ -21,7 +21,7 @@ macros, and placed twice on the chip.
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
-| 1.2 (reset rules) | d116ca1 | r37, `make signoff RECORD=1 ONLY_ECO=1` in the clone and build folder of r35 | `SIGNOFF FAIL ddc-eco` on the layout before d116ca1 (routing: one net open at an ECO antenna diode); not yet run after it | layout open |
+| 1.2 (reset rules) | d116ca1 | r37, `make signoff RECORD=1 ONLY_ECO=1` in the clone and build folder of r35 | `SIGNOFF FAIL ddc-eco` before d116ca1 (one net open at an ECO antenna diode); after it, 28 checks passed and DRC, goals and record had not ended | layout open: the clock report fails two skew targets (0.668 and 0.612 ns against 0.6 ns) |
 | 2.1 (150 MHz, reset rules) | bf9023c | r36, `make signoff-150 RECORD=1 RELEASE=1` in the clone and build folder of r35, whose stages up to the ECO loop were found current | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off; the project's clock report fails clk_adc's insertion window by 0.050 ns |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
@@ -68,9 +68,18 @@ section 2.38) sign-off of the ECO layout failed routing alone among the
 checks that had ended: one net was open, at an antenna diode that the
 ECO's antenna rounds had added and their detailed routes had not reached.
 Commit d116ca1 routes every net with an ECO diode again in full, in a
-stage of its own after the ECO's route; its run had not ended when this
-was written. The pins of 1.2's layout lie elsewhere along their edges
-than 1.1's (runs/r37_pin_table.txt).
+stage of its own after the ECO's route. On the mended layout every
+sign-off check that ended passed, 28 of them, with routing 6 of 6, LVS 11
+of 11 and slack 36 of 36 (setup +0.061 ns, hold +0.015 ns); its DRC with
+the kit's extra rules had not ended when the session closed. The own
+checks that ended passed but the clock report, which fails two targets of
+the specification at the slow corner: the clk_adc to clk_dec crossing pair
+reads 0.668 ns and the spread of scan_clk over all registers in shift
+0.612 ns, against 0.6 ns each (runs/r37_clock_report.txt), both at the
+u_iq_canceller.block_index registers, at the late end of the clk_dec tree.
+Release 1.2 therefore needs another layout run with its clock trees
+balanced for those two figures. The pins of 1.2's layout lie elsewhere
+along their edges than 1.1's (runs/r37_pin_table.txt).
 
 **Release 1.0 is signed off.** The closing run r20 ran `make signoff RECORD=1` from a
 fresh clone of commit cca7e1b into an empty build folder, with no step
