@@ -70,13 +70,15 @@ ECO's antenna rounds had added and their detailed routes had not reached.
 Commit d116ca1 routes every net with an ECO diode again in full, in a
 stage of its own after the ECO's route. On the mended layout every
 sign-off check that ended passed, 28 of them, with routing 6 of 6, LVS 11
-of 11 and slack 36 of 36 (setup +0.061 ns, hold +0.015 ns); its DRC with
+of 11 and slack 36 of 36 (the project's tables on sign-off's parasitics
+read setup +0.061 ns and hold +0.015 ns); its DRC with
 the kit's extra rules had not ended when the session closed. The own
 checks that ended passed but the clock report, which fails two targets of
 the specification at the slow corner: the clk_adc to clk_dec crossing pair
 reads 0.668 ns and the spread of scan_clk over all registers in shift
-0.612 ns, against 0.6 ns each (runs/r37_clock_report.txt), both at the
-u_iq_canceller.block_index registers, at the late end of the clk_dec tree.
+0.612 ns, against 0.6 ns each (runs/r37_clock_report.txt), both set by
+the late end of the clk_dec tree (u_ctrl.u_cfg_sync.snapshot_hold[32] and
+u_iq_canceller.block_index[5], 3.446 and 3.445 ns).
 Release 1.2 therefore needs another layout run with its clock trees
 balanced for those two figures. The pins of 1.2's layout lie elsewhere
 along their edges than 1.1's (runs/r37_pin_table.txt).
