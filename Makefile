@@ -296,8 +296,8 @@ test-four-state-bad: $(STATE_SIM) tests/cases/four_state_bad/produce.sh
 	done
 	@echo "test-four-state-bad: bb_valid was unknown without the reset of fo_toggle"
 
-# Reset assertion paths into port and crossing data, on Yosys's generic
-# synthesis of a source tree (ROOT holds its design.json)
+# Reset assertion paths into port data, crossing data and held words, on
+# Yosys's generic synthesis of a source tree (ROOT holds its design.json)
 ROOT       ?= .
 RESET_BAD  := tests/cases/reset_reach_bad
 
@@ -306,9 +306,10 @@ RESET_BAD  := tests/cases/reset_reach_bad
 reset-reach:
 	python3 scripts/reset_reach.py --root $(ROOT) --out $(SIM)/reset_reach/$(subst /,_,$(ROOT))
 
-# The check must find the three faults that the patch puts back: the ring
-# port's data gated by the reset, an asynchronously cleared Gray count and
-# an asynchronously cleared out_valid ahead of bb_i.
+# The check must find the four faults that the patch puts back: the ring
+# port's data gated by the reset, an asynchronously cleared Gray count, an
+# asynchronously cleared out_valid ahead of bb_i, and an asynchronously
+# cleared snapshot acknowledge ahead of the snapshot's load enable.
 test-reset-reach-bad: scripts/reset_reach.py $(RESET_BAD)/faults.patch
 	rm -rf $(SIM)/reset_reach_bad
 	mkdir -p $(SIM)/reset_reach_bad/src
@@ -319,7 +320,8 @@ test-reset-reach-bad: scripts/reset_reach.py $(RESET_BAD)/faults.patch
 	grep -q '^FAIL  port register u_ctrl.u_ring_node.ring_out_data: .*u_ring_reset.stage2 reaches' $(SIM)/reset_reach_bad/run.log
 	grep -q '^FAIL  crossing register u_ctrl.u_cfg_sync.u_commit_sync.stage1 (clk_ring): asynchronously cleared u_ctrl.u_cfg_sync.commit_gray (clk_adc)' $(SIM)/reset_reach_bad/run.log
 	grep -q '^FAIL  port register u_bb_output.bb_i: asynchronously cleared register u_dc_loop.out_valid' $(SIM)/reset_reach_bad/run.log
-	@echo "test-reset-reach-bad: the check found all three faults"
+	grep -q '^FAIL  held word u_ctrl.u_cfg_sync.snapshot_hold (clk_adc): asynchronously cleared u_ctrl.u_cfg_sync.snapshot_ack' $(SIM)/reset_reach_bad/run.log
+	@echo "test-reset-reach-bad: the check found all four faults"
 
 # --------------------------------------------------------------------------
 # Layout checks and hand-off views

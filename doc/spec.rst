@@ -386,9 +386,12 @@ synchronous clear. A commit therefore happens completely or not at all when
 ring_rst_n falls close to the strobe.
 
 A reset's asynchronous assertion reaches the input of a port's valid bit
-and of no other port register, and never the data input of a multi-bit
-register that samples another clock's bus, so one edge never takes part of
-a reset's change. The rules below follow from this.
+and of no other port register. It never reaches the data input of a
+multi-bit register that samples another clock's bus, nor the load enable
+or the data of a word held for another clock to capture, so one edge never
+takes part of a reset's change. The coefficient FIFO alone relies on its
+protocol instead, as the last rule below gives. The rules below follow
+from this.
 
 * The registers that drive ring_out_valid, bb_valid and tx_out[96] have no
   asynchronous reset, so a reset never cuts a word at a port. Their input
@@ -409,12 +412,26 @@ a reset's change. The rules below follow from this.
   crossings, so every value that an answer reads changes only in step
   with clk_ring.
 * In clk_dec it clears the DC loop's output registers, which feed bb_i, bb_q
-  and bb_valid. In clk_adc it clears COMMIT_COUNT's and IGNORED_COUNT's
+  and bb_valid. In clk_adc it clears COMMIT_COUNT and IGNORED_COUNT, their
   Gray codes and the FIFO's read pointer, which clk_ring samples.
+* The read-back answer and the snapshot are held for clk_ring in registers
+  without a reset, which load only from registers that the clocked reset
+  clears. In clk_dec these are the snapshot's request synchronizer and
+  acknowledge and the loop state that the snapshot takes (DC estimates,
+  output counts, weights and their block). In clk_adc these are the
+  read-back data register and a load bit and a zero bit that take the
+  answer's decision one edge ahead, because the read-back flags clear
+  asynchronously.
 * clk_ring reads both counts as 0, and the FIFO as not full, while its
   level synchronizer of adc_rst_n reads the reset. That synchronizer
   samples adc_rst_n itself, so it sees the reset before the Gray buses can
   change with it.
+* The coefficient FIFO's words and pointers take a ring word's request at
+  the first clk_ring edge after ring_rst_n falls. A pointer changes by one
+  Gray step at an edge, and clk_adc reads no word while its level
+  synchronizer of ring_rst_n reads the reset. That synchronizer samples
+  ring_rst_n itself, so it stops the reads before the write pointer can
+  publish a word written at that edge.
 
 The cycles in which a port's data bits do not keep the idle rules are given
 in the interface specification, section 5.

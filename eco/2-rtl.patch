@@ -31,7 +31,7 @@ diff --git a/rtl/cfg_sync.sv b/rtl/cfg_sync.sv
 index 98ef58d..17a6238 100644
 --- a/rtl/cfg_sync.sv
 +++ b/rtl/cfg_sync.sv
-@@ -28,7 +28,7 @@ module cfg_sync (
+@@ -29,7 +29,7 @@ module cfg_sync (
    output logic [15:0] rb_word,
    output logic        snap_pending,
    output logic        snap_ready,
@@ -40,7 +40,7 @@ index 98ef58d..17a6238 100644
    output logic        ring_bank,
    output logic        ring_out_en,
    output logic [7:0]  ring_commit_count,
-@@ -60,7 +60,8 @@ module cfg_sync (
+@@ -61,7 +61,8 @@ module cfg_sync (
    input  logic [11:0] w_new_i,
    input  logic [11:0] w_new_q,
    input  logic [15:0] w_block,
@@ -50,7 +50,7 @@ index 98ef58d..17a6238 100644
  );
  
    logic        write_clear;
-@@ -92,7 +93,7 @@ module cfg_sync (
+@@ -95,7 +96,7 @@ module cfg_sync (
    logic        snapshot_ack_ring;
    logic        snapshot_take;
    logic        snapshot_capture;
@@ -59,7 +59,7 @@ index 98ef58d..17a6238 100644
  
    logic [7:0]  commit_gray;
    logic [7:0]  ignored_gray;
-@@ -340,7 +341,8 @@ module cfg_sync (
+@@ -357,7 +358,8 @@ module cfg_sync (
  
    always_ff @(posedge clk_dec) begin
      if (snapshot_take) begin
@@ -73,7 +73,7 @@ diff --git a/rtl/chfilt.sv b/rtl/chfilt.sv
 index 0610b4b..a5ac322 100644
 --- a/rtl/chfilt.sv
 +++ b/rtl/chfilt.sv
-@@ -31,6 +31,7 @@ module chfilt (
+@@ -32,6 +32,7 @@ module chfilt (
    output logic [15:0] fo_i,
    output logic [15:0] fo_q,
    output logic [3:0]  fo_dc_step,
@@ -81,7 +81,7 @@ index 0610b4b..a5ac322 100644
    output logic        fo_toggle
  );
  
-@@ -654,6 +655,20 @@ module chfilt (
+@@ -661,6 +662,20 @@ module chfilt (
    assign shifted_i = sum_i >>> sum_tag.shift;
    assign shifted_q = sum_q >>> sum_tag.shift;
  
@@ -102,7 +102,7 @@ index 0610b4b..a5ac322 100644
    function automatic logic [15:0] saturate16(input logic signed [39:0] value);
      if (value > 40'sd32767) begin
        return 16'h7fff;
-@@ -680,6 +695,7 @@ module chfilt (
+@@ -687,6 +702,7 @@ module chfilt (
        fo_i       <= 16'h0000;
        fo_q       <= 16'h0000;
        fo_dc_step <= 4'd0;
@@ -110,7 +110,7 @@ index 0610b4b..a5ac322 100644
        fo_toggle  <= 1'b0;
      end else begin
        sum_valid <= &acc_done;
-@@ -687,6 +703,7 @@ module chfilt (
+@@ -694,6 +710,7 @@ module chfilt (
          fo_i       <= saturate16(shifted_i);
          fo_q       <= saturate16(shifted_q);
          fo_dc_step <= sum_tag.dc_step;
@@ -122,7 +122,7 @@ diff --git a/rtl/ctrl.sv b/rtl/ctrl.sv
 index 411da03..5ab1e39 100644
 --- a/rtl/ctrl.sv
 +++ b/rtl/ctrl.sv
-@@ -48,7 +48,8 @@ module ctrl #(
+@@ -49,7 +49,8 @@ module ctrl #(
    input  logic [11:0]  w_new_i,
    input  logic [11:0]  w_new_q,
    input  logic [15:0]  w_block,
@@ -132,7 +132,7 @@ index 411da03..5ab1e39 100644
  );
  
    logic        rst_ring_n;
-@@ -86,7 +87,7 @@ module ctrl #(
+@@ -87,7 +88,7 @@ module ctrl #(
    logic [15:0] rb_word;
    logic        snap_pending;
    logic        snap_ready;
@@ -141,7 +141,7 @@ index 411da03..5ab1e39 100644
    logic        ring_bank;
    logic        ring_out_en;
    logic [7:0]  ring_commit_count;
-@@ -253,7 +254,8 @@ module ctrl #(
+@@ -255,7 +256,8 @@ module ctrl #(
      .w_new_i            (w_new_i),
      .w_new_q            (w_new_q),
      .w_block            (w_block),
@@ -236,7 +236,7 @@ index 3caf8e1..5793015 100644
    clk_gate u_clk_gate_update (
      .clk     (clk),
      .en      (prepared_valid),
-@@ -152,6 +167,7 @@ module dc_loop (
+@@ -154,6 +169,7 @@ module dc_loop (
        dc_e_i    <= '0;
        dc_e_q    <= '0;
        out_count <= '0;
@@ -244,7 +244,7 @@ index 3caf8e1..5793015 100644
      end else begin
        if (prepared_step != 4'd0) begin
          dc_e_i <= dc_e_i + prepared_target_i + inverse_shifted_i + 32'(fraction_zero_i);
-@@ -159,6 +175,7 @@ module dc_loop (
+@@ -161,6 +177,7 @@ module dc_loop (
        end
  
        out_count <= out_count + 16'd1;
@@ -270,15 +270,15 @@ index 83fd778..caf4e8c 100644
    logic [15:0]  out_i;
    logic [15:0]  out_q;
    logic         out_valid;
-@@ -222,6 +224,7 @@ module ddc (
-     .fo_i        (fo_i),
-     .fo_q        (fo_q),
-     .fo_dc_step  (fo_dc_step),
-+    .fo_sat      (fo_sat),
-     .fo_toggle   (fo_toggle)
+@@ -223,6 +225,7 @@ module ddc (
+     .fo_i          (fo_i),
+     .fo_q          (fo_q),
+     .fo_dc_step    (fo_dc_step),
++    .fo_sat        (fo_sat),
+     .fo_toggle     (fo_toggle)
    );
  
-@@ -268,7 +271,8 @@ module ddc (
+@@ -270,7 +273,8 @@ module ddc (
      .w_new_i           (w_new_i),
      .w_new_q           (w_new_q),
      .w_block           (w_block),
@@ -288,7 +288,7 @@ index 83fd778..caf4e8c 100644
    );
  
    // ------------------------------------------------------------------------
-@@ -298,10 +302,12 @@ module ddc (
+@@ -301,10 +305,12 @@ module ddc (
      .fo_i          (fo_i),
      .fo_q          (fo_q),
      .fo_dc_step    (fo_dc_step),

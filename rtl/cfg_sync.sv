@@ -13,6 +13,7 @@ module cfg_sync (
   input  logic        rst_adc_clocked_n,
   input  logic        clk_dec,
   input  logic        rst_dec_n,
+  input  logic        rst_dec_clocked_n,
   input  logic        ring_clear_dec_n,
 
   input  logic        push,
@@ -85,6 +86,8 @@ module cfg_sync (
   logic        readback_taken;
   logic        readback_taken_adc;
   logic        readback_capture;
+  logic        readback_load;
+  logic        readback_zero;
 
   logic        snapshot_request;
   logic        snapshot_request_dec;
@@ -142,7 +145,7 @@ module cfg_sync (
 
   // Nothing reaches the bank while a commit is on its way through the data
   // path, and a read waits until the previous answer has been taken.
-  assign readback_idle = !readback_wait && !readback_full && !readback_taken_adc;
+  assign readback_idle = !readback_wait && !readback_load && !readback_full && !readback_taken_adc;
 
   assign pop = !fifo_empty
             && !cfg_busy
@@ -215,7 +218,7 @@ module cfg_sync (
         readback_wait <= 1'b0;
       end
 
-      if (readback_local || (readback_wait && rb_valid)) begin
+      if (readback_load) begin
         readback_full <= 1'b1;
       end else if (readback_taken_adc) begin
         readback_full <= 1'b0;
@@ -223,13 +226,24 @@ module cfg_sync (
     end
   end
 
-  // No reset, so that an adc reset cannot change the word while clk_ring
-  // may be capturing it. The snapshot word is held the same way.
+  // The answer is held one edge after it is decided, through a load bit and
+  // a zero bit of its own, because the read-back flags before them clear
+  // asynchronously. The held word has no reset, so an adc reset cannot
+  // change it while clk_ring may be capturing it. The snapshot word is held
+  // the same way.
+  always_ff @(posedge clk_adc or negedge rst_adc_clocked_n) begin
+    if (!rst_adc_clocked_n) begin
+      readback_load <= 1'b0;
+      readback_zero <= 1'b0;
+    end else begin
+      readback_load <= readback_local || (readback_wait && rb_valid);
+      readback_zero <= readback_local;
+    end
+  end
+
   always_ff @(posedge clk_adc) begin
-    if (readback_local) begin
-      readback_hold <= '0;
-    end else if (readback_wait && rb_valid) begin
-      readback_hold <= rb_data;
+    if (readback_load) begin
+      readback_hold <= readback_zero ? 16'h0000 : rb_data;
     end
   end
 
@@ -317,17 +331,20 @@ module cfg_sync (
     end
   end
 
+  // The handshake and the loop state that the snapshot takes clear through
+  // the reset taken at a clk_dec edge, so an adc reset can neither start a
+  // take nor change the values taken while clk_ring may be capturing.
   sync_2ff u_snapshot_request_sync (
     .clk   (clk_dec),
-    .rst_n (rst_dec_n),
+    .rst_n (rst_dec_clocked_n),
     .d     (snapshot_request),
     .q     (snapshot_request_dec)
   );
 
   assign snapshot_take = snapshot_request_dec && !snapshot_ack && ring_clear_dec_n;
 
-  always_ff @(posedge clk_dec or negedge rst_dec_n) begin
-    if (!rst_dec_n) begin
+  always_ff @(posedge clk_dec or negedge rst_dec_clocked_n) begin
+    if (!rst_dec_clocked_n) begin
       snapshot_ack <= 1'b0;
     end else if (!ring_clear_dec_n) begin
       snapshot_ack <= 1'b0;

@@ -5,6 +5,7 @@
 module chfilt (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_clocked_n,
   input  logic        scan_en,
 
   input  logic        hb_valid,
@@ -400,20 +401,26 @@ module chfilt (
         readback_valid[s] <= 1'b0;
       end
       rb_valid <= 1'b0;
-      rb_data  <= 16'h0000;
     end else begin
       readback_valid[0] <= cw_valid & cw_read;
       readback_valid[1] <= readback_valid[0];
       readback_valid[2] <= readback_valid[1];
       rb_valid          <= readback_valid[2];
-      if (readback_valid[2]) begin
-        case (readback_lane[2])
-          2'd0:    rb_data <= readback_word[15:0];
-          2'd1:    rb_data <= readback_word[31:16];
-          2'd2:    rb_data <= readback_word[47:32];
-          default: rb_data <= 16'h0000;
-        endcase
-      end
+    end
+  end
+
+  // The answer is held for clk_ring from here, so it clears through the
+  // reset taken at a clock edge.
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
+      rb_data <= 16'h0000;
+    end else if (readback_valid[2]) begin
+      case (readback_lane[2])
+        2'd0:    rb_data <= readback_word[15:0];
+        2'd1:    rb_data <= readback_word[31:16];
+        2'd2:    rb_data <= readback_word[47:32];
+        default: rb_data <= 16'h0000;
+      endcase
     end
   end
 

@@ -13,6 +13,7 @@ module ctrl #(
   input  logic         rst_adc_n,
   input  logic         rst_adc_clocked_n,
   input  logic         rst_dec_n,
+  input  logic         rst_dec_clocked_n,
   input  logic         scan_mode,
 
   input  logic         ring_in_valid,
@@ -213,6 +214,7 @@ module ctrl #(
     .rst_adc_clocked_n  (rst_adc_clocked_n),
     .clk_dec            (clk_dec),
     .rst_dec_n          (rst_dec_n),
+    .rst_dec_clocked_n  (rst_dec_clocked_n),
     .ring_clear_dec_n   (ring_clear_dec_n),
     .push               (push),
     .push_read          (push_read),
@@ -262,6 +264,7 @@ module ctrl #(
   hop_ctrl u_hop_ctrl (
     .clk           (clk_adc),
     .rst_n         (rst_adc_n),
+    .rst_clocked_n (rst_adc_clocked_n),
     .ring_clear_n  (ring_clear_adc_n),
     .arm_level     (arm_level),
     .fifo_empty    (fifo_empty),

@@ -147,8 +147,10 @@ module dc_loop (
     .gclk    (clk_update)
   );
 
-  always_ff @(posedge clk_update or negedge rst_n) begin
-    if (!rst_n) begin
+  // The estimates and the count are the snapshot's loop state, so they
+  // clear through the reset taken at a clock edge.
+  always_ff @(posedge clk_update or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
       dc_e_i    <= '0;
       dc_e_q    <= '0;
       out_count <= '0;

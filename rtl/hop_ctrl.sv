@@ -5,6 +5,7 @@
 module hop_ctrl (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_clocked_n,
   input  logic         ring_clear_n,
 
   input  logic         arm_level,
@@ -138,8 +139,10 @@ module hop_ctrl (
   assign strobe_rise = strobe_q && !strobe_last;
   assign commit      = strobe_rise && staged;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The counts feed the Gray codes that clk_ring samples, so they clear
+  // through the reset taken at a clock edge.
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
       commit_count  <= '0;
       ignored_count <= '0;
     end else if (!ring_clear_n) begin

@@ -5,6 +5,7 @@
 module iq_canceller (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               rst_clocked_n,
   input  logic signed [18:0] st_s1_i,
   input  logic signed [18:0] st_s1_q,
   input  logic signed [27:0] st_s2_i,
@@ -182,9 +183,6 @@ module iq_canceller (
       moment_q     <= '0;
       covariance_i <= '0;
       covariance_q <= '0;
-      w_new_i      <= '0;
-      w_new_q      <= '0;
-      w_block      <= '0;
     end else if (busy) begin
       if (step == LOAD_SQUARE_Q) begin
         square_i <= product;
@@ -202,14 +200,22 @@ module iq_canceller (
         covariance_i <= 21'(sum2_i >>> 10) - moment_i;
         covariance_q <= 21'(sum2_q >>> 10) - moment_q;
       end
+    end
+  end
 
-      if (step == UPDATE) begin
-        if (block_enable && step_shift != 4'd0) begin
-          w_new_i <= clamp12(update_i);
-          w_new_q <= clamp12(update_q);
-        end
-        w_block <= block_index + 16'd2;
+  // The weights and their block are the snapshot's loop state, so they
+  // clear through the reset taken at a clock edge.
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
+      w_new_i <= '0;
+      w_new_q <= '0;
+      w_block <= '0;
+    end else if (busy && step == UPDATE) begin
+      if (block_enable && step_shift != 4'd0) begin
+        w_new_i <= clamp12(update_i);
+        w_new_q <= clamp12(update_q);
       end
+      w_block <= block_index + 16'd2;
     end
   end
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# reset_reach.py  Reset assertion paths into port and crossing data
+# reset_reach.py  Reset assertion paths into port, crossing and held data
 # ==============================================================================
 """Fails where an asynchronously asserted reset reaches the data input of a
-port register or of a multi-bit crossing register.
+port register or of a multi-bit crossing register, or can change a word
+that a multi-bit crossing register captures from another clock.
 
 The netlist is Yosys's generic synthesis of the RTL (proc, flatten, memories
 as registers), so every register keeps its RTL name. A reset reaches a data
@@ -17,6 +18,17 @@ another clock's register is a crossing register; if it is wider than one bit,
 no reset net and no asynchronously cleared register of the other clock may
 reach its data input.
 
+A register of another clock behind the data input of a multi-bit crossing
+register, whatever its width, holds a word that the crossing captures. Its
+clear, if it has one, must be clocked, and no reset net and no
+asynchronously cleared register of any clock may reach its data or enable
+input, so that a reset's assertion cannot load it in whole or in part while
+the other clock captures it. A register with no clear that such a path
+reaches keeps what it took at the first edge after the reset falls, so its
+output counts as such a path too. A one-bit stage that samples a reset with
+no logic between takes it whole and is exempt, and a clear of either kind
+stops the path.
+
 Exit 0 when nothing is found, 1 for a finding, 2 when the check cannot run.
 """
 
@@ -29,6 +41,18 @@ import tempfile
 from collections import defaultdict, deque
 
 VALID_BITS = {("ring_out_valid", 0), ("bb_valid", 0), ("tx_out", 96)}
+
+# Held words of the coefficient FIFO, which its protocol protects
+HELD_EXEMPT = {
+    "u_ctrl.u_cfg_sync.u_coef_fifo.entries":
+        "an entry is published only by the write pointer, and clk_adc's level synchronizer of "
+        "ring_rst_n samples the reset itself, so it stops the reads before the pointer's "
+        "synchronizer can show an entry written at the reset's first edge",
+    "u_ctrl.u_cfg_sync.u_coef_fifo.write_gray":
+        "Gray pointer reached only through its one-bit step, so an edge changes one bit at most",
+    "u_ctrl.u_cfg_sync.u_coef_fifo.read_gray":
+        "Gray pointer reached only through its one-bit step, so an edge changes one bit at most",
+}
 PORT_BUSES = ["ring_out_data", "bb_i", "bb_q", "tx_out"]
 
 FLOPS = {
@@ -145,7 +169,9 @@ def registers(net):
             clocks = [pin for pin in cell["connections"] if pin.endswith("_CLK")]
             outputs = [bit for pin, bits in cell["connections"].items()
                        if directions.get(pin) == "output" for bit in bits]
-            found[name] = {"clock": net.pin_bits(name, clocks[0])[0], "async": [], "data": [],
+            inputs = [pin for pin in cell["connections"]
+                      if directions.get(pin) == "input" and not pin.endswith("_CLK")]
+            found[name] = {"clock": net.pin_bits(name, clocks[0])[0], "async": [], "data": inputs,
                            "q": outputs, "width": len(outputs), "sram": True}
     return found
 
@@ -184,6 +210,25 @@ def mark_clocked(net, regs, group, reset_ports):
             for kind, origin in sources)
 
 
+def reset_stages(net, regs, reset_ports):
+    """One-bit registers that sample a reset, or such a stage, with no logic."""
+    stages = set()
+    changed = True
+    while changed:
+        changed = False
+        for name, reg in regs.items():
+            if name in stages or reg["width"] != 1 or reg["data"] != ["D"]:
+                continue
+            bit = net.pin_bits(name, "D")[0]
+            source = net.driver.get(bit, (None,))[0]
+            if (isinstance(bit, str) and reg["async"]
+                    or net.input_bits.get(bit, (None,))[0] in reset_ports
+                    or source in stages):
+                stages.add(name)
+                changed = True
+    return stages
+
+
 def clock_group(net, regs, bit, seen=None):
     """Root clock ports behind a clock pin; a divided clock joins its source."""
     seen = seen or set()
@@ -213,11 +258,14 @@ def clock_group(net, regs, bit, seen=None):
 # Labels through logic
 # ------------------------------------------------------------------------------
 
-def propagate(net, regs, group, reset_ports):
+def propagate(net, regs, group, reset_ports, stages):
     """Each bit gets labels (kind, clock group) -> an example origin.
 
     R: a reset net or reset port, A: output of an asynchronously cleared
-    register, Q: output of any register (to find crossings).
+    register, Q: output of any register (to find crossings), T: output of a
+    register without a clear that R, A or T reaches. T's origin is the
+    register and the R or A that it takes. A reset synchronizer stage takes
+    its one bit whole, so it passes no T.
     """
     labels = defaultdict(dict)
     queue = deque()
@@ -241,8 +289,12 @@ def propagate(net, regs, group, reset_ports):
 
     while queue:
         bit = queue.popleft()
-        for name, pin, _ in net.loads.get(bit, []):
-            if name in regs or net.cells[name]["type"] in CLOCK_PATHS and pin == "CLK":
+        for name, pin, index in net.loads.get(bit, []):
+            if name in regs:
+                if name not in stages:
+                    taint(net, regs, group, labels, add, bit, name, pin, index)
+                continue
+            if net.cells[name]["type"] in CLOCK_PATHS and pin == "CLK":
                 continue
             cell = net.cells[name]
             directions = cell.get("port_directions", {})
@@ -255,14 +307,64 @@ def propagate(net, regs, group, reset_ports):
     return labels
 
 
+def taint(net, regs, group, labels, add, bit, name, pin, index):
+    reg = regs[name]
+    if reg["async"] or pin not in reg["data"]:
+        return
+    q_bits = [reg["q"][index]] if pin == "D" else reg["q"]
+    for (kind, _), origin in list(labels[bit].items()):
+        if kind == "T":
+            root = origin[1]
+        elif kind in ("R", "A"):
+            root = f"{'reset' if kind == 'R' else 'asynchronously cleared'} {origin}"
+        else:
+            continue
+        for q_bit in q_bits:
+            add(q_bit, ("T", group[name]), (name, root))
+
+
 def data_labels(net, regs, labels, name):
     found = {}
     for pin in regs[name]["data"]:
         for bit in net.pin_bits(name, pin):
             if isinstance(bit, int):
                 for key, origin in labels.get(bit, {}).items():
+                    # Own output through a load enable
+                    if key[0] == "T" and origin[0] == name:
+                        continue
                     found.setdefault(key, origin)
     return found
+
+
+def held_words(net, regs, group, crossings):
+    """Registers of another clock behind the data of multi-bit crossings."""
+    found = set()
+    for name, foreign in crossings.items():
+        seen = set()
+        stack = [bit for pin in regs[name]["data"] for bit in net.pin_bits(name, pin)]
+        while stack:
+            bit = stack.pop()
+            if bit in seen or bit not in net.driver:
+                continue
+            seen.add(bit)
+            source, _, _ = net.driver[bit]
+            if source in regs:
+                if group[source] in foreign and not regs[source].get("sram"):
+                    found.add(source)
+                continue
+            cell = net.cells[source]
+            directions = cell.get("port_directions", {})
+            for pin, bits in cell["connections"].items():
+                if directions.get(pin) == "input" and not (cell["type"] in CLOCK_PATHS and pin == "CLK"):
+                    stack.extend(bit for bit in bits if isinstance(bit, int))
+    return found
+
+
+def exempt_group(name):
+    """The HELD_EXEMPT entry that a register or memory word belongs to."""
+    base = name.removeprefix("$memory\\").split("$")[0]
+    base = base.split("[")[0] if base.endswith("]") else base
+    return base if base in HELD_EXEMPT else None
 
 
 def port_registers(net, regs):
@@ -297,7 +399,8 @@ def check(net, reset_ports):
             roots.discard("scan_clk")
         group[name] = "+".join(sorted(roots)) or "none"
     mark_clocked(net, regs, group, reset_ports)
-    labels = propagate(net, regs, group, reset_ports)
+    stages = reset_stages(net, regs, reset_ports)
+    labels = propagate(net, regs, group, reset_ports, stages)
     findings = []
 
     # Port registers
@@ -319,7 +422,7 @@ def check(net, reset_ports):
                 findings.append(f"port register {name}: {what} {origin} reaches its data input")
 
     # Crossing registers
-    crossing_count = 0
+    crossings = {}
     single_bit = 0
     for name in sorted(regs):
         if regs[name].get("sram"):
@@ -331,7 +434,7 @@ def check(net, reset_ports):
         if regs[name]["width"] == 1:
             single_bit += 1
             continue
-        crossing_count += 1
+        crossings[name] = foreign
         for (kind, origin_group), origin in sorted(found.items(), key=str):
             if kind == "R":
                 findings.append(f"crossing register {name} ({group[name]}): reset {origin} reaches its data input")
@@ -339,17 +442,42 @@ def check(net, reset_ports):
                 findings.append(f"crossing register {name} ({group[name]}): asynchronously cleared "
                                 f"{origin} ({origin_group}) reaches its data input")
 
+    # Held words
+    held = held_words(net, regs, group, crossings)
+    exempt = {name for name in held if exempt_group(name)}
+    unused = set(HELD_EXEMPT) - {exempt_group(name) for name in exempt}
+    if unused:
+        findings.append(f"exempt held words not found: {', '.join(sorted(unused))}")
+    for name in sorted(held - exempt):
+        if regs[name]["async"] and not regs[name]["clocked"]:
+            findings.append(f"held word {name} ({group[name]}) has an asynchronous reset")
+        for (kind, origin_group), origin in sorted(data_labels(net, regs, labels, name).items(), key=str):
+            if kind == "R":
+                findings.append(f"held word {name} ({group[name]}): reset {origin} reaches its data input")
+            elif kind == "A" and origin != name:
+                findings.append(f"held word {name} ({group[name]}): asynchronously cleared "
+                                f"{origin} ({origin_group}) reaches its data input")
+            elif kind == "T":
+                findings.append(f"held word {name} ({group[name]}): {origin[0]} ({origin_group}), which has "
+                                f"no clear, takes {origin[1]} and reaches its data input")
+
     clocked = sum(1 for reg in regs.values() if reg.get("clocked"))
     print(f"reset-reach: {len(regs)} registers ({clocked} with a clocked clear), {port_count} port registers, "
-          f"{crossing_count} multi-bit crossing registers ({single_bit} single-bit synchronizer stages not judged)")
-    if port_count == 0 or crossing_count == 0:
-        fail("found no port or no crossing register to judge")
+          f"{len(crossings)} multi-bit crossing registers ({single_bit} single-bit synchronizer stages not judged)")
+    unreset = sum(1 for name in held if not regs[name]["async"])
+    held_clocked = sum(1 for name in held if regs[name]["clocked"])
+    print(f"reset-reach: {len(held)} held words read by another clock's crossing registers "
+          f"({unreset} without a clear, {held_clocked} with a clocked clear)")
+    for group_name in sorted({exempt_group(name) for name in exempt}):
+        print(f"reset-reach: exempt {group_name}: {HELD_EXEMPT[group_name]}")
+    if port_count == 0 or not crossings or not held - exempt:
+        fail("found no port register, crossing register or held word to judge")
     for line in findings:
         print(f"FAIL  {line}")
     if findings:
         print(f"FAIL  reset-reach: {len(findings)} findings")
         return 1
-    print("PASS  reset-reach: no reset assertion reaches port or crossing data")
+    print("PASS  reset-reach: no reset assertion reaches port data, crossing data or a held word")
     return 0
 
 
