@@ -675,51 +675,62 @@ proc mean_of {pins} {
   expr {$sum / [llength $pins]}
 }
 
-# Moves slow the feeds, so the branches are judged again once.
-for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  foreach tree {clk_adc clk_dec clk_ring clk_tx} {
-    set root [register_root $tree]
-    if {$root eq ""} continue
-    array unset extent
-    set root_net [output_net $root]
-    set sinks    [lindex [branch_extent $root] 0]
-    set times    [lsort -real [lmap pin $sinks {get_property [get_pins $pin] arrival_max_rise}]]
-    set median   [lindex $times [expr {[llength $times] / 2}]]
-    set feeds    [list $root_net]
-    foreach iterm [live_loads $root_net] {
-      if {[is_gate $iterm]} {
-        set gated [live_loads [output_net [$iterm getInst]]]
-        if {[llength $gated] == 1 && [tree_buffer [[lindex $gated 0] getInst]]} {
-          lappend feeds [output_net [[lindex $gated 0] getInst]]
-        }
-      }
-    }
-    set moved 0
-    foreach feed $feeds {
-      set late {}
-      foreach iterm [branches_below $feed] {
-        set below [lindex [branch_extent [$iterm getInst]] 0]
-        if {[llength $below] && [$iterm getNet] ne $feed && [mean_of $below] > $median + $cts_late_margin} {
-          lappend late $iterm
-        }
-      }
-      foreach iterm $late {
-        set parent [[$iterm getNet] getName]
-        $iterm disconnect
-        $iterm connect $feed
-        foreach driver [[$block findNet $parent] getITerms] {
-          if {[$driver isOutputSignal]} {
-            remove_unloaded [$driver getInst]
+# The branches are judged in rounds, because moves slow the feeds. The
+# names of the feeds that took branches are returned.
+proc feed_late_branches {rounds} {
+  global block extent cts_late_margin
+  set changed {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    foreach tree {clk_adc clk_dec clk_ring clk_tx} {
+      set root [register_root $tree]
+      if {$root eq ""} continue
+      array unset extent
+      set root_net [output_net $root]
+      set sinks    [lindex [branch_extent $root] 0]
+      set times    [lsort -real [lmap pin $sinks {get_property [get_pins $pin] arrival_max_rise}]]
+      set median   [lindex $times [expr {[llength $times] / 2}]]
+      set feeds    [list $root_net]
+      foreach iterm [live_loads $root_net] {
+        if {[is_gate $iterm]} {
+          set gated [live_loads [output_net [$iterm getInst]]]
+          if {[llength $gated] == 1 && [tree_buffer [[lindex $gated 0] getInst]]} {
+            lappend feeds [output_net [[lindex $gated 0] getInst]]
           }
         }
       }
-      repeat_net $feed 0
-      incr moved [llength $late]
+      set moved 0
+      foreach feed $feeds {
+        set late {}
+        foreach iterm [branches_below $feed] {
+          set below [lindex [branch_extent [$iterm getInst]] 0]
+          if {[llength $below] && [$iterm getNet] ne $feed && [mean_of $below] > $median + $cts_late_margin} {
+            lappend late $iterm
+          }
+        }
+        foreach iterm $late {
+          set parent [[$iterm getNet] getName]
+          $iterm disconnect
+          $iterm connect $feed
+          foreach driver [[$block findNet $parent] getITerms] {
+            if {[$driver isOutputSignal]} {
+              remove_unloaded [$driver getInst]
+            }
+          }
+        }
+        repeat_net $feed 0
+        incr moved [llength $late]
+        if {[llength $late]} {
+          lappend changed [$feed getName]
+        }
+      }
+      puts "cts: $tree median arrival [format %.3f $median] ns, $moved late branches fed from its root or gates"
     }
-    puts "cts: $tree median arrival [format %.3f $median] ns, $moved late branches fed from its root or gates"
   }
+  return [lsort -unique $changed]
 }
+
+feed_late_branches 2
 puts "cts: $repeaters repeaters, $twins twins"
 
 # --------------------------------------------------------------------------
@@ -775,37 +786,43 @@ proc walk {path length} {
 }
 
 set detours 0
-foreach net [clock_network] {
-  set way_source [net_source $net]
-  if {$way_source eq ""} continue
-  array unset round_side
-  foreach iterm [live_loads $net] {
-    set way_where [lrange [$iterm getAvgXY] 1 2]
-    lassign [detour $way_source $way_where] way_extra way_side
-    if {$way_extra > 0} {
-      lappend round_side($way_side) [list $iterm {*}$way_where]
+
+proc add_detours {nets} {
+  global clock_fanout hop_limit repeater repeaters detours
+  foreach net $nets {
+    set way_source [net_source $net]
+    if {$way_source eq ""} continue
+    array unset round_side
+    foreach iterm [live_loads $net] {
+      set way_where [lrange [$iterm getAvgXY] 1 2]
+      lassign [detour $way_source $way_where] way_extra way_side
+      if {$way_extra > 0} {
+        lappend round_side($way_side) [list $iterm {*}$way_where]
+      }
     }
-  }
-  foreach way_side [array names round_side] {
-    set way_loads [lrange $round_side($way_side) 0 [expr {$clock_fanout - 1}]]
-    set way_cx [expr {[tcl::mathop::+ {*}[lmap way_entry $way_loads {lindex $way_entry 1}]] / double([llength $way_loads])}]
-    set way_cy [expr {[tcl::mathop::+ {*}[lmap way_entry $way_loads {lindex $way_entry 2}]] / double([llength $way_loads])}]
-    lassign $way_source way_sx way_sy
-    set way_path   [list $way_source [list $way_side $way_sy] [list $way_side $way_cy] [list $way_cx $way_cy]]
-    set way_length [expr {abs($way_side - $way_sx) + abs($way_cy - $way_sy) + abs($way_cx - $way_side)}]
-    set way_hops   [expr {max(2, int(ceil($way_length / double($hop_limit))))}]
-    set way_input  $net
-    set way_pins   [lmap way_entry $way_loads {lindex $way_entry 0}]
-    for {set way_hop 1} {$way_hop < $way_hops} {incr way_hop} {
-      lassign [clear_point {*}[walk $way_path [expr {$way_hop * $way_length / double($way_hops)}]]] way_x way_y
-      incr repeaters
-      incr detours
-      set way_next [add_clock_buffer $repeater clock_repeater_$repeaters $way_input $way_pins $way_x $way_y]
-      puts "cts: clock_repeater_$repeaters on [$net getName] round a macro's side, [llength $way_pins] loads"
-      set way_input $way_next
+    foreach way_side [array names round_side] {
+      set way_loads [lrange $round_side($way_side) 0 [expr {$clock_fanout - 1}]]
+      set way_cx [expr {[tcl::mathop::+ {*}[lmap way_entry $way_loads {lindex $way_entry 1}]] / double([llength $way_loads])}]
+      set way_cy [expr {[tcl::mathop::+ {*}[lmap way_entry $way_loads {lindex $way_entry 2}]] / double([llength $way_loads])}]
+      lassign $way_source way_sx way_sy
+      set way_path   [list $way_source [list $way_side $way_sy] [list $way_side $way_cy] [list $way_cx $way_cy]]
+      set way_length [expr {abs($way_side - $way_sx) + abs($way_cy - $way_sy) + abs($way_cx - $way_side)}]
+      set way_hops   [expr {max(2, int(ceil($way_length / double($hop_limit))))}]
+      set way_input  $net
+      set way_pins   [lmap way_entry $way_loads {lindex $way_entry 0}]
+      for {set way_hop 1} {$way_hop < $way_hops} {incr way_hop} {
+        lassign [clear_point {*}[walk $way_path [expr {$way_hop * $way_length / double($way_hops)}]]] way_x way_y
+        incr repeaters
+        incr detours
+        set way_next [add_clock_buffer $repeater clock_repeater_$repeaters $way_input $way_pins $way_x $way_y]
+        puts "cts: clock_repeater_$repeaters on [$net getName] round a macro's side, [llength $way_pins] loads"
+        set way_input $way_next
+      }
     }
   }
 }
+
+add_detours [clock_network]
 puts "cts: $detours repeaters on wires round the macros"
 
 # --------------------------------------------------------------------------
@@ -852,6 +869,30 @@ proc collapse_chains {} {
   }
   return $collapsed
 }
+puts "cts: [collapse_chains] repeaters in chains taken out"
+
+# --------------------------------------------------------------------------
+# Branches behind detours
+# --------------------------------------------------------------------------
+
+# A detour adds up to three repeaters to a branch after the branches were
+# judged. In r35 one clk_dec branch arrived 0.36 ns after the tree's mean
+# behind three such repeaters, and it alone set the shift spread and the
+# crossing pair over 0.6 ns. The branches are judged once more, and the
+# feeds that take a branch here get their own detours.
+set known {}
+foreach net [clock_network] {
+  dict set known [$net getName] 1
+}
+set changed [feed_late_branches 1]
+set fresh {}
+foreach net [clock_network] {
+  if {![dict exists $known [$net getName]] || [$net getName] in $changed} {
+    lappend fresh $net
+  }
+}
+add_detours $fresh
+puts "cts: [llength $changed] feeds took late branches after the detours, $detours detour repeaters in all"
 puts "cts: [collapse_chains] repeaters in chains taken out"
 global_connect
 
