@@ -227,7 +227,9 @@ Commit to the fall of ARMED            the commit edge s + 1 (section 5 of   G c
                                                                              the new D has no effect; 19 clk_ring cycles at D_old = 32 and
                                                                              Tring = 50 ns
 COEF_DATA write to its FIFO read       the clk_ring edge that takes it       4 clk_adc cycles, so before the next clk_ring edge
-Output m to bb_valid                   the clk_adc edge that samples T(m)    2D + 31 clk_adc cycles (2D + 34)
+Output m to bb_valid                   the clk_adc edge that samples T(m)    2D + 31 + E clk_adc cycles (2D + 34 + E), where
+                                                                             E = max(0, 2 D_old - 12D - 24) for every output of the
+                                                                             configuration
 =====================================  ====================================  ================================================================
 
 5 Outcomes where requests meet
@@ -240,7 +242,8 @@ and er0 the first clk_adc edge that samples ring_rst_n high.
 =======================================================  =====================================================================
 Case                                                     Outcome
 =======================================================  =====================================================================
-Read and write of one delay-line address in one cycle    never occurs; the write and read lags are at most 7D - 1 < 256 apart
+Read and write of one delay-line address in one cycle    never occurs; the write and read lags are at most 7D - 1 + E/2 < 256
+                                                         apart, with E as in section 4
 Ring write to a shadow register while ARMED              refused, no change
 COEF_DATA while the FIFO is full                         refused, no change
 COEF_DATA or RB_ADDR in order                            served in order of acceptance; a read-back returns the latest write

@@ -175,8 +175,12 @@ output whose samples all come from vectors before c' is delivered, and no
 output that uses vector c' or a later one. The last vector that y(m) uses is
 T(m) = c + 2mD + 12D + 24, so y(m) is delivered when T(m) <= c' - 1. An
 output still in accumulation when the new configuration reaches the filter
-is completed with its own taps, D and shift, since the first output of the
-new configuration needs 6D new samples. No output mixes two configurations.
+is completed with its own taps, D and shift, and the first output of the
+new configuration starts when it is done. No output mixes two
+configurations. The filter is fully loaded at every D, so where the old
+output ends after the new one could start (D_old >= 6D + 13), every output
+of the new configuration keeps the delay, at most 2 D_old - 12D - 24
+clk_adc cycles (interface specification, section 4).
 
 From release 1.1 the filter delivers a saturation flag with each output. The
 flag of y(m) is set when the sat16 above changed I, Q or both, that is when
@@ -272,9 +276,12 @@ the writes.
 
 Every delay-line macro is written on port A with each new sample at the
 next address modulo 256, running on across configurations, and pair p reads
-it on port B at lag 2Dp + j in cycle j of an output. The oldest sample still needed is 7D - 1 behind the newest, 223 at
-D = 32, inside 256. A read and a write of one macro in the same cycle never
-use the same address, and the RTL asserts it.
+it on port B at lag 2Dp + j in cycle j of an output. The oldest sample
+still needed is 7D - 1 behind the newest, or 7D - 1 + E/2 where a
+configuration's outputs keep the delay E of section 2.7 (interface
+specification, section 4). That is at most 223 at D = 32, inside 256. A
+read and a write of one macro in the same cycle never use the same
+address, and the RTL asserts it.
 
 Neither reset clears the macros. A fill counter, cleared by a reset of
 clk_adc and at each commit, counts the samples written since. A delay-line
