@@ -169,10 +169,16 @@ proc pad_load {load sinks target label {measure mean_arrival} {update {}}} {
     incr pads
   }
 
+  # A cell that would overshoot the target by more than the tolerance gives
+  # way to a smaller one, by its delay as last measured; the smallest goes
+  # in only where it brings the sinks nearer the target, and comes out again
+  # if, as measured, it did not.
   while {[llength $cells]} {
     set cell [lindex $cells 0]
     set gap  [expr {$target - $now}]
-    if {$gap <= $pad_tolerance || $gap < 0.75 * [dict get $delay $cell]} {
+    set last [expr {[llength $cells] == 1}]
+    set over [expr {[dict get $delay $cell] - $gap}]
+    if {$gap <= $pad_tolerance || (!$last && $over > $pad_tolerance) || ($last && abs($over) >= $gap)} {
       set cells [lrange $cells 1 end]
       continue
     }
@@ -182,7 +188,7 @@ proc pad_load {load sinks target label {measure mean_arrival} {update {}}} {
       -buffer_name $name -net_name ${name}_net
     eval $update
     set next [$measure $sinks]
-    if {$next - $now < $pad_effect} {
+    if {$next - $now < $pad_effect || ($last && abs($target - $next) >= $gap)} {
       remove_pad [pin_driver $load]
       eval $update
       puts $report [format "%-8s %-5s at %-32s pad %s moved the sinks by %.3f ns and was taken out" \
