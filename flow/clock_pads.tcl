@@ -91,6 +91,39 @@ proc register_tree_root {mux} {
   error "balance: no register tree root below [$mux getName]"
 }
 
+# The register tree's root with its twins, which share its input net
+proc register_tree_roots {mux} {
+  set roots {}
+  foreach iterm [[[register_tree_root $mux] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match $::register_root_pattern [[$iterm getInst] getName]]} {
+      lappend roots $iterm
+    }
+  }
+  return $roots
+}
+
+# A pad in front of one twin moves only its part of the tree, as in r36, so
+# twinned roots get one root buffer in front of them all, once, before the
+# branches are padded, and the tree's pads go in front of that.
+proc register_tree_input {mux tree} {
+  set roots [register_tree_roots $mux]
+  if {[llength $roots] == 1} {
+    return [lindex $roots 0]
+  }
+  set driver [pin_driver [lindex $roots 0]]
+  if {[string match clock_root_merge_* [$driver getName]]} {
+    return [$driver findITerm A]
+  }
+  lassign [[lindex $roots 0] getAvgXY] found x y
+  insert_buffer -buffer_cell $::cts_root_buffer \
+    -load_pins [get_pins [lmap root $roots {string cat [[$root getInst] getName] / [[$root getMTerm] getName]}]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_root_merge_$tree -net_name clock_root_merge_${tree}_net
+  set merge [pin_driver [lindex $roots 0]]
+  puts "clock pads: [llength $roots] roots of $tree behind [$merge getName]"
+  return [$merge findITerm A]
+}
+
 # Parasitics after each pad: estimates before routing; on a routed
 # database the pad's short new nets stay unannotated.
 set pad_update {estimate_parasitics -placement}
@@ -212,7 +245,7 @@ proc pad_to {tree pin target {measure mean_arrival}} {
   global clock_mux sinks
   set mux [[ord::get_db_block] findInst $clock_mux($tree)]
   if {$pin eq "tree"} {
-    set load [register_tree_root $mux]
+    set load [register_tree_input $mux $tree]
   } elseif {$pin eq "macros"} {
     set load [macro_tree_root]
     set tree clk_adc_macros
@@ -277,16 +310,22 @@ proc tree_branches {net} {
   return $found
 }
 
-proc pad_branches {tree} {
+proc pad_branches {tree {target ""}} {
   global clock_mux report
   set mux  [[ord::get_db_block] findInst $clock_mux($tree)]
-  set root [register_tree_root $mux]
-  set branches [tree_branches [[[$root getInst] findITerm X] getNet]]
+  register_tree_input $mux $tree
+  set branches {}
+  foreach root [register_tree_roots $mux] {
+    lappend branches {*}[tree_branches [[[$root getInst] findITerm X] getNet]]
+  }
   set latest 0.0
   foreach branch $branches {
     set latest [expr {max($latest, [mean_arrival [lindex $branch 1]])}]
   }
   set latest [expr {min($latest, $::insertion_target($tree) + $::pad_tolerance)}]
+  if {$target ne ""} {
+    set latest $target
+  }
   set padded 0
   foreach branch $branches {
     lassign $branch load registers
