@@ -212,20 +212,21 @@ with each two-stage synchronizer taking up to three edges of its clock.
 A flag's time runs to the clk_ring edge that sets or clears it, so a host
 that reads it every cycle sees the change one clk_ring cycle later. Tadc
 and Tring are the clk_adc and clk_ring periods, D_old is the decimation of
-the configuration in force before a commit, and the figures in parentheses
-are release 2.0's where they differ.
+the configuration in force before a commit and D_prev that of the one
+before it, and the figures in parentheses are release 2.0's where they
+differ.
 
 =====================================  ====================================  ================================================================
 Handshake                              From                                  Longest time
 =====================================  ====================================  ================================================================
-RB_ADDR write to RB_READY, FIFO empty  the clk_ring edge that takes it       5 clk_ring cycles, or 4 for lane 3 or when Tring > 9 Tadc;
-                                                                             8 when written at the first edge after the previous RB_READY
+RB_ADDR write to RB_READY, FIFO empty  the clk_ring edge that takes it       5 clk_ring cycles, or 4 for lane 3 or when Tring > 10 Tadc;
+                                                                             3 more when written at the first edge after the previous RB_READY
 SNAP write to SNAP_READY               the clk_ring edge that takes it       6 clk_ring cycles, or 5 when Tring > 8 Tadc; 9 when written at
                                                                              the first edge after the previous SNAP_READY
 Commit to the fall of ARMED            the commit edge s + 1 (section 5 of   G clk_adc cycles, rounded up to clk_ring cycles, and 7 clk_ring
-                                       the specification)                    cycles, with G = max(44, 18 + 2 D_old) (max(45, 19 + 2 D_old));
-                                                                             the new D has no effect; 19 clk_ring cycles at D_old = 32 and
-                                                                             Tring = 50 ns
+                                       the specification)                    cycles, with G = max(44, 18 + 2 D_old, 2 D_prev - 10 D_old - 6)
+                                                                             (max(45, 19 + 2 D_old, 2 D_prev - 10 D_old - 5)); the new D has
+                                                                             no effect; 19 clk_ring cycles at D_old = 32 and Tring = 50 ns
 COEF_DATA write to its FIFO read       the clk_ring edge that takes it       4 clk_adc cycles, so before the next clk_ring edge
 Output m to bb_valid                   the clk_adc edge that samples T(m)    2D + 31 + E clk_adc cycles (2D + 34 + E), where
                                                                              E = max(0, 2 D_old - 12D - 24) for every output of the
