@@ -337,6 +337,36 @@ proc pad_branches {tree {target ""}} {
   puts $report [format "%-8s %-5s %d branches, %d padded to %.3f ns" $tree $::mode [llength $branches] $padded $latest]
 }
 
+# A tree whose mean must meet a target more closely than one pad moves a
+# branch: its branches, earliest first, are padded towards the target one
+# at a time, each only where its share of the sinks keeps the tree's mean
+# within half the tolerance past the target, until the mean is within half
+# the tolerance short of it.
+proc pad_tree_mean {tree target} {
+  global clock_mux report sinks
+  set mux [[ord::get_db_block] findInst $clock_mux($tree)]
+  register_tree_input $mux $tree
+  set branches {}
+  foreach root [register_tree_roots $mux] {
+    foreach branch [tree_branches [[[$root getInst] findITerm X] getNet]] {
+      lappend branches [list [mean_arrival [lindex $branch 1]] {*}$branch]
+    }
+  }
+  set count  [llength $sinks($tree)]
+  set padded 0
+  foreach branch [lsort -real -index 0 $branches] {
+    lassign $branch early load registers
+    set mean [mean_arrival $sinks($tree)]
+    if {$mean >= $target - $::pad_tolerance / 2.0} break
+    set step [expr {($target - $early) * [llength $registers] / double($count)}]
+    if {$early >= $target || $mean + $step > $target + $::pad_tolerance / 2.0} continue
+    pad_load $load $registers $target $tree
+    incr padded
+  }
+  puts $report [format "%-8s %-5s %d of %d branches padded, mean %.3f ns, target %.3f ns" $tree $::mode \
+    $padded [llength $branches] [mean_arrival $sinks($tree)] $target]
+}
+
 # --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
