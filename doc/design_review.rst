@@ -107,7 +107,8 @@ The findings and their resolution are listed below.
      - moderate
      - Output port registers have no asynchronous reset, and a reset's
        asynchronous assertion reaches only the valid bits' inputs, never
-       the data bits or a multi-bit crossing (specification, section 4.3).
+       the data bits, a multi-bit crossing or a word held for another
+       clock to capture (specification, section 4.3).
      - Every test: the testbench checks that bb_valid, ring_out_valid and
        tx_out[96] change only after their clock's edge. CI: the reset-reach
        check of each release's sources.

@@ -732,82 +732,37 @@ read-back figures on r32's layout are in runs/README.rst, section 2.36.
 
 Releases 1.2 and 2.1 are releases 1.1 and 2.0 with the reset rules of the
 Rainbowfish-DDC specification, section 4.3: a reset's asynchronous
-assertion reaches a port's valid bit and no port's data bits, and no
-multi-bit crossing. Their function, registers, ring protocol, modes, scan
-ports and port budgets are those of 1.1 and 2.0, apart from the single
-cycle where a reset falls (interface specification, section 5; section 6
-here). ID reads 0xDDC3 in every release, so the chip must record which
-release it carries, as in section 10.1. Each was laid out again: the pin
-placer sets the pin positions from the placement, so the pins of 1.2 and
-2.1 lie elsewhere along their edges than those of 1.1 and 2.0, and a chip
-that takes the new release takes its pin table.
+assertion reaches a port's valid bit and no port's data bits, no
+multi-bit crossing, and neither the load enable nor the data of a word
+held for another clock to capture. Their function, registers, ring
+protocol, modes, scan ports and port budgets are those of 1.1 and 2.0,
+apart from the single cycle where a reset falls (interface specification,
+section 5; section 6 here) and the read-back answer's one clk_adc cycle
+more (interface specification, section 4). ID reads 0xDDC3 in every
+release, so the chip must record which release it carries, as in section
+10.1. Each is laid out again: the pin placer sets the pin positions from
+the placement, so the pins of 1.2 and 2.1 lie elsewhere along their edges
+than those of 1.1 and 2.0, and a chip that takes the new release takes its
+pin table.
 
 12.1 Release 1.2
 ----------------
 
-Release 1.2 is not signed off yet (runs/README.rst, section 2.38): its
-layout is 1.0's flow on the new RTL with 1.1's ECO on it, its clock report
-fails the crossing pair (0.668 ns) and the shift spread (0.612 ns) against
-0.6 ns, and its figures are given here once a layout has passed. Its outline, supply straps and
-feed points are 1.1's. Its pins keep their edges, layers and groups, but
-not their positions (runs/r37_pin_table.txt): adc_data spans 868.14 to
-1,034.46 um on the west edge (1.1: 826.14 to 1,034.46 um), bb_clk lies at
-196.14 um on the east edge (1.1: 191.10 um), and bb_i and bb_q span 976.50
-to 1,138.62 um (1.1: 998.34 to 1,152.06 um).
+Release 1.2 is not signed off (runs/README.rst, section 2.39). Its layout
+is 1.0's flow on the new RTL with 1.1's ECO on it, and its outline, supply
+straps and feed points are 1.1's. Its pin positions, insertion delays and
+port slacks are given here once a layout of the current RTL has passed;
+those of r37 (runs/r37_pin_table.txt) belong to the RTL before the
+held-word rule.
 
 12.2 Release 2.1
 ----------------
 
-Release 2.1 is commit bf9023c. Its figures come from r36 (runs/README.rst,
-section 2.38): its layout, ``signoff run signoff/ddc_150.toml`` in full
-(the kit's extra DRC rules included) and the project's own checks on it.
-The outline, supply straps, feed points and clocks are those of release
-2.0 (sections 11.1 and 11.3). The figures that differ from release 2.0's
-are listed below.
+Release 2.1 is not signed off (runs/README.rst, section 2.39). Its
+outline, supply straps, feed points and clocks are those of release 2.0
+(sections 11.1 and 11.3). Its pin positions, insertion delays and port
+slacks are given here once a layout of the current RTL has passed; those of
+r36 (runs/r36_pin_table.txt, runs/r36_integration_tables.txt) belong to
+the RTL before the held-word rule, and its clk_adc insertion (2.944 ns) lay
+outside the window of section 11.2.
 
-=============================  ===============================  ===============================
-Item                           Release 2.0, r32                 Release 2.1, r36
-=============================  ===============================  ===============================
-Pins                           runs/r32_pin_table.txt           runs/r36_pin_table.txt
-adc_data on the west edge      1,024.38 to 1,078.98 um          1,024.38 to 1,078.98 um
-bb_i and bb_q, east edge       1,018.50 to 1,189.86 um          1,025.22 to 1,098.30 um
-bb_clk on the east edge        370.86 um                        403.62 um
-Insertion, slow, func          clk_adc 2.844, clk_dec 3.072,    clk_adc 2.944, clk_dec 3.108,
-                               clk_tx 2.805, clk_ring 2.628 ns  clk_tx 2.733, clk_ring 2.591 ns
-bb_clk at its pin after        3.262 / 2.058 / 1.394 ns         3.427 / 2.167 / 1.471 ns
-clk_adc (slow / typ / fast)
-bb outputs after bb_clk        3.59 to 4.71 ns slow, 1.55 to    3.61 to 4.94 ns slow, 1.52 to
-                               1.95 ns fast                     2.01 ns fast
-Worst port slacks              input setup +1.424 ns            input setup +1.381 ns
-                               (adc_data), output setup         (adc_data), output setup
-                               +1.741 ns (tx_out), output       +1.742 ns (tx_out), output
-                               hold +0.071 ns (bb_clk, shift),  hold +0.058 ns (bb_clk, shift),
-                               input hold +0.021 ns             input hold +0.051 ns (tx_in,
-                               (ring_in_data, shift)            shift)
-Scan chains                    9,149 flip-flops                 9,155 flip-flops: 1,537, 1,537,
-                                                                1,538, 1,540 and 1,543 on
-                                                                clk_adc, 748 on clk_dec, 514 on
-                                                                clk_ring, 198 on clk_tx
-Sign-off timing                setup +0.033 ns, hold +0.021 ns  setup +0.039 ns, hold +0.015 ns
-Static drop                    VDD 0.391%, VSS 0.299%           VDD 0.390%, VSS 0.310%
-Power, typical, workload run   221.4 mW                         221.7 mW
-=============================  ===============================  ===============================
-
-clk_adc's mean insertion lies 0.100 ns over release 1.1's mean, outside
-the window of 0.05 ns that the specification sets for the grade (section
-11.2), and the clock report fails it (runs/r36_clock_report.txt). A chip
-balanced for release 1.1 or 2.0 sees release 2.1's clk_adc registers
-0.100 ns later than it expects, and its SRAM clock pins 0.115 ns later
-(2.839 against 2.724 ns). The other trees lie within their windows:
-clk_dec 0.022 ns over 1.1's mean, clk_tx 0.041 ns and clk_ring 0.004 ns
-under it. The cause is a pad cell that the ECO loop's last round put in
-front of the root of clk_adc's register tree, which took the tree from
-2.983 to 3.099 ns against a target of 3.052 ns in the round's own measure
-(the late arrival on placement estimates, which differs from the clock
-report's; runs/README.rst, sections 2.38 and 4). The block's own timing does not depend on the window:
-sign-off passed it, with the clk_adc to clk_dec crossing pair at 0.282 ns
-and the crossing hold at +0.386 ns.
-
-The views of release 2.1 are rebuilt by ``make signoff-150`` from commit
-bf9023c; in r36 they timed as the database to 0.0 ps in both modes at
-every corner.

@@ -21,67 +21,56 @@ macros, and placed twice on the chip.
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
-| 1.2 (reset rules) | d116ca1 | r37, `make signoff RECORD=1 ONLY_ECO=1` in the clone and build folder of r35 | `SIGNOFF FAIL ddc-eco` before d116ca1 (one net open at an ECO antenna diode); after it, 28 checks passed and DRC, goals and record had not ended | layout open: the clock report fails two skew targets (0.668 and 0.612 ns against 0.6 ns) |
-| 2.1 (150 MHz, reset rules) | bf9023c | r36, `make signoff-150 RECORD=1 RELEASE=1` in the clone and build folder of r35, whose stages up to the ECO loop were found current | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off; the project's clock report fails clk_adc's insertion window by 0.050 ns |
+| 1.2 (reset rules) | d50518e | r39, `make signoff RECORD=1 ONLY_ECO=1`, held at the antenna stage of 1.0's flow | no verdict; the layouts of r37 (d116ca1) are of the RTL before the held-word rule | not signed off |
+| 2.1 (150 MHz, reset rules) | d50518e | r40, `make signoff-150 RECORD=1 RELEASE=1` from a fresh clone, from its tree balance on in the build folder of r38 | no verdict: sign-off had not ended at the close of the session | not signed off |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
-assertion reaches only a port's valid bit, and never a port's data bits or
-a multi-bit crossing, so a ring word or baseband sample taken with its
-valid bit high is whole, and COMMIT_COUNT, IGNORED_COUNT and FIFO_FULL
-never read a value that did not exist. The RTL change is in rtl/, which
-1.1 and 2.0 share with 1.0, so 1.2 is built by `make signoff` (1.0's flow
-on the new RTL, then 1.1's ECO on it) and 2.1 by `make signoff-150`. The
+assertion reaches only a port's valid bit, never a port's data bits or a
+multi-bit crossing, and never the load enable or the data of a word held
+for another clock to capture. A ring word or baseband sample taken with its
+valid bit high is whole, COMMIT_COUNT, IGNORED_COUNT and FIFO_FULL never
+read a value that did not exist, and SNAP_READY and RB_READY never rise
+with a word that was not captured. The RTL change is in rtl/, which 1.1
+and 2.0 share with 1.0, so 1.2 is built by `make signoff` (1.0's flow on
+the new RTL, then 1.1's ECO on it) and 2.1 by `make signoff-150`. The
 project's check of the rule, `make reset-reach` (scripts/reset_reach.py),
-reports 15 findings on the RTL of 4a8f8e0 and none on the three source
-trees since 66b8b3a, and `make test-reset-reach-bad` puts three of the
-faults back and must see them. Releases 1.0, 1.1 and 2.0 build from their
-own commits, listed above, and no longer from the head of main. No
-script or patch of an earlier ECO was retired: 1.2 takes 1.1's ECO (eco/)
-on its new 1.0 layout, and 2.1 all of the grade's patches (grade/) and a
-new one.
+reports 15 findings on the RTL of 4a8f8e0, 5 on that of 1f74439 (the
+snapshot and read-back words and the Gray counts' sources) and none on
+the three source trees since 4b1c679, with the coefficient FIFO exempt by
+name for the reason that the specification gives; `make
+test-reset-reach-bad` puts four of the faults back and must see them.
+Releases 1.0, 1.1 and 2.0 build from their own commits, listed above, and
+no longer from the head of main. No script or patch of an earlier ECO was
+retired: 1.2 takes 1.1's ECO (eco/) on its new 1.0 layout, and 2.1 all of
+the grade's patches (grade/). The layouts of r36 (2.1, bf9023c) and r37
+(1.2, d116ca1) are of the RTL before the held-word rule and are not
+releases; their clock reports failed (clk_adc's insertion window in r36,
+the crossing pair and the shift spread in r37), and each miss stands in
+signoff/pending until a layout of the current RTL passes.
 
-**Release 2.1 is signed off; the project's clock report fails one tree.**
-Run r36 (runs/README.rst, section 2.38) went on from r35's build folder in
-the same clone at bf9023c: the stages up to the grade's ECO loop were
-found current by content, and the loop had ended with one hold miss
-(-0.0197 ns at an SRAM address pin, fast corner). A new scripted step on
-the routed database (grade/7-hold.patch: scripts/eco_hold.sh and
-flow/eco_hold.tcl) put four delay cells in front of the SRAM pins under
-the hold margin on sign-off's parasitics, routed the eight changed nets,
-and sign-off's timing of the result was clean. `signoff run
-signoff/ddc_150.toml` in full passed it, `SIGNOFF PASS ddc-150: 29
-passed` (DRC 3 of 3 with the kit's extra rules, LVS 11 of 11, slack 36 of
-36, setup +0.039 ns and hold +0.015 ns), and so did the release run,
-`SIGNOFF PASS ddc-150: 30 passed` with `--release` (record 16 of 16
-against the rows that the full run wrote). Every own check passed but the
-clock report: clk_adc's mean insertion is 2.944 ns at the slow corner,
-0.050 ns over the window round release 1.1's mean that the specification
-sets for the grade, from a pad that the ECO loop's last round put at the
-root of the clk_adc register tree (integration notes, section 12.2). The
-layout is not changed for it. A chip that takes 2.1 takes its pin table
-(runs/r36_pin_table.txt) and its insertion delays.
+**Release 2.1 is not signed off.** Its layout run r40 (runs/README.rst,
+section 2.39) builds the grade at d50518e with the clock trees of
+the commits in that section: the late branches judged again after the
+detours, twinned register roots padded as one tree, and clk_adc brought
+to the middle of its window by padding its branches. On r40's trees before
+routing the clock report on global routes reads clk_adc 2.836 ns and
+clk_dec 3.056 ns against 1.1's 2.844 and 3.086 ns, the crossing pair
+0.305 ns and the shift spread 0.430 ns; clk_tx and clk_ring read 2.695 and
+2.506 ns there, under their windows, as r36's trees did (2.711 and
+2.454 ns) before the ECO rounds brought them to 2.733 and 2.591 ns. r40
+had not reached a verdict when the session closed.
 
-**Release 1.2 is not signed off yet.** Its layout is 1.0's flow on the
-new RTL, with 1.1's ECO on it, in r35's build folder. In r37 (runs/README.rst,
-section 2.38) sign-off of the ECO layout failed routing alone among the
-checks that had ended: one net was open, at an antenna diode that the
-ECO's antenna rounds had added and their detailed routes had not reached.
-Commit d116ca1 routes every net with an ECO diode again in full, in a
-stage of its own after the ECO's route. On the mended layout every
-sign-off check that ended passed, 28 of them, with routing 6 of 6, LVS 11
-of 11 and slack 36 of 36 (the project's tables on sign-off's parasitics
-read setup +0.061 ns and hold +0.015 ns); its DRC with
-the kit's extra rules had not ended when the session closed. The own
-checks that ended passed but the clock report, which fails two targets of
-the specification at the slow corner: the clk_adc to clk_dec crossing pair
-reads 0.668 ns and the spread of scan_clk over all registers in shift
-0.612 ns, against 0.6 ns each (runs/r37_clock_report.txt), both set by
-the late end of the clk_dec tree (u_ctrl.u_cfg_sync.snapshot_hold[32] and
-u_iq_canceller.block_index[5], 3.446 and 3.445 ns).
-Release 1.2 therefore needs another layout run with its clock trees
-balanced for those two figures. The pins of 1.2's layout lie elsewhere
-along their edges than 1.1's (runs/r37_pin_table.txt).
+**Release 1.2 is not signed off.** Its layout run r39 (runs/README.rst,
+section 2.39) went through the clock trees at 2d2a07f, went on at d50518e
+and was held at the antenna stage, so that the grade's run had the
+machine. The trees are
+built with the late branches judged again after the detours round the
+banks, the cause of r37's misses. On r39's trees before routing the clock
+report on global routes reads the crossing pair 0.347 ns and the clk_dec
+skew and shift spread 0.553 ns, where r37's read 0.538 ns at the same
+point and 0.612 ns after routing; the late end is now the DC loop's gated
+clock tree. r39 has no verdict.
 
 **Release 1.0 is signed off.** The closing run r20 ran `make signoff RECORD=1` from a
 fresh clone of commit cca7e1b into an empty build folder, with no step
@@ -188,14 +177,15 @@ The grade got there in these steps:
   cover the coupling of the read-back nets round the coefficient banks.
 
 <img src="runs/r32_final.png" alt="Routed layout of run r32, the release run of release 2.0" width="440">
-<img src="runs/r36_final.png" alt="Routed layout of run r36, the run of release 2.1" width="440">
+<img src="runs/r36_final.png" alt="Routed layout of run r36, the grade on the RTL before the held-word rule" width="440">
 
-The figures of releases 2.0 and 2.1 below come from r32 (commit e0b078b)
-and r36 (commit bf9023c), against the grade's limits
+The figures below come from r32 (commit e0b078b, release 2.0) and r36
+(commit bf9023c, the grade's layout of the RTL before the held-word rule,
+which is not a release), against the grade's limits
 (signoff/ddc_150.toml); timing is sign-off's, on its own extraction of the
 routed block.
 
-| Target | Limit | 2.0, measured on r32 | 2.1, measured on r36 | State |
+| Target | Limit | 2.0, measured on r32 | r36 (bf9023c), not a release | State |
 |---|---|---|---|---|
 | Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | 500 | met |
 | Testbench, gate-level and start-state runs | all pass | bench 18 of 18 on the grade's cases, gatesim 24 of 24, start states 18 of 18 | bench 18 of 18 on the grade's cases, gatesim 24 of 24, start states 18 of 18 | met |
@@ -210,7 +200,7 @@ routed block.
 | Skew within each domain, func, slow | 0.6 ns | clk_adc 0.375, clk_dec 0.262, clk_tx 0.017, clk_ring 0.169 ns | clk_adc 0.366, clk_dec 0.267, clk_tx 0.010, clk_ring 0.211 ns | met |
 | Skew over all registers, shift | 0.6 ns | 0.400 ns at slow | 0.366 ns at slow | met |
 | Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.430 ns (worst of 914 pairs, slow); crossing hold +0.453 ns at fast | 0.282 ns (worst of 914 pairs, slow); crossing hold +0.386 ns at fast | met |
-| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10%; release 1.1's mean within 0.05 ns | clk_adc 2.844 (1.1: 2.844), clk_dec 3.072 (3.086), clk_tx 2.805 (2.774), clk_ring 2.628 ns (2.595) | clk_adc 2.944 (1.1: 2.844), clk_dec 3.108 (3.086), clk_tx 2.733 (2.774), clk_ring 2.591 ns (2.595); clk_adc 0.05 ns outside the window round 1.1's mean | met by 2.0; not met by 2.1 (clk_adc) |
+| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10%; release 1.1's mean within 0.05 ns | clk_adc 2.844 (1.1: 2.844), clk_dec 3.072 (3.086), clk_tx 2.805 (2.774), clk_ring 2.628 ns (2.595) | clk_adc 2.944 (1.1: 2.844), clk_dec 3.108 (3.086), clk_tx 2.733 (2.774), clk_ring 2.591 ns (2.595); clk_adc 0.05 ns outside the window round 1.1's mean | met by 2.0; not met by r36 (clk_adc) |
 | Clock slew at typical | 150 ps | 44.1 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 97.1 ps (clock report) | 41.3 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.0 ps (clock report) | met |
 | Port budgets (integration notes, sections 5 and 11.1) | met at every port | worst input setup +1.424 ns (adc_data), output setup +1.741 ns (tx_out), output hold +0.071 ns (bb_clk, shift), input hold +0.021 ns (ring_in_data, shift) | worst input setup +1.381 ns (adc_data), output setup +1.742 ns (tx_out), output hold +0.058 ns (bb_clk, shift), input hold +0.051 ns (tx_in, shift) | met |
 | Hold buffers | under 8% of cell area | 974 cells, 1.05% (runs/r32_hold_table.txt) | 1,076 cells, 1.16% (runs/r36_hold_table.txt) | met |
@@ -223,16 +213,17 @@ routed block.
 
 Open, in signoff/pending: the block's LEF abstract, which the sign-off
 command judges only for cell libraries and analog blocks, so the project's
-own read-back checks it (a 'tool:' row). The thinnest margins are listed
-with the known weaknesses (runs/README.rst, section 4): in 1.0 and 1.1
-the shift spread over all registers (0.578 and 0.582 ns against 0.6 ns)
-and the smallest hold slack (+0.017 and +0.023 ns, in shift at the fast
-corner); in 2.0 the setup slack of +0.033 ns, the hold slack of
-+0.021 ns, and clk_tx and clk_ring within 0.019 and 0.017 ns of their
-insertion windows' upper edges; in 2.1 the setup slack of +0.039 ns and
-the hold slack of +0.015 ns (at an SRAM address pin that the hold step
-padded), with clk_adc 0.050 ns outside its insertion window. The grade's pin positions differ from
-1.0's, so the two grades have no shared footprint.
+own read-back checks it (a 'tool:' row), and the project's clock report on
+releases 1.2 and 2.1, which failed on the last layouts that reached it
+(r36 and r37, of the RTL before the held-word rule) and has not yet run on
+a layout of the current RTL. The thinnest margins are listed with the known
+weaknesses (runs/README.rst, section 4): in 1.0 and 1.1 the shift spread
+over all registers (0.578 and 0.582 ns against 0.6 ns) and the smallest
+hold slack (+0.017 and +0.023 ns, in shift at the fast corner); in 2.0 the
+setup slack of +0.033 ns, the hold slack of +0.021 ns, and clk_tx and
+clk_ring within 0.019 and 0.017 ns of their insertion windows' upper
+edges. The grade's pin positions differ from 1.0's, so the two grades have
+no shared footprint.
 
 ## Targets
 
@@ -325,7 +316,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (24 passed, 0 failed in 1,152 s on a fresh clone of 083c43a at nice 5 beside two sign-off runs, and in 843 s on 66b8b3a at nice 10 beside two flows; 615 s alone on a873eda, before the reset-reach steps): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the reset-reach check on the sources of 1.0, 1.1 and the grade with its bad case, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
+| `make ci` | the test command (24 passed, 0 failed in 991 s on a fresh clone of 0f34cf7 at nice 10 beside two flows, and in 1,152 s on 083c43a at nice 5 beside two sign-off runs; 615 s alone on a873eda, before the reset-reach steps): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the reset-reach check on the sources of 1.0, 1.1 and the grade with its bad case, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
 | `make gds` | every stage of release 1.0 from synthesis to build/flow/final.gds; a stage runs again only when the content of its inputs changed |
 | `make eco-source eco-synth` | release 1.1's sources: 1.0's with the patches in eco/ applied, in build/eco/src, and their synthesis by 1.0's script |
 | `make eco-gds` | release 1.1's ECO on 1.0's final layout, stage by stage (eco/layout.mk), to build/eco/flow/final.gds |
@@ -337,7 +328,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `make g150-halfband-check` | the grade's half-band against release 1.1's on 200,000 random cycles, outputs one cycle later |
 | `make g150-offsets-check` | the grade's hop_ctrl against release 1.1's on 200,000 random cycles: every output equal outside the cycle in which the grade's lane offsets settle, that cycle as the two-step adders give it, and every lane k x F at each commit |
 | `make test-g150-offsets-check-bad` | the lane offset check on three bad variants of the grade's hop_ctrl (no carry into 3F's high half, no carry in at 7F's low half, 5F's low half a cycle early), each of which must fail |
-| `make reset-reach` | the reset rule of specification section 4.3 on Yosys's generic synthesis of a source tree (`ROOT=build/eco/src` or `ROOT=build/g150/src` for the copies); `make test-reset-reach-bad` puts three faults back and must find them |
+| `make reset-reach` | the reset rule of specification section 4.3 on Yosys's generic synthesis of a source tree, at port registers, multi-bit crossing registers and the held words they capture (`ROOT=build/eco/src` or `ROOT=build/g150/src` for the copies); `make test-reset-reach-bad` puts four faults back and must find them |
 | `make views` | the hand-off views, each read back |
 | `make integration-tables SIGNOFF_SPEF=build/signoff/ddc/parasitics` | the integration notes' insertion, bb_clk and port-slack tables from the final layout with sign-off's parasitics |
 | `make clock-report DATABASE=build/flow/cts.odb PARASITICS=global_route` | the clock report of a placed database's trees on global routes, which go round the macros as the routed wires do (without the two settings: the final layout) |
