@@ -22,7 +22,7 @@ macros, and placed twice on the chip.
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
 | 1.2 (reset rules) | d50518e | r39, `make signoff RECORD=1 ONLY_ECO=1`, held at the antenna stage of 1.0's flow | no verdict; the layouts of r37 (d116ca1) are of the RTL before the held-word rule | not signed off |
-| 2.1 (150 MHz, reset rules) | d50518e | r40, `make signoff-150 RECORD=1 RELEASE=1` from a fresh clone, from its tree balance on in the build folder of r38 | no verdict: sign-off had not ended at the close of the session | not signed off |
+| 2.1 (150 MHz, reset rules) | d50518e | r40, `make signoff-150 RECORD=1 RELEASE=1` from a fresh clone, from its tree balance on in the build folder of r38 | no verdict: the ECO loop ended open after two rounds (setup -0.012 ns at two SRAM reads), and sign-off had not started | not signed off |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
@@ -59,7 +59,14 @@ clk_dec 3.056 ns against 1.1's 2.844 and 3.086 ns, the crossing pair
 0.305 ns and the shift spread 0.430 ns; clk_tx and clk_ring read 2.695 and
 2.506 ns there, under their windows, as r36's trees did (2.711 and
 2.454 ns) before the ECO rounds brought them to 2.733 and 2.591 ns. r40
-had not reached a verdict when the session closed.
+routed the layout and ran the grade's two ECO rounds, which left setup
+open by 0.012 ns at two SRAM read endpoints
+(u_chfilt.u_coef_bank1.u_mem/A_DOUT[36] to u_chfilt.coef_capture[1][36]),
+so its layout needs one more repair before sign-off. The clock report of
+that database on sign-off's parasitics (runs/r40_clock_report.txt) puts
+clk_adc at 2.835 ns, clk_dec at 3.071 ns and clk_ring at 2.557 ns, inside
+their windows, with the crossing pair at 0.322 ns and the shift spread at
+0.468 ns, but clk_tx at 2.689 ns, 0.035 ns under its window.
 
 **Release 1.2 is not signed off.** Its layout run r39 (runs/README.rst,
 section 2.39) went through the clock trees at 2d2a07f, went on at d50518e
