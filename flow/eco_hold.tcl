@@ -13,6 +13,7 @@ source flow/kit.tcl
 source flow/settings.tcl
 source flow/reports.tcl
 source flow/eco_nets.tcl
+source flow/eco_route.tcl
 
 set_thread_count $thread_count
 
@@ -20,6 +21,9 @@ set hold_mode   $::env(HOLD_MODE)
 set hold_input  $::env(HOLD_INPUT)
 set hold_spef   $::env(HOLD_SPEF)
 set hold_output $::env(HOLD_OUTPUT)
+# Names the step's reports: eco_hold after the loop, eco_clock_hold after
+# the clock step
+set hold_tag    [expr {[info exists ::env(HOLD_TAG)] ? $::env(HOLD_TAG) : "eco_hold"}]
 
 # The delay cell, the setup slack that an endpoint must keep at the fast
 # corner to take one, and the cells a pin may take at most
@@ -42,22 +46,12 @@ lassign $corner_suffix(fast) suffix
 read_spef $hold_spef/$suffix.spef
 
 set block  [ord::get_db_block]
-set report [open $report_dir/eco_hold_$hold_mode.txt w]
+set report [open $report_dir/${hold_tag}_$hold_mode.txt w]
 puts $report "$hold_mode, fast corner, sign-off's parasitics of $hold_input"
 
 # Every net's pins and every cell's placement status before the edit
-set signature_file $build_dir/eco_hold_nets_$hold_mode.txt
-set signatures [open $signature_file w]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    puts $signatures [list [$net getName] [net_signature $net]]
-  }
-}
-close $signatures
-set statuses {}
-foreach inst [$block getInsts] {
-  dict set statuses [$inst getName] [$inst getPlacementStatus]
-}
+set signature_file $build_dir/${hold_tag}_nets_$hold_mode.txt
+set statuses [record_before_edit $signature_file]
 
 # Endpoints under the margin; a port is left to sign-off's port budgets
 proc short_endpoints {} {
@@ -116,64 +110,7 @@ if {$added == 0} {
   exit
 }
 
-# Only the new cells move: the others are locked around the legalization
-# and given back their status after it.
-remove_fillers
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $statuses $name] && [dict get $statuses $name] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $statuses $name]} {
-    $inst setPlacementStatus [dict get $statuses $name]
-  }
-}
-global_connect
-
-# The changed nets are routed again
-set changed [changed_nets $signature_file]
-foreach net $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts $report "[llength $changed] nets routed again: [lmap net $changed {$net getName}]"
-
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 100
-detailed_route \
-  -droute_end_iter $droute_iterations \
-  -output_drc      $report_dir/eco_hold_${hold_mode}_drc.rpt \
-  -verbose 1
-# The new nets are short; a violation stops the step rather than a diode
-# repair that would legalize the block again
-if {[check_antennas -report_file $report_dir/eco_hold_${hold_mode}_antenna.rpt]} {
-  close $report
-  error "eco_hold: antenna violations after the route, see eco_hold_${hold_mode}_antenna.rpt"
-}
-
-set unrouted {}
-foreach net $changed {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-puts $report "[llength $unrouted] changed nets without wires"
-if {[llength $unrouted]} {
-  close $report
-  error "eco_hold: nets without wires: $unrouted"
-}
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+place_and_route_edit $statuses $signature_file ${hold_tag}_$hold_mode $report
 close $report
 
 write_db $hold_output

@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# eco_clock.sh  Clock pads on the routed block after the hold step
+# ==============================================================================
+# Runs after scripts/eco_hold.sh. Sign-off's timing judges the hold step's
+# database first, from the loop's root (no pending row in force), and its
+# parasitics are what flow/eco_clock.tcl reads: the trees of
+# eco_clock_trees are padded to their insertion targets in the clock
+# report's measure, and the registers under the setup margin get a pad in
+# front of their clock pins. Where no pad went in, the database goes on
+# unchanged with that judgement. Otherwise flow/eco_hold.tcl mends the hold
+# of the new paths in func and then in shift, and sign-off's timing judges
+# the result. A clean judgement closes the loop; an open one leaves
+# eco_loop.failed in place, and a clean one before the pads removes it.
+# Used by the 150 MHz grade's flow (grade/8-clock.patch).
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+flow=${FLOW:-build/flow}
+openroad="openroad -exit -no_init -no_splash"
+record=$flow/reports/eco_loop.txt
+flow_root=$(cd "$flow" && pwd)
+output=$flow/eco_clock.odb
+
+[ -e "$flow/judge_root/signoff/pending" ] || { echo "eco_clock: $flow/judge_root is missing"; exit 1; }
+
+# Sign-off's timing of one database from the loop's root, its verdict in
+# the record. Returns 0 when clean, 1 when open; a run that stops or
+# decides nothing ends the step, failed.
+judge() {
+  local layout=$1 out=$2
+  local start=$SECONDS
+  (cd "$flow/judge_root" && signoff run signoff/ddc.toml -D layout="$layout" --only timing --out "$out") \
+    > "$out.log" 2>&1
+  local run=$?
+  echo "extraction of $layout: $((SECONDS - start)) s" >> "$flow/logs/runtime.txt"
+  python3 scripts/eco_verdict.py "$out/report.json" > "$out.verdict"
+  local status=$?
+  sed 's/^/  /' "$out.verdict" >> "$record"
+  if [ "$run" -gt 1 ] || [ "$status" -eq 2 ]; then
+    echo "FAIL  clock step undecided (sign-off exit $run), see $out.log" | tee -a "$record"
+    exit 1
+  fi
+  return $status
+}
+
+# Clean or open as sign-off's timing found it
+verdict() {
+  if [ "$1" -eq 0 ]; then
+    echo "clean $2" | tee -a "$record"
+    rm -f "$flow/eco_loop.failed"
+  else
+    echo "FAIL  timing still open $2" | tee -a "$record"
+    touch "$flow/eco_loop.failed"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if ! env FLOW_DIR="$flow" "$@" > "$flow/logs/$name.log" 2>&1; then
+    tail -30 "$flow/logs/$name.log"
+    echo "eco_clock: $name failed, see $flow/logs/$name.log"
+    exit 1
+  fi
+  echo "$name: $((SECONDS - start)) s" | tee -a "$flow/logs/runtime.txt"
+}
+
+input=$flow_root/eco_hold.odb
+echo "clock step: $input" | tee -a "$record"
+judge "$input" "$flow_root/eco_signoff_before_clock"
+before=$?
+spef=$flow_root/eco_signoff_before_clock/parasitics
+
+step eco_clock env CLOCK_INPUT="$input" CLOCK_SPEF="$spef" CLOCK_OUTPUT="$flow_root/eco_clock_pads.odb" \
+  $openroad flow/eco_clock.tcl
+sed 's/^/  /' "$flow/reports/eco_clock.txt" | grep -v ' nets routed again: ' | head -60 >> "$record"
+if grep -q '^0 register pads, 0 pads in all$' "$flow/reports/eco_clock.txt"; then
+  cp "$input" "$output"
+  verdict $before "with no clock pad"
+  exit 0
+fi
+
+input=$flow_root/eco_clock_pads.odb
+for mode in func shift; do
+  step eco_clock_hold_$mode env HOLD_MODE=$mode HOLD_TAG=eco_clock_hold HOLD_INPUT="$input" \
+    HOLD_SPEF="$spef" HOLD_OUTPUT="$flow_root/eco_clock_hold_$mode.odb" $openroad flow/eco_hold.tcl
+  sed 's/^/  /' "$flow/reports/eco_clock_hold_$mode.txt" | grep -v ' nets routed again: ' | head -40 >> "$record"
+  input=$flow_root/eco_clock_hold_$mode.odb
+done
+
+echo "after the clock pads: $input" | tee -a "$record"
+judge "$input" "$flow_root/eco_signoff_clock"
+after=$?
+cp "$input" "$output"
+verdict $after "after the clock step"
