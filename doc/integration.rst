@@ -748,21 +748,21 @@ pin table.
 12.1 Release 1.2
 ----------------
 
-Release 1.2 is not signed off (runs/README.rst, section 2.39). Its layout
-is 1.0's flow on the new RTL with 1.1's ECO on it, and its outline, supply
-straps and feed points are 1.1's. Its pin positions, insertion delays and
-port slacks are given here once a layout of the current RTL has passed;
-those of r37 (runs/r37_pin_table.txt) belong to the RTL before the
-held-word rule.
+Release 1.2 is not signed off (runs/README.rst, sections 2.39 and 2.41).
+Its layout is 1.0's flow on the new RTL with 1.1's ECO on it, and its
+outline, supply straps and feed points are 1.1's. The last layout, r39,
+fails sign-off's electrical check on 31 pins over the slew limit at the
+slow corner. Its pin positions, insertion delays and port slacks are given
+here once a layout of the current RTL has passed; those of r37
+(runs/r37_pin_table.txt) belong to the RTL before the held-word rule.
 
 12.2 Release 2.1
 ----------------
 
-Release 2.1 is not signed off (runs/README.rst, section 2.39). Its
+Release 2.1 is not signed off (runs/README.rst, section 2.40). Its
 outline, supply straps, feed points and clocks are those of release 2.0
-(sections 11.1 and 11.3). Its pin positions, insertion delays and port
-slacks are given here once a layout of the current RTL has passed; those of
-r36 (runs/r36_pin_table.txt, runs/r36_integration_tables.txt) belong to
-the RTL before the held-word rule, and its clk_adc insertion (2.944 ns) lay
-outside the window of section 11.2.
-
+(sections 11.1 and 11.3). Its last layout, r41, passes sign-off in full
+and with the release bars, but its clk_tx insertion (2.834 ns at the slow
+corner) lies 0.010 ns over the window of section 11.2, so its pin
+positions, insertion delays and port slacks are given here once a layout
+of release 2.1 has passed.

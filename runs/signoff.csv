@@ -14,19 +14,19 @@ ddc,synth_cells,83218
 ddc,timed_endpoints,33326
 ddc,wire_length_um,4.04494e+06
 ddc-150,bench_out_per_kcycle,500
-ddc-150,cell_area_um2,1.50906e+06
+ddc-150,cell_area_um2,1.51036e+06
 ddc-150,core_area_um2,3.46314e+06
 ddc-150,die_area_um2,3.55054e+06
-ddc-150,excepted_endpoints,787
+ddc-150,excepted_endpoints,757
 ddc-150,exceptions,24
-ddc-150,hold_slack_ns,0.014987
+ddc-150,hold_slack_ns,0.03044
 ddc-150,max_delays_ns,78.001
 ddc-150,period_ns,6.667
-ddc-150,power_mw,221.696
-ddc-150,setup_slack_ns,0.038828
-ddc-150,synth_cells,87211
-ddc-150,timed_endpoints,39258
-ddc-150,wire_length_um,4.07874e+06
+ddc-150,power_mw,222.23
+ddc-150,setup_slack_ns,0.034135
+ddc-150,synth_cells,87241
+ddc-150,timed_endpoints,39268
+ddc-150,wire_length_um,4.19805e+06
 ddc-eco,bench_out_per_kcycle,500
 ddc-eco,cell_area_um2,1.38124e+06
 ddc-eco,core_area_um2,3.17628e+06

@@ -21,8 +21,8 @@ macros, and placed twice on the chip.
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
-| 1.2 (reset rules) | d50518e | r39, `make signoff RECORD=1 ONLY_ECO=1`, held at the antenna stage of 1.0's flow | no verdict; the layouts of r37 (d116ca1) are of the RTL before the held-word rule | not signed off |
-| 2.1 (150 MHz, reset rules) | d50518e | r40, `make signoff-150 RECORD=1 RELEASE=1` from a fresh clone, from its tree balance on in the build folder of r38 | no verdict: the ECO loop ended open after two rounds (setup -0.012 ns at two SRAM reads), and sign-off had not started | not signed off |
+| 1.2 (reset rules) | d50518e | r39, `make signoff RECORD=1 ONLY_ECO=1`: 1.0's flow on the new RTL, its ECO loop, and 1.1's ECO on it | `SIGNOFF FAIL ddc-eco: 29 passed; failed: electrical` (31 pins over the slew limit at the slow corner) | not signed off |
+| 2.1 (150 MHz, reset rules) | 1686c34 | r41, `make signoff-150 RECORD=1 RELEASE=1` in the clone and build folder of r40, from the hold step on | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | not signed off: the project's clock report puts clk_tx's insertion at 2.834 ns, over its window of 2.724 to 2.824 ns |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
@@ -49,35 +49,46 @@ releases; their clock reports failed (clk_adc's insertion window in r36,
 the crossing pair and the shift spread in r37), and each miss stands in
 signoff/pending until a layout of the current RTL passes.
 
-**Release 2.1 is not signed off.** Its layout run r40 (runs/README.rst,
-section 2.39) builds the grade at d50518e with the clock trees of
-the commits in that section: the late branches judged again after the
-detours, twinned register roots padded as one tree, and clk_adc brought
-to the middle of its window by padding its branches. On r40's trees before
-routing the clock report on global routes reads clk_adc 2.836 ns and
-clk_dec 3.056 ns against 1.1's 2.844 and 3.086 ns, the crossing pair
-0.305 ns and the shift spread 0.430 ns; clk_tx and clk_ring read 2.695 and
-2.506 ns there, under their windows, as r36's trees did (2.711 and
-2.454 ns) before the ECO rounds brought them to 2.733 and 2.591 ns. r40
-routed the layout and ran the grade's two ECO rounds, which left setup
-open by 0.012 ns at two SRAM read endpoints
-(u_chfilt.u_coef_bank1.u_mem/A_DOUT[36] to u_chfilt.coef_capture[1][36]),
-so its layout needs one more repair before sign-off. The clock report of
-that database on sign-off's parasitics (runs/r40_clock_report.txt) puts
-clk_adc at 2.835 ns, clk_dec at 3.071 ns and clk_ring at 2.557 ns, inside
-their windows, with the crossing pair at 0.322 ns and the shift spread at
-0.468 ns, but clk_tx at 2.689 ns, 0.035 ns under its window.
+**Release 2.1 is not signed off.** Its layout run r41 (runs/README.rst,
+section 2.40) is r40's layout, routed at d50518e, with a clock step after
+the hold step (1686c34): on sign-off's parasitics it pads clk_tx at its
+multiplexer's functional input towards its target and puts a pad in front
+of the clock pin of each register under the ECO's setup margin. The step
+closed timing: sign-off passed the layout in full (`SIGNOFF PASS ddc-150:
+29 passed`, the kit's extra DRC rules included) and with `--release`
+(`SIGNOFF PASS ddc-150: 30 passed`), with setup +0.034 ns and hold
++0.030 ns at the worst corners and power 222.2 mW (runs/r41_signoff.txt).
+Eleven of the project's own checks passed on the same layout: feed
+points, floorplan (198 of 198 TX registers in the corridor), routing
+layers, GDS, four-state, scan shift (9,157 flip-flops in 8 chains), 18 of
+18 start states, the hold table (963 hold cells, 1.03% of the cell area)
+and the views, each with its bad-input test. The clock report failed
+(runs/r41_clock_report.txt): clk_tx's insertion reads 2.834 ns, 0.010 ns
+over its window of 2.724 to 2.824 ns, since the pad, chosen on estimates
+of its new nets, moved the tree by 0.145 ns on sign-off's extraction
+where its trial gave 0.091 ns. clk_adc 2.835 ns, clk_dec 3.071 ns and
+clk_ring 2.557 ns lie inside their windows, the crossing pair reads
+0.322 ns and the shift spread 0.468 ns. The miss stands in
+signoff/pending until a layout of release 2.1 passes.
 
 **Release 1.2 is not signed off.** Its layout run r39 (runs/README.rst,
-section 2.39) went through the clock trees at 2d2a07f, went on at d50518e
-and was held at the antenna stage, so that the grade's run had the
-machine. The trees are
-built with the late branches judged again after the detours round the
-banks, the cause of r37's misses. On r39's trees before routing the clock
-report on global routes reads the crossing pair 0.347 ns and the clk_dec
-skew and shift spread 0.553 ns, where r37's read 0.538 ns at the same
-point and 0.612 ns after routing; the late end is now the DC loop's gated
-clock tree. r39 has no verdict.
+sections 2.39 and 2.41) built 1.0's flow on the new RTL at d50518e, with
+the clock trees' late branches judged again after the detours round the
+banks (the cause of r37's misses), ran 1.0's ECO loop, which was clean
+before its third round, and laid 1.1's ECO on that layout. Sign-off failed
+the ECO layout on one check: `SIGNOFF FAIL ddc-eco: 29 passed; failed:
+electrical`. 31 pins are over the slew limit at the slow corner in both
+modes, the worst _074182_/A at 2.534 ns against 2.507 ns, on a net that
+also carries the antenna diode ANTENNA_110; 1.1's ECO stage repairs setup
+and hold on its new nets but not slew or load. Slack (36 of 36, setup
++0.067 ns, hold +0.014 ns), clocks (19 of 19), the frozen 1.0 layout,
+the ECO's goals, DRC and LVS passed. Of the project's own checks, scan
+shift, the start states and the layout checks passed with their bad-input
+tests before the session ended; the lanes of the hold table, clock report
+and views had not ended. The clock report, run by hand on the ECO layout
+with sign-off's parasitics, reads the clk_adc to clk_dec crossing pair
+0.200 ns and the shift spread 0.595 ns against 0.6 ns. The release needs
+a slew repair in 1.1's ECO stage and a new sign-off run.
 
 **Release 1.0 is signed off.** The closing run r20 ran `make signoff RECORD=1` from a
 fresh clone of commit cca7e1b into an empty build folder, with no step
@@ -221,9 +232,10 @@ routed block.
 Open, in signoff/pending: the block's LEF abstract, which the sign-off
 command judges only for cell libraries and analog blocks, so the project's
 own read-back checks it (a 'tool:' row), and the project's clock report on
-releases 1.2 and 2.1, which failed on the last layouts that reached it
-(r36 and r37, of the RTL before the held-word rule) and has not yet run on
-a layout of the current RTL. The thinnest margins are listed with the known
+releases 1.2 and 2.1: r41's layout of 2.1 puts clk_tx 0.010 ns over its
+insertion window, and no layout of 1.2 that sign-off passes has yet been
+through the report's lane (r39's ECO layout, which sign-off fails on slew,
+passes it when run by hand). The thinnest margins are listed with the known
 weaknesses (runs/README.rst, section 4): in 1.0 and 1.1 the shift spread
 over all registers (0.578 and 0.582 ns against 0.6 ns) and the smallest
 hold slack (+0.017 and +0.023 ns, in shift at the fast corner); in 2.0 the
