@@ -69,3 +69,16 @@ set clock_reach 80.0
 
 # New sinks that one start leaf may take
 set clock_leaf_gain 2
+
+# --------------------------------------------------------------------------
+# Slew of the changed nets
+# --------------------------------------------------------------------------
+
+# A changed net whose loads read over (1 - eco_slew_margin) of the
+# library's slew limit on the placement's estimate is split: a buffer
+# beside its driver takes the loads further than eco_limit_distance (um).
+# 1.0's ECO rounds repair to the same 20% margin, since rerouted nets came
+# out up to 10% over their estimates.
+set eco_slew_margin    0.20
+set eco_limit_buffer   sg13g2_buf_4
+set eco_limit_distance 50

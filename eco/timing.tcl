@@ -133,7 +133,100 @@ foreach inst [$block getInsts] {
   dict set before $inst 1
 }
 
+# --------------------------------------------------------------------------
+# Slew of the changed nets
+# --------------------------------------------------------------------------
+
+# The start layout passed sign-off's slew limit, but a net that the ECO
+# changed is routed again in full and can come out longer than its
+# estimate: r39's ECO layout had 31 pins over the limit at the slow corner
+# (_074182_/A, 2.534 ns against 2.507 ns), which this session did not
+# look at. Each changed net with a load over (1 - eco_slew_margin) of the
+# library's limit on the estimate gets a buffer beside its driver that
+# takes the loads further than eco_limit_distance from it, as 1.0's ECO
+# rounds split the nets that sign-off found over a limit. The driver is
+# left as it is, as it may be a start cell.
+proc library_slew_limit {corner} {
+  set channel [open [lindex [corner_libs $corner] 0]]
+  set text [read $channel]
+  close $channel
+  if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit]} {
+    error "timing: no default_max_transition in [lindex [corner_libs $corner] 0]"
+  }
+  return $limit
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [net_loads $net] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc split_slow_nets {report} {
+  global eco_prefix eco_slew_margin eco_limit_buffer eco_limit_distance corner
+  set block  [ord::get_db_block]
+  set limit  [library_slew_limit $corner]
+  set bound  [expr {$limit * (1.0 - $eco_slew_margin)}]
+  set reach  [expr {round($eco_limit_distance * [$block getDbUnitsPerMicron])}]
+  set slow   {}
+  foreach net [changed_nets $::eco_dir/start_nets.txt] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set worst [worst_load_slew $net]
+    if {$worst > $bound} {
+      lappend slow [list $net $worst]
+    }
+  }
+  puts $report [format "slew: %d changed nets with a load over %.3f ns (limit %.4f ns, margin %.0f%%)" \
+    [llength $slow] $bound $limit [expr {$eco_slew_margin * 100}]]
+  set serial 0
+  foreach entry $slow {
+    lassign $entry net worst
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      puts $report [format "slew net %s: %.3f ns, driven by a port: left" [$net getName] $worst]
+      continue
+    }
+    lassign [centre_of [$driver getInst]] x y
+    set far {}
+    foreach iterm [net_loads $net] {
+      lassign [centre_of [$iterm getInst]] lx ly
+      if {abs($lx - $x) + abs($ly - $y) > $reach} {
+        lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {![llength $far]} {
+      puts $report [format "slew net %s: %.3f ns, no load beyond %s um: left" [$net getName] $worst $eco_limit_distance]
+      continue
+    }
+    while {[$block findInst ${eco_prefix}limit_$serial] ne "NULL"} {
+      incr serial
+    }
+    set name ${eco_prefix}limit_$serial
+    insert_buffer -buffer_cell $eco_limit_buffer -load_pins $far \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+    est::estimate_parasitic_net [sta::find_net ${name}_net]
+    sta::delays_invalid
+    puts $report [format "slew net %s: %.3f ns; %s (%s) beside its driver takes %d of its loads: %.3f ns" \
+      [$net getName] $worst $name $eco_limit_buffer [llength $far] [expr {max([worst_load_slew $net], \
+      [worst_load_slew [$block findNet ${name}_net]])}]]
+  }
+}
+
 if {$mode eq "func" && $corner eq "slow"} {
+  split_slow_nets $report
   hold_start_cells 1
   repair_timing -setup -skip_last_gasp -skip_buffer_removal
   hold_start_cells 0

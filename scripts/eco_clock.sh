@@ -10,8 +10,10 @@
 # front of their clock pins. Where no pad went in, the database goes on
 # unchanged with that judgement. Otherwise flow/eco_hold.tcl mends the hold
 # of the new paths in func and then in shift, and sign-off's timing judges
-# the result. A clean judgement closes the loop; an open one leaves
-# eco_loop.failed in place, and a clean one before the pads removes it.
+# the result. The pads in front of each tree's multiplexer are then
+# resized on the judged extraction (flow/eco_trim.tcl), each trim followed
+# by the hold sessions and a judgement. The last judgement decides: a clean
+# one closes the loop and removes eco_loop.failed; an open one leaves it.
 # Used by the 150 MHz grade's flow (grade/8-clock.patch).
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -76,22 +78,53 @@ spef=$flow_root/eco_signoff_before_clock/parasitics
 step eco_clock env CLOCK_INPUT="$input" CLOCK_SPEF="$spef" CLOCK_OUTPUT="$flow_root/eco_clock_pads.odb" \
   $openroad flow/eco_clock.tcl
 sed 's/^/  /' "$flow/reports/eco_clock.txt" | grep -v ' nets routed again: ' | head -60 >> "$record"
+
+# The hold of the new paths in func and then in shift, on the judged
+# parasitics of the unchanged nets
+hold_sessions() {
+  local tag=$1 spef=$2
+  for mode in func shift; do
+    step ${tag}_$mode env HOLD_MODE=$mode HOLD_TAG=$tag HOLD_INPUT="$input" \
+      HOLD_SPEF="$spef" HOLD_OUTPUT="$flow_root/${tag}_$mode.odb" $openroad flow/eco_hold.tcl
+    sed 's/^/  /' "$flow/reports/${tag}_$mode.txt" | grep -v ' nets routed again: ' | head -40 >> "$record"
+    input=$flow_root/${tag}_$mode.odb
+  done
+}
+
+judged=$flow_root/eco_signoff_before_clock
+status=$before
 if grep -q '^0 register pads, 0 pads in all$' "$flow/reports/eco_clock.txt"; then
-  cp "$input" "$output"
-  verdict $before "with no clock pad"
-  exit 0
+  echo "no clock pad" | tee -a "$record"
+else
+  input=$flow_root/eco_clock_pads.odb
+  hold_sessions eco_clock_hold "$spef"
+  echo "after the clock pads: $input" | tee -a "$record"
+  judged=$flow_root/eco_signoff_clock
+  judge "$input" "$judged"
+  status=$?
 fi
 
-input=$flow_root/eco_clock_pads.odb
-for mode in func shift; do
-  step eco_clock_hold_$mode env HOLD_MODE=$mode HOLD_TAG=eco_clock_hold HOLD_INPUT="$input" \
-    HOLD_SPEF="$spef" HOLD_OUTPUT="$flow_root/eco_clock_hold_$mode.odb" $openroad flow/eco_hold.tcl
-  sed 's/^/  /' "$flow/reports/eco_clock_hold_$mode.txt" | grep -v ' nets routed again: ' | head -40 >> "$record"
-  input=$flow_root/eco_clock_hold_$mode.odb
+# The pads in front of each tree's multiplexer are resized on the judged
+# extraction (flow/eco_trim.tcl) until the tree lies within half the
+# tolerance of its target or no choice brings it nearer, in two rounds at
+# most; a third finding a resize still wanted is recorded and not kept.
+for round in 1 2 3; do
+  tag=eco_trim_$round
+  step $tag env TRIM_INPUT="$input" TRIM_SPEF="$judged/parasitics" TRIM_OUTPUT="$flow_root/$tag.odb" \
+    TRIM_TAG=$tag $openroad flow/eco_trim.tcl
+  sed 's/^/  /' "$flow/reports/$tag.txt" | grep -v ' routed again: ' | head -40 >> "$record"
+  grep -q '^0 cells resized$' "$flow/reports/$tag.txt" && break
+  if [ "$round" -eq 3 ]; then
+    echo "the trees are still outside half the tolerance after two trims: the third is not kept" | tee -a "$record"
+    break
+  fi
+  input=$flow_root/$tag.odb
+  hold_sessions ${tag}_hold "$judged/parasitics"
+  echo "after trim $round: $input" | tee -a "$record"
+  judged=$flow_root/eco_signoff_$tag
+  judge "$input" "$judged"
+  status=$?
 done
 
-echo "after the clock pads: $input" | tee -a "$record"
-judge "$input" "$flow_root/eco_signoff_clock"
-after=$?
 cp "$input" "$output"
-verdict $after "after the clock step"
+verdict $status "after the clock step"
