@@ -41,6 +41,7 @@ source flow/reports.tcl
 source flow/clock_pads.tcl
 source flow/eco_nets.tcl
 source flow/eco_route.tcl
+source flow/eco_judged.tcl
 
 set_thread_count $thread_count
 
@@ -48,27 +49,10 @@ set clock_input  $::env(CLOCK_INPUT)
 set clock_spef   $::env(CLOCK_SPEF)
 set clock_output $::env(CLOCK_OUTPUT)
 
-# The trees padded at their multiplexer here: those whose targets are
-# release 1.1's means in the report's measure. clk_adc's and clk_dec's
-# targets are set in the pads' measure, and their branches are padded to
-# them before routing.
-set eco_clock_trees {clk_tx clk_ring}
 # The cells a pad may be, least delay first
 set eco_clock_pad_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
-read_db $clock_input
-read_kit_libs {slow}
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-# Estimates under sign-off's extraction, so that the new nets have
-# parasitics and the others keep sign-off's
-set_kit_rc
-estimate_parasitics -placement
-lassign $corner_suffix(slow) suffix
-read_spef $clock_spef/$suffix.spef
+read_judged $clock_input $clock_spef
 
 set block  [ord::get_db_block]
 set report [open $report_dir/eco_clock.txt w]
@@ -79,17 +63,6 @@ set statuses [record_before_edit $signature_file]
 # --------------------------------------------------------------------------
 # Measures
 # --------------------------------------------------------------------------
-
-# The clock report's insertion: midway between early and late arrival,
-# averaged over the tree's registers
-proc report_mean {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set pin [get_pins $pin]
-    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 # Worst setup slack of the paths that a register launches
 proc launch_slack {cell} {

@@ -31,6 +31,7 @@ source flow/reports.tcl
 source flow/clock_pads.tcl
 source flow/eco_nets.tcl
 source flow/eco_route.tcl
+source flow/eco_judged.tcl
 
 set_thread_count $thread_count
 
@@ -39,43 +40,20 @@ set trim_spef   $::env(TRIM_SPEF)
 set trim_output $::env(TRIM_OUTPUT)
 set trim_tag    $::env(TRIM_TAG)
 
-# The trees of the clock step, the cells a chain's pads may be, the pads
-# looked at in front of a multiplexer, and the nearness within which the
-# choice with fewer changes is kept
-set eco_clock_trees   {clk_tx clk_ring}
+# The cells a chain's pads may be, the pads looked at in front of a
+# multiplexer, and the nearness within which the choice with fewer changes
+# is kept
 set trim_cells        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set trim_chain_length 5
 set trim_equal        0.005
 
-read_db $trim_input
-read_kit_libs {slow}
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-# Every net of the input is routed and extracted by sign-off.
-set_kit_rc
-lassign $corner_suffix(slow) suffix
-read_spef $trim_spef/$suffix.spef
+read_judged $trim_input $trim_spef
 
 set block  [ord::get_db_block]
-set db     [ord::get_db]
 set report [open $report_dir/$trim_tag.txt w]
 puts $report "func, slow corner, sign-off's parasitics of $trim_input"
 set signature_file $build_dir/${trim_tag}_nets.txt
 set statuses [record_before_edit $signature_file]
-
-# The clock report's insertion: midway between early and late arrival,
-# averaged over the tree's registers
-proc report_mean {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set pin [get_pins $pin]
-    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 # The pads in front of a multiplexer's functional input, nearest first: a
 # buffer of the tree stage (clock_pad_*) or of the clock step
