@@ -63,8 +63,15 @@ proc pad_chain {mux_name} {
   set load  [[[ord::get_db_block] findInst $mux_name] findITerm A0]
   set chain {}
   while {[llength $chain] < $trim_chain_length} {
-    set driver [pin_driver $load]
-    if {![regexp {^(eco_)?clock_pad_} [$driver getName]]
+    # A net that a port drives has no driving cell: the chain ends there.
+    set driver ""
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""
+        || ![regexp {^(eco_)?clock_pad_} [$driver getName]]
         || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
       break
     }
