@@ -15,8 +15,10 @@ set eco_clock_trees {clk_tx clk_ring}
 
 # The database, the slow corner's libraries and the function mode's
 # constraints, with estimates under sign-off's extraction, so that nets
-# added in the session have parasitics and the others keep sign-off's
-proc read_judged {input spef} {
+# added in the session have parasitics and the others keep sign-off's. A
+# session that adds no net leaves the estimates out: with them loaded, a
+# cell swapped in place loses its nets' parasitics.
+proc read_judged {input spef {estimate 1}} {
   global sdc_func signal_layers clock_layers corner_suffix
   read_db $input
   read_kit_libs {slow}
@@ -25,7 +27,9 @@ proc read_judged {input spef} {
   set_propagated_clock [all_clocks]
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_kit_rc
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   lassign $corner_suffix(slow) suffix
   read_spef $spef/$suffix.spef
 }

@@ -19,6 +19,12 @@
 #   those within trim_equal of it, where it brings the mean nearer by at
 #   least the pad effect.
 #
+# The session loads sign-off's parasitics alone, which a swap keeps (with
+# estimates loaded, a swap drops the parasitics of the cell's nets). The
+# measure must return to its start once the chain has its cells back, and
+# the chosen cells must read the same after sign-off's parasitics are read
+# again.
+#
 # The resized cells are legalized alone and their nets routed again. A
 # resize keeps the wires, so its measure is that of the routed result but
 # for the legalizer's move of the cell and the new pin shapes. Sign-off's
@@ -47,7 +53,8 @@ set trim_cells        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set trim_chain_length 5
 set trim_equal        0.005
 
-read_judged $trim_input $trim_spef
+read_judged $trim_input $trim_spef 0
+lassign $corner_suffix(slow) suffix
 
 set block  [ord::get_db_block]
 set report [open $report_dir/$trim_tag.txt w]
@@ -143,6 +150,11 @@ foreach tree $eco_clock_trees {
   foreach inst $chain cell $built {
     swap_to $inst $cell
   }
+  set back [report_mean $sinks($tree)]
+  if {abs($back - $now) > 0.0005} {
+    close $report
+    error [format "eco_trim: %s reads %.4f ns with its cells given back, %.4f ns before the trials" $tree $back $now]
+  }
   set nearest [lindex [lsort -real -index 0 $tried] 0 0]
   set best ""
   foreach entry [lsort -integer -index 1 [lsort -real -index 0 $tried]] {
@@ -152,8 +164,8 @@ foreach tree $eco_clock_trees {
     }
   }
   lassign $best gap changes choice
-  puts $report [format "%-8s %d choices timed; nearest %.4f ns from the target, taken with %d cells changed: %s" \
-    $tree [llength $tried] $nearest $changes [join $choice " "]]
+  puts $report [format "%-8s %d choices timed; the nearest %.4f ns from the target; taken %.4f ns from it with %d cells changed: %s" \
+    $tree [llength $tried] $nearest $gap $changes [join $choice " "]]
   if {abs($target - $now) - $gap < $pad_effect || $changes == 0} {
     puts $report [format "%-8s nearer by less than the pad effect (%.3f ns): left" $tree $pad_effect]
     continue
@@ -165,7 +177,14 @@ foreach tree $eco_clock_trees {
       puts $report [format "%-8s %s: %s to %s" $tree [$inst getName] $was $cell]
     }
   }
-  puts $report [format "%-8s %.4f ns on the extracted wires" $tree [report_mean $sinks($tree)]]
+  set trimmed [report_mean $sinks($tree)]
+  read_spef $trim_spef/$suffix.spef
+  set again [report_mean $sinks($tree)]
+  if {abs($again - $trimmed) > 0.0005} {
+    close $report
+    error [format "eco_trim: %s reads %.4f ns with sign-off's parasitics read again, %.4f ns in its trial" $tree $again $trimmed]
+  }
+  puts $report [format "%-8s %.4f ns on the extracted wires" $tree $again]
 }
 puts $report "[llength $resized] cells resized"
 
