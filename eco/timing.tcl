@@ -145,7 +145,8 @@ foreach inst [$block getInsts] {
 # library's limit on the estimate gets a buffer beside its driver that
 # takes the loads further than eco_limit_distance from it, as 1.0's ECO
 # rounds split the nets that sign-off found over a limit. The driver is
-# left as it is, as it may be a start cell.
+# left as it is, as it may be a start cell; a port's net gets the
+# resizer's repeaters.
 proc library_slew_limit {corner} {
   set channel [open [lindex [corner_libs $corner] 0]]
   set text [read $channel]
@@ -194,7 +195,20 @@ proc split_slow_nets {report} {
       }
     }
     if {$driver eq ""} {
-      puts $report [format "slew net %s: %.3f ns, driven by a port: left" [$net getName] $worst]
+      # A port's net has no cell to split beside: the resizer puts
+      # repeaters along it, to the same margin. r39's misses were all on
+      # scan_mode, a port's net across the block with 125 pins, which the
+      # ECO gave a load and so routed again in full.
+      set loads [lmap iterm [net_loads $net] {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      set count [llength [$block getInsts]]
+      set percent [expr {$eco_slew_margin * 100}]
+      rsz::repair_net_cmd [sta::find_net [$net getName]] 0 $percent $percent
+      set after 0.0
+      foreach pin $loads {
+        set after [expr {max($after, [get_property $pin slew_max])}]
+      }
+      puts $report [format "slew net %s: %.3f ns, driven by a port; %d repeaters along it: %.3f ns" \
+        [$net getName] $worst [expr {[llength [$block getInsts]] - $count}] $after]
       continue
     }
     lassign [centre_of [$driver getInst]] x y
