@@ -752,8 +752,10 @@ Release 1.2 is not signed off (runs/README.rst, sections 2.39 and 2.41).
 Its layout is 1.0's flow on the new RTL with 1.1's ECO on it, and its
 outline, supply straps and feed points are 1.1's. The last layout, r39,
 fails sign-off's electrical check on 31 pins over the slew limit at the
-slow corner. Its pin positions, insertion delays and port slacks are given
-here once a layout of the current RTL has passed; those of r37
+slow corner, all on scan_mode; the next layout, r43, has a repeater on
+scan_mode from the ECO's new slew check and has no verdict yet. Its pin positions,
+insertion delays and port slacks are given here once a layout of the
+current RTL has passed; those of r37
 (runs/r37_pin_table.txt) belong to the RTL before the held-word rule.
 
 12.2 Release 2.1
@@ -765,4 +767,7 @@ outline, supply straps, feed points and clocks are those of release 2.0
 and with the release bars, but its clk_tx insertion (2.834 ns at the slow
 corner) lies 0.010 ns over the window of section 11.2, so its pin
 positions, insertion delays and port slacks are given here once a layout
-of release 2.1 has passed.
+of release 2.1 has passed. The next layout, r42 (runs/README.rst, section
+2.42), trims the pads in front of clk_tx's multiplexer on sign-off's
+extraction and reads clk_tx at 2.806 ns after routing; it has no verdict
+yet.

@@ -21,8 +21,8 @@ macros, and placed twice on the chip.
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
-| 1.2 (reset rules) | d50518e | r39, `make signoff RECORD=1 ONLY_ECO=1`: 1.0's flow on the new RTL, its ECO loop, and 1.1's ECO on it | `SIGNOFF FAIL ddc-eco: 29 passed; failed: electrical` (31 pins over the slew limit at the slow corner) | not signed off |
-| 2.1 (150 MHz, reset rules) | 1686c34 | r41, `make signoff-150 RECORD=1 RELEASE=1` in the clone and build folder of r40, from the hold step on | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | not signed off: the project's clock report puts clk_tx's insertion at 2.834 ns, over its window of 2.724 to 2.824 ns |
+| 1.2 (reset rules) | 097610a | r43, `make signoff RECORD=1 ONLY_ECO=1`: 1.0's flow on the new RTL rebuilt, and 1.1's ECO with its slew check; r39 before it (d50518e) | r43: running at this record; r39: `SIGNOFF FAIL ddc-eco: 29 passed; failed: electrical` (31 pins over the slew limit, on scan_mode) | not signed off |
+| 2.1 (150 MHz, reset rules) | 6a9bf7b | r42, `make signoff-150 RECORD=1 RELEASE=1`, rebuilt from synthesis, with the clock pads trimmed on sign-off's extraction; r41 before it (1686c34) | r42: running at this record; r41: `SIGNOFF PASS ddc-150: 29 passed` (full) and `--release` `SIGNOFF PASS ddc-150: 30 passed` | not signed off: r41's clock report puts clk_tx at 2.834 ns, over its window of 2.724 to 2.824 ns; r42 has no verdict yet |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
@@ -71,6 +71,17 @@ clk_ring 2.557 ns lie inside their windows, the crossing pair reads
 0.322 ns and the shift spread 0.468 ns. The miss stands in
 signoff/pending until a layout of release 2.1 passes.
 
+The next layout, r42 (runs/README.rst, section 2.42), was built again from
+synthesis, since r41's build folder was lost, and repeats r41's layout up
+to the clock step. It adds a trim (6a9bf7b, flow/eco_trim.tcl): the pads
+in front of a tree's multiplexer are resized on sign-off's extraction,
+every choice of cells timed on the extracted wires, and the result routed
+and judged again. Two trims brought clk_tx from 2.834 ns to 2.806 ns after
+routing and to 2.794 ns predicted on the extracted wires, inside its
+window; each judgement between them passed sign-off's timing. r42's full
+sign-off, release run and own checks had not ended when this was
+written, so release 2.1 has no verdict on it.
+
 **Release 1.2 is not signed off.** Its layout run r39 (runs/README.rst,
 sections 2.39 and 2.41) built 1.0's flow on the new RTL at d50518e, with
 the clock trees' late branches judged again after the detours round the
@@ -87,8 +98,14 @@ shift, the start states and the layout checks passed with their bad-input
 tests before the session ended; the lanes of the hold table, clock report
 and views had not ended. The clock report, run by hand on the ECO layout
 with sign-off's parasitics, reads the clk_adc to clk_dec crossing pair
-0.200 ns and the shift spread 0.595 ns against 0.6 ns. The release needs
-a slew repair in 1.1's ECO stage and a new sign-off run.
+0.200 ns and the shift spread 0.595 ns against 0.6 ns. The 31 pins are
+all on scan_mode, a port's net across the block with 125 pins, which the
+ECO gives one load and so routes again in full. 1.1's ECO now checks the
+slew of the nets it changes on the estimate, to a margin of 20%, and
+gives a port's net the resizer's repeaters (097610a). In the rebuilt
+layout r43 (runs/README.rst, section 2.42) it put one repeater on
+scan_mode and read its loads at 0.891 ns on the estimate, against
+2.311 ns before. r43's sign-off had not ended when this was written.
 
 **Release 1.0 is signed off.** The closing run r20 ran `make signoff RECORD=1` from a
 fresh clone of commit cca7e1b into an empty build folder, with no step
