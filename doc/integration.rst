@@ -752,7 +752,7 @@ Release 1.2 is not signed off (runs/README.rst, sections 2.39 and 2.41).
 Its layout is 1.0's flow on the new RTL with 1.1's ECO on it, and its
 outline, supply straps and feed points are 1.1's. The last layout, r39,
 fails sign-off's electrical check on 31 pins over the slew limit at the
-slow corner, all on scan_mode; the next layout, r43, has a repeater on
+slow corner, the worst on scan_mode; the next layout, r43, has a repeater on
 scan_mode from the ECO's new slew check and has no verdict yet. Its pin positions,
 insertion delays and port slacks are given here once a layout of the
 current RTL has passed; those of r37

@@ -21,7 +21,7 @@ macros, and placed twice on the chip.
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
-| 1.2 (reset rules) | 097610a | r43, `make signoff RECORD=1 ONLY_ECO=1`: 1.0's flow on the new RTL rebuilt, and 1.1's ECO with its slew check; r39 before it (d50518e) | r43: running at this record; r39: `SIGNOFF FAIL ddc-eco: 29 passed; failed: electrical` (31 pins over the slew limit, on scan_mode) | not signed off |
+| 1.2 (reset rules) | 097610a | r43, `make signoff RECORD=1 ONLY_ECO=1`: 1.0's flow on the new RTL rebuilt, and 1.1's ECO with its slew check; r39 before it (d50518e) | r43: running at this record; r39: `SIGNOFF FAIL ddc-eco: 29 passed; failed: electrical` (31 pins over the slew limit, the worst on scan_mode) | not signed off |
 | 2.1 (150 MHz, reset rules) | 6a9bf7b | r42, `make signoff-150 RECORD=1 RELEASE=1`, rebuilt from synthesis, with the clock pads trimmed on sign-off's extraction; r41 before it (1686c34) | r42: running at this record; r41: `SIGNOFF PASS ddc-150: 29 passed` (full) and `--release` `SIGNOFF PASS ddc-150: 30 passed` | not signed off: r41's clock report puts clk_tx at 2.834 ns, over its window of 2.724 to 2.824 ns; r42 has no verdict yet |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
@@ -98,9 +98,9 @@ shift, the start states and the layout checks passed with their bad-input
 tests before the session ended; the lanes of the hold table, clock report
 and views had not ended. The clock report, run by hand on the ECO layout
 with sign-off's parasitics, reads the clk_adc to clk_dec crossing pair
-0.200 ns and the shift spread 0.595 ns against 0.6 ns. The 31 pins are
-all on scan_mode, a port's net across the block with 125 pins, which the
-ECO gives one load and so routes again in full. 1.1's ECO now checks the
+0.200 ns and the shift spread 0.595 ns against 0.6 ns. The worst of the
+31 pins, _074182_/A, is on scan_mode, a port's net across the block with
+125 pins, which the ECO gives one load and so routes again in full. 1.1's ECO now checks the
 slew of the nets it changes on the estimate, to a margin of 20%, and
 gives a port's net the resizer's repeaters (097610a). In the rebuilt
 layout r43 (runs/README.rst, section 2.42) it put one repeater on
