@@ -769,5 +769,5 @@ corner) lies 0.010 ns over the window of section 11.2, so its pin
 positions, insertion delays and port slacks are given here once a layout
 of release 2.1 has passed. The next layout, r42 (runs/README.rst, section
 2.42), trims the pads in front of clk_tx's multiplexer on sign-off's
-extraction and reads clk_tx at 2.806 ns after routing; it has no verdict
-yet.
+extraction and reads clk_tx at 2.823 ns after its last trim, 0.0006 ns
+inside the window; it has no verdict yet.

@@ -76,9 +76,11 @@ synthesis, since r41's build folder was lost, and repeats r41's layout up
 to the clock step. It adds a trim (6a9bf7b, flow/eco_trim.tcl): the pads
 in front of a tree's multiplexer are resized on sign-off's extraction,
 every choice of cells timed on the extracted wires, and the result routed
-and judged again. Two trims brought clk_tx from 2.834 ns to 2.806 ns after
-routing and to 2.794 ns predicted on the extracted wires, inside its
-window; each judgement between them passed sign-off's timing. r42's full
+and judged again. The first trim brought clk_tx from 2.834 ns to 2.806 ns
+after routing; the second predicted 2.794 ns but routed to 2.823 ns, as
+its larger cells were legalized away from the chain, and the step keeps
+its last trim, so r42's clk_tx lies 0.0006 ns inside its window's upper
+edge. Each judgement passed sign-off's timing. r42's full
 sign-off, release run and own checks had not ended when this was
 written, so release 2.1 has no verdict on it.
 
