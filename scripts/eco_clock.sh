@@ -12,8 +12,10 @@
 # of the new paths in func and then in shift, and sign-off's timing judges
 # the result. The pads in front of each tree's multiplexer are then
 # resized on the judged extraction (flow/eco_trim.tcl), each trim followed
-# by the hold sessions and a judgement. The last judgement decides: a clean
-# one closes the loop and removes eco_loop.failed; an open one leaves it.
+# by the hold sessions and a judgement. A trim whose routed result lies
+# further from the targets than its input is not kept: the step goes back
+# to that input. The judgement of the database kept decides: a clean one
+# closes the loop and removes eco_loop.failed; an open one leaves it.
 # Used by the 150 MHz grade's flow (grade/8-clock.patch).
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -104,15 +106,42 @@ else
   status=$?
 fi
 
+# The trees' distances from their targets, summed, in ns, as a trim's
+# report reads its input on the judged extraction; a report without a
+# tree's mean ends the step, failed.
+distance() {
+  local found
+  found=$(awk '/^clk_[a-z_]+ +[0-9.]+ ns, target [0-9.]+ ns/ {
+                 d = $2 - $5; if (d < 0) d = -d; sum += d; n++ }
+               END { if (n > 0) printf "%.4f\n", sum }' "$1")
+  if [ -z "$found" ]; then
+    echo "FAIL  no tree's mean in $1" | tee -a "$record" >&2
+    return 1
+  fi
+  echo "$found"
+}
+
 # The pads in front of each tree's multiplexer are resized on the judged
 # extraction (flow/eco_trim.tcl) until the tree lies within half the
 # tolerance of its target or no choice brings it nearer, in two rounds at
 # most; a third finding a resize still wanted is recorded and not kept.
+# Each round's report reads the routed result of the round before it: where
+# that lies further from the targets than the database the round before
+# started from, the step goes back to that database and stops.
+kept_input=""
 for round in 1 2 3; do
   tag=eco_trim_$round
   step $tag env TRIM_INPUT="$input" TRIM_SPEF="$judged/parasitics" TRIM_OUTPUT="$flow_root/$tag.odb" \
     TRIM_TAG=$tag $openroad flow/eco_trim.tcl
   sed 's/^/  /' "$flow/reports/$tag.txt" | grep -v ' routed again: ' | head -40 >> "$record"
+  now=$(distance "$flow/reports/$tag.txt") || exit 1
+  if [ -n "$kept_input" ] && awk -v a="$now" -v b="$kept_distance" 'BEGIN { exit !(a > b) }'; then
+    echo "trim $((round - 1)) routed the trees $now ns from their targets in sum, against $kept_distance ns before it: back to $kept_input" \
+      | tee -a "$record"
+    input=$kept_input judged=$kept_judged status=$kept_status
+    break
+  fi
+  kept_input=$input kept_judged=$judged kept_status=$status kept_distance=$now
   grep -q '^0 cells resized$' "$flow/reports/$tag.txt" && break
   if [ "$round" -eq 3 ]; then
     echo "the trees are still outside half the tolerance after two trims: the third is not kept" | tee -a "$record"
