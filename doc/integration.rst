@@ -748,15 +748,31 @@ pin table.
 12.1 Release 1.2
 ----------------
 
-Release 1.2 is not signed off (runs/README.rst, sections 2.39 and 2.41).
-Its layout is 1.0's flow on the new RTL with 1.1's ECO on it, and its
-outline, supply straps and feed points are 1.1's. The last layout, r39,
-fails sign-off's electrical check on 31 pins over the slew limit at the
-slow corner, the worst on scan_mode; the next layout, r43, has a repeater on
-scan_mode from the ECO's new slew check and has no verdict yet. Its pin positions,
-insertion delays and port slacks are given here once a layout of the
-current RTL has passed; those of r37
-(runs/r37_pin_table.txt) belong to the RTL before the held-word rule.
+Release 1.2's layout is r43 (runs/README.rst, section 2.43): 1.0's flow
+on the new RTL with 1.1's ECO on it. Sign-off passes it in full; its
+``--release`` run is still to come. Its outline, supply straps and feed
+points are 1.1's, and its ports, modes and budgets those of sections 4
+and 5. Its pin positions are in runs/r43_pin_table.txt, and its insertion
+delays, bb_clk window and port slacks, on the parasitics of sign-off's
+full run, in runs/r43_integration_tables.txt. At the slow corner in
+function mode the insertions are:
+
+=========  =====  =====  =====  ==============
+Clock      Slow   Typ    Fast   Spread, slow
+=========  =====  =====  =====  ==============
+clk_adc    2.918  1.858  1.280  2.738 to 3.054
+clk_dec    3.054  1.941  1.323  2.832 to 3.428
+clk_tx     2.640  1.661  1.123  2.631 to 2.647
+clk_ring   2.738  1.718  1.155  2.698 to 2.831
+=========  =====  =====  =====  ==============
+
+scan_clk reaches all registers in shift at 4.033 ns (slow), 2.559 ns
+(typ) and 1.759 ns (fast) on average. bb_clk reaches its pin 3.437,
+2.165 and 1.465 ns after clk_adc at its pin, and the bb outputs change
+4.00 to 5.31 ns (slow), 2.51 to 3.28 ns (typ) and 1.69 to 2.17 ns (fast)
+after bb_clk, as section 4.3 counts them. Every port group meets its budget; the least margins are output
+setup +1.722 ns (tx_out), input setup +1.534 ns (adc_data) and input hold
++0.018 ns (adc_data, shift, fast).
 
 12.2 Release 2.1
 ----------------

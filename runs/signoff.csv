@@ -28,16 +28,16 @@ ddc-150,synth_cells,87241
 ddc-150,timed_endpoints,39268
 ddc-150,wire_length_um,4.19805e+06
 ddc-eco,bench_out_per_kcycle,500
-ddc-eco,cell_area_um2,1.38124e+06
+ddc-eco,cell_area_um2,1.37881e+06
 ddc-eco,core_area_um2,3.17628e+06
 ddc-eco,die_area_um2,3.26001e+06
-ddc-eco,excepted_endpoints,781
+ddc-eco,excepted_endpoints,757
 ddc-eco,exceptions,24
-ddc-eco,hold_slack_ns,0.02257
+ddc-eco,hold_slack_ns,0.017904
 ddc-eco,max_delays_ns,79.126
 ddc-eco,period_ns,7.042
-ddc-eco,power_mw,191.027
-ddc-eco,setup_slack_ns,0.090682
-ddc-eco,synth_cells,83534
-ddc-eco,timed_endpoints,33565
-ddc-eco,wire_length_um,4.08711e+06
+ddc-eco,power_mw,190.556
+ddc-eco,setup_slack_ns,0.067395
+ddc-eco,synth_cells,83393
+ddc-eco,timed_endpoints,33596
+ddc-eco,wire_length_um,3.92682e+06

@@ -21,8 +21,8 @@ macros, and placed twice on the chip.
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
-| 1.2 (reset rules) | 097610a | r43, `make signoff RECORD=1 ONLY_ECO=1`: 1.0's flow on the new RTL rebuilt, and 1.1's ECO with its slew check; r39 before it (d50518e) | r43: running at this record; r39: `SIGNOFF FAIL ddc-eco: 29 passed; failed: electrical` (31 pins over the slew limit, the worst on scan_mode) | not signed off |
-| 2.1 (150 MHz, reset rules) | 6a9bf7b | r42, `make signoff-150 RECORD=1 RELEASE=1`, rebuilt from synthesis, with the clock pads trimmed on sign-off's extraction; r41 before it (1686c34) | r42: running at this record; r41: `SIGNOFF PASS ddc-150: 29 passed` (full) and `--release` `SIGNOFF PASS ddc-150: 30 passed` | not signed off: r41's clock report puts clk_tx at 2.834 ns, over its window of 2.724 to 2.824 ns; r42 has no verdict yet |
+| 1.2 (reset rules) | 097610a | r43, `make signoff RECORD=1 ONLY_ECO=1` at eaf4803: 1.0's flow on the new RTL from synthesis (1686c34), 1.1's ECO with its slew check (097610a) | `SIGNOFF PASS ddc-eco: 30 passed` (full, the kit's extra DRC rules included); the own checks pass, the start states when run alone | sign-off passes; the `--release` run is to come |
+| 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | sign-off's timing run passes; the own checks pass; the full and `--release` runs had not ended at this record | not signed off yet |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
@@ -45,69 +45,55 @@ no longer from the head of main. No script or patch of an earlier ECO was
 retired: 1.2 takes 1.1's ECO (eco/) on its new 1.0 layout, and 2.1 all of
 the grade's patches (grade/). The layouts of r36 (2.1, bf9023c) and r37
 (1.2, d116ca1) are of the RTL before the held-word rule and are not
-releases; their clock reports failed (clk_adc's insertion window in r36,
-the crossing pair and the shift spread in r37), and each miss stands in
-signoff/pending until a layout of the current RTL passes.
+releases.
 
-**Release 2.1 is not signed off.** Its layout run r41 (runs/README.rst,
-section 2.40) is r40's layout, routed at d50518e, with a clock step after
-the hold step (1686c34): on sign-off's parasitics it pads clk_tx at its
-multiplexer's functional input towards its target and puts a pad in front
-of the clock pin of each register under the ECO's setup margin. The step
-closed timing: sign-off passed the layout in full (`SIGNOFF PASS ddc-150:
-29 passed`, the kit's extra DRC rules included) and with `--release`
-(`SIGNOFF PASS ddc-150: 30 passed`), with setup +0.034 ns and hold
-+0.030 ns at the worst corners and power 222.2 mW (runs/r41_signoff.txt).
-Eleven of the project's own checks passed on the same layout: feed
-points, floorplan (198 of 198 TX registers in the corridor), routing
-layers, GDS, four-state, scan shift (9,157 flip-flops in 8 chains), 18 of
-18 start states, the hold table (963 hold cells, 1.03% of the cell area)
-and the views, each with its bad-input test. The clock report failed
-(runs/r41_clock_report.txt): clk_tx's insertion reads 2.834 ns, 0.010 ns
-over its window of 2.724 to 2.824 ns, since the pad, chosen on estimates
-of its new nets, moved the tree by 0.145 ns on sign-off's extraction
-where its trial gave 0.091 ns. clk_adc 2.835 ns, clk_dec 3.071 ns and
-clk_ring 2.557 ns lie inside their windows, the crossing pair reads
-0.322 ns and the shift spread 0.468 ns. The miss stands in
-signoff/pending until a layout of release 2.1 passes.
+**Release 2.1 is not signed off yet.** Its layout, r44 (runs/README.rst,
+section 2.43), ran `make signoff-150 RECORD=1 RELEASE=1` at 0fa71d4 in
+the build folder of r42, which had built the grade's layout from
+synthesis at 1686c34 and 6a9bf7b; the stages whose inputs 0fa71d4 leaves
+unchanged were kept, and the clock step and all after it ran again. The
+clock step, after the hold step, pads clk_tx at its multiplexer's
+functional input and the registers under the setup margin on sign-off's
+extraction, then trims the pads in front of the multiplexer on the
+extracted wires, each trim routed and judged again, and keeps the routed
+result nearest the targets (0fa71d4): r44's second trim routed clk_tx
+further from its target than its first, so the step went back to the
+first. Sign-off's timing run passed it (slack 36 of 36, setup +0.034 ns,
+hold +0.030 ns), and the project's own checks passed on it, each with its
+bad-input test: feed points, floorplan (198 of 198 TX registers in the
+corridor), routing layers, GDS, four-state, scan shift (9,157 flip-flops
+in 8 chains), 18 of 18 start states, the hold table (963 hold cells,
+1.03% of the cell area, runs/r44_hold_table.txt), the views, and the
+clock report (runs/r44_clock_report.txt), which reads clk_adc 2.835,
+clk_dec 3.071, clk_tx 2.806 and clk_ring 2.557 ns, each inside its
+window, the crossing pair 0.322 ns and the shift spread 0.468 ns. The
+full sign-off run and the `--release` run had not ended when this was
+written.
 
-The next layout, r42 (runs/README.rst, section 2.42), was built again from
-synthesis, since r41's build folder was lost, and repeats r41's layout up
-to the clock step. It adds a trim (6a9bf7b, flow/eco_trim.tcl): the pads
-in front of a tree's multiplexer are resized on sign-off's extraction,
-every choice of cells timed on the extracted wires, and the result routed
-and judged again. The first trim brought clk_tx from 2.834 ns to 2.806 ns
-after routing; the second predicted 2.794 ns but routed to 2.823 ns, as
-its larger cells were legalized away from the chain, and the step keeps
-its last trim, so r42's clk_tx lies 0.0006 ns inside its window's upper
-edge. Each judgement passed sign-off's timing. r42's full
-sign-off, release run and own checks had not ended when this was
-written, so release 2.1 has no verdict on it.
-
-**Release 1.2 is not signed off.** Its layout run r39 (runs/README.rst,
-sections 2.39 and 2.41) built 1.0's flow on the new RTL at d50518e, with
-the clock trees' late branches judged again after the detours round the
-banks (the cause of r37's misses), ran 1.0's ECO loop, which was clean
-before its third round, and laid 1.1's ECO on that layout. Sign-off failed
-the ECO layout on one check: `SIGNOFF FAIL ddc-eco: 29 passed; failed:
-electrical`. 31 pins are over the slew limit at the slow corner in both
-modes, the worst _074182_/A at 2.534 ns against 2.507 ns, on a net that
-also carries the antenna diode ANTENNA_110; 1.1's ECO stage repairs setup
-and hold on its new nets but not slew or load. Slack (36 of 36, setup
-+0.067 ns, hold +0.014 ns), clocks (19 of 19), the frozen 1.0 layout,
-the ECO's goals, DRC and LVS passed. Of the project's own checks, scan
-shift, the start states and the layout checks passed with their bad-input
-tests before the session ended; the lanes of the hold table, clock report
-and views had not ended. The clock report, run by hand on the ECO layout
-with sign-off's parasitics, reads the clk_adc to clk_dec crossing pair
-0.200 ns and the shift spread 0.595 ns against 0.6 ns. The worst of the
-31 pins, _074182_/A, is on scan_mode, a port's net across the block with
-125 pins, which the ECO gives one load and so routes again in full. 1.1's ECO now checks the
-slew of the nets it changes on the estimate, to a margin of 20%, and
-gives a port's net the resizer's repeaters (097610a). In the rebuilt
-layout r43 (runs/README.rst, section 2.42) it put one repeater on
-scan_mode and read its loads at 0.891 ns on the estimate, against
-2.311 ns before. r43's sign-off had not ended when this was written.
+**Release 1.2: sign-off passes; its release run is still to come.** Its
+layout, r43 (runs/README.rst, sections 2.42 and 2.43), is 1.0's flow on
+the new RTL, built from synthesis in an empty build folder at 1686c34,
+with 1.1's ECO laid on it at 097610a, which checks the slew of the nets
+it changes and gave scan_mode, a port's net across the block, one
+repeater. `make signoff RECORD=1 ONLY_ECO=1` at eaf4803, whose layout
+inputs are 097610a's, judged the ECO layout: `SIGNOFF PASS ddc-eco: 30
+passed`, in full with the kit's extra DRC rules (runs/r43_signoff.txt).
+Setup +0.067 ns and hold +0.018 ns at the worst corners, no pin over a
+slew, load or fanout limit (worst slew 0.586 ns against 0.595 ns, at an
+SRAM address pin), 637 cells added and none moved, removed or resized,
+power 190.6 mW. The project's own checks passed on the same layout: feed
+points, floorplan, routing layers, GDS, four-state, scan shift (7,756
+flip-flops in 8 chains), the hold table (1,005 hold cells, 1.19% of the
+cell area, runs/r43_hold_table.txt) and the clock report
+(runs/r43_clock_report.txt: every insertion inside its window, crossing
+pair 0.191 ns, shift spread 0.596 ns against 0.6 ns), each with its
+bad-input test, and the views (0.0 ps from the database in both modes at
+the three corners, the models within 0.1 ps of the flat result). The start states failed in the run:
+10 of 18 simulations met the script's limit of 120 s of wall time while
+DRC and other runs loaded the machine; run again alone, the same command
+passed 18 of 18. The release run, `signoff run signoff/ddc_eco.toml
+--release` against r43's rows of runs/signoff.csv, has not run yet, so
+release 1.2 is not yet called signed off.
 
 **Release 1.0 is signed off.** The closing run r20 ran `make signoff RECORD=1` from a
 fresh clone of commit cca7e1b into an empty build folder, with no step
@@ -251,13 +237,12 @@ routed block.
 Open, in signoff/pending: the block's LEF abstract, which the sign-off
 command judges only for cell libraries and analog blocks, so the project's
 own read-back checks it (a 'tool:' row), and the project's clock report on
-releases 1.2 and 2.1: r41's layout of 2.1 puts clk_tx 0.010 ns over its
-insertion window, and no layout of 1.2 that sign-off passes has yet been
-through the report's lane (r39's ECO layout, which sign-off fails on slew,
-passes it when run by hand). The thinnest margins are listed with the known
-weaknesses (runs/README.rst, section 4): in 1.0 and 1.1 the shift spread
-over all registers (0.578 and 0.582 ns against 0.6 ns) and the smallest
-hold slack (+0.017 and +0.023 ns, in shift at the fast corner); in 2.0 the
+release 2.1 until r44's full run has passed (r41's layout put clk_tx
+0.010 ns over its insertion window; r44's reads it 0.018 ns inside). The
+thinnest margins are listed with the known weaknesses (runs/README.rst,
+section 4): in 1.0, 1.1 and 1.2 the shift spread over all registers
+(0.578, 0.582 and 0.596 ns against 0.6 ns) and the smallest hold slack
+(+0.017, +0.023 and +0.018 ns, in shift at the fast corner); in 2.0 the
 setup slack of +0.033 ns, the hold slack of +0.021 ns, and clk_tx and
 clk_ring within 0.019 and 0.017 ns of their insertion windows' upper
 edges. The grade's pin positions differ from 1.0's, so the two grades have
@@ -267,47 +252,48 @@ no shared footprint.
 
 The table gives each target of the specification against the figures
 measured on r20, the closing run of release 1.0 (section 2.24 of
-runs/README.rst, commit cca7e1b), and on r21, the ECO of release 1.1 on
-r20's layout (section 2.25). Timing is sign-off's, on its own extraction of the
+runs/README.rst, commit cca7e1b), on r21, the ECO of release 1.1 on
+r20's layout (section 2.25), and on r43, release 1.2's ECO layout on 1.0's
+layout of the new RTL (section 2.43). Timing is sign-off's, on its own extraction of the
 routed block, with the limits' clock uncertainty and 5% derate; corners
 are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
-| Target | Limit | 1.0, measured on r20 (r22 the same) | 1.1, measured on r21 (r22 the same) | State |
-|---|---|---|---|---|
-| Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | 500 | met |
-| Testbench runs, RTL | all pass | 18 of 18 | 18 of 18 (SNAP_SAT in every snapshot) | met |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 (sign-off gatesim) | 24 of 24 (sign-off gatesim) | met |
-| Gate-level runs from many start states, final netlist | all pass | 18 of 18: 8 random start states in both divider phases, all ones, and a start at the divider's edge | 18 of 18 | met |
-| Coverage, lines and branches | 90% | 100% lines and 100% branches, one exclusion | 100% lines and 100% branches, one exclusion | met |
-| Mutants caught | 85% of all, 70% in control | 96.7% and 90%; survivors in runs/README.rst, section 4 | 96.7% and 90%, the same three survivors | met |
-| Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL match 6 of 6 with every register by its name, structure 6 of 6, crossings 9 of 9 | equivalence 6 of 6 against the patched RTL's synthesis, RTL match 6 of 6 against the patched RTL, structure 6 of 6, crossings 9 of 9 | met |
-| Cells, synthesized, buffers aside | 93,000 (1.5 x 62,000); plan about 31,000 | 77,795 (83,218 with buffers and ties) | 78,025 (83,534 with buffers and ties) | met |
-| Starting utilization, outline | 52%; die at most 3,261,000 um2, 1.5:1 | 52% set, 53.0% of the netlist at the start (the floorplan check allows 1 point); 2,205.72 x 1,477.98 um, 3,260,010 um2, 1.49:1; 58.5% of the core after routing | outline kept (frozen); 58.8% of the core after the ECO | met |
-| Setup, func, slow / typ / fast | 0 ns or more | +0.091 / +2.403 / +2.845 ns | +0.091 / +2.404 / +2.846 ns | met |
-| Setup, shift, slow / typ / fast | 0 ns or more | +6.266 / +6.418 / +6.584 ns | +6.260 / +6.420 / +6.587 ns | met |
-| Hold, func, slow / typ / fast | 0 ns or more | +0.182 / +0.117 / +0.033 ns | +0.182 / +0.117 / +0.032 ns | met |
-| Hold, shift, slow / typ / fast | 0 ns or more | +0.048 / +0.029 / +0.017 ns | +0.047 / +0.035 / +0.023 ns | met |
-| Port budgets (integration notes, section 5) | met at every port | worst output setup +1.798 ns (tx_out, func, slow), worst output hold +0.079 ns (bb_clk, shift, fast), worst input hold +0.020 ns (ring_in_data, shift, fast) | worst output setup +1.797 ns (tx_out, func, slow), worst output hold +0.080 ns (bb_clk, shift, fast), worst input hold +0.026 ns (ring_in_data, shift, fast) | met |
-| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.433, clk_dec 0.559, clk_tx 0.014, clk_ring 0.168 ns | clk_adc 0.433, clk_dec 0.563, clk_tx 0.013, clk_ring 0.166 ns | met |
-| Skew over all registers, shift | 0.6 ns | 0.578 ns at slow (0.372 typ, 0.255 fast), set by the clk_dec tree | 0.582 ns at slow | met |
-| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.467 ns (worst of 913 pairs, slow) | 0.467 ns (worst of 914 pairs, slow) | met |
-| Port registers against their clock's mean | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | clk_adc 0.053, clk_dec 0.194, clk_ring 0.086, clk_tx 0.009 ns at slow; scan_clk 0.292 ns in shift (sign-off clocks, 19 of 19) | clk_adc 0.053, clk_dec 0.204, clk_ring 0.085, clk_tx 0.008 ns at slow; scan_clk 0.306 ns in shift (sign-off clocks, 19 of 19) | met |
-| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10% | clk_adc 2.844, clk_dec 3.081, clk_tx 2.772, clk_ring 2.587 ns | clk_adc 2.844, clk_dec 3.086, clk_tx 2.774, clk_ring 2.595 ns | met |
-| Clock slew at typical | 150 ps | 59.2 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.6 ps (clock report) | 59.2 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.6 ps (clock report) | met |
-| Hold buffers | under 8% of cell area | 1,001 cells, 16,341 um2, 1.19% (runs/r20_hold_table.txt) | 1,008 cells, 16,455 um2, 1.19% (runs/r21_hold_table.txt), 7 of them the ECO's | met |
-| Static IR drop per rail | 3% | VDD 4.75 mV (0.40% of 1.2 V), VSS 5.13 mV (0.43%), static, fed at 392 and 435 points | VDD 4.75 mV (0.40%), VSS 5.13 mV (0.43%), fed at the same 392 and 435 points | met |
-| Power, typical corner, workload run | none set | 190.6 mW (sign-off power, 5 of 5) | 191.0 mW (sign-off power, 5 of 5) |  |
-| Slew, capacitance, fanout | Liberty's limits | none over at any corner (sign-off electrical 19 of 19) | none over at any corner (sign-off electrical 19 of 19) | met |
-| Routing, antennas, LVS, DRC | clean | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 (5,763 s) | met |
-| Signal layers, TopMetal2 | Metal2 to Metal5; none on TopMetal2 | no signal or clock shape above Metal5; 0 TopMetal2 shapes in the flattened GDS, 0 TM2.bR places | no signal or clock shape above Metal5; 0 TopMetal2 shapes, 0 TM2.bR places | met |
-| Pin edges and layers | as the floorplan gives | 384 pins on their edges (west and east on Metal3, north and south on Metal2), supply pins on TopMetal1 | as 1.0 (frozen pins, pin order and outline); floorplan check passes | met |
-| Scan shift, eight chains | every chain shifts, resets high and low | 7,697 flip-flops in 8 chains (1,256 to 1,261 on clk_adc, 712, 496, 198), every chain shifts in all five reset cases | 7,748 flip-flops in 8 chains (chain 3 1,261, chain 5 746, chain 6 512), every chain shifts in all five reset cases | met |
-| Four-state reset run | no unknown control output | pass, four runs, both divider phases | pass, four runs, both divider phases | met |
-| Commit to mixer output | 8 clk_adc cycles at most | 7 cycles by the pipeline (specification, section 5); the bench matches every output with the model, which takes that latency | unchanged by the ECO | met |
-| Phase accumulator, one update per clk_adc cycle | closes at the slow corner | clk_adc setup met at every endpoint (+0.091 ns worst, in the channel filter) | clk_adc setup met at every endpoint (+0.091 ns worst, the same path) | met |
-| Frozen 1.0 layout (1.1) | ports, pins, pin order, outline, placement and clock tree kept but for named cells | n/a | frozen 7 of 7; no change but the 59 excepted cells (51 flip-flops, 8 leaf buffers) | met |
-| Cells added, moved, removed, resized (1.1) | at most 1,400 added (twice the estimate of 700), none moved, removed or resized | n/a | 654 added, 0 moved, 0 removed, 0 resized (sign-off goals, 6 of 6), fill aside | met |
-| Nets rerouted (1.1) | counted | n/a | 1,179 against 1.0's DEF: 654 new, 258 with changed pins, 267 neighbours; 1,179 by sign-off |  |
+| Target | Limit | 1.0, measured on r20 (r22 the same) | 1.1, measured on r21 (r22 the same) | 1.2, measured on r43 | State |
+|---|---|---|---|---|---|
+| Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | 500 | 500 | met |
+| Testbench runs, RTL | all pass | 18 of 18 | 18 of 18 (SNAP_SAT in every snapshot) | 18 of 18 | met |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 (sign-off gatesim) | 24 of 24 (sign-off gatesim) | 24 of 24 (sign-off gatesim) | met |
+| Gate-level runs from many start states, final netlist | all pass | 18 of 18: 8 random start states in both divider phases, all ones, and a start at the divider's edge | 18 of 18 | 18 of 18, run alone; in the full run 10 of 18 met the script's 120-s limit on a loaded machine | met |
+| Coverage, lines and branches | 90% | 100% lines and 100% branches, one exclusion | 100% lines and 100% branches, one exclusion | 100% lines and 99.49% of branches | met |
+| Mutants caught | 85% of all, 70% in control | 96.7% and 90%; survivors in runs/README.rst, section 4 | 96.7% and 90%, the same three survivors | 96.7% and 90%, the same three survivors | met |
+| Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL match 6 of 6 with every register by its name, structure 6 of 6, crossings 9 of 9 | equivalence 6 of 6 against the patched RTL's synthesis, RTL match 6 of 6 against the patched RTL, structure 6 of 6, crossings 9 of 9 | equivalence 6 of 6, RTL match 6 of 6, structure 6 of 6, crossings 9 of 9 | met |
+| Cells, synthesized, buffers aside | 93,000 (1.5 x 62,000); plan about 31,000 | 77,795 (83,218 with buffers and ties) | 78,025 (83,534 with buffers and ties) | 77,934 (83,393 with buffers and ties) | met |
+| Starting utilization, outline | 52%; die at most 3,261,000 um2, 1.5:1 | 52% set, 53.0% of the netlist at the start (the floorplan check allows 1 point); 2,205.72 x 1,477.98 um, 3,260,010 um2, 1.49:1; 58.5% of the core after routing | outline kept (frozen); 58.8% of the core after the ECO | 1.0's outline; 58.7% of the core after routing | met |
+| Setup, func, slow / typ / fast | 0 ns or more | +0.091 / +2.403 / +2.845 ns | +0.091 / +2.404 / +2.846 ns | +0.067 / +2.381 / +2.839 ns | met |
+| Setup, shift, slow / typ / fast | 0 ns or more | +6.266 / +6.418 / +6.584 ns | +6.260 / +6.420 / +6.587 ns | +6.190 / +6.382 / +6.559 ns | met |
+| Hold, func, slow / typ / fast | 0 ns or more | +0.182 / +0.117 / +0.033 ns | +0.182 / +0.117 / +0.032 ns | +0.219 / +0.095 / +0.034 ns | met |
+| Hold, shift, slow / typ / fast | 0 ns or more | +0.048 / +0.029 / +0.017 ns | +0.047 / +0.035 / +0.023 ns | +0.147 / +0.069 / +0.018 ns | met |
+| Port budgets (integration notes, section 5) | met at every port | worst output setup +1.798 ns (tx_out, func, slow), worst output hold +0.079 ns (bb_clk, shift, fast), worst input hold +0.020 ns (ring_in_data, shift, fast) | worst output setup +1.797 ns (tx_out, func, slow), worst output hold +0.080 ns (bb_clk, shift, fast), worst input hold +0.026 ns (ring_in_data, shift, fast) | worst output setup +1.722 ns (tx_out, func, slow), worst output hold +0.087 ns (bb_clk, shift, fast), worst input hold +0.018 ns (adc_data, shift, fast) | met |
+| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.433, clk_dec 0.559, clk_tx 0.014, clk_ring 0.168 ns | clk_adc 0.433, clk_dec 0.563, clk_tx 0.013, clk_ring 0.166 ns | clk_adc 0.316, clk_dec 0.596, clk_tx 0.016, clk_ring 0.133 ns | met |
+| Skew over all registers, shift | 0.6 ns | 0.578 ns at slow (0.372 typ, 0.255 fast), set by the clk_dec tree | 0.582 ns at slow | 0.596 ns at slow, set by the clk_dec tree | met |
+| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.467 ns (worst of 913 pairs, slow) | 0.467 ns (worst of 914 pairs, slow) | 0.191 ns (worst of 914 pairs, slow) | met |
+| Port registers against their clock's mean | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | clk_adc 0.053, clk_dec 0.194, clk_ring 0.086, clk_tx 0.009 ns at slow; scan_clk 0.292 ns in shift (sign-off clocks, 19 of 19) | clk_adc 0.053, clk_dec 0.204, clk_ring 0.085, clk_tx 0.008 ns at slow; scan_clk 0.306 ns in shift (sign-off clocks, 19 of 19) | clk_adc 0.046, clk_dec 0.236, clk_ring 0.093, clk_tx 0.009 ns at slow; scan_clk 0.254 ns in shift (sign-off clocks, 19 of 19) | met |
+| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10% | clk_adc 2.844, clk_dec 3.081, clk_tx 2.772, clk_ring 2.587 ns | clk_adc 2.844, clk_dec 3.086, clk_tx 2.774, clk_ring 2.595 ns | clk_adc 2.918, clk_dec 3.054, clk_tx 2.640, clk_ring 2.738 ns | met |
+| Clock slew at typical | 150 ps | 59.2 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.6 ps (clock report) | 59.2 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.6 ps (clock report) | 70.6 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 100.6 ps (clock report) | met |
+| Hold buffers | under 8% of cell area | 1,001 cells, 16,341 um2, 1.19% (runs/r20_hold_table.txt) | 1,008 cells, 16,455 um2, 1.19% (runs/r21_hold_table.txt), 7 of them the ECO's | 1,005 cells, 16,410 um2, 1.19% (runs/r43_hold_table.txt) | met |
+| Static IR drop per rail | 3% | VDD 4.75 mV (0.40% of 1.2 V), VSS 5.13 mV (0.43%), static, fed at 392 and 435 points | VDD 4.75 mV (0.40%), VSS 5.13 mV (0.43%), fed at the same 392 and 435 points | VDD 4.23 mV (0.35%), VSS 4.77 mV (0.40%) | met |
+| Power, typical corner, workload run | none set | 190.6 mW (sign-off power, 5 of 5) | 191.0 mW (sign-off power, 5 of 5) | 190.6 mW (sign-off power, 5 of 5) |  |
+| Slew, capacitance, fanout | Liberty's limits | none over at any corner (sign-off electrical 19 of 19) | none over at any corner (sign-off electrical 19 of 19) | none over at any corner (sign-off electrical 19 of 19) | met |
+| Routing, antennas, LVS, DRC | clean | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 (5,763 s) | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 with the kit's extra rules (6,026 s) | met |
+| Signal layers, TopMetal2 | Metal2 to Metal5; none on TopMetal2 | no signal or clock shape above Metal5; 0 TopMetal2 shapes in the flattened GDS, 0 TM2.bR places | no signal or clock shape above Metal5; 0 TopMetal2 shapes, 0 TM2.bR places | no signal or clock shape above Metal5; 0 TopMetal2 shapes | met |
+| Pin edges and layers | as the floorplan gives | 384 pins on their edges (west and east on Metal3, north and south on Metal2), supply pins on TopMetal1 | as 1.0 (frozen pins, pin order and outline); floorplan check passes | 1.0's layout of the new RTL frozen; floorplan check passes | met |
+| Scan shift, eight chains | every chain shifts, resets high and low | 7,697 flip-flops in 8 chains (1,256 to 1,261 on clk_adc, 712, 496, 198), every chain shifts in all five reset cases | 7,748 flip-flops in 8 chains (chain 3 1,261, chain 5 746, chain 6 512), every chain shifts in all five reset cases | 7,756 flip-flops in 8 chains (1,257 to 1,263 on clk_adc, 748, 514, 198), every chain shifts in all five reset cases | met |
+| Four-state reset run | no unknown control output | pass, four runs, both divider phases | pass, four runs, both divider phases | pass | met |
+| Commit to mixer output | 8 clk_adc cycles at most | 7 cycles by the pipeline (specification, section 5); the bench matches every output with the model, which takes that latency | unchanged by the ECO | unchanged by the ECO | met |
+| Phase accumulator, one update per clk_adc cycle | closes at the slow corner | clk_adc setup met at every endpoint (+0.091 ns worst, in the channel filter) | clk_adc setup met at every endpoint (+0.091 ns worst, the same path) | clk_adc setup met at every endpoint (+0.067 ns worst, in the channel filter) | met |
+| Frozen 1.0 layout (1.1, 1.2) | ports, pins, pin order, outline, placement and clock tree kept but for named cells | n/a | frozen 7 of 7; no change but the 59 excepted cells (51 flip-flops, 8 leaf buffers) | frozen 7 of 7 | met |
+| Cells added, moved, removed, resized (1.1, 1.2) | at most 1,400 added (twice the estimate of 700), none moved, removed or resized | n/a | 654 added, 0 moved, 0 removed, 0 resized (sign-off goals, 6 of 6), fill aside | 637 added, 0 moved, 0 removed, 0 resized (sign-off goals, 6 of 6) | met |
+| Nets rerouted (1.1, 1.2) | counted | n/a | 1,179 against 1.0's DEF: 654 new, 258 with changed pins, 267 neighbours; 1,179 by sign-off | 1,196 by sign-off |  |
 
 ## Hand-off views
 
