@@ -777,13 +777,28 @@ setup +1.722 ns (tx_out), input setup +1.534 ns (adc_data) and input hold
 12.2 Release 2.1
 ----------------
 
-Release 2.1 is not signed off (runs/README.rst, section 2.40). Its
+Release 2.1's layout is r44 (runs/README.rst, section 2.43). Its
 outline, supply straps, feed points and clocks are those of release 2.0
-(sections 11.1 and 11.3). Its last layout, r41, passes sign-off in full
-and with the release bars, but its clk_tx insertion (2.834 ns at the slow
-corner) lies 0.010 ns over the window of section 11.2, so its pin
-positions, insertion delays and port slacks are given here once a layout
-of release 2.1 has passed. The next layout, r42 (runs/README.rst, section
-2.42), trims the pads in front of clk_tx's multiplexer on sign-off's
-extraction and reads clk_tx at 2.823 ns after its last trim, 0.0006 ns
-inside the window; it has no verdict yet.
+(sections 11.1 and 11.3), and its insertion delays lie inside the windows
+of section 11.2. Its pin positions are in runs/r44_pin_table.txt, and its
+insertion delays, bb_clk window and port slacks, on the parasitics of
+sign-off's timing run, in runs/r44_integration_tables.txt. In function
+mode the insertions are:
+
+=========  ======  =====  =====  =====  ==============
+Clock      Target  Slow   Typ    Fast   Spread, slow
+=========  ======  =====  =====  =====  ==============
+clk_adc    2.844   2.835  1.808  1.242  2.676 to 3.144
+clk_dec    3.086   3.071  1.949  1.325  2.983 to 3.211
+clk_tx     2.774   2.806  1.768  1.198  2.800 to 2.814
+clk_ring   2.595   2.557  1.608  1.082  2.427 to 2.625
+=========  ======  =====  =====  =====  ==============
+
+scan_clk reaches all registers in shift at 4.204 ns (slow), 2.666 ns
+(typ) and 1.830 ns (fast) on average. bb_clk reaches its pin 3.530,
+2.225 and 1.503 ns after clk_adc at its pin, and the bb outputs change
+3.38 to 4.78 ns (slow), 2.13 to 2.94 ns (typ) and 1.42 to 1.94 ns (fast)
+after bb_clk, as section 4.3 counts them. Every port group meets its
+budget; the least margins are output setup +1.897 ns (tx_out), input
+setup +1.460 ns (hop_strobe) and input hold +0.032 ns (ring_in_data,
+shift, fast).
