@@ -21,7 +21,7 @@ macros, and placed twice on the chip.
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
-| 1.2 (reset rules) | 097610a | r43, `make signoff RECORD=1 ONLY_ECO=1` at eaf4803: 1.0's flow on the new RTL from synthesis (1686c34), 1.1's ECO with its slew check (097610a) | `SIGNOFF PASS ddc-eco: 30 passed` (full, the kit's extra DRC rules included); the own checks pass, the start states when run alone | sign-off passes; the `--release` run is to come |
+| 1.2 (reset rules) | 097610a | r43: 1.0's flow on the new RTL from synthesis (1686c34), 1.1's ECO with its slew check (097610a); `make signoff RECORD=1 ONLY_ECO=1` at eaf4803, then `--release` at 52d33e4 | `SIGNOFF PASS ddc-eco: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-eco: 31 passed`; the own checks pass, the start states when run alone | signed off |
 | 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | sign-off's timing run passes; the own checks pass; the full and `--release` runs had not ended at this record | not signed off yet |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
@@ -70,30 +70,35 @@ window, the crossing pair 0.322 ns and the shift spread 0.468 ns. The
 full sign-off run and the `--release` run had not ended when this was
 written.
 
-**Release 1.2: sign-off passes; its release run is still to come.** Its
-layout, r43 (runs/README.rst, sections 2.42 and 2.43), is 1.0's flow on
-the new RTL, built from synthesis in an empty build folder at 1686c34,
-with 1.1's ECO laid on it at 097610a, which checks the slew of the nets
-it changes and gave scan_mode, a port's net across the block, one
-repeater. `make signoff RECORD=1 ONLY_ECO=1` at eaf4803, whose layout
-inputs are 097610a's, judged the ECO layout: `SIGNOFF PASS ddc-eco: 30
-passed`, in full with the kit's extra DRC rules (runs/r43_signoff.txt).
-Setup +0.067 ns and hold +0.018 ns at the worst corners, no pin over a
-slew, load or fanout limit (worst slew 0.586 ns against 0.595 ns, at an
-SRAM address pin), 637 cells added and none moved, removed or resized,
-power 190.6 mW. The project's own checks passed on the same layout: feed
-points, floorplan, routing layers, GDS, four-state, scan shift (7,756
-flip-flops in 8 chains), the hold table (1,005 hold cells, 1.19% of the
-cell area, runs/r43_hold_table.txt) and the clock report
-(runs/r43_clock_report.txt: every insertion inside its window, crossing
-pair 0.191 ns, shift spread 0.596 ns against 0.6 ns), each with its
-bad-input test, and the views (0.0 ps from the database in both modes at
-the three corners, the models within 0.1 ps of the flat result). The start states failed in the run:
-10 of 18 simulations met the script's limit of 120 s of wall time while
-DRC and other runs loaded the machine; run again alone, the same command
-passed 18 of 18. The release run, `signoff run signoff/ddc_eco.toml
---release` against r43's rows of runs/signoff.csv, has not run yet, so
-release 1.2 is not yet called signed off.
+**Release 1.2 is signed off.** Its layout, r43 (runs/README.rst,
+sections 2.42 and 2.43), is 1.0's flow on the new RTL, built from
+synthesis in an empty build folder at 1686c34, with 1.1's ECO laid on it
+at 097610a, which checks the slew of the nets it changes and gave
+scan_mode, a port's net across the block, one repeater. `make signoff
+RECORD=1 ONLY_ECO=1` at eaf4803, whose layout inputs are 097610a's,
+judged the ECO layout in full with the kit's extra DRC rules: `SIGNOFF
+PASS ddc-eco: 30 passed`. `signoff run signoff/ddc_eco.toml --release`
+then passed it at 52d33e4: `SIGNOFF PASS ddc-eco: 31 passed` (lock 2 of
+2, record 16 of 16 against r43's rows of runs/signoff.csv); both verdicts
+are in runs/r43_signoff.txt. Setup +0.067 ns and hold +0.018 ns at the
+worst corners, no pin over a slew, load or fanout limit (worst slew
+0.586 ns against 0.595 ns, at an SRAM address pin), 637 cells added and
+none moved, removed or resized, power 190.6 mW. The project's own checks
+passed on the same layout: feed points, floorplan, routing layers, GDS,
+four-state, scan shift (7,756 flip-flops in 8 chains), the hold table
+(1,005 hold cells, 1.19% of the cell area, runs/r43_hold_table.txt) and
+the clock report (runs/r43_clock_report.txt: every insertion inside its
+window, crossing pair 0.191 ns, shift spread 0.596 ns against 0.6 ns),
+each with its bad-input test, and the views (0.0 ps from the database in
+both modes at the three corners, the models within 0.1 ps of the flat
+result). The start states failed in the full run: 10 of 18 simulations
+met the script's limit of 120 s of wall time while DRC and other runs
+loaded the machine; run again alone on the same netlist, the same command
+passed 18 of 18. Three lane steps (the views and the bad-input tests of
+the hold table and clock report) were stopped for memory and run again
+alone with the same make targets. Release 1.2's layout inputs are those
+of 097610a; the commits after it change only the clock step of the 150 MHz
+grade, the run record, its excerpts in runs/ and the documents.
 
 **Release 1.0 is signed off.** The closing run r20 ran `make signoff RECORD=1` from a
 fresh clone of commit cca7e1b into an empty build folder, with no step
