@@ -749,8 +749,8 @@ pin table.
 ----------------
 
 Release 1.2's layout is r43 (runs/README.rst, section 2.43): 1.0's flow
-on the new RTL with 1.1's ECO on it. Sign-off passes it in full; its
-``--release`` run is still to come. Its outline, supply straps and feed
+on the new RTL with 1.1's ECO on it, which sign-off passes in full and
+with ``--release``. Its outline, supply straps and feed
 points are 1.1's, and its ports, modes and budgets those of sections 4
 and 5. Its pin positions are in runs/r43_pin_table.txt, and its insertion
 delays, bb_clk window and port slacks, on the parasitics of sign-off's
@@ -779,7 +779,8 @@ setup +1.722 ns (tx_out), input setup +1.534 ns (adc_data) and input hold
 
 Release 2.1's layout is r44 (runs/README.rst, section 2.43). Its
 outline, supply straps, feed points and clocks are those of release 2.0
-(sections 11.1 and 11.3), and its insertion delays lie inside the windows
+(sections 11.1 and 11.3); sign-off passes it in full and with
+``--release``, and its insertion delays lie inside the windows
 of section 11.2. Its pin positions are in runs/r44_pin_table.txt, and its
 insertion delays, bb_clk window and port slacks, on the parasitics of
 sign-off's timing run, in runs/r44_integration_tables.txt. In function

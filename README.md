@@ -22,7 +22,7 @@ macros, and placed twice on the chip.
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
 | 1.2 (reset rules) | 097610a | r43: 1.0's flow on the new RTL from synthesis (1686c34), 1.1's ECO with its slew check (097610a); `make signoff RECORD=1 ONLY_ECO=1` at eaf4803, then `--release` at 52d33e4 | `SIGNOFF PASS ddc-eco: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-eco: 31 passed`; the own checks pass, the start states when run alone | signed off |
-| 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | sign-off's timing run passes; the own checks pass; the full and `--release` runs had not ended at this record | not signed off yet |
+| 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed`; the own checks pass | signed off |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
@@ -47,28 +47,32 @@ the grade's patches (grade/). The layouts of r36 (2.1, bf9023c) and r37
 (1.2, d116ca1) are of the RTL before the held-word rule and are not
 releases.
 
-**Release 2.1 is not signed off yet.** Its layout, r44 (runs/README.rst,
+**Release 2.1 is signed off.** Its layout, r44 (runs/README.rst,
 section 2.43), ran `make signoff-150 RECORD=1 RELEASE=1` at 0fa71d4 in
 the build folder of r42, which had built the grade's layout from
-synthesis at 1686c34 and 6a9bf7b; the stages whose inputs 0fa71d4 leaves
-unchanged were kept, and the clock step and all after it ran again. The
-clock step, after the hold step, pads clk_tx at its multiplexer's
-functional input and the registers under the setup margin on sign-off's
-extraction, then trims the pads in front of the multiplexer on the
-extracted wires, each trim routed and judged again, and keeps the routed
-result nearest the targets (0fa71d4): r44's second trim routed clk_tx
-further from its target than its first, so the step went back to the
-first. Sign-off's timing run passed it (slack 36 of 36, setup +0.034 ns,
-hold +0.030 ns), and the project's own checks passed on it, each with its
-bad-input test: feed points, floorplan (198 of 198 TX registers in the
-corridor), routing layers, GDS, four-state, scan shift (9,157 flip-flops
-in 8 chains), 18 of 18 start states, the hold table (963 hold cells,
-1.03% of the cell area, runs/r44_hold_table.txt), the views, and the
-clock report (runs/r44_clock_report.txt), which reads clk_adc 2.835,
+synthesis in an empty folder at 1686c34 and 6a9bf7b; the stages whose
+inputs 0fa71d4 leaves unchanged were kept, and the clock step and all
+after it ran again. The clock step, after the hold step, pads clk_tx at
+its multiplexer's functional input and the registers under the setup
+margin on sign-off's extraction, then trims the pads in front of the
+multiplexer on the extracted wires, each trim routed and judged again,
+and keeps the routed result nearest the targets. Sign-off passed the
+layout in full, the kit's extra DRC rules included (`SIGNOFF PASS
+ddc-150: 29 passed`), and then with `--release` (`SIGNOFF PASS ddc-150:
+30 passed`, lock 3 of 3, record 16 of 16 against the ddc-150 rows of
+runs/signoff.csv that the full run wrote); the verdicts are in
+runs/r44_signoff.txt. Setup +0.034 ns and hold +0.030 ns at the worst
+corners, power 222.2 mW. The whole run ended with 12 steps passed and
+none failed, and the project's own checks passed on the layout, each with
+its bad-input test: feed points, floorplan (198 of 198 TX registers in
+the corridor), routing layers, GDS, four-state, scan shift (9,157
+flip-flops in 8 chains), 18 of 18 start states, the hold table (963 hold
+cells, 1.03% of the cell area, runs/r44_hold_table.txt), the views, and
+the clock report (runs/r44_clock_report.txt), which reads clk_adc 2.835,
 clk_dec 3.071, clk_tx 2.806 and clk_ring 2.557 ns, each inside its
-window, the crossing pair 0.322 ns and the shift spread 0.468 ns. The
-full sign-off run and the `--release` run had not ended when this was
-written.
+window, the crossing pair 0.322 ns and the shift spread 0.468 ns.
+Release 2.1 is commit 0fa71d4; the commits after it change only the run
+record, its excerpts in runs/ and the documents.
 
 **Release 1.2 is signed off.** Its layout, r43 (runs/README.rst,
 sections 2.42 and 2.43), is 1.0's flow on the new RTL, built from
@@ -205,52 +209,49 @@ The grade got there in these steps:
   cover the coupling of the read-back nets round the coefficient banks.
 
 <img src="runs/r32_final.png" alt="Routed layout of run r32, the release run of release 2.0" width="440">
-<img src="runs/r36_final.png" alt="Routed layout of run r36, the grade on the RTL before the held-word rule" width="440">
+<img src="runs/r44_final.png" alt="Routed layout of run r44, the layout of release 2.1" width="440">
 
-The figures below come from r32 (commit e0b078b, release 2.0) and r36
-(commit bf9023c, the grade's layout of the RTL before the held-word rule,
-which is not a release), against the grade's limits
+The figures below come from r32 (commit e0b078b, release 2.0) and r44
+(commit 0fa71d4, release 2.1), against the grade's limits
 (signoff/ddc_150.toml); timing is sign-off's, on its own extraction of the
 routed block.
 
-| Target | Limit | 2.0, measured on r32 | r36 (bf9023c), not a release | State |
+| Target | Limit | 2.0, measured on r32 | 2.1, measured on r44 | State |
 |---|---|---|---|---|
 | Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | 500 | met |
 | Testbench, gate-level and start-state runs | all pass | bench 18 of 18 on the grade's cases, gatesim 24 of 24, start states 18 of 18 | bench 18 of 18 on the grade's cases, gatesim 24 of 24, start states 18 of 18 | met |
-| Coverage; mutants | 90%; 85% and 70% | 99.25% of lines, 98.94% of branches; 29 of 30 (96.7%) and 18 of 20 (90%) | 99.26% of lines, 98.47% of branches; 29 of 30 (96.7%) and 18 of 20 (90%) | met |
+| Coverage; mutants | 90%; 85% and 70% | 99.25% of lines, 98.94% of branches; 29 of 30 (96.7%) and 18 of 20 (90%) | 99.27% of lines, 98.48% of branches; 29 of 30 (96.7%) and 18 of 20 (90%) | met |
 | Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL match 6 of 6, structure 6 of 6, crossings 9 of 9 | equivalence 6 of 6, RTL match 6 of 6, structure 6 of 6, crossings 9 of 9 | met |
-| Cells, synthesized, buffers aside | 93,000 | 81,516 (87,235 with buffers and ties), 9,149 flip-flops | 81,498 (87,211 with buffers and ties), 9,155 flip-flops | met |
-| Outline | 52% at 1.5:1 from the grade's netlist; die at most 3,551,000 um2 | 2,302.20 x 1,542.24 um, 3,550,545 um2; 57.6% of the core after routing | the same; 57.6% of the core after routing | met |
-| Setup, func, slow / typ / fast | 0 ns or more | +0.033 / +2.145 / +2.544 ns (worst at an SRAM read, u_chfilt.u_dline_q2.u_mem/B_DOUT[1]) | +0.039 / +2.130 / +2.529 ns (worst at an SRAM read, u_chfilt.u_coef_bank1.u_mem/A_DOUT[38]) | met |
-| Setup, shift, slow / typ / fast | 0 ns or more | +6.195 / +6.374 / +6.552 ns | +6.221 / +6.388 / +6.558 ns | met |
-| Hold, func, slow / typ / fast | 0 ns or more | +0.118 / +0.105 / +0.028 ns | +0.165 / +0.078 / +0.015 ns | met |
-| Hold, shift, slow / typ / fast | 0 ns or more | +0.025 / +0.028 / +0.021 ns | +0.092 / +0.064 / +0.030 ns | met |
-| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.375, clk_dec 0.262, clk_tx 0.017, clk_ring 0.169 ns | clk_adc 0.366, clk_dec 0.267, clk_tx 0.010, clk_ring 0.211 ns | met |
-| Skew over all registers, shift | 0.6 ns | 0.400 ns at slow | 0.366 ns at slow | met |
-| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.430 ns (worst of 914 pairs, slow); crossing hold +0.453 ns at fast | 0.282 ns (worst of 914 pairs, slow); crossing hold +0.386 ns at fast | met |
-| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10%; release 1.1's mean within 0.05 ns | clk_adc 2.844 (1.1: 2.844), clk_dec 3.072 (3.086), clk_tx 2.805 (2.774), clk_ring 2.628 ns (2.595) | clk_adc 2.944 (1.1: 2.844), clk_dec 3.108 (3.086), clk_tx 2.733 (2.774), clk_ring 2.591 ns (2.595); clk_adc 0.05 ns outside the window round 1.1's mean | met by 2.0; not met by r36 (clk_adc) |
-| Clock slew at typical | 150 ps | 44.1 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 97.1 ps (clock report) | 41.3 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.0 ps (clock report) | met |
-| Port budgets (integration notes, sections 5 and 11.1) | met at every port | worst input setup +1.424 ns (adc_data), output setup +1.741 ns (tx_out), output hold +0.071 ns (bb_clk, shift), input hold +0.021 ns (ring_in_data, shift) | worst input setup +1.381 ns (adc_data), output setup +1.742 ns (tx_out), output hold +0.058 ns (bb_clk, shift), input hold +0.051 ns (tx_in, shift) | met |
-| Hold buffers | under 8% of cell area | 974 cells, 1.05% (runs/r32_hold_table.txt) | 1,076 cells, 1.16% (runs/r36_hold_table.txt) | met |
-| Static IR drop per rail | 3% | VDD 0.391%, VSS 0.299%, at 450 feed points a rail | VDD 0.390%, VSS 0.310%, at 450 feed points a rail | met |
-| Power, typical corner, workload run | none set | 221.4 mW | 221.7 mW | |
+| Cells, synthesized, buffers aside | 93,000 | 81,516 (87,235 with buffers and ties), 9,149 flip-flops | 81,555 (87,241 with buffers and ties), 9,157 flip-flops | met |
+| Outline | 52% at 1.5:1 from the grade's netlist; die at most 3,551,000 um2 | 2,302.20 x 1,542.24 um, 3,550,545 um2; 57.6% of the core after routing | the same; 57.7% of the core after routing | met |
+| Setup, func, slow / typ / fast | 0 ns or more | +0.033 / +2.145 / +2.544 ns (worst at an SRAM read, u_chfilt.u_dline_q2.u_mem/B_DOUT[1]) | +0.034 / +2.166 / +2.551 ns (worst at an SRAM read, u_chfilt.u_coef_bank1.u_mem/A_DOUT[27]) | met |
+| Setup, shift, slow / typ / fast | 0 ns or more | +6.195 / +6.374 / +6.552 ns | +5.971 / +6.244 / +6.463 ns | met |
+| Hold, func, slow / typ / fast | 0 ns or more | +0.118 / +0.105 / +0.028 ns | +0.113 / +0.069 / +0.032 ns | met |
+| Hold, shift, slow / typ / fast | 0 ns or more | +0.025 / +0.028 / +0.021 ns | +0.051 / +0.038 / +0.030 ns | met |
+| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.375, clk_dec 0.262, clk_tx 0.017, clk_ring 0.169 ns | clk_adc 0.468, clk_dec 0.228, clk_tx 0.014, clk_ring 0.198 ns | met |
+| Skew over all registers, shift | 0.6 ns | 0.400 ns at slow | 0.468 ns at slow | met |
+| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.430 ns (worst of 914 pairs, slow); crossing hold +0.453 ns at fast | 0.322 ns (worst of 914 pairs, slow); crossing hold +0.385 ns at fast | met |
+| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10%; release 1.1's mean within 0.05 ns | clk_adc 2.844 (1.1: 2.844), clk_dec 3.072 (3.086), clk_tx 2.805 (2.774), clk_ring 2.628 ns (2.595) | clk_adc 2.835 (1.1: 2.844), clk_dec 3.071 (3.086), clk_tx 2.806 (2.774), clk_ring 2.557 ns (2.595) | met |
+| Clock slew at typical | 150 ps | 44.1 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 97.1 ps (clock report) | 37.1 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 94.5 ps (clock report) | met |
+| Port budgets (integration notes, sections 5 and 11.1) | met at every port | worst input setup +1.424 ns (adc_data), output setup +1.741 ns (tx_out), output hold +0.071 ns (bb_clk, shift), input hold +0.021 ns (ring_in_data, shift) | worst input setup +1.460 ns (hop_strobe), output setup +1.897 ns (tx_out), output hold +0.127 ns (bb_clk, shift), input hold +0.032 ns (ring_in_data, shift) | met |
+| Hold buffers | under 8% of cell area | 974 cells, 1.05% (runs/r32_hold_table.txt) | 963 cells, 1.03% (runs/r44_hold_table.txt) | met |
+| Static IR drop per rail | 3% | VDD 0.391%, VSS 0.299%, at 450 feed points a rail | VDD 0.380%, VSS 0.295%, at 450 feed points a rail | met |
+| Power, typical corner, workload run | none set | 221.4 mW | 222.2 mW | |
 | Electrical, routing, antennas, LVS, DRC | clean | electrical 19 of 19, routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 with the kit's extra rules | electrical 19 of 19, routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 with the kit's extra rules | met |
 | TX registers in the TX corridor | all | 198 of 198 (floorplan check) | 198 of 198 (floorplan check) | met |
-| Scan shift, eight chains | every chain shifts, resets high and low | 9,149 flip-flops in 8 chains, every chain shifts in all five reset cases | 9,155 flip-flops in 8 chains, every chain shifts in all five reset cases | met |
+| Scan shift, eight chains | every chain shifts, resets high and low | 9,149 flip-flops in 8 chains, every chain shifts in all five reset cases | 9,157 flip-flops in 8 chains, every chain shifts in all five reset cases | met |
 | Commit to mixer output | 8 clk_adc cycles at most | 7 cycles (specification, section 5); the lane offsets settle two edges after a copy and are read only at a commit | 7 cycles, as 2.0 | met |
 
 Open, in signoff/pending: the block's LEF abstract, which the sign-off
 command judges only for cell libraries and analog blocks, so the project's
-own read-back checks it (a 'tool:' row), and the project's clock report on
-release 2.1 until r44's full run has passed (r41's layout put clk_tx
-0.010 ns over its insertion window; r44's reads it 0.018 ns inside). The
-thinnest margins are listed with the known weaknesses (runs/README.rst,
-section 4): in 1.0, 1.1 and 1.2 the shift spread over all registers
-(0.578, 0.582 and 0.596 ns against 0.6 ns) and the smallest hold slack
-(+0.017, +0.023 and +0.018 ns, in shift at the fast corner); in 2.0 the
-setup slack of +0.033 ns, the hold slack of +0.021 ns, and clk_tx and
-clk_ring within 0.019 and 0.017 ns of their insertion windows' upper
-edges. The grade's pin positions differ from 1.0's, so the two grades have
+own read-back checks it (a 'tool:' row). The thinnest margins are listed
+with the known weaknesses (runs/README.rst, section 4): in 1.0, 1.1 and
+1.2 the shift spread over all registers (0.578, 0.582 and 0.596 ns
+against 0.6 ns) and the smallest hold slack (+0.017, +0.023 and
++0.018 ns, in shift at the fast corner); in 2.0 and 2.1 the setup slack
+(+0.033 and +0.034 ns); in 2.0 clk_tx and clk_ring within 0.019 and
+0.017 ns of their insertion windows' upper edges, and in 2.1 clk_tx
+0.018 ns inside its upper edge and clk_ring 0.012 ns inside its lower. The grade's pin positions differ from 1.0's, so the two grades have
 no shared footprint.
 
 ## Targets
