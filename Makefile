@@ -64,7 +64,7 @@ STAGE_INPUTS_cts           := flow/cts.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_balance_func  := flow/balance.tcl flow/clock_pads.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_balance_shift := flow/balance.tcl flow/clock_pads.tcl sdc/ddc_shift.sdc $(SETTINGS)
 STAGE_INPUTS_cts_repair    := flow/cts_repair.tcl flow/chains.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
-STAGE_INPUTS_route         := flow/route.tcl flow/chains.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_route         := flow/route.tcl flow/macro_diodes.tcl flow/chains.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_droute        := flow/droute.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_antenna       := flow/antenna.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_eco           := scripts/eco_loop.sh scripts/eco_verdict.py flow/eco.tcl flow/eco_shift.tcl \
@@ -379,6 +379,52 @@ test-check-gds-bad: $(LAYOUT_GDS) $(LAYOUT_DEF)
 	grep -q '^MISS  TM2.bR       1 places' $(LAYOUT_TESTS)/wide_metal.log
 	grep -q '^MISS  TM2.bR       4.000 um at ' $(LAYOUT_TESTS)/wide_metal.log
 	@echo "test-check-gds-bad: the check failed on TopMetal2 and on TM2.bR"
+
+# An antenna diode beside each SRAM input pin and each gate that an SRAM
+# drives; the check must fail on the database from before the route stage,
+# which has none.
+MACRO_DIODES_BAD ?= $(FLOW)/cts.odb
+
+.PHONY: check-macro-diodes test-macro-diodes-bad antenna-strict test-antenna-strict-bad
+
+check-macro-diodes: $(LAYOUT_DB)
+	CHECK_LAYOUT=$(LAYOUT_DB) CHECK_REPORT=$(LAYOUT_TESTS)/../macro_diodes.rpt $(OPENROAD) scripts/check_macro_diodes.tcl
+
+test-macro-diodes-bad: $(MACRO_DIODES_BAD)
+	@mkdir -p $(LAYOUT_TESTS)
+	CHECK_LAYOUT=$(MACRO_DIODES_BAD) CHECK_REPORT=$(LAYOUT_TESTS)/macro_diodes_bad.rpt \
+	  $(OPENROAD) scripts/check_macro_diodes.tcl > $(LAYOUT_TESTS)/macro_diodes_bad.log 2>&1; test $$? -ne 0
+	grep -q '^MISS  pin          [1-9][0-9]* targets without a diode on their net$$' $(LAYOUT_TESTS)/macro_diodes_bad.log
+	@echo "test-macro-diodes-bad: the check failed on a database without the macros' diodes"
+
+# The kit's antenna rules on the GDS, with the SRAMs' own layout, counting
+# a diode or driver only from the metal that joins it (scripts/antenna_strict.py).
+ANTENNA_OUT   ?= $(LAYOUT_TESTS)/../antenna_strict
+ANTENNA_CASES := tests/cases/antenna_strict
+
+antenna-strict: $(LAYOUT_GDS)
+	$(PYTHON) scripts/antenna_strict.py --gds $(LAYOUT_GDS) --top ddc --out $(ANTENNA_OUT) --threads 4
+
+# The check must fail on a gate with 300 times its area of Metal1, with no
+# diode and with one that only Metal2 joins, pass one at 210 and list it,
+# and pass one whose diode Metal1 joins with no marker.
+test-antenna-strict-bad: scripts/antenna_strict.py $(ANTENNA_CASES)/make_cases.py
+	@mkdir -p $(LAYOUT_TESTS)/antenna_strict
+	for name in over late stand clean; do \
+	  $(PYTHON) $(ANTENNA_CASES)/make_cases.py $$name $(LAYOUT_TESTS)/antenna_strict/$$name.gds || exit 1; \
+	  $(PYTHON) scripts/antenna_strict.py --gds $(LAYOUT_TESTS)/antenna_strict/$$name.gds --top ddc \
+	    --out $(LAYOUT_TESTS)/antenna_strict/$$name --threads 2 > $(LAYOUT_TESTS)/antenna_strict/$$name.log 2>&1; \
+	  echo $$? > $(LAYOUT_TESTS)/antenna_strict/$$name.rc; \
+	done
+	grep -qx 1 $(LAYOUT_TESTS)/antenna_strict/over.rc
+	grep -q '^MISS  Ant.b   ratio    300.0 up to Metal1 ' $(LAYOUT_TESTS)/antenna_strict/over.log
+	grep -qx 1 $(LAYOUT_TESTS)/antenna_strict/late.rc
+	grep -q '^MISS  Ant.b   ratio    300.[0-9] up to Metal1 ' $(LAYOUT_TESTS)/antenna_strict/late.log
+	grep -qx 0 $(LAYOUT_TESTS)/antenna_strict/stand.rc
+	grep -q '^stand Ant.b   ratio    210.0 up to Metal1 ' $(LAYOUT_TESTS)/antenna_strict/stand.log
+	grep -qx 0 $(LAYOUT_TESTS)/antenna_strict/clean.rc
+	grep -q '^markers: 0;' $(LAYOUT_TESTS)/antenna_strict/clean.log
+	@echo "test-antenna-strict-bad: the check failed on both gates over 220, let the one at 210 stand and passed the protected one"
 
 include mk/views.mk
 

@@ -18,6 +18,20 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # --------------------------------------------------------------------------
+# Diodes at the macros
+# --------------------------------------------------------------------------
+
+# A diode beside each input pin of an SRAM and beside each gate that an
+# SRAM drives (flow/macro_diodes.tcl), legalized before the first route.
+source flow/macro_diodes.tcl
+set macro_diodes [insert_macro_diodes [macro_diode_targets] $antenna_diode macro_antenna_]
+global_connect
+detailed_placement
+check_placement -verbose
+report_macro_diodes $report_dir/route_macro_diodes.rpt
+puts "route: $macro_diodes diodes at the macros"
+
+# --------------------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------------------
 

@@ -115,6 +115,7 @@ step reset-reach-eco make ROOT="$eco/src" reset-reach
 step reset-reach-g150 make ROOT="$g150/src" reset-reach
 step reset-reach-bad make test-reset-reach-bad
 step eco-verdict make test-eco-verdict
+step antenna-strict-bad make test-antenna-strict-bad
 step eco-signoff-function eco_function_result
 step eco-bench-bad "$eco/src/tb/bad_bench.sh" sat_every_output "$PWD/build/ci/eco-bench-bad"
 step eco-bench-bad-reset "$eco/src/tb/bad_bench.sh" sat_ring_clear "$PWD/build/ci/eco-bench-bad"
