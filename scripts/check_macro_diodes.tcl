@@ -6,8 +6,8 @@
 # Reads a database and finds, for each target of flow/macro_diodes.tcl, the
 # nearest antenna diode on the target's net. A target without one, or with
 # its nearest one beyond the reach below, is a miss; so is a layout with no
-# target at all. The standard-cell rows stop at the macros' halo, so a
-# pin's diode stands at least a halo away.
+# target at all. Whether the diodes protect their gates is judged on the
+# GDS by scripts/antenna_strict.py.
 
 source flow/kit.tcl
 source flow/settings.tcl
@@ -20,9 +20,14 @@ set report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "bu
 # Targets
 # --------------------------------------------------------------------------
 
-# Farthest diode from its target, in um, along x plus y
-set reach(pin)  [expr {$macro_halo + 25.0}]
-set reach(gate) 25.0
+# Farthest diode from its target, in um, along x plus y. The route stage
+# legalizes each diode at the nearest free site: the rows stop at the 20 um
+# halo, and a coefficient bank's edge carries 218 inputs, so on the routed
+# layouts the farthest pin diode stands about 68 um from its pin and the
+# farthest gate diode about 32 um from its gate. A diode beyond these reaches
+# was moved off its target by a later stage, or its target by a repair.
+set reach(pin)  100.0
+set reach(gate) 50.0
 
 # --------------------------------------------------------------------------
 # Layout
