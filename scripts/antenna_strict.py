@@ -84,8 +84,10 @@ def strict_deck(folder, out):
 
 
 def run_deck(deck, gds, top, out, threads, timeout):
-    report = os.path.join(out, "antenna.lyrdb")
+    # klayout takes a relative report path from the input's folder
+    report = os.path.abspath(os.path.join(out, "antenna.lyrdb"))
     log = os.path.join(out, "antenna.log")
+    gds = os.path.abspath(gds)
     if os.path.exists(report):
         os.remove(report)
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={top}",
