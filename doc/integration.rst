@@ -803,3 +803,41 @@ after bb_clk, as section 4.3 counts them. Every port group meets its
 budget; the least margins are output setup +1.897 ns (tx_out), input
 setup +1.460 ns (hop_strobe) and input hold +0.032 ns (ring_in_data,
 shift, fast).
+
+12.3 Release 1.3
+----------------
+
+Release 1.3 is release 1.2 laid out again with an antenna diode beside
+each SRAM input pin and beside each gate that an SRAM output drives
+(runs/README.rst, section 2.44). r43's GDS, release 1.2's, breaks the
+kit's antenna rule on two SRAM address nets, counted with the SRAM's own
+metal and gates and with a diode or driver joined only from its own
+metal; sign-off does not see it. Function, registers, modes, ports and
+budgets are 1.2's. Its layout is r45: the pin placer set the pins from a
+new placement, so they lie elsewhere along their edges than 1.2's, in
+runs/r45_pin_table.txt; its insertion delays, bb_clk window and port
+slacks, on the parasitics of r45's sign-off run, are in
+runs/r45_integration_tables.txt. At the slow corner in function mode the
+insertions are:
+
+=========  =====  =====  =====  ==============
+Clock      Slow   Typ    Fast   Spread, slow
+=========  =====  =====  =====  ==============
+clk_adc    2.912  1.855  1.279  2.730 to 3.081
+clk_dec    3.071  1.952  1.330  2.845 to 3.454
+clk_tx     2.638  1.659  1.122  2.629 to 2.647
+clk_ring   2.760  1.729  1.160  2.720 to 2.860
+=========  =====  =====  =====  ==============
+
+scan_clk reaches all registers in shift at 4.162 ns (slow), 2.639 ns
+(typ) and 1.813 ns (fast) on average. bb_clk reaches its pin 3.461,
+2.183 and 1.479 ns after clk_adc at its pin, and the bb outputs change
+3.99 to 5.36 ns (slow), 2.50 to 3.31 ns (typ) and 1.69 to 2.19 ns (fast)
+after bb_clk. Every port group meets its budget; the least margins are
+output setup +1.783 ns (tx_out), input setup +1.533 ns (adc_data) and
+input hold +0.026 ns (adc_data, shift, fast).
+
+The block's abstract carries no antenna figures for its pins, and the
+block's inputs reach gates inside it. The chip puts an antenna diode
+beside each of the block's input pins before its global routing, as the
+block does at its SRAMs, and judges the antenna rule on the merged GDS.

@@ -10,7 +10,7 @@ set top          ddc
 set build_dir    [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set report_dir   $build_dir/reports
 set sdc_func     sdc/ddc_func.sdc
-set thread_count 8
+set thread_count 12
 
 # --------------------------------------------------------------------------
 # Synthesis

@@ -21,8 +21,9 @@ macros, and placed twice on the chip.
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
-| 1.2 (reset rules) | 097610a | r43: 1.0's flow on the new RTL from synthesis (1686c34), 1.1's ECO with its slew check (097610a); `make signoff RECORD=1 ONLY_ECO=1` at eaf4803, then `--release` at 52d33e4 | `SIGNOFF PASS ddc-eco: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-eco: 31 passed`; the own checks pass, the start states when run alone | signed off |
-| 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed`; the own checks pass | signed off |
+| 1.2 (reset rules) | 097610a | r43: 1.0's flow on the new RTL from synthesis (1686c34), 1.1's ECO with its slew check (097610a); `make signoff RECORD=1 ONLY_ECO=1` at eaf4803, then `--release` at 52d33e4 | `SIGNOFF PASS ddc-eco: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-eco: 31 passed`; the own checks pass, the start states when run alone | signed off; its GDS breaks the antenna rule on two SRAM nets, which sign-off does not see: replaced by 1.3 |
+| 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed`; the own checks pass | signed off; its GDS not judged by the strict antenna check, and its flow has no diodes at the SRAM pins |
+| 1.3 (antenna diodes) | 901f3d5 | r45: 1.0's flow from synthesis with a diode at every SRAM pin (fbc87d2), 1.1's ECO on it; `make signoff RELEASE=1` at 62428c3, the record renewed by `--record --only` and `--release` run again at 901f3d5 | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); strict antenna check: no gate above 220, two at 201.7 stand; 2 of 1,516 SRAM pins without a diode | signed off by sign-off; the full run with the kit's extra DRC rules not run; 1.0's layout beneath it not yet passed with `--release` |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
@@ -46,6 +47,42 @@ retired: 1.2 takes 1.1's ECO (eco/) on its new 1.0 layout, and 2.1 all of
 the grade's patches (grade/). The layouts of r36 (2.1, bf9023c) and r37
 (1.2, d116ca1) are of the RTL before the held-word rule and are not
 releases.
+
+**Release 1.3 carries antenna diodes at the SRAMs.** The layouts of
+r43 (release 1.2 and the 1.0 layout beneath it) break the kit's antenna
+rule on two SRAM address nets in the GDS: u_chfilt.u_dline_i2.u_mem
+B_ADDR[4] reads 254 on Metal3 and B_ADDR[6] 227 on Metal2, against 200.
+Neither sign-off's antenna check nor check_antennas sees it, since both
+read the routed database, which holds no metal or gate inside an SRAM,
+and the kit's deck counts a driver or diode that only a higher metal
+joins. Release 1.3 is release 1.2 laid out again with one change in the
+flow: before global routing the route stage puts an sg13g2_antennanp
+beside each SRAM input pin (1,516) and beside each gate that an SRAM
+output drives (192), and legalizes them (flow/macro_diodes.tcl). Two own
+checks judge the result: `make antenna-strict` runs a run-time copy of
+the kit's antenna deck that counts a diffusion only from the layer that
+joins it, on the GDS with the SRAMs' layout, and lets a metal ratio up to
+220 stand, listed (scripts/antenna_strict.py); `make check-macro-diodes`
+finds a diode on the net of each such pin. Their bad-input tests are
+`make test-antenna-strict-bad` (four small GDS cases, in CI) and `make
+test-macro-diodes-bad`. The layout, r45 (runs/README.rst, section
+2.44), was built from synthesis in an empty build folder by `make signoff
+RELEASE=1` at 62428c3, whose layout inputs are fbc87d2's. Both `--release`
+runs in it failed only the record (wire length 3.7% under r43's); the
+record was renewed by `signoff run --record --only` with every group but
+coverage, mutants, gatesim, DRC and LVS, and `signoff run
+signoff/ddc_eco.toml --release` then passed the ECO layout: `SIGNOFF PASS
+ddc-eco: 31 passed` (record 16 of 16, DRC 3 of 3, LVS 11 of 11, antenna,
+frozen 7 of 7, goals 6 of 6 with 635 cells added), setup +0.056 ns and
+hold +0.026 ns at the worst corners, power 190.65 mW (runs/r45_signoff.txt).
+The strict antenna check passed both GDS files, 1.0's layout and 1.3's,
+with no gate above 220 and two gates at 201.7 standing, whose diodes no
+metal below Metal4 joins (runs/r45_antenna.txt). The diode check fails on
+two SRAM pins, u_coef_bank1 A_BM[20] and u_dline_i0 A_DIN[9], whose nets
+the ECO loop split from their diodes; it is listed as a miss. The full
+sign-off run with the kit's extra DRC rules was not run on r45, and the
+start states of 1.0's layout met the script's wall-clock limit in the run
+(8 of 18), as in r43. Release 1.3's layout inputs are those of fbc87d2.
 
 **Release 2.1 is signed off.** Its layout, r44 (runs/README.rst,
 section 2.43), ran `make signoff-150 RECORD=1 RELEASE=1` at 0fa71d4 in
@@ -71,8 +108,11 @@ cells, 1.03% of the cell area, runs/r44_hold_table.txt), the views, and
 the clock report (runs/r44_clock_report.txt), which reads clk_adc 2.835,
 clk_dec 3.071, clk_tx 2.806 and clk_ring 2.557 ns, each inside its
 window, the crossing pair 0.322 ns and the shift spread 0.468 ns.
-Release 2.1 is commit 0fa71d4; the commits after it change only the run
-record, its excerpts in runs/ and the documents.
+Release 2.1 is commit 0fa71d4. Its flow puts no diode at the SRAM pins,
+and its GDS (r44's build folder is lost) was not judged by the strict
+antenna check, so it may break the antenna rule as r43's does. The route
+stage after fbc87d2 puts the diodes in the grade's flow too; no layout of
+the grade has been built with them.
 
 **Release 1.2 is signed off.** Its layout, r43 (runs/README.rst,
 sections 2.42 and 2.43), is 1.0's flow on the new RTL, built from
@@ -346,7 +386,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (24 passed, 0 failed in 991 s on a fresh clone of 0f34cf7 at nice 10 beside two flows, and in 1,152 s on 083c43a at nice 5 beside two sign-off runs; 615 s alone on a873eda, before the reset-reach steps): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the reset-reach check on the sources of 1.0, 1.1 and the grade with its bad case, the ECO verdict cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
+| `make ci` | the test command (24 passed, 0 failed in 991 s on a fresh clone of 0f34cf7 at nice 10 beside two flows, and in 1,152 s on 083c43a at nice 5 beside two sign-off runs; 615 s alone on a873eda, before the reset-reach steps): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the reset-reach check on the sources of 1.0, 1.1 and the grade with its bad case, the ECO verdict cases, the strict antenna check's bad-input cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
 | `make gds` | every stage of release 1.0 from synthesis to build/flow/final.gds; a stage runs again only when the content of its inputs changed |
 | `make eco-source eco-synth` | release 1.1's sources: 1.0's with the patches in eco/ applied, in build/eco/src, and their synthesis by 1.0's script |
 | `make eco-gds` | release 1.1's ECO on 1.0's final layout, stage by stage (eco/layout.mk), to build/eco/flow/final.gds |
@@ -360,6 +400,8 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `make test-g150-offsets-check-bad` | the lane offset check on three bad variants of the grade's hop_ctrl (no carry into 3F's high half, no carry in at 7F's low half, 5F's low half a cycle early), each of which must fail |
 | `make reset-reach` | the reset rule of specification section 4.3 on Yosys's generic synthesis of a source tree, at port registers, multi-bit crossing registers and the held words they capture (`ROOT=build/eco/src` or `ROOT=build/g150/src` for the copies); `make test-reset-reach-bad` puts four faults back and must find them |
 | `make views` | the hand-off views, each read back |
+| `make antenna-strict` | the kit's antenna deck, in a run-time copy that counts a diode or driver only from the layer that joins it, on build/flow/final.gds (`LAYOUT_GDS=` another) with the SRAMs' layout; a metal ratio up to 220 stands and is listed (scripts/antenna_strict.py); `make test-antenna-strict-bad` runs it on four small cases |
+| `make check-macro-diodes` | a diode on the net of each SRAM input pin and of each gate that an SRAM drives, within 100 and 50 um (scripts/check_macro_diodes.tcl); `make test-macro-diodes-bad` runs it on the tree's database, which has none |
 | `make integration-tables SIGNOFF_SPEF=build/signoff/ddc/parasitics` | the integration notes' insertion, bb_clk and port-slack tables from the final layout with sign-off's parasitics |
 | `make clock-report DATABASE=build/flow/cts.odb PARASITICS=global_route` | the clock report of a placed database's trees on global routes, which go round the macros as the routed wires do (without the two settings: the final layout) |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases |
@@ -370,7 +412,9 @@ verdict, the scan shift through every chain, the four-state reset run, the
 gate-level runs from many start states, the hold table by class, the clock
 report (skew, insertion and the slew at every tree pin by tree, mode and
 corner), utilization, outline, pin edges, macro orientation, routing layers,
-the absence of TopMetal2, the drop's feed points and the hand-off views.
+the absence of TopMetal2, the drop's feed points and the hand-off views, the
+antenna ratios in the GDS counted from the metal that joins a diode or
+driver, and a diode at each SRAM pin.
 
 The scan shift, four-state and start-state simulations and the views' timing
 model take clk_adc's period from the design description (clocks, period_ns).
