@@ -23,7 +23,7 @@ macros, and placed twice on the chip.
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
 | 1.2 (reset rules) | 097610a | r43: 1.0's flow on the new RTL from synthesis (1686c34), 1.1's ECO with its slew check (097610a); `make signoff RECORD=1 ONLY_ECO=1` at eaf4803, then `--release` at 52d33e4 | `SIGNOFF PASS ddc-eco: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-eco: 31 passed`; the own checks pass, the start states when run alone | signed off; its GDS breaks the antenna rule on two SRAM nets, which sign-off does not see: replaced by 1.3 |
 | 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed`; the own checks pass | signed off; its GDS not judged by the strict antenna check, and its flow has no diodes at the SRAM pins |
-| 1.3 (antenna diodes) | 901f3d5 | r45: 1.0's flow from synthesis with a diode at every SRAM pin (fbc87d2), 1.1's ECO on it; `make signoff RELEASE=1` at 62428c3, the record renewed by `--record --only` and `--release` run again at 901f3d5 | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); strict antenna check: no gate above 220, two at 201.7 stand; 2 of 1,516 SRAM pins without a diode | signed off by sign-off; the full run with the kit's extra DRC rules not run; 1.0's layout beneath it not yet passed with `--release` |
+| 1.3 (antenna diodes) | 901f3d5 | r45: 1.0's flow from synthesis with a diode at every SRAM pin (fbc87d2), 1.1's ECO on it; `make signoff RELEASE=1` at 62428c3, the record renewed by `--record --only` and `--release` run again at 901f3d5 | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); strict antenna check: no gate above 220, two at 201.7 stand; 2 of 1,516 SRAM pins without a diode; 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release` | signed off; the full run with the kit's extra DRC rules not run |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
@@ -74,7 +74,8 @@ coverage, mutants, gatesim, DRC and LVS, and `signoff run
 signoff/ddc_eco.toml --release` then passed the ECO layout: `SIGNOFF PASS
 ddc-eco: 31 passed` (record 16 of 16, DRC 3 of 3, LVS 11 of 11, antenna,
 frozen 7 of 7, goals 6 of 6 with 635 cells added), setup +0.056 ns and
-hold +0.026 ns at the worst corners, power 190.65 mW (runs/r45_signoff.txt).
+hold +0.026 ns at the worst corners, power 190.65 mW, and `signoff run signoff/ddc.toml --release` passed
+1.0's layout beneath it: `SIGNOFF PASS ddc: 30 passed` (runs/r45_signoff.txt).
 The strict antenna check passed both GDS files, 1.0's layout and 1.3's,
 with no gate above 220 and two gates at 201.7 standing, whose diodes no
 metal below Metal4 joins (runs/r45_antenna.txt). The diode check fails on
