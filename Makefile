@@ -66,9 +66,11 @@ STAGE_INPUTS_balance_shift := flow/balance.tcl flow/clock_pads.tcl sdc/ddc_shift
 STAGE_INPUTS_cts_repair    := flow/cts_repair.tcl flow/chains.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_route         := flow/route.tcl flow/macro_diodes.tcl flow/chains.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_droute        := flow/droute.tcl sdc/ddc_func.sdc $(SETTINGS)
-STAGE_INPUTS_antenna       := flow/antenna.tcl sdc/ddc_func.sdc $(SETTINGS)
+STAGE_INPUTS_antenna       := flow/antenna.tcl flow/macro_diode_repair.tcl flow/macro_diodes.tcl sdc/ddc_func.sdc \
+                              $(SETTINGS)
 STAGE_INPUTS_eco           := scripts/eco_loop.sh scripts/eco_verdict.py flow/eco.tcl flow/eco_shift.tcl \
-                              flow/eco_nets.tcl flow/chains.tcl flow/clock_pads.tcl flow/reports.tcl sdc/ddc_func.sdc \
+                              flow/eco_nets.tcl flow/macro_diode_repair.tcl flow/macro_diodes.tcl flow/chains.tcl \
+                              flow/clock_pads.tcl flow/reports.tcl sdc/ddc_func.sdc \
                               sdc/ddc_shift.sdc design.json signoff/ddc.toml signoff/ddc.limits.toml $(SETTINGS)
 STAGE_INPUTS_finish        := flow/finish.tcl flow/reports.tcl sdc/ddc_func.sdc $(SETTINGS)
 STAGE_INPUTS_gds           := flow/gds.py
@@ -396,6 +398,31 @@ test-macro-diodes-bad: $(MACRO_DIODES_BAD)
 	  $(OPENROAD) scripts/check_macro_diodes.tcl > $(LAYOUT_TESTS)/macro_diodes_bad.log 2>&1; test $$? -ne 0
 	grep -q '^MISS  pin          [1-9][0-9]* targets without a diode on their net$$' $(LAYOUT_TESTS)/macro_diodes_bad.log
 	@echo "test-macro-diodes-bad: the check failed on a database without the macros' diodes"
+
+# The flow's diode repair (flow/macro_diode_repair.tcl): on the antenna
+# stage's database, a buffer takes an SRAM address pin off the net of its
+# diode, as a repair does. The check must fail on that database and pass
+# once the repair that the antenna stage and the ECO steps call has run.
+MACRO_DIODES_SPLIT ?= $(FLOW)/antenna.odb
+MACRO_DIODES_PIN   := u_chfilt.u_dline_i2.u_mem/B_ADDR[4]
+SPLIT_CASE         := tests/cases/macro_diodes_split
+
+.PHONY: test-macro-diodes-repair
+
+test-macro-diodes-repair: $(MACRO_DIODES_SPLIT)
+	@mkdir -p $(LAYOUT_TESTS)
+	SPLIT_INPUT=$(MACRO_DIODES_SPLIT) SPLIT_PIN='$(MACRO_DIODES_PIN)' SPLIT_OUTPUT=$(LAYOUT_TESTS)/split.odb \
+	  $(OPENROAD) $(SPLIT_CASE)/split.tcl > $(LAYOUT_TESTS)/split.log 2>&1 || { tail -20 $(LAYOUT_TESTS)/split.log; exit 1; }
+	CHECK_LAYOUT=$(LAYOUT_TESTS)/split.odb CHECK_REPORT=$(LAYOUT_TESTS)/macro_diodes_split.rpt \
+	  $(OPENROAD) scripts/check_macro_diodes.tcl > $(LAYOUT_TESTS)/macro_diodes_split.log 2>&1; test $$? -ne 0
+	grep -qF '      pin          $(MACRO_DIODES_PIN) on split_buffer_net: no diode' $(LAYOUT_TESTS)/macro_diodes_split.log
+	MEND_INPUT=$(LAYOUT_TESTS)/split.odb MEND_OUTPUT=$(LAYOUT_TESTS)/mended.odb \
+	  $(OPENROAD) $(SPLIT_CASE)/mend.tcl > $(LAYOUT_TESTS)/mend.log 2>&1 || { tail -20 $(LAYOUT_TESTS)/mend.log; exit 1; }
+	grep -qF 'on split_buffer_net at $(MACRO_DIODES_PIN) (pin): no diode' $(LAYOUT_TESTS)/mend.log
+	CHECK_LAYOUT=$(LAYOUT_TESTS)/mended.odb CHECK_REPORT=$(LAYOUT_TESTS)/macro_diodes_mended.rpt \
+	  $(OPENROAD) scripts/check_macro_diodes.tcl > $(LAYOUT_TESTS)/macro_diodes_mended.log 2>&1 \
+	  || { cat $(LAYOUT_TESTS)/macro_diodes_mended.log; exit 1; }
+	@echo "test-macro-diodes-repair: the check failed on the split pin and passed after the flow's repair"
 
 # The kit's antenna rules on the GDS, with the SRAMs' own layout, counting
 # a diode or driver only from the metal that joins it (scripts/antenna_strict.py).

@@ -31,7 +31,8 @@ ECO_INPUTS_place  := eco/place.tcl eco/gaps.tcl $(ECO_SCRIPTS)
 ECO_INPUTS_clock  := eco/clock.tcl eco/gaps.tcl $(ECO_SCRIPTS)
 ECO_INPUTS_scan   := eco/scan.tcl flow/scan.tcl $(ECO_SCRIPTS)
 ECO_INPUTS_timing := eco/timing.tcl eco/gaps.tcl flow/eco_nets.tcl sdc/ddc_func.sdc sdc/ddc_shift.sdc $(ECO_SCRIPTS)
-ECO_INPUTS_route  := eco/route.tcl eco/gaps.tcl $(ECO_SCRIPTS)
+ECO_INPUTS_route  := eco/route.tcl eco/gaps.tcl flow/eco_nets.tcl flow/macro_diode_repair.tcl flow/macro_diodes.tcl \
+                     $(ECO_SCRIPTS)
 ECO_INPUTS_diodes := eco/diodes.tcl $(ECO_SCRIPTS)
 ECO_INPUTS_final  := eco/finish.tcl eco/rerouted.py flow/reports.tcl $(ECO_SCRIPTS)
 

@@ -8,6 +8,7 @@ source flow/eco_nets.tcl
 source eco/settings.tcl
 source eco/common.tcl
 source eco/gaps.tcl
+source flow/macro_diode_repair.tcl
 set_thread_count $thread_count
 
 read_db $eco_dir/timing.odb
@@ -18,6 +19,30 @@ foreach {layer adjustment} $layer_adjustment {
 }
 set block  [ord::get_db_block]
 set report [open $eco_dir/route.txt w]
+
+# --------------------------------------------------------------------------
+# Diodes at the SRAMs
+# --------------------------------------------------------------------------
+
+# A buffer of the ECO's repair can leave an SRAM pin, or a gate that an
+# SRAM drives, on a net without its diode. Each such target gets a diode
+# back (flow/macro_diode_repair.tcl) in the fill nearest it, legalized with
+# the start cells locked, and the fill is put back round it. Named as the
+# ECO's antenna diodes, their nets are also routed again in full by
+# eco/diodes.tcl.
+set restored [repair_macro_diodes $antenna_diode ${eco_prefix}antenna_macro_ $report]
+if {[llength $restored]} {
+  set targets {}
+  foreach inst $restored {
+    lappend targets $inst {*}[centre_of $inst]
+  }
+  find_gaps
+  set removed [place_in_gaps $targets]
+  legalize_added $restored
+  set filled [refill ${eco_prefix}fill_macro_diodes_ $fill_cells]
+  fill_summary $report "macro diodes" $removed $filled
+  global_connect
+}
 
 # --------------------------------------------------------------------------
 # Global routes

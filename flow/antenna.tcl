@@ -21,7 +21,27 @@ remove_fillers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The route stage's repair on the global routes buffers nets after the
+# SRAM diodes went in, and can leave a pin or gate on a net without its
+# diode. Each such target gets a diode back (flow/macro_diode_repair.tcl), legalized with the routed
+# cells locked, and its net is routed again.
+source flow/macro_diode_repair.tcl
+set report  [open $report_dir/antenna_macro_diodes.txt w]
+set restored [repair_macro_diodes $antenna_diode macro_antenna_repair_ $report]
+close $report
+if {[llength $restored]} {
+  legalize_macro_diodes $restored
+  global_connect
+  unroute_macro_diode_nets $restored
+}
 global_route -congestion_iterations 100
+if {[llength $restored]} {
+  detailed_route \
+    -droute_end_iter $droute_iterations \
+    -output_drc      $report_dir/antenna_drc_0.rpt \
+    -verbose 1
+}
 
 set round 0
 while {[check_antennas] && $round < $antenna_rounds} {

@@ -7,6 +7,8 @@
 # legalized and only the changed nets routed again. Used by the 150 MHz
 # grade's flow (grade/7-hold.patch, grade/8-clock.patch).
 
+source flow/macro_diode_repair.tcl
+
 # Every net's pins to a file, and every cell's placement status as a dict
 proc record_before_edit {signature_file} {
   set block [ord::get_db_block]
@@ -24,9 +26,11 @@ proc record_before_edit {signature_file} {
   return $statuses
 }
 
-# Only the new cells move: the others are locked around the legalization
-# and given back their status after it. The changed nets are then routed
-# again, and the fillers put back. An antenna violation or a changed net
+# An SRAM pin or a gate that an SRAM drives that the edit left on a net
+# without its diode gets one back (flow/macro_diode_repair.tcl). Only the
+# new cells move: the others are locked around the legalization and given
+# back their status after it. The changed nets are then routed again, and
+# the fillers put back. An antenna violation or a changed net
 # left without wires stops the step: the new nets are short, and a diode
 # repair would legalize the block again. The step's name labels the
 # reports; the report channel takes the list of nets routed again.
@@ -34,6 +38,8 @@ proc place_and_route_edit {statuses signature_file step report} {
   global report_dir layer_adjustment droute_iterations fill_cells
   set block [ord::get_db_block]
   remove_fillers
+  repair_macro_diodes $::antenna_diode macro_antenna_${step}_ $report
+  global_connect
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $statuses $name] && [dict get $statuses $name] eq "PLACED"} {

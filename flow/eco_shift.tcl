@@ -7,6 +7,7 @@ source flow/settings.tcl
 source flow/reports.tcl
 source flow/clock_pads.tcl
 source flow/eco_nets.tcl
+source flow/macro_diode_repair.tcl
 set_thread_count $thread_count
 
 set eco_spef   [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build_dir/eco_signoff_1/parasitics"}]
@@ -81,6 +82,12 @@ repair_timing -hold -hold_margin $hold_margin
 # Hold cells are weak, and some drive long wires into the SRAM pins, whose
 # slew limit is 0.6 ns at the slow corner: the nets are buffered again.
 repair_design -slew_margin 20 -cap_margin 20
+
+# The round's buffers can leave an SRAM pin, or a gate that an SRAM drives,
+# on a net without its diode: each gets one back (flow/macro_diode_repair.tcl),
+# legalized with the round's other cells, and its net is routed below.
+repair_macro_diodes $antenna_diode macro_antenna_eco_ $report
+global_connect
 detailed_placement
 puts $report "shift, after its repair"
 report_hold_summary $report

@@ -130,10 +130,12 @@ lane_layout() {
   step ${prefix}gds-bad slotted layout_make "$layout" LAYOUT_TESTS="build/layout/$prefix/tests" test-check-gds-bad
   step ${prefix}macro-diodes slotted layout_make "$layout" LAYOUT_TESTS="build/layout/$prefix/tests" check-macro-diodes
   step ${prefix}antenna-strict slotted layout_make "$layout" LAYOUT_TESTS="build/layout/$prefix/tests" antenna-strict
-  # the bad-input tests of both antenna checks run once, in 1.0's lane
+  # the bad-input tests of both antenna checks and the diode repair run once, in 1.0's lane
   [ -n "$prefix" ] || step macro-diodes-bad slotted layout_make "$layout" LAYOUT_TESTS="build/layout/tests" \
     test-macro-diodes-bad
   [ -n "$prefix" ] || step antenna-strict-bad slotted make LAYOUT_TESTS="build/layout/tests" test-antenna-strict-bad
+  [ -n "$prefix" ] || step macro-diodes-repair slotted layout_make "$layout" LAYOUT_TESTS="build/layout/tests" \
+    -o "$layout/antenna.odb" test-macro-diodes-repair
   # the four-state bad-input test runs on the RTL of 1.0 only
   [ -n "$prefix" ] || step four-state-bad slotted make test-four-state-bad
 }
