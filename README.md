@@ -21,9 +21,9 @@ macros, and placed twice on the chip.
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
-| 1.2 (reset rules) | 097610a | r43: 1.0's flow on the new RTL from synthesis (1686c34), 1.1's ECO with its slew check (097610a); `make signoff RECORD=1 ONLY_ECO=1` at eaf4803, then `--release` at 52d33e4 | `SIGNOFF PASS ddc-eco: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-eco: 31 passed`; the own checks pass, the start states when run alone | signed off; its GDS breaks the antenna rule on two SRAM nets, which sign-off does not see: replaced by 1.3 |
-| 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed`; the own checks pass | signed off; its GDS not judged by the strict antenna check, and its flow has no diodes at the SRAM pins |
-| 1.3 (antenna diodes) | 901f3d5 | r45: 1.0's flow from synthesis with a diode at every SRAM pin (fbc87d2), 1.1's ECO on it; `make signoff RELEASE=1` at 62428c3, the record renewed by `--record --only` and `--release` run again at 901f3d5 | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); strict antenna check: no gate above 220, two at 201.7 stand; 2 of 1,516 SRAM pins without a diode; 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release` | signed off; the full run with the kit's extra DRC rules not run |
+| 1.2 (reset rules) | 097610a | r43: 1.0's flow on the new RTL from synthesis (1686c34), 1.1's ECO with its slew check (097610a); `make signoff RECORD=1 ONLY_ECO=1` at eaf4803, then `--release` at 52d33e4 | `SIGNOFF PASS ddc-eco: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-eco: 31 passed`; the own checks pass, the start states when run alone | not signed off: its GDS breaks the kit's antenna rule on two SRAM nets, which sign-off does not see (signoff/pending, antenna-1.2) |
+| 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed`; the own checks pass | not signed off: its flow puts no diode at the SRAM pins, and on its layout built again the strict antenna check and the diode check fail (signoff/pending, antenna-strict-2.1 and macro-diodes-2.1) |
+| 1.3 (antenna diodes) | 901f3d5 | r45: 1.0's flow from synthesis with a diode at every SRAM pin (fbc87d2), 1.1's ECO on it; `make signoff RELEASE=1` at 62428c3, the record renewed by `--record --only` and `--release` run again at 901f3d5 | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); strict antenna check: no gate above 220, two at 201.7 stand; 2 of 1,516 SRAM pins without a diode; 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release` | not signed off: the diode check fails on 2 SRAM pins, and the start states of 1.0's layout beneath it have not passed in a run (signoff/pending, macro-diodes-1.3 and start-states-1.3) |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
@@ -80,12 +80,13 @@ The strict antenna check passed both GDS files, 1.0's layout and 1.3's,
 with no gate above 220 and two gates at 201.7 standing, whose diodes no
 metal below Metal4 joins (runs/r45_antenna.txt). The diode check fails on
 two SRAM pins, u_coef_bank1 A_BM[20] and u_dline_i0 A_DIN[9], whose nets
-the ECO loop split from their diodes; it is listed as a miss. The full
+the route stage's repair and the ECO loop split from their diodes; it
+stands in signoff/pending, and release 1.3 is not signed off. The full
 sign-off run with the kit's extra DRC rules was not run on r45, and the
 start states of 1.0's layout met the script's wall-clock limit in the run
 (8 of 18), as in r43. Release 1.3's layout inputs are those of fbc87d2.
 
-**Release 2.1 is signed off.** Its layout, r44 (runs/README.rst,
+**Release 2.1 is not signed off.** Its layout, r44 (runs/README.rst,
 section 2.43), ran `make signoff-150 RECORD=1 RELEASE=1` at 0fa71d4 in
 the build folder of r42, which had built the grade's layout from
 synthesis in an empty folder at 1686c34 and 6a9bf7b; the stages whose
@@ -109,13 +110,15 @@ cells, 1.03% of the cell area, runs/r44_hold_table.txt), the views, and
 the clock report (runs/r44_clock_report.txt), which reads clk_adc 2.835,
 clk_dec 3.071, clk_tx 2.806 and clk_ring 2.557 ns, each inside its
 window, the crossing pair 0.322 ns and the shift spread 0.468 ns.
-Release 2.1 is commit 0fa71d4. Its flow puts no diode at the SRAM pins,
-and its GDS (r44's build folder is lost) was not judged by the strict
-antenna check, so it may break the antenna rule as r43's does. The route
-stage after fbc87d2 puts the diodes in the grade's flow too; no layout of
-the grade has been built with them.
+Release 2.1 is commit 0fa71d4. Its flow puts no diode at the SRAM pins.
+r44's GDS is lost; the grade's layout built again from a clean clone of
+0fa71d4 by `make g150-gds` fails both antenna checks: `make
+antenna-strict` finds 4 gates above 220 (235.6 up to Metal2) in
+u_chfilt.u_dline_i2.u_mem, and `make check-macro-diodes` finds 1,498 of
+1,516 SRAM input pins and all 192 gates on SRAM outputs without a diode.
+Both stand in signoff/pending, and release 2.1 is not signed off.
 
-**Release 1.2 is signed off.** Its layout, r43 (runs/README.rst,
+**Release 1.2 is not signed off.** Its layout, r43 (runs/README.rst,
 sections 2.42 and 2.43), is 1.0's flow on the new RTL, built from
 synthesis in an empty build folder at 1686c34, with 1.1's ECO laid on it
 at 097610a, which checks the slew of the nets it changes and gave
