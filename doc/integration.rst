@@ -727,23 +727,25 @@ The views of release 2.0 are rebuilt by ``make signoff-150`` from commit
 e0b078b into an empty build folder; none of them is committed. Their
 read-back figures on r32's layout are in runs/README.rst, section 2.36.
 
-12 Releases 1.2 and 2.1
-=======================
+12 Releases 1.2 to 1.4 and 2.1
+==============================
 
-Releases 1.2 and 2.1 are releases 1.1 and 2.0 with the reset rules of the
-Rainbowfish-DDC specification, section 4.3: a reset's asynchronous
-assertion reaches a port's valid bit and no port's data bits, no
-multi-bit crossing, and neither the load enable nor the data of a word
-held for another clock to capture. Their function, registers, ring
-protocol, modes, scan ports and port budgets are those of 1.1 and 2.0,
-apart from the single cycle where a reset falls (interface specification,
-section 5; section 6 here) and the read-back answer's one clk_adc cycle
-more (interface specification, section 4). ID reads 0xDDC3 in every
-release, so the chip must record which release it carries, as in section
-10.1. Each is laid out again: the pin placer sets the pin positions from
-the placement, so the pins of 1.2 and 2.1 lie elsewhere along their edges
-than those of 1.1 and 2.0, and a chip that takes the new release takes its
-pin table.
+Releases 1.2, 1.3 and 2.1 are not signed off: each fails one of the
+project's own antenna checks at the SRAM pins (README, Status). Release
+1.4 keeps a diode at every SRAM pin. Releases 1.2 and 2.1 are releases
+1.1 and 2.0 with the reset rules of the Rainbowfish-DDC specification,
+section 4.3: a reset's asynchronous assertion reaches a port's valid bit
+and no port's data bits, no multi-bit crossing, and neither the load
+enable nor the data of a word held for another clock to capture. Their
+function, registers, ring protocol, modes, scan ports and port budgets
+are those of 1.1 and 2.0, apart from the single cycle where a reset
+falls (interface specification, section 5; section 6 here) and the
+read-back answer's one clk_adc cycle more (interface specification,
+section 4). ID reads 0xDDC3 in every release, so the chip must record
+which release it carries, as in section 10.1. Each is laid out again:
+the pin placer sets the pin positions from the placement, so the pins of
+1.2 and 2.1 lie elsewhere along their edges than those of 1.1 and 2.0,
+and a chip that takes the new release takes its pin table.
 
 12.1 Release 1.2
 ----------------
@@ -837,7 +839,44 @@ after bb_clk. Every port group meets its budget; the least margins are
 output setup +1.783 ns (tx_out), input setup +1.533 ns (adc_data) and
 input hold +0.026 ns (adc_data, shift, fast).
 
+Release 1.3 is not signed off: 2 of its 1,516 SRAM input pins have no
+diode on their net (README, Status).
+
+12.4 Release 1.4
+----------------
+
+Release 1.4 is release 1.3's flow with the SRAM diodes kept through
+every later edit of the nets: each step that edits them gives a pin or
+gate that its edit left without a diode on its net a new one
+(runs/README.rst, section 2.45). Function, registers, modes, ports and
+budgets are 1.2's. Its layout is r46. It is not signed off (README,
+Status): the clk_dec registers spread 0.604 ns at the slow corner,
+against 0.6 ns. Its floorplan and placement are r45's, so its pins lie
+where release 1.3's do (runs/r46_pin_table.txt, the same table as
+r45's). Its insertion delays, bb_clk window and port slacks, on the
+parasitics of r46's sign-off run of the ECO layout, are in
+runs/r46_integration_tables.txt. At the slow corner in function mode the
+insertions are:
+
+=========  =====  =====  =====  ==============
+Clock      Slow   Typ    Fast   Spread, slow
+=========  =====  =====  =====  ==============
+clk_adc    2.915  1.857  1.281  2.735 to 3.076
+clk_dec    3.075  1.954  1.332  2.850 to 3.454
+clk_tx     2.641  1.661  1.123  2.633 to 2.650
+clk_ring   2.759  1.728  1.160  2.719 to 2.859
+=========  =====  =====  =====  ==============
+
+scan_clk reaches all registers in shift at 4.050 ns (slow), 2.569 ns
+(typ) and 1.765 ns (fast) on average. bb_clk reaches its pin 3.466,
+2.185 and 1.480 ns after clk_adc at its pin, and the bb outputs change
+3.98 to 5.31 ns (slow), 2.49 to 3.27 ns (typ) and 1.69 to 2.17 ns (fast)
+after bb_clk. Every port group meets its budget; the least margins are
+output setup +1.783 ns (tx_out), input setup +1.509 ns (adc_data) and
+input hold +0.030 ns (adc_data, shift, fast).
+
 The block's abstract carries no antenna figures for its pins, and the
 block's inputs reach gates inside it. The chip puts an antenna diode
 beside each of the block's input pins before its global routing, as the
-block does at its SRAMs, and judges the antenna rule on the merged GDS.
+block does at its SRAMs, keeps it through each later edit of the net, and
+judges the antenna rule on the merged GDS.

@@ -21,9 +21,10 @@ macros, and placed twice on the chip.
 | 1.0 | f6e5b7b | r20, `make signoff` from an empty build folder | `SIGNOFF PASS ddc: 28 passed`; `--release` 30 passed | signed off |
 | 1.1 | 068d09a | r22, `make signoff RELEASE=1` from an empty build folder, through 1.0 and the ECO (the layout of r21, byte for byte) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release`; 1.0 beside it `SIGNOFF PASS ddc: 30 passed` | signed off |
 | 2.0 (150 MHz) | e0b078b | r32, `make signoff-150 RELEASE=1` from a fresh clone into an empty build folder | `SIGNOFF PASS ddc-150: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed` | signed off |
-| 1.2 (reset rules) | 097610a | r43: 1.0's flow on the new RTL from synthesis (1686c34), 1.1's ECO with its slew check (097610a); `make signoff RECORD=1 ONLY_ECO=1` at eaf4803, then `--release` at 52d33e4 | `SIGNOFF PASS ddc-eco: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-eco: 31 passed`; the own checks pass, the start states when run alone | not signed off: its GDS breaks the kit's antenna rule on two SRAM nets, which sign-off does not see (signoff/pending, antenna-1.2) |
-| 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed`; the own checks pass | not signed off: its flow puts no diode at the SRAM pins, and on its layout built again the strict antenna check and the diode check fail (signoff/pending, antenna-strict-2.1 and macro-diodes-2.1) |
+| 1.2 (reset rules) | 097610a | r43: 1.0's flow on the new RTL from synthesis (1686c34), 1.1's ECO with its slew check (097610a); `make signoff RECORD=1 ONLY_ECO=1` at eaf4803, then `--release` at 52d33e4 | `SIGNOFF PASS ddc-eco: 30 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-eco: 31 passed`; the own checks of that time pass, the start states when run alone | not signed off: its GDS breaks the kit's antenna rule on two SRAM nets, which sign-off does not see (signoff/pending, antenna-1.2) |
+| 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed`; the own checks of that time pass | not signed off: its flow puts no diode at the SRAM pins, and on its layout built again the strict antenna check and the diode check fail (signoff/pending, antenna-strict-2.1 and macro-diodes-2.1) |
 | 1.3 (antenna diodes) | 901f3d5 | r45: 1.0's flow from synthesis with a diode at every SRAM pin (fbc87d2), 1.1's ECO on it; `make signoff RELEASE=1` at 62428c3, the record renewed by `--record --only` and `--release` run again at 901f3d5 | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); strict antenna check: no gate above 220, two at 201.7 stand; 2 of 1,516 SRAM pins without a diode; 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release` | not signed off: the diode check fails on 2 SRAM pins, and the start states of 1.0's layout beneath it have not passed in a run (signoff/pending, macro-diodes-1.3 and start-states-1.3) |
+| 1.4 (SRAM diodes kept through every edit) | 121900f | r46: `make signoff RELEASE=1` in a fresh clone of 121900f, in r45's build folder (the stages up to the detailed route kept by their keys; the antenna stage, the ECO loop and 1.1's ECO run again) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release`; every SRAM pin and gate with its diode; strict antenna check on both GDS files: no gate above 220, two at 201.7 stand | not signed off: the ECO layout's clock report (clk_dec skew 0.604 ns, shift spread 0.609 ns, against 0.6 ns) and 1.0's start states in the run (16 of 18) (signoff/pending, clock-report-1.4 and start-states-1.4) |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
@@ -48,45 +49,80 @@ the grade's patches (grade/). The layouts of r36 (2.1, bf9023c) and r37
 (1.2, d116ca1) are of the RTL before the held-word rule and are not
 releases.
 
-**Release 1.3 carries antenna diodes at the SRAMs.** The layouts of
-r43 (release 1.2 and the 1.0 layout beneath it) break the kit's antenna
-rule on two SRAM address nets in the GDS: u_chfilt.u_dline_i2.u_mem
-B_ADDR[4] reads 254 on Metal3 and B_ADDR[6] 227 on Metal2, against 200.
-Neither sign-off's antenna check nor check_antennas sees it, since both
-read the routed database, which holds no metal or gate inside an SRAM,
-and the kit's deck counts a driver or diode that only a higher metal
-joins. Release 1.3 is release 1.2 laid out again with one change in the
-flow: before global routing the route stage puts an sg13g2_antennanp
-beside each SRAM input pin (1,516) and beside each gate that an SRAM
-output drives (192), and legalizes them (flow/macro_diodes.tcl). Two own
-checks judge the result: `make antenna-strict` runs a run-time copy of
-the kit's antenna deck that counts a diffusion only from the layer that
-joins it, on the GDS with the SRAMs' layout, and lets a metal ratio up to
-220 stand, listed (scripts/antenna_strict.py); `make check-macro-diodes`
-finds a diode on the net of each such pin. Their bad-input tests are
-`make test-antenna-strict-bad` (four small GDS cases, in CI) and `make
-test-macro-diodes-bad`. The layout, r45 (runs/README.rst, section
-2.44), was built from synthesis in an empty build folder by `make signoff
-RELEASE=1` at 62428c3, whose layout inputs are fbc87d2's. Both `--release`
-runs in it failed only the record (wire length 3.7% under r43's); the
-record was renewed by `signoff run --record --only` with every group but
-coverage, mutants, gatesim, DRC and LVS, and `signoff run
-signoff/ddc_eco.toml --release` then passed the ECO layout: `SIGNOFF PASS
-ddc-eco: 31 passed` (record 16 of 16, DRC 3 of 3, LVS 11 of 11, antenna,
-frozen 7 of 7, goals 6 of 6 with 635 cells added), setup +0.056 ns and
-hold +0.026 ns at the worst corners, power 190.65 mW, and `signoff run signoff/ddc.toml --release` passed
-1.0's layout beneath it: `SIGNOFF PASS ddc: 30 passed` (runs/r45_signoff.txt).
-The strict antenna check passed both GDS files, 1.0's layout and 1.3's,
-with no gate above 220 and two gates at 201.7 standing, whose diodes no
-metal below Metal4 joins (runs/r45_antenna.txt). The diode check fails on
-two SRAM pins, u_coef_bank1 A_BM[20] and u_dline_i0 A_DIN[9], whose nets
-the route stage's repair and the ECO loop split from their diodes; it
-stands in signoff/pending, and release 1.3 is not signed off. The full
-sign-off run with the kit's extra DRC rules was not run on r45, and the
-start states of 1.0's layout met the script's wall-clock limit in the run
-(8 of 18), as in r43. Release 1.3's layout inputs are those of fbc87d2.
+**Release 1.4 carries antenna diodes at the SRAMs, kept through every
+edit.** The kit's antenna rule is judged on the GDS, with each SRAM's
+own metal and gates and with a driver or diode counted only from the
+metal that joins it. Sign-off's antenna check and check_antennas read
+the routed database, which holds neither, and do not see these nets. The
+route stage puts an sg13g2_antennanp beside each SRAM input pin (1,516)
+and beside each gate that an SRAM output drives (192) before global
+routing (flow/macro_diodes.tcl). Every later step that edits nets gives
+each target that its edit left without a diode on its net a new one,
+legalizes it and routes its net (flow/macro_diode_repair.tcl): the
+antenna stage, after the route stage's repair on the global routes; each
+round of the ECO loop; release 1.1's ECO; and the grade's hold and clock
+steps. Three own checks judge it, each in make signoff's layout lanes:
+`make antenna-strict` (scripts/antenna_strict.py) runs a run-time copy
+of the kit's antenna deck that counts a diffusion only from the layer
+that joins it, on the GDS with the SRAMs' layout, and lets a metal ratio
+up to 220 stand, listed; `make check-macro-diodes` finds a diode on each
+target's net within 100 um of a pin and 50 um of a gate; and `make
+test-macro-diodes-repair` takes an SRAM pin off its diode's net as a
+repair does, and needs the diode check to fail on that database and to
+pass after the flow's repair. Their bad-input tests are `make
+test-antenna-strict-bad` (four small GDS cases, in CI) and `make
+test-macro-diodes-bad`. Release 1.4 is release 1.2's RTL and ECO on this
+flow, commit 121900f. Its layout, r46 (runs/README.rst, section 2.45),
+was made by `make signoff RELEASE=1` in a fresh clone of 121900f, in the
+build folder of r45, whose stages up to the detailed route have the same
+inputs and were kept by their keys; the antenna stage and all after it
+ran again. Sign-off passed both layouts with `--release`: `SIGNOFF PASS
+ddc-eco: 31 passed` (lock, record 16 of 16 against runs/signoff.csv,
+frozen 7 of 7, goals 6 of 6 with 635 cells added and none moved, removed
+or resized, slack 36 of 36, clocks 19 of 19, electrical 19 of 19,
+antenna, DRC 3 of 3 without the kit's extra rules, LVS 11 of 11) and,
+for 1.0's layout beneath it, `SIGNOFF PASS ddc: 30 passed`
+(runs/r46_signoff.txt). Setup +0.006 ns (func, slow, into
+u_chfilt.u_mac_pair0.product_q[54]) and hold +0.027 ns (fast) at the
+worst corners, power 190.65 mW. Every SRAM input pin and every gate on
+an SRAM output has a diode on its net in both layouts (farthest 79.39 um
+from a pin and 35.30 um from a gate), and the strict antenna check
+passes 1.0's GDS with no gate above 220 and two at 201.7 standing, and
+the ECO layout's GDS with the same two (runs/r46_antenna.txt). The own
+checks passed on both layouts with their bad-input tests, but for two
+misses, which stand in signoff/pending: the clock report of the ECO
+layout reads a clk_dec skew of 0.604 ns and a shift spread of 0.609 ns,
+against 0.6 ns (1.0's layout beneath it: 0.565 and 0.578 ns), and the
+start states of 1.0's layout gave 16 of 18 in the run, 2 stopped at the
+script's 120 s wall-clock limit on the loaded machine, and 18 of 18 when
+run again outside the lanes. **Release 1.4 is therefore not signed
+off.** The full sign-off run with the kit's extra DRC rules has not been
+run on r46.
 
-**Release 2.1 is not signed off.** Its layout, r44 (runs/README.rst,
+**Releases 1.2, 1.3 and 2.1 are not signed off.** Each passed the
+sign-off command, and each fails one of the project's own antenna checks;
+each miss stands in signoff/pending with its figure. Release 1.2's GDS
+(r43) reads 254 on Metal3 at u_chfilt.u_dline_i2.u_mem B_ADDR[4] and 227
+on Metal2 at B_ADDR[6], against the technology LEF's 200 (antenna-1.2).
+Release 1.3 (r45) placed the SRAM diodes only before global routing, and
+2 of its 1,516 SRAM input pins, u_coef_bank1 A_BM[20] and u_dline_i0
+A_DIN[9], lost theirs to the route stage's repair and the ECO loop
+(macro-diodes-1.3); the start states of 1.0's layout beneath it did not
+pass in its run, 8 of 18 simulations at the script's 120 s wall-clock
+limit, and were not run again (start-states-1.3). Release 2.1's flow puts
+no diode at the SRAM pins: its layout built again from a clean clone of
+0fa71d4 by `make g150-gds` fails the strict antenna check, with 4 gates
+above 220 (235.6 up to Metal2) in u_chfilt.u_dline_i2.u_mem
+(antenna-strict-2.1), and the diode check, with 1,498 of 1,516 pins and
+all 192 gates on SRAM outputs without a diode (macro-diodes-2.1). The
+grade with the diodes and their repair has not been laid out yet: its
+flow at 121900f carries both (the repair also in the hold and clock steps
+of grade/7-hold.patch and grade/8-clock.patch), and its stages up to the
+detailed route were built at 121900f's inputs beside r46. Releases 1.0,
+1.1 and 2.0 were laid out without SRAM diodes, and their GDS files have
+not been judged by the strict antenna check.
+
+**Release 2.1's layout and sign-off.** Its layout, r44 (runs/README.rst,
 section 2.43), ran `make signoff-150 RECORD=1 RELEASE=1` at 0fa71d4 in
 the build folder of r42, which had built the grade's layout from
 synthesis in an empty folder at 1686c34 and 6a9bf7b; the stages whose
@@ -102,23 +138,17 @@ ddc-150: 29 passed`), and then with `--release` (`SIGNOFF PASS ddc-150:
 runs/signoff.csv that the full run wrote); the verdicts are in
 runs/r44_signoff.txt. Setup +0.034 ns and hold +0.030 ns at the worst
 corners, power 222.2 mW. The whole run ended with 12 steps passed and
-none failed, and the project's own checks passed on the layout, each with
-its bad-input test: feed points, floorplan (198 of 198 TX registers in
-the corridor), routing layers, GDS, four-state, scan shift (9,157
-flip-flops in 8 chains), 18 of 18 start states, the hold table (963 hold
-cells, 1.03% of the cell area, runs/r44_hold_table.txt), the views, and
-the clock report (runs/r44_clock_report.txt), which reads clk_adc 2.835,
-clk_dec 3.071, clk_tx 2.806 and clk_ring 2.557 ns, each inside its
-window, the crossing pair 0.322 ns and the shift spread 0.468 ns.
-Release 2.1 is commit 0fa71d4. Its flow puts no diode at the SRAM pins.
-r44's GDS is lost; the grade's layout built again from a clean clone of
-0fa71d4 by `make g150-gds` fails both antenna checks: `make
-antenna-strict` finds 4 gates above 220 (235.6 up to Metal2) in
-u_chfilt.u_dline_i2.u_mem, and `make check-macro-diodes` finds 1,498 of
-1,516 SRAM input pins and all 192 gates on SRAM outputs without a diode.
-Both stand in signoff/pending, and release 2.1 is not signed off.
+none failed, and the project's own checks of that time passed on the
+layout, each with its bad-input test: feed points, floorplan (198 of 198
+TX registers in the corridor), routing layers, GDS, four-state, scan
+shift (9,157 flip-flops in 8 chains), 18 of 18 start states, the hold
+table (963 hold cells, 1.03% of the cell area, runs/r44_hold_table.txt),
+the views, and the clock report (runs/r44_clock_report.txt), which reads
+clk_adc 2.835, clk_dec 3.071, clk_tx 2.806 and clk_ring 2.557 ns, each
+inside its window, the crossing pair 0.322 ns and the shift spread 0.468
+ns. Release 2.1 is commit 0fa71d4.
 
-**Release 1.2 is not signed off.** Its layout, r43 (runs/README.rst,
+**Release 1.2's layout and sign-off.** Its layout, r43 (runs/README.rst,
 sections 2.42 and 2.43), is 1.0's flow on the new RTL, built from
 synthesis in an empty build folder at 1686c34, with 1.1's ECO laid on it
 at 097610a, which checks the slew of the nets it changes and gave
@@ -132,7 +162,7 @@ are in runs/r43_signoff.txt. Setup +0.067 ns and hold +0.018 ns at the
 worst corners, no pin over a slew, load or fanout limit (worst slew
 0.586 ns against 0.595 ns, at an SRAM address pin), 637 cells added and
 none moved, removed or resized, power 190.6 mW. The project's own checks
-passed on the same layout: feed points, floorplan, routing layers, GDS,
+of that time passed on the same layout: feed points, floorplan, routing layers, GDS,
 four-state, scan shift (7,756 flip-flops in 8 chains), the hold table
 (1,005 hold cells, 1.19% of the cell area, runs/r43_hold_table.txt) and
 the clock report (runs/r43_clock_report.txt: every insertion inside its
@@ -288,7 +318,9 @@ routed block.
 
 Open, in signoff/pending: the block's LEF abstract, which the sign-off
 command judges only for cell libraries and analog blocks, so the project's
-own read-back checks it (a 'tool:' row). The thinnest margins are listed
+own read-back checks it (a 'tool:' row); the antenna misses of releases
+1.2, 1.3 and 2.1 and the start states of 1.3; and release 1.4's clock
+report and start states. The thinnest margins are listed
 with the known weaknesses (runs/README.rst, section 4): in 1.0, 1.1 and
 1.2 the shift spread over all registers (0.578, 0.582 and 0.596 ns
 against 0.6 ns) and the smallest hold slack (+0.017, +0.023 and
@@ -303,47 +335,47 @@ no shared footprint.
 The table gives each target of the specification against the figures
 measured on r20, the closing run of release 1.0 (section 2.24 of
 runs/README.rst, commit cca7e1b), on r21, the ECO of release 1.1 on
-r20's layout (section 2.25), and on r43, release 1.2's ECO layout on 1.0's
-layout of the new RTL (section 2.43). Timing is sign-off's, on its own extraction of the
+r20's layout (section 2.25), and on r46, release 1.4's ECO layout on 1.0's
+layout of the new RTL with the SRAM diodes (section 2.45). Timing is sign-off's, on its own extraction of the
 routed block, with the limits' clock uncertainty and 5% derate; corners
 are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
-| Target | Limit | 1.0, measured on r20 (r22 the same) | 1.1, measured on r21 (r22 the same) | 1.2, measured on r43 | State |
+| Target | Limit | 1.0, measured on r20 (r22 the same) | 1.1, measured on r21 (r22 the same) | 1.4, measured on r46 | State |
 |---|---|---|---|---|---|
 | Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | 500 | 500 | met |
 | Testbench runs, RTL | all pass | 18 of 18 | 18 of 18 (SNAP_SAT in every snapshot) | 18 of 18 | met |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 (sign-off gatesim) | 24 of 24 (sign-off gatesim) | 24 of 24 (sign-off gatesim) | met |
-| Gate-level runs from many start states, final netlist | all pass | 18 of 18: 8 random start states in both divider phases, all ones, and a start at the divider's edge | 18 of 18 | 18 of 18, run alone; in the full run 10 of 18 met the script's 120-s limit on a loaded machine | met |
+| Gate-level runs from many start states, final netlist | all pass | 18 of 18: 8 random start states in both divider phases, all ones, and a start at the divider's edge | 18 of 18 | 18 of 18; on 1.0's layout beneath it 16 of 18 in the run (2 at the script's 120-s limit, at nice 10 on a loaded machine), 18 of 18 run again | met |
 | Coverage, lines and branches | 90% | 100% lines and 100% branches, one exclusion | 100% lines and 100% branches, one exclusion | 100% lines and 99.49% of branches | met |
 | Mutants caught | 85% of all, 70% in control | 96.7% and 90%; survivors in runs/README.rst, section 4 | 96.7% and 90%, the same three survivors | 96.7% and 90%, the same three survivors | met |
 | Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL match 6 of 6 with every register by its name, structure 6 of 6, crossings 9 of 9 | equivalence 6 of 6 against the patched RTL's synthesis, RTL match 6 of 6 against the patched RTL, structure 6 of 6, crossings 9 of 9 | equivalence 6 of 6, RTL match 6 of 6, structure 6 of 6, crossings 9 of 9 | met |
 | Cells, synthesized, buffers aside | 93,000 (1.5 x 62,000); plan about 31,000 | 77,795 (83,218 with buffers and ties) | 78,025 (83,534 with buffers and ties) | 77,934 (83,393 with buffers and ties) | met |
-| Starting utilization, outline | 52%; die at most 3,261,000 um2, 1.5:1 | 52% set, 53.0% of the netlist at the start (the floorplan check allows 1 point); 2,205.72 x 1,477.98 um, 3,260,010 um2, 1.49:1; 58.5% of the core after routing | outline kept (frozen); 58.8% of the core after the ECO | 1.0's outline; 58.7% of the core after routing | met |
-| Setup, func, slow / typ / fast | 0 ns or more | +0.091 / +2.403 / +2.845 ns | +0.091 / +2.404 / +2.846 ns | +0.067 / +2.381 / +2.839 ns | met |
-| Setup, shift, slow / typ / fast | 0 ns or more | +6.266 / +6.418 / +6.584 ns | +6.260 / +6.420 / +6.587 ns | +6.190 / +6.382 / +6.559 ns | met |
-| Hold, func, slow / typ / fast | 0 ns or more | +0.182 / +0.117 / +0.033 ns | +0.182 / +0.117 / +0.032 ns | +0.219 / +0.095 / +0.034 ns | met |
-| Hold, shift, slow / typ / fast | 0 ns or more | +0.048 / +0.029 / +0.017 ns | +0.047 / +0.035 / +0.023 ns | +0.147 / +0.069 / +0.018 ns | met |
-| Port budgets (integration notes, section 5) | met at every port | worst output setup +1.798 ns (tx_out, func, slow), worst output hold +0.079 ns (bb_clk, shift, fast), worst input hold +0.020 ns (ring_in_data, shift, fast) | worst output setup +1.797 ns (tx_out, func, slow), worst output hold +0.080 ns (bb_clk, shift, fast), worst input hold +0.026 ns (ring_in_data, shift, fast) | worst output setup +1.722 ns (tx_out, func, slow), worst output hold +0.087 ns (bb_clk, shift, fast), worst input hold +0.018 ns (adc_data, shift, fast) | met |
-| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.433, clk_dec 0.559, clk_tx 0.014, clk_ring 0.168 ns | clk_adc 0.433, clk_dec 0.563, clk_tx 0.013, clk_ring 0.166 ns | clk_adc 0.316, clk_dec 0.596, clk_tx 0.016, clk_ring 0.133 ns | met |
-| Skew over all registers, shift | 0.6 ns | 0.578 ns at slow (0.372 typ, 0.255 fast), set by the clk_dec tree | 0.582 ns at slow | 0.596 ns at slow, set by the clk_dec tree | met |
-| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.467 ns (worst of 913 pairs, slow) | 0.467 ns (worst of 914 pairs, slow) | 0.191 ns (worst of 914 pairs, slow) | met |
-| Port registers against their clock's mean | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | clk_adc 0.053, clk_dec 0.194, clk_ring 0.086, clk_tx 0.009 ns at slow; scan_clk 0.292 ns in shift (sign-off clocks, 19 of 19) | clk_adc 0.053, clk_dec 0.204, clk_ring 0.085, clk_tx 0.008 ns at slow; scan_clk 0.306 ns in shift (sign-off clocks, 19 of 19) | clk_adc 0.046, clk_dec 0.236, clk_ring 0.093, clk_tx 0.009 ns at slow; scan_clk 0.254 ns in shift (sign-off clocks, 19 of 19) | met |
-| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10% | clk_adc 2.844, clk_dec 3.081, clk_tx 2.772, clk_ring 2.587 ns | clk_adc 2.844, clk_dec 3.086, clk_tx 2.774, clk_ring 2.595 ns | clk_adc 2.918, clk_dec 3.054, clk_tx 2.640, clk_ring 2.738 ns | met |
-| Clock slew at typical | 150 ps | 59.2 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.6 ps (clock report) | 59.2 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.6 ps (clock report) | 70.6 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 100.6 ps (clock report) | met |
-| Hold buffers | under 8% of cell area | 1,001 cells, 16,341 um2, 1.19% (runs/r20_hold_table.txt) | 1,008 cells, 16,455 um2, 1.19% (runs/r21_hold_table.txt), 7 of them the ECO's | 1,005 cells, 16,410 um2, 1.19% (runs/r43_hold_table.txt) | met |
-| Static IR drop per rail | 3% | VDD 4.75 mV (0.40% of 1.2 V), VSS 5.13 mV (0.43%), static, fed at 392 and 435 points | VDD 4.75 mV (0.40%), VSS 5.13 mV (0.43%), fed at the same 392 and 435 points | VDD 4.23 mV (0.35%), VSS 4.77 mV (0.40%) | met |
-| Power, typical corner, workload run | none set | 190.6 mW (sign-off power, 5 of 5) | 191.0 mW (sign-off power, 5 of 5) | 190.6 mW (sign-off power, 5 of 5) |  |
+| Starting utilization, outline | 52%; die at most 3,261,000 um2, 1.5:1 | 52% set, 53.0% of the netlist at the start (the floorplan check allows 1 point); 2,205.72 x 1,477.98 um, 3,260,010 um2, 1.49:1; 58.5% of the core after routing | outline kept (frozen); 58.8% of the core after the ECO | 1.0's outline; 59.0% of the core after routing | met |
+| Setup, func, slow / typ / fast | 0 ns or more | +0.091 / +2.403 / +2.845 ns | +0.091 / +2.404 / +2.846 ns | +0.006 / +2.365 / +2.830 ns | met |
+| Setup, shift, slow / typ / fast | 0 ns or more | +6.266 / +6.418 / +6.584 ns | +6.260 / +6.420 / +6.587 ns | +6.168 / +6.366 / +6.547 ns | met |
+| Hold, func, slow / typ / fast | 0 ns or more | +0.182 / +0.117 / +0.033 ns | +0.182 / +0.117 / +0.032 ns | +0.192 / +0.079 / +0.027 ns | met |
+| Hold, shift, slow / typ / fast | 0 ns or more | +0.048 / +0.029 / +0.017 ns | +0.047 / +0.035 / +0.023 ns | +0.129 / +0.061 / +0.027 ns | met |
+| Port budgets (integration notes, section 5) | met at every port | worst output setup +1.798 ns (tx_out, func, slow), worst output hold +0.079 ns (bb_clk, shift, fast), worst input hold +0.020 ns (ring_in_data, shift, fast) | worst output setup +1.797 ns (tx_out, func, slow), worst output hold +0.080 ns (bb_clk, shift, fast), worst input hold +0.026 ns (ring_in_data, shift, fast) | worst output setup +1.783 ns (tx_out, func, slow), worst output hold +0.099 ns (bb_clk, shift, fast), worst input hold +0.030 ns (adc_data, shift, fast) | met |
+| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.433, clk_dec 0.559, clk_tx 0.014, clk_ring 0.168 ns | clk_adc 0.433, clk_dec 0.563, clk_tx 0.013, clk_ring 0.166 ns | clk_adc 0.341, clk_dec 0.604 (over), clk_tx 0.017, clk_ring 0.140 ns | met in 1.0 and 1.1; not met in 1.4 (clk_dec) |
+| Skew over all registers, shift | 0.6 ns | 0.578 ns at slow (0.372 typ, 0.255 fast), set by the clk_dec tree | 0.582 ns at slow | 0.609 ns at slow (over), set by the clk_dec tree | met in 1.0 and 1.1; not met in 1.4 |
+| Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.467 ns (worst of 913 pairs, slow) | 0.467 ns (worst of 914 pairs, slow) | 0.216 ns (worst of 914 pairs, slow) | met |
+| Port registers against their clock's mean | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | clk_adc 0.053, clk_dec 0.194, clk_ring 0.086, clk_tx 0.009 ns at slow; scan_clk 0.292 ns in shift (sign-off clocks, 19 of 19) | clk_adc 0.053, clk_dec 0.204, clk_ring 0.085, clk_tx 0.008 ns at slow; scan_clk 0.306 ns in shift (sign-off clocks, 19 of 19) | clk_adc 0.052, clk_dec 0.238, clk_ring 0.100, clk_tx 0.009 ns at slow; scan_clk 0.275 ns in shift (sign-off clocks, 19 of 19) | met |
+| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10% | clk_adc 2.844, clk_dec 3.081, clk_tx 2.772, clk_ring 2.587 ns | clk_adc 2.844, clk_dec 3.086, clk_tx 2.774, clk_ring 2.595 ns | clk_adc 2.915, clk_dec 3.075, clk_tx 2.641, clk_ring 2.759 ns | met |
+| Clock slew at typical | 150 ps | 59.2 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.6 ps (clock report) | 59.2 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.6 ps (clock report) | 71.6 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 101.5 ps (clock report) | met |
+| Hold buffers | under 8% of cell area | 1,001 cells, 16,341 um2, 1.19% (runs/r20_hold_table.txt) | 1,008 cells, 16,455 um2, 1.19% (runs/r21_hold_table.txt), 7 of them the ECO's | 1,009 cells, 16,475 um2, 1.19% (runs/r46_hold_table.txt) | met |
+| Static IR drop per rail | 3% | VDD 4.75 mV (0.40% of 1.2 V), VSS 5.13 mV (0.43%), static, fed at 392 and 435 points | VDD 4.75 mV (0.40%), VSS 5.13 mV (0.43%), fed at the same 392 and 435 points | VDD 4.17 mV (0.35%), VSS 4.64 mV (0.39%) | met |
+| Power, typical corner, workload run | none set | 190.6 mW (sign-off power, 5 of 5) | 191.0 mW (sign-off power, 5 of 5) | 190.7 mW (sign-off power, 5 of 5) |  |
 | Slew, capacitance, fanout | Liberty's limits | none over at any corner (sign-off electrical 19 of 19) | none over at any corner (sign-off electrical 19 of 19) | none over at any corner (sign-off electrical 19 of 19) | met |
-| Routing, antennas, LVS, DRC | clean | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 (5,763 s) | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 with the kit's extra rules (6,026 s) | met |
+| Routing, antennas, LVS, DRC | clean | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 (5,763 s) | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 without the kit's extra rules (release run); strict antenna check: no gate above 220, two at 201.7 stand; a diode at each of 1,516 SRAM pins and 192 gates | met by sign-off; the strict antenna check has not judged 1.0's and 1.1's GDS |
 | Signal layers, TopMetal2 | Metal2 to Metal5; none on TopMetal2 | no signal or clock shape above Metal5; 0 TopMetal2 shapes in the flattened GDS, 0 TM2.bR places | no signal or clock shape above Metal5; 0 TopMetal2 shapes, 0 TM2.bR places | no signal or clock shape above Metal5; 0 TopMetal2 shapes | met |
 | Pin edges and layers | as the floorplan gives | 384 pins on their edges (west and east on Metal3, north and south on Metal2), supply pins on TopMetal1 | as 1.0 (frozen pins, pin order and outline); floorplan check passes | 1.0's layout of the new RTL frozen; floorplan check passes | met |
 | Scan shift, eight chains | every chain shifts, resets high and low | 7,697 flip-flops in 8 chains (1,256 to 1,261 on clk_adc, 712, 496, 198), every chain shifts in all five reset cases | 7,748 flip-flops in 8 chains (chain 3 1,261, chain 5 746, chain 6 512), every chain shifts in all five reset cases | 7,756 flip-flops in 8 chains (1,257 to 1,263 on clk_adc, 748, 514, 198), every chain shifts in all five reset cases | met |
 | Four-state reset run | no unknown control output | pass, four runs, both divider phases | pass, four runs, both divider phases | pass | met |
 | Commit to mixer output | 8 clk_adc cycles at most | 7 cycles by the pipeline (specification, section 5); the bench matches every output with the model, which takes that latency | unchanged by the ECO | unchanged by the ECO | met |
-| Phase accumulator, one update per clk_adc cycle | closes at the slow corner | clk_adc setup met at every endpoint (+0.091 ns worst, in the channel filter) | clk_adc setup met at every endpoint (+0.091 ns worst, the same path) | clk_adc setup met at every endpoint (+0.067 ns worst, in the channel filter) | met |
-| Frozen 1.0 layout (1.1, 1.2) | ports, pins, pin order, outline, placement and clock tree kept but for named cells | n/a | frozen 7 of 7; no change but the 59 excepted cells (51 flip-flops, 8 leaf buffers) | frozen 7 of 7 | met |
-| Cells added, moved, removed, resized (1.1, 1.2) | at most 1,400 added (twice the estimate of 700), none moved, removed or resized | n/a | 654 added, 0 moved, 0 removed, 0 resized (sign-off goals, 6 of 6), fill aside | 637 added, 0 moved, 0 removed, 0 resized (sign-off goals, 6 of 6) | met |
-| Nets rerouted (1.1, 1.2) | counted | n/a | 1,179 against 1.0's DEF: 654 new, 258 with changed pins, 267 neighbours; 1,179 by sign-off | 1,196 by sign-off |  |
+| Phase accumulator, one update per clk_adc cycle | closes at the slow corner | clk_adc setup met at every endpoint (+0.091 ns worst, in the channel filter) | clk_adc setup met at every endpoint (+0.091 ns worst, the same path) | clk_adc setup met at every endpoint (+0.006 ns worst, in the channel filter) | met |
+| Frozen 1.0 layout (1.1, 1.4) | ports, pins, pin order, outline, placement and clock tree kept but for named cells | n/a | frozen 7 of 7; no change but the 59 excepted cells (51 flip-flops, 8 leaf buffers) | frozen 7 of 7 | met |
+| Cells added, moved, removed, resized (1.1, 1.4) | at most 1,400 added (twice the estimate of 700), none moved, removed or resized | n/a | 654 added, 0 moved, 0 removed, 0 resized (sign-off goals, 6 of 6), fill aside | 635 added, 0 moved, 0 removed, 0 resized (sign-off goals, 6 of 6) | met |
+| Nets rerouted (1.1, 1.4) | counted | n/a | 1,179 against 1.0's DEF: 654 new, 258 with changed pins, 267 neighbours; 1,179 by sign-off | 1,203 by sign-off |  |
 
 ## Hand-off views
 
@@ -390,7 +422,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (24 passed, 0 failed in 991 s on a fresh clone of 0f34cf7 at nice 10 beside two flows, and in 1,152 s on 083c43a at nice 5 beside two sign-off runs; 615 s alone on a873eda, before the reset-reach steps): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the reset-reach check on the sources of 1.0, 1.1 and the grade with its bad case, the ECO verdict cases, the strict antenna check's bad-input cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
+| `make ci` | the test command (25 passed, 0 failed in about an hour on a fresh clone of 7cd75a2 at nice 15 beside two flows; 24 passed in 991 s on 0f34cf7 at nice 10 beside two flows; 615 s alone on a873eda, before the reset-reach steps): lock, design, bench, mutants and coverage under signoff for 1.0 and, on the patched copy, for 1.1, the model's self-checks and case regeneration of both, the 150 MHz grade's case regeneration, copy, locked bench on its RTL and cases, half-band check, and lane offset check with its bad variants, the bench's bad-RTL runs (two more for SNAP_SAT in 1.1), the four-state run, the reset-reach check on the sources of 1.0, 1.1 and the grade with its bad case, the ECO verdict cases, the strict antenna check's bad-input cases, the flow through the first placement and scan stitch with its checks, and `signoff run --early` on it; the flow runs beside the sign-off checks of the sources |
 | `make gds` | every stage of release 1.0 from synthesis to build/flow/final.gds; a stage runs again only when the content of its inputs changed |
 | `make eco-source eco-synth` | release 1.1's sources: 1.0's with the patches in eco/ applied, in build/eco/src, and their synthesis by 1.0's script |
 | `make eco-gds` | release 1.1's ECO on 1.0's final layout, stage by stage (eco/layout.mk), to build/eco/flow/final.gds |
@@ -405,7 +437,7 @@ SG13G2 kit is read from `$PDK_ROOT`.
 | `make reset-reach` | the reset rule of specification section 4.3 on Yosys's generic synthesis of a source tree, at port registers, multi-bit crossing registers and the held words they capture (`ROOT=build/eco/src` or `ROOT=build/g150/src` for the copies); `make test-reset-reach-bad` puts four faults back and must find them |
 | `make views` | the hand-off views, each read back |
 | `make antenna-strict` | the kit's antenna deck, in a run-time copy that counts a diode or driver only from the layer that joins it, on build/flow/final.gds (`LAYOUT_GDS=` another) with the SRAMs' layout; a metal ratio up to 220 stands and is listed (scripts/antenna_strict.py); `make test-antenna-strict-bad` runs it on four small cases |
-| `make check-macro-diodes` | a diode on the net of each SRAM input pin and of each gate that an SRAM drives, within 100 and 50 um (scripts/check_macro_diodes.tcl); `make test-macro-diodes-bad` runs it on the tree's database, which has none |
+| `make check-macro-diodes` | a diode on the net of each SRAM input pin and of each gate that an SRAM drives, within 100 and 50 um (scripts/check_macro_diodes.tcl); `make test-macro-diodes-bad` runs it on the tree's database, which has none; `make test-macro-diodes-repair` splits an SRAM address pin from its diode on the antenna stage's database, and the check must fail on it and pass after the flow's repair (flow/macro_diode_repair.tcl) |
 | `make integration-tables SIGNOFF_SPEF=build/signoff/ddc/parasitics` | the integration notes' insertion, bb_clk and port-slack tables from the final layout with sign-off's parasitics |
 | `make clock-report DATABASE=build/flow/cts.odb PARASITICS=global_route` | the clock report of a placed database's trees on global routes, which go round the macros as the routed wires do (without the two settings: the final layout) |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases |
