@@ -118,7 +118,8 @@ all 192 gates on SRAM outputs without a diode (macro-diodes-2.1). The
 grade with the diodes and their repair has not been laid out yet: its
 flow at 121900f carries both (the repair also in the hold and clock steps
 of grade/7-hold.patch and grade/8-clock.patch), and its stages up to the
-detailed route were built at 121900f's inputs beside r46. Releases 1.0,
+antenna stage were built at 121900f's inputs beside r46, with every SRAM
+pin and gate keeping its diode. Releases 1.0,
 1.1 and 2.0 were laid out without SRAM diodes, and their GDS files have
 not been judged by the strict antenna check.
 
