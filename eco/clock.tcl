@@ -49,6 +49,23 @@ proc below_leaf {net} {
   return 0
 }
 
+# A leaf that drives the buffer of a deeper leaf takes no new sink: the
+# deeper leaf's registers are the latest of their tree, and each load on
+# the net above them makes them later still. In r46, sat_count[11] on the
+# net above out_count[3]'s leaf made it 0.005 ns later on estimates.
+proc feeds_leaf {net} {
+  foreach iterm [net_loads $net] {
+    set output [[$iterm getInst] findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach load [net_loads [$output getNet]] {
+      if {[[$load getInst] findITerm Q] ne "NULL"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set leaf_count 0
 set new_leaves {}
 set split_buffers {}
@@ -90,6 +107,7 @@ foreach line [read_lines $eco_dir/clock_partners.txt] {
     lassign $item distance net
     if {$distance > $reach} break
     set gained [expr {[dict exists $joined [$net getName]] ? [llength [dict get $joined [$net getName]]] : 0}]
+    if {$net ni [dict keys $new_leaves] && [feeds_leaf $net]} continue
     if {[llength [net_loads $net]] < $clock_fanout && ($net in [dict keys $new_leaves] || $gained < $clock_leaf_gain)} {
       set chosen $net
       set how "joins [$net getName] ([[leaf_driver $net] getName]) at [format %.1f [expr {$distance / 1000.0}]] um"
@@ -139,6 +157,103 @@ global_connect
 # Split buffers
 # --------------------------------------------------------------------------
 
+# A new leaf buffer is one more load on its twin's parent net, which makes
+# every register below that net later. In r46 three sg13g2_buf_16 split
+# buffers on the parent of the DC loop's update leaves made out_count[3]
+# 0.021 ns later on estimates and took the clk_dec skew over its limit
+# after routing. Each split buffer therefore takes the CTS buffer that
+# gives its tree the earliest latest register arrival at the slow corner
+# in the functional mode, on placement estimates and by the clock
+# report's measure, the mean of early and late rising arrival. A cell whose
+# slew at its registers exceeds the tree builder's limit is not taken.
+# Within 1 ps of the earliest, the twin's own cell is kept, or else the
+# smallest cell is taken.
+proc clock_arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+proc tree_latest {pins} {
+  set latest ""
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "clock: [get_full_name $pin] has no clock arrival"
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [net_loads $net] {
+    set pin [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+proc size_split_buffers {report} {
+  global split_buffers cts_buffers cts_slew_limit
+  read_kit_libs slow
+  set ::clock_tree_built 1
+  read_sdc sdc/ddc_func.sdc
+  set_kit_rc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_pins [all_registers -clock_pins]
+  foreach {buffer twin} $split_buffers {
+    set leaf [[$buffer findITerm X] getNet]
+    set clocks {}
+    foreach iterm [net_loads $leaf] {
+      set pin [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+      lappend clocks {*}[lmap clock [get_property $pin clocks] {get_full_name $clock}]
+    }
+    set clocks [lsort -unique $clocks]
+    if {![llength $clocks]} {
+      error "clock: the sinks of [$leaf getName] have no clock"
+    }
+    set pins {}
+    foreach pin $register_pins {
+      foreach clock [get_property $pin clocks] {
+        if {[get_full_name $clock] in $clocks} {
+          lappend pins $pin
+          break
+        }
+      }
+    }
+    set twin_master [[$twin getMaster] getName]
+    set tried {}
+    set latest_of {}
+    foreach master [lsort -unique [list {*}$cts_buffers $twin_master]] {
+      replace_cell [$buffer getName] $master
+      estimate_parasitics -placement
+      set latest [tree_latest $pins]
+      set slew [worst_sink_slew $leaf]
+      lappend tried [format "%s %.4f ns, slew %.3f ns" $master $latest $slew]
+      if {$slew <= $cts_slew_limit} {
+        dict set latest_of $master $latest
+      }
+    }
+    if {![dict size $latest_of]} {
+      error "clock: no CTS buffer drives [$leaf getName] within the slew limit"
+    }
+    set best [tcl::mathfunc::min {*}[dict values $latest_of]]
+    set chosen ""
+    foreach master [list $twin_master {*}$cts_buffers] {
+      if {[dict exists $latest_of $master] && [dict get $latest_of $master] <= $best + 0.001} {
+        set chosen $master
+        break
+      }
+    }
+    replace_cell [$buffer getName] $chosen
+    puts $report "[$buffer getName] takes $chosen; latest arrival of [join $clocks {, }]: [join $tried {; }]"
+  }
+  estimate_parasitics -placement
+}
+
 # Each new leaf buffer goes into the fill nearest its twin.
 set targets {}
 foreach {buffer twin} $split_buffers {
@@ -151,6 +266,7 @@ if {[llength $targets]} {
   set removed [place_in_gaps $targets]
   set movable [lmap {buffer twin} $split_buffers {set buffer}]
   puts $report "[legalize_added $movable] new leaf buffers moved by the legalizer"
+  size_split_buffers $report
   set filled [refill ${eco_prefix}fill_clock_ $fill_cells]
   global_connect
 }

@@ -28,7 +28,7 @@ endef
 ECO_INPUTS_cones  := eco/registers.tcl eco/cones.tcl $(ECO_SCRIPTS)
 ECO_INPUTS_patch  := eco/patch.tcl flow/eco_nets.tcl $(ECO_SCRIPTS)
 ECO_INPUTS_place  := eco/place.tcl eco/gaps.tcl $(ECO_SCRIPTS)
-ECO_INPUTS_clock  := eco/clock.tcl eco/gaps.tcl $(ECO_SCRIPTS)
+ECO_INPUTS_clock  := eco/clock.tcl eco/gaps.tcl sdc/ddc_func.sdc $(ECO_SCRIPTS)
 ECO_INPUTS_scan   := eco/scan.tcl flow/scan.tcl $(ECO_SCRIPTS)
 ECO_INPUTS_timing := eco/timing.tcl eco/gaps.tcl flow/eco_nets.tcl sdc/ddc_func.sdc sdc/ddc_shift.sdc $(ECO_SCRIPTS)
 ECO_INPUTS_route  := eco/route.tcl eco/gaps.tcl flow/eco_nets.tcl flow/macro_diode_repair.tcl flow/macro_diodes.tcl \
