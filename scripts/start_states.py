@@ -40,7 +40,12 @@ RANDOM = 2
 # The clk_adc/2 divider, which has no reset, in both views
 DIVIDER = ("u_clk_div2.divided", "u_clk_div2.divided")
 
-RUN_SECONDS = 120
+# A simulation that has not ended after this much wall time fails. Alone, a
+# gate-level run of 1.0's layout takes 60 to 80 s of wall time (30 s of
+# CPU); in make signoff's lane, at nice 10 beside the layout flows and
+# sign-off's DRC, runs went past 120 s (r43, r45, r46) and passed again
+# alone. The limit only stops a run that would not end.
+RUN_SECONDS = 600
 
 failures = []
 
