@@ -727,12 +727,13 @@ The views of release 2.0 are rebuilt by ``make signoff-150`` from commit
 e0b078b into an empty build folder; none of them is committed. Their
 read-back figures on r32's layout are in runs/README.rst, section 2.36.
 
-12 Releases 1.2 to 1.4 and 2.1
+12 Releases 1.2 to 1.5 and 2.1
 ==============================
 
 Releases 1.2, 1.3 and 2.1 are not signed off: each fails one of the
-project's own antenna checks at the SRAM pins (README, Status). Release
-1.4 keeps a diode at every SRAM pin. Releases 1.2 and 2.1 are releases
+project's own antenna checks at the SRAM pins (README, Status). Releases
+1.4 and 1.5 keep a diode at every SRAM pin; 1.4 is not signed off, for
+its clock skew, and 1.5 is. Releases 1.2 and 2.1 are releases
 1.1 and 2.0 with the reset rules of the Rainbowfish-DDC specification,
 section 4.3: a reset's asynchronous assertion reaches a port's valid bit
 and no port's data bits, no multi-bit crossing, and neither the load
@@ -880,3 +881,35 @@ block's inputs reach gates inside it. The chip puts an antenna diode
 beside each of the block's input pins before its global routing, as the
 block does at its SRAMs, keeps it through each later edit of the net, and
 judges the antenna rule on the merged GDS.
+
+12.5 Release 1.5
+----------------
+
+Release 1.5 is release 1.4 with the ECO's clock step judged by arrival:
+it hangs no new register on a leaf above a deeper leaf, and gives each
+split leaf buffer the CTS buffer that makes its tree's latest arrival
+earliest (runs/README.rst, section 2.46). Function, registers, modes,
+ports, pins and budgets are 1.4's, and 1.0's layout beneath it is r46's.
+Its layout is r47, and it is signed off (README, Status). Its pins lie
+where release 1.3's and 1.4's do (runs/r46_pin_table.txt). Its insertion
+delays, bb_clk window and port slacks, on the parasitics of r47's
+sign-off run of the ECO layout, are in runs/r47_integration_tables.txt.
+At the slow corner in function mode the insertions are:
+
+=========  =====  =====  =====  ==============
+Clock      Slow   Typ    Fast   Spread, slow
+=========  =====  =====  =====  ==============
+clk_adc    2.915  1.857  1.281  2.735 to 3.070
+clk_dec    3.075  1.954  1.331  2.850 to 3.440
+clk_tx     2.641  1.661  1.123  2.633 to 2.650
+clk_ring   2.758  1.727  1.159  2.718 to 2.858
+=========  =====  =====  =====  ==============
+
+scan_clk reaches all registers in shift at 4.050 ns (slow), 2.569 ns
+(typ) and 1.765 ns (fast) on average. bb_clk reaches its pin 3.466,
+2.185 and 1.480 ns after clk_adc at its pin, and the bb outputs change
+3.98 to 5.31 ns (slow), 2.49 to 3.27 ns (typ) and 1.69 to 2.17 ns (fast)
+after bb_clk. Every port group meets its budget; the least margins are
+output setup +1.783 ns (tx_out), input setup +1.509 ns (adc_data) and
+input hold +0.030 ns (adc_data, shift, fast). The note on antenna diodes
+at the block's inputs in section 12.4 holds for 1.5.

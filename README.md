@@ -25,6 +25,7 @@ macros, and placed twice on the chip.
 | 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed`; the own checks of that time pass | not signed off: its flow puts no diode at the SRAM pins, and on its layout built again the strict antenna check and the diode check fail (signoff/pending, antenna-strict-2.1 and macro-diodes-2.1) |
 | 1.3 (antenna diodes) | 901f3d5 | r45: 1.0's flow from synthesis with a diode at every SRAM pin (fbc87d2), 1.1's ECO on it; `make signoff RELEASE=1` at 62428c3, the record renewed by `--record --only` and `--release` run again at 901f3d5 | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); strict antenna check: no gate above 220, two at 201.7 stand; 2 of 1,516 SRAM pins without a diode; 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release` | not signed off: the diode check fails on 2 SRAM pins, and the start states of 1.0's layout beneath it have not passed in a run (signoff/pending, macro-diodes-1.3 and start-states-1.3) |
 | 1.4 (SRAM diodes kept through every edit) | 121900f | r46: `make signoff RELEASE=1` in a fresh clone of 121900f, in r45's build folder (the stages up to the detailed route kept by their keys; the antenna stage, the ECO loop and 1.1's ECO run again) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release`; every SRAM pin and gate with its diode; strict antenna check on both GDS files: no gate above 220, two at 201.7 stand | not signed off: the ECO layout's clock report (clk_dec skew 0.604 ns, shift spread 0.609 ns, against 0.6 ns) and 1.0's start states in the run (16 of 18) (signoff/pending, clock-report-1.4 and start-states-1.4) |
+| 1.5 (ECO clock step judged by arrival) | d0b4a3e | r47: `make signoff RELEASE=1` in a fresh clone of d0b4a3e, in r46's build folder (1.0's layout, r46's, and the ECO's stages before its clock step kept by their keys; the clock step and all after it run again) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release`; every SRAM pin and gate with its diode; strict antenna check on both GDS files: no gate above 220, two at 201.7 stand; the own checks of both layouts pass in the run (19 of 19 steps) | signed off |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
@@ -49,8 +50,8 @@ the grade's patches (grade/). The layouts of r36 (2.1, bf9023c) and r37
 (1.2, d116ca1) are of the RTL before the held-word rule and are not
 releases.
 
-**Release 1.4 carries antenna diodes at the SRAMs, kept through every
-edit.** The kit's antenna rule is judged on the GDS, with each SRAM's
+**Releases 1.4 and 1.5 carry antenna diodes at the SRAMs, kept through
+every edit.** The kit's antenna rule is judged on the GDS, with each SRAM's
 own metal and gates and with a driver or diode counted only from the
 metal that joins it. Sign-off's antenna check and check_antennas read
 the routed database, which holds neither, and do not see these nets. The
@@ -71,45 +72,55 @@ test-macro-diodes-repair` takes an SRAM pin off its diode's net as a
 repair does, and needs the diode check to fail on that database and to
 pass after the flow's repair. Their bad-input tests are `make
 test-antenna-strict-bad` (four small GDS cases, in CI) and `make
-test-macro-diodes-bad`. Release 1.4 is release 1.2's RTL and ECO on this
-flow, commit 121900f. Its layout, r46 (runs/README.rst, section 2.45),
-was made by `make signoff RELEASE=1` in a fresh clone of 121900f, in the
-build folder of r45, whose stages up to the detailed route have the same
-inputs and were kept by their keys; the antenna stage and all after it
-ran again. Sign-off passed both layouts with `--release`: `SIGNOFF PASS
-ddc-eco: 31 passed` (lock, record 16 of 16 against runs/signoff.csv,
-frozen 7 of 7, goals 6 of 6 with 635 cells added and none moved, removed
-or resized, slack 36 of 36, clocks 19 of 19, electrical 19 of 19,
-antenna, DRC 3 of 3 without the kit's extra rules, LVS 11 of 11) and,
-for 1.0's layout beneath it, `SIGNOFF PASS ddc: 30 passed`
-(runs/r46_signoff.txt). Setup +0.006 ns (func, slow, into
-u_chfilt.u_mac_pair0.product_q[54]) and hold +0.027 ns (fast) at the
-worst corners, power 190.65 mW. Every SRAM input pin and every gate on
-an SRAM output has a diode on its net in both layouts (farthest 79.39 um
-from a pin and 35.30 um from a gate), and the strict antenna check
-passes 1.0's GDS with no gate above 220 and two at 201.7 standing, and
-the ECO layout's GDS with the same two (runs/r46_antenna.txt). The own
-checks passed on both layouts with their bad-input tests, but for two
-misses, which stand in signoff/pending: the clock report of the ECO
-layout reads a clk_dec skew of 0.604 ns and a shift spread of 0.609 ns,
-against 0.6 ns (1.0's layout beneath it: 0.565 and 0.578 ns), and the
-start states of 1.0's layout gave 16 of 18 in the run, 2 stopped at the
-script's 120 s wall-clock limit on the loaded machine, and 18 of 18 when
-run again outside the lanes. **Release 1.4 is therefore not signed
-off.** The full sign-off run with the kit's extra DRC rules has not been
-run on r46.
+test-macro-diodes-bad`. Release 1.5 is release 1.2's RTL and ECO on this
+flow, commit d0b4a3e. Its ECO's clock step (eco/clock.tcl, 3a4259b) hangs
+no new register on a leaf that drives a deeper leaf's buffer, and gives
+each split leaf buffer the CTS buffer that makes its tree's latest
+register arrival earliest on placement estimates at the slow corner,
+within the tree builder's slew limit. Its layout, r47 (runs/README.rst,
+section 2.46), was made by `make signoff RELEASE=1` in a fresh clone of
+d0b4a3e, in the build folder of r46: 1.0's layout, whose inputs are
+r46's, and the ECO's stages before the clock step were kept by their
+keys, and the clock step and all after it ran again. The four split
+buffers on the DC loop's update tree took sg13g2_buf_4, the four on the
+clk_ring and snapshot trees kept sg13g2_buf_16. Sign-off passed both
+layouts with `--release`: `SIGNOFF PASS ddc-eco: 31 passed` (lock,
+record 16 of 16 against runs/signoff.csv, frozen 7 of 7, goals 6 of 6
+with 637 cells added and none moved, removed or resized, slack 36 of 36,
+clocks 19 of 19, electrical 19 of 19, antenna, DRC 3 of 3 without the
+kit's extra rules, LVS 11 of 11) and, for 1.0's layout beneath it,
+`SIGNOFF PASS ddc: 30 passed` (runs/r47_signoff.txt). Setup +0.006 ns
+(func, slow, into u_chfilt.u_mac_pair0.product_q[54]) and hold
++0.029 ns (shift, fast) at the worst corners, power 190.63 mW. Every
+SRAM input pin and every gate on an SRAM output has a diode on its net
+in both layouts (farthest 79.39 um from a pin and 35.30 um from a gate),
+and the strict antenna check passes both GDS files with no gate above
+220 and two at 201.7 standing (runs/r47_antenna.txt). The run ended with
+19 of 19 steps passed: the own checks of both layouts, each with its
+bad-input test, among them 18 of 18 start states on each layout and the
+ECO layout's clock report, which reads a clk_dec skew of 0.590 ns and a
+shift spread of 0.595 ns against 0.6 ns (runs/r47_clock_report.txt).
+**Release 1.5 is signed off.**
 
-**Releases 1.2, 1.3 and 2.1 are not signed off.** Each passed the
-sign-off command, and each fails one of the project's own antenna checks;
-each miss stands in signoff/pending with its figure. Release 1.2's GDS
+**Releases 1.2, 1.3, 1.4 and 2.1 are not signed off.** Each passed the
+sign-off command, and each fails one of the project's own checks; each
+miss stands in signoff/pending with its figure. Release 1.4 (121900f,
+r46, runs/README.rst, section 2.45) is release 1.5 with the ECO's clock
+step before 3a4259b: three sg13g2_buf_16 split buffers on the DC loop's
+update tree and a new register on the leaf above u_dc_loop.out_count[3]
+made that register 0.026 ns later than on 1.0's layout, and the clock
+report read a clk_dec skew of 0.604 ns and a shift spread of 0.609 ns,
+against 0.6 ns (clock-report-1.4); 1.0's start states gave 16 of 18 in
+its run, 2 at the 120 s wall-clock limit that the script had then
+(start-states-1.4). Release 1.2's GDS
 (r43) reads 254 on Metal3 at u_chfilt.u_dline_i2.u_mem B_ADDR[4] and 227
 on Metal2 at B_ADDR[6], against the technology LEF's 200 (antenna-1.2).
 Release 1.3 (r45) placed the SRAM diodes only before global routing, and
 2 of its 1,516 SRAM input pins, u_coef_bank1 A_BM[20] and u_dline_i0
 A_DIN[9], lost theirs to the route stage's repair and the ECO loop
 (macro-diodes-1.3); the start states of 1.0's layout beneath it did not
-pass in its run, 8 of 18 simulations at the script's 120 s wall-clock
-limit, and were not run again (start-states-1.3). Release 2.1's flow puts
+pass in its run, 8 of 18 simulations at the 120 s wall-clock limit that
+the script had then, and were not run again (start-states-1.3). Release 2.1's flow puts
 no diode at the SRAM pins: its layout built again from a clean clone of
 0fa71d4 by `make g150-gds` fails the strict antenna check, with 4 gates
 above 220 (235.6 up to Metal2) in u_chfilt.u_dline_i2.u_mem
@@ -171,7 +182,7 @@ window, crossing pair 0.191 ns, shift spread 0.596 ns against 0.6 ns),
 each with its bad-input test, and the views (0.0 ps from the database in
 both modes at the three corners, the models within 0.1 ps of the flat
 result). The start states failed in the full run: 10 of 18 simulations
-met the script's limit of 120 s of wall time while DRC and other runs
+met the limit of 120 s of wall time that the script had then while DRC and other runs
 loaded the machine; run again alone on the same netlist, the same command
 passed 18 of 18. Three lane steps (the views and the bad-input tests of
 the hold table and clock report) were stopped for memory and run again
@@ -322,10 +333,11 @@ command judges only for cell libraries and analog blocks, so the project's
 own read-back checks it (a 'tool:' row); the antenna misses of releases
 1.2, 1.3 and 2.1 and the start states of 1.3; and release 1.4's clock
 report and start states. The thinnest margins are listed
-with the known weaknesses (runs/README.rst, section 4): in 1.0, 1.1 and
-1.2 the shift spread over all registers (0.578, 0.582 and 0.596 ns
-against 0.6 ns) and the smallest hold slack (+0.017, +0.023 and
-+0.018 ns, in shift at the fast corner); in 2.0 and 2.1 the setup slack
+with the known weaknesses (runs/README.rst, section 4): in 1.0, 1.1, 1.2 and
+1.5 the shift spread over all registers (0.578, 0.582, 0.596 and 0.595 ns
+against 0.6 ns); in 1.0, 1.1 and 1.2 the smallest hold slack (+0.017,
++0.023 and +0.018 ns, in shift at the fast corner); in 1.5 the setup
+slack (+0.006 ns, func, slow) and the hold slack (+0.029 ns, fast); in 2.0 and 2.1 the setup slack
 (+0.033 and +0.034 ns); in 2.0 clk_tx and clk_ring within 0.019 and
 0.017 ns of their insertion windows' upper edges, and in 2.1 clk_tx
 0.018 ns inside its upper edge and clk_ring 0.012 ns inside its lower. The grade's pin positions differ from 1.0's, so the two grades have
@@ -336,17 +348,17 @@ no shared footprint.
 The table gives each target of the specification against the figures
 measured on r20, the closing run of release 1.0 (section 2.24 of
 runs/README.rst, commit cca7e1b), on r21, the ECO of release 1.1 on
-r20's layout (section 2.25), and on r46, release 1.4's ECO layout on 1.0's
-layout of the new RTL with the SRAM diodes (section 2.45). Timing is sign-off's, on its own extraction of the
+r20's layout (section 2.25), and on r47, release 1.5's ECO layout on 1.0's
+layout of the new RTL with the SRAM diodes (section 2.46). Timing is sign-off's, on its own extraction of the
 routed block, with the limits' clock uncertainty and 5% derate; corners
 are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
-| Target | Limit | 1.0, measured on r20 (r22 the same) | 1.1, measured on r21 (r22 the same) | 1.4, measured on r46 | State |
+| Target | Limit | 1.0, measured on r20 (r22 the same) | 1.1, measured on r21 (r22 the same) | 1.5, measured on r47 | State |
 |---|---|---|---|---|---|
 | Sustained output rate at D = 1 | 500 per 1,000 clk_adc cycles | 500 | 500 | 500 | met |
 | Testbench runs, RTL | all pass | 18 of 18 | 18 of 18 (SNAP_SAT in every snapshot) | 18 of 18 | met |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 (sign-off gatesim) | 24 of 24 (sign-off gatesim) | 24 of 24 (sign-off gatesim) | met |
-| Gate-level runs from many start states, final netlist | all pass | 18 of 18: 8 random start states in both divider phases, all ones, and a start at the divider's edge | 18 of 18 | 18 of 18; on 1.0's layout beneath it 16 of 18 in the run (2 at the script's 120-s limit, at nice 10 on a loaded machine), 18 of 18 run again | met |
+| Gate-level runs from many start states, final netlist | all pass | 18 of 18: 8 random start states in both divider phases, all ones, and a start at the divider's edge | 18 of 18 | 18 of 18; on 1.0's layout beneath it 18 of 18, both in the run | met |
 | Coverage, lines and branches | 90% | 100% lines and 100% branches, one exclusion | 100% lines and 100% branches, one exclusion | 100% lines and 99.49% of branches | met |
 | Mutants caught | 85% of all, 70% in control | 96.7% and 90%; survivors in runs/README.rst, section 4 | 96.7% and 90%, the same three survivors | 96.7% and 90%, the same three survivors | met |
 | Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL match 6 of 6 with every register by its name, structure 6 of 6, crossings 9 of 9 | equivalence 6 of 6 against the patched RTL's synthesis, RTL match 6 of 6 against the patched RTL, structure 6 of 6, crossings 9 of 9 | equivalence 6 of 6, RTL match 6 of 6, structure 6 of 6, crossings 9 of 9 | met |
@@ -354,16 +366,16 @@ are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 | Starting utilization, outline | 52%; die at most 3,261,000 um2, 1.5:1 | 52% set, 53.0% of the netlist at the start (the floorplan check allows 1 point); 2,205.72 x 1,477.98 um, 3,260,010 um2, 1.49:1; 58.5% of the core after routing | outline kept (frozen); 58.8% of the core after the ECO | 1.0's outline; 59.0% of the core after routing | met |
 | Setup, func, slow / typ / fast | 0 ns or more | +0.091 / +2.403 / +2.845 ns | +0.091 / +2.404 / +2.846 ns | +0.006 / +2.365 / +2.830 ns | met |
 | Setup, shift, slow / typ / fast | 0 ns or more | +6.266 / +6.418 / +6.584 ns | +6.260 / +6.420 / +6.587 ns | +6.168 / +6.366 / +6.547 ns | met |
-| Hold, func, slow / typ / fast | 0 ns or more | +0.182 / +0.117 / +0.033 ns | +0.182 / +0.117 / +0.032 ns | +0.192 / +0.079 / +0.027 ns | met |
-| Hold, shift, slow / typ / fast | 0 ns or more | +0.048 / +0.029 / +0.017 ns | +0.047 / +0.035 / +0.023 ns | +0.129 / +0.061 / +0.027 ns | met |
+| Hold, func, slow / typ / fast | 0 ns or more | +0.182 / +0.117 / +0.033 ns | +0.182 / +0.117 / +0.032 ns | +0.199 / +0.083 / +0.029 ns | met |
+| Hold, shift, slow / typ / fast | 0 ns or more | +0.048 / +0.029 / +0.017 ns | +0.047 / +0.035 / +0.023 ns | +0.129 / +0.061 / +0.029 ns | met |
 | Port budgets (integration notes, section 5) | met at every port | worst output setup +1.798 ns (tx_out, func, slow), worst output hold +0.079 ns (bb_clk, shift, fast), worst input hold +0.020 ns (ring_in_data, shift, fast) | worst output setup +1.797 ns (tx_out, func, slow), worst output hold +0.080 ns (bb_clk, shift, fast), worst input hold +0.026 ns (ring_in_data, shift, fast) | worst output setup +1.783 ns (tx_out, func, slow), worst output hold +0.099 ns (bb_clk, shift, fast), worst input hold +0.030 ns (adc_data, shift, fast) | met |
-| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.433, clk_dec 0.559, clk_tx 0.014, clk_ring 0.168 ns | clk_adc 0.433, clk_dec 0.563, clk_tx 0.013, clk_ring 0.166 ns | clk_adc 0.341, clk_dec 0.604 (over), clk_tx 0.017, clk_ring 0.140 ns | met in 1.0 and 1.1; not met in 1.4 (clk_dec) |
-| Skew over all registers, shift | 0.6 ns | 0.578 ns at slow (0.372 typ, 0.255 fast), set by the clk_dec tree | 0.582 ns at slow | 0.609 ns at slow (over), set by the clk_dec tree | met in 1.0 and 1.1; not met in 1.4 |
+| Skew within each domain, func, slow | 0.6 ns | clk_adc 0.433, clk_dec 0.559, clk_tx 0.014, clk_ring 0.168 ns | clk_adc 0.433, clk_dec 0.563, clk_tx 0.013, clk_ring 0.166 ns | clk_adc 0.335, clk_dec 0.590, clk_tx 0.017, clk_ring 0.140 ns | met |
+| Skew over all registers, shift | 0.6 ns | 0.578 ns at slow (0.372 typ, 0.255 fast), set by the clk_dec tree | 0.582 ns at slow | 0.595 ns at slow (0.389 typ, 0.268 fast), set by the clk_dec tree | met |
 | Skew at the clk_adc to clk_dec crossings | 0.6 ns | 0.467 ns (worst of 913 pairs, slow) | 0.467 ns (worst of 914 pairs, slow) | 0.216 ns (worst of 914 pairs, slow) | met |
-| Port registers against their clock's mean | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | clk_adc 0.053, clk_dec 0.194, clk_ring 0.086, clk_tx 0.009 ns at slow; scan_clk 0.292 ns in shift (sign-off clocks, 19 of 19) | clk_adc 0.053, clk_dec 0.204, clk_ring 0.085, clk_tx 0.008 ns at slow; scan_clk 0.306 ns in shift (sign-off clocks, 19 of 19) | clk_adc 0.052, clk_dec 0.238, clk_ring 0.100, clk_tx 0.009 ns at slow; scan_clk 0.275 ns in shift (sign-off clocks, 19 of 19) | met |
-| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10% | clk_adc 2.844, clk_dec 3.081, clk_tx 2.772, clk_ring 2.587 ns | clk_adc 2.844, clk_dec 3.086, clk_tx 2.774, clk_ring 2.595 ns | clk_adc 2.915, clk_dec 3.075, clk_tx 2.641, clk_ring 2.759 ns | met |
-| Clock slew at typical | 150 ps | 59.2 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.6 ps (clock report) | 59.2 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.6 ps (clock report) | 71.6 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 101.5 ps (clock report) | met |
-| Hold buffers | under 8% of cell area | 1,001 cells, 16,341 um2, 1.19% (runs/r20_hold_table.txt) | 1,008 cells, 16,455 um2, 1.19% (runs/r21_hold_table.txt), 7 of them the ECO's | 1,009 cells, 16,475 um2, 1.19% (runs/r46_hold_table.txt) | met |
+| Port registers against their clock's mean | 0.5 ns (clk_ring 1.5, scan_clk 1.2) | clk_adc 0.053, clk_dec 0.194, clk_ring 0.086, clk_tx 0.009 ns at slow; scan_clk 0.292 ns in shift (sign-off clocks, 19 of 19) | clk_adc 0.053, clk_dec 0.204, clk_ring 0.085, clk_tx 0.008 ns at slow; scan_clk 0.306 ns in shift (sign-off clocks, 19 of 19) | clk_adc 0.052, clk_dec 0.239, clk_ring 0.100, clk_tx 0.009 ns at slow; scan_clk 0.276 ns in shift (sign-off clocks, 19 of 19) | met |
+| Insertion, func, slow | 2.7 ns, clk_dec 3.0 ns, within 10% | clk_adc 2.844, clk_dec 3.081, clk_tx 2.772, clk_ring 2.587 ns | clk_adc 2.844, clk_dec 3.086, clk_tx 2.774, clk_ring 2.595 ns | clk_adc 2.915, clk_dec 3.075, clk_tx 2.641, clk_ring 2.758 ns | met |
+| Clock slew at typical | 150 ps | 59.2 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.6 ps (clock report) | 59.2 ps at the worst register clock pin (sign-off); no tree pin over 150 ps, worst 107.6 ps (clock report) | 78.0 ps at the worst register clock pin, u_dc_loop.sat_count[4] on a new sg13g2_buf_4 leaf (sign-off); no tree pin over 150 ps, worst 100.3 ps (clock report) | met |
+| Hold buffers | under 8% of cell area | 1,001 cells, 16,341 um2, 1.19% (runs/r20_hold_table.txt) | 1,008 cells, 16,455 um2, 1.19% (runs/r21_hold_table.txt), 7 of them the ECO's | 1,010 cells, 16,492 um2, 1.19% (runs/r47_hold_table.txt) | met |
 | Static IR drop per rail | 3% | VDD 4.75 mV (0.40% of 1.2 V), VSS 5.13 mV (0.43%), static, fed at 392 and 435 points | VDD 4.75 mV (0.40%), VSS 5.13 mV (0.43%), fed at the same 392 and 435 points | VDD 4.17 mV (0.35%), VSS 4.64 mV (0.39%) | met |
 | Power, typical corner, workload run | none set | 190.6 mW (sign-off power, 5 of 5) | 191.0 mW (sign-off power, 5 of 5) | 190.7 mW (sign-off power, 5 of 5) |  |
 | Slew, capacitance, fanout | Liberty's limits | none over at any corner (sign-off electrical 19 of 19) | none over at any corner (sign-off electrical 19 of 19) | none over at any corner (sign-off electrical 19 of 19) | met |
@@ -374,9 +386,9 @@ are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 | Four-state reset run | no unknown control output | pass, four runs, both divider phases | pass, four runs, both divider phases | pass | met |
 | Commit to mixer output | 8 clk_adc cycles at most | 7 cycles by the pipeline (specification, section 5); the bench matches every output with the model, which takes that latency | unchanged by the ECO | unchanged by the ECO | met |
 | Phase accumulator, one update per clk_adc cycle | closes at the slow corner | clk_adc setup met at every endpoint (+0.091 ns worst, in the channel filter) | clk_adc setup met at every endpoint (+0.091 ns worst, the same path) | clk_adc setup met at every endpoint (+0.006 ns worst, in the channel filter) | met |
-| Frozen 1.0 layout (1.1, 1.4) | ports, pins, pin order, outline, placement and clock tree kept but for named cells | n/a | frozen 7 of 7; no change but the 59 excepted cells (51 flip-flops, 8 leaf buffers) | frozen 7 of 7 | met |
-| Cells added, moved, removed, resized (1.1, 1.4) | at most 1,400 added (twice the estimate of 700), none moved, removed or resized | n/a | 654 added, 0 moved, 0 removed, 0 resized (sign-off goals, 6 of 6), fill aside | 635 added, 0 moved, 0 removed, 0 resized (sign-off goals, 6 of 6) | met |
-| Nets rerouted (1.1, 1.4) | counted | n/a | 1,179 against 1.0's DEF: 654 new, 258 with changed pins, 267 neighbours; 1,179 by sign-off | 1,203 by sign-off |  |
+| Frozen 1.0 layout (1.1, 1.5) | ports, pins, pin order, outline, placement and clock tree kept but for named cells | n/a | frozen 7 of 7; no change but the 59 excepted cells (51 flip-flops, 8 leaf buffers) | frozen 7 of 7 | met |
+| Cells added, moved, removed, resized (1.1, 1.5) | at most 1,400 added (twice the estimate of 700), none moved, removed or resized | n/a | 654 added, 0 moved, 0 removed, 0 resized (sign-off goals, 6 of 6), fill aside | 637 added, 0 moved, 0 removed, 0 resized (sign-off goals, 6 of 6) | met |
+| Nets rerouted (1.1, 1.5) | counted | n/a | 1,179 against 1.0's DEF: 654 new, 258 with changed pins, 267 neighbours; 1,179 by sign-off | 1,200 by sign-off |  |
 
 ## Hand-off views
 
