@@ -25,7 +25,7 @@ macros, and placed twice on the chip.
 | 2.1 (150 MHz, reset rules) | 0fa71d4 | r44, `make signoff-150 RECORD=1 RELEASE=1` in r42's build folder (built from synthesis at 1686c34 and 6a9bf7b), the clock step and all after it run again | `SIGNOFF PASS ddc-150: 29 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-150: 30 passed`; the own checks of that time pass | not signed off: its flow puts no diode at the SRAM pins, and on its layout built again the strict antenna check and the diode check fail (signoff/pending, antenna-strict-2.1 and macro-diodes-2.1) |
 | 1.3 (antenna diodes) | 901f3d5 | r45: 1.0's flow from synthesis with a diode at every SRAM pin (fbc87d2), 1.1's ECO on it; `make signoff RELEASE=1` at 62428c3, the record renewed by `--record --only` and `--release` run again at 901f3d5 | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); strict antenna check: no gate above 220, two at 201.7 stand; 2 of 1,516 SRAM pins without a diode; 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release` | not signed off: the diode check fails on 2 SRAM pins, and the start states of 1.0's layout beneath it have not passed in a run (signoff/pending, macro-diodes-1.3 and start-states-1.3) |
 | 1.4 (SRAM diodes kept through every edit) | 121900f | r46: `make signoff RELEASE=1` in a fresh clone of 121900f, in r45's build folder (the stages up to the detailed route kept by their keys; the antenna stage, the ECO loop and 1.1's ECO run again) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release`; every SRAM pin and gate with its diode; strict antenna check on both GDS files: no gate above 220, two at 201.7 stand | not signed off: the ECO layout's clock report (clk_dec skew 0.604 ns, shift spread 0.609 ns, against 0.6 ns) and 1.0's start states in the run (16 of 18) (signoff/pending, clock-report-1.4 and start-states-1.4) |
-| 1.5 (ECO clock step judged by arrival) | d0b4a3e | r47: `make signoff RELEASE=1` in a fresh clone of d0b4a3e, in r46's build folder (1.0's layout, r46's, and the ECO's stages before its clock step kept by their keys; the clock step and all after it run again) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release`; every SRAM pin and gate with its diode; strict antenna check on both GDS files: no gate above 220, two at 201.7 stand; the own checks of both layouts pass in the run (19 of 19 steps) | signed off |
+| 1.5 (ECO clock step judged by arrival) | d0b4a3e | r47: `make signoff RELEASE=1` in a fresh clone of d0b4a3e, in r46's build folder (1.0's layout, r46's, and the ECO's stages before its clock step kept by their keys; the clock step and all after it run again) | `SIGNOFF PASS ddc-eco: 31 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-eco: 31 passed`; 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release`; every SRAM pin and gate with its diode; strict antenna check on both GDS files: no gate above 220, two at 201.7 stand; the own checks of both layouts pass in the run (19 of 19 steps) | signed off |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
@@ -89,7 +89,10 @@ record 16 of 16 against runs/signoff.csv, frozen 7 of 7, goals 6 of 6
 with 637 cells added and none moved, removed or resized, slack 36 of 36,
 clocks 19 of 19, electrical 19 of 19, antenna, DRC 3 of 3 without the
 kit's extra rules, LVS 11 of 11) and, for 1.0's layout beneath it,
-`SIGNOFF PASS ddc: 30 passed` (runs/r47_signoff.txt). Setup +0.006 ns
+`SIGNOFF PASS ddc: 30 passed`. A full run of the ECO layout after
+it, the kit's extra DRC rules included, passed too: `SIGNOFF PASS
+ddc-eco: 31 passed`, DRC 3 of 3 in 5,770 s (runs/r47_signoff.txt).
+Setup +0.006 ns
 (func, slow, into u_chfilt.u_mac_pair0.product_q[54]) and hold
 +0.029 ns (shift, fast) at the worst corners, power 190.63 mW. Every
 SRAM input pin and every gate on an SRAM output has a diode on its net
@@ -379,7 +382,7 @@ are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 | Static IR drop per rail | 3% | VDD 4.75 mV (0.40% of 1.2 V), VSS 5.13 mV (0.43%), static, fed at 392 and 435 points | VDD 4.75 mV (0.40%), VSS 5.13 mV (0.43%), fed at the same 392 and 435 points | VDD 4.17 mV (0.35%), VSS 4.64 mV (0.39%) | met |
 | Power, typical corner, workload run | none set | 190.6 mW (sign-off power, 5 of 5) | 191.0 mW (sign-off power, 5 of 5) | 190.7 mW (sign-off power, 5 of 5) |  |
 | Slew, capacitance, fanout | Liberty's limits | none over at any corner (sign-off electrical 19 of 19) | none over at any corner (sign-off electrical 19 of 19) | none over at any corner (sign-off electrical 19 of 19) | met |
-| Routing, antennas, LVS, DRC | clean | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 (5,763 s) | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 without the kit's extra rules (release run); strict antenna check: no gate above 220, two at 201.7 stand; a diode at each of 1,516 SRAM pins and 192 gates | met by sign-off; the strict antenna check has not judged 1.0's and 1.1's GDS |
+| Routing, antennas, LVS, DRC | clean | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 (5,763 s) | routing 6 of 6, antenna pass, LVS 11 of 11, DRC 3 of 3 with the kit's extra rules (full run, 5,770 s); strict antenna check: no gate above 220, two at 201.7 stand; a diode at each of 1,516 SRAM pins and 192 gates | met by sign-off; the strict antenna check has not judged 1.0's and 1.1's GDS |
 | Signal layers, TopMetal2 | Metal2 to Metal5; none on TopMetal2 | no signal or clock shape above Metal5; 0 TopMetal2 shapes in the flattened GDS, 0 TM2.bR places | no signal or clock shape above Metal5; 0 TopMetal2 shapes, 0 TM2.bR places | no signal or clock shape above Metal5; 0 TopMetal2 shapes | met |
 | Pin edges and layers | as the floorplan gives | 384 pins on their edges (west and east on Metal3, north and south on Metal2), supply pins on TopMetal1 | as 1.0 (frozen pins, pin order and outline); floorplan check passes | 1.0's layout of the new RTL frozen; floorplan check passes | met |
 | Scan shift, eight chains | every chain shifts, resets high and low | 7,697 flip-flops in 8 chains (1,256 to 1,261 on clk_adc, 712, 496, 198), every chain shifts in all five reset cases | 7,748 flip-flops in 8 chains (chain 3 1,261, chain 5 746, chain 6 512), every chain shifts in all five reset cases | 7,756 flip-flops in 8 chains (1,257 to 1,263 on clk_adc, 748, 514, 198), every chain shifts in all five reset cases | met |
