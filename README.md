@@ -26,6 +26,7 @@ macros, and placed twice on the chip.
 | 1.3 (antenna diodes) | 901f3d5 | r45: 1.0's flow from synthesis with a diode at every SRAM pin (fbc87d2), 1.1's ECO on it; `make signoff RELEASE=1` at 62428c3, the record renewed by `--record --only` and `--release` run again at 901f3d5 | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); strict antenna check: no gate above 220, two at 201.7 stand; 2 of 1,516 SRAM pins without a diode; 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release` | not signed off: the diode check fails on 2 SRAM pins, and the start states of 1.0's layout beneath it have not passed in a run (signoff/pending, macro-diodes-1.3 and start-states-1.3) |
 | 1.4 (SRAM diodes kept through every edit) | 121900f | r46: `make signoff RELEASE=1` in a fresh clone of 121900f, in r45's build folder (the stages up to the detailed route kept by their keys; the antenna stage, the ECO loop and 1.1's ECO run again) | `SIGNOFF PASS ddc-eco: 31 passed` with `--release` (DRC without the kit's extra rules); 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release`; every SRAM pin and gate with its diode; strict antenna check on both GDS files: no gate above 220, two at 201.7 stand | not signed off: the ECO layout's clock report (clk_dec skew 0.604 ns, shift spread 0.609 ns, against 0.6 ns) and 1.0's start states in the run (16 of 18) (signoff/pending, clock-report-1.4 and start-states-1.4) |
 | 1.5 (ECO clock step judged by arrival) | d0b4a3e | r47: `make signoff RELEASE=1` in a fresh clone of d0b4a3e, in r46's build folder (1.0's layout, r46's, and the ECO's stages before its clock step kept by their keys; the clock step and all after it run again) | `SIGNOFF PASS ddc-eco: 31 passed` (full, the kit's extra DRC rules included); `--release` `SIGNOFF PASS ddc-eco: 31 passed`; 1.0's layout beneath it `SIGNOFF PASS ddc: 30 passed` with `--release`; every SRAM pin and gate with its diode; strict antenna check on both GDS files: no gate above 220, two at 201.7 stand; the own checks of both layouts pass in the run (19 of 19 steps) | signed off |
+| 2.2 (150 MHz, SRAM diodes kept) | d0b4a3e | r48: `make signoff-150 RELEASE=1` in a fresh clone of d0b4a3e, in r46's build folder (the grade's stages up to the antenna stage kept by their keys; the ECO loop and all after it run again) | `--release` `SIGNOFF PASS ddc-150: 30 passed` (DRC without the kit's extra rules); every SRAM pin and gate with its diode; strict antenna check: no marker; the own checks pass in the run; the full run with the kit's extra DRC rules stopped before its end | not signed off: make signoff-150 ended 11 steps passed and 1 failed, the full sign-off run, stopped after its LVS for want of time |
 
 **Releases 1.2 and 2.1 carry the reset rules.** They are 1.1 and 2.0 with
 the reset rules of the specification, section 4.3: a reset's asynchronous
@@ -129,11 +130,19 @@ no diode at the SRAM pins: its layout built again from a clean clone of
 above 220 (235.6 up to Metal2) in u_chfilt.u_dline_i2.u_mem
 (antenna-strict-2.1), and the diode check, with 1,498 of 1,516 pins and
 all 192 gates on SRAM outputs without a diode (macro-diodes-2.1). The
-grade with the diodes and their repair has not been laid out yet: its
-flow at 121900f carries both (the repair also in the hold and clock steps
-of grade/7-hold.patch and grade/8-clock.patch), and its stages up to the
-antenna stage were built at 121900f's inputs beside r46, with every SRAM
-pin and gate keeping its diode. Releases 1.0,
+grade with the diodes and their repair is release 2.2, laid out as r48
+(runs/README.rst, section 2.47) by `make signoff-150 RELEASE=1` in a
+fresh clone of d0b4a3e: its hold step put back 5 SRAM diodes on nets
+that its hold buffers split, every SRAM pin and gate keeps its diode
+(farthest 78.71 and 38.80 um), the strict antenna check finds no marker
+(runs/r48_antenna.txt), and sign-off passed it with `--release`:
+`SIGNOFF PASS ddc-150: 30 passed`, record 16 of 16, setup +0.078 ns and
+hold +0.008 ns at the worst corners, power 222.32 mW
+(runs/r48_signoff.txt). Every own check in its lanes passed with its
+bad-input test. The full run with the kit's extra DRC rules was stopped
+during its DRC, after LVS 11 of 11 and slack 36 of 36, for want of time
+in the session, so the run ended with 1 step failed and **release 2.2 is
+not signed off** until that run passes. Releases 1.0,
 1.1 and 2.0 were laid out without SRAM diodes, and their GDS files have
 not been judged by the strict antenna check.
 
