@@ -727,8 +727,8 @@ The views of release 2.0 are rebuilt by ``make signoff-150`` from commit
 e0b078b into an empty build folder; none of them is committed. Their
 read-back figures on r32's layout are in runs/README.rst, section 2.36.
 
-12 Releases 1.2 to 1.5 and 2.1
-==============================
+12 Releases 1.2 to 1.5, 2.1 and 2.2
+===================================
 
 Releases 1.2, 1.3 and 2.1 are not signed off: each fails one of the
 project's own antenna checks at the SRAM pins (README, Status). Releases
@@ -913,3 +913,20 @@ after bb_clk. Every port group meets its budget; the least margins are
 output setup +1.783 ns (tx_out), input setup +1.509 ns (adc_data) and
 input hold +0.030 ns (adc_data, shift, fast). The note on antenna diodes
 at the block's inputs in section 12.4 holds for 1.5.
+
+12.6 Release 2.2
+----------------
+
+Release 2.2 is release 2.1's grade laid out again with the SRAM diodes
+kept through every edit (runs/README.rst, section 2.47). Function,
+outline, supply straps, feed points and clocks are 2.1's; its pins are
+placed again from its placement. Its layout is r48, and it is not signed
+off (README, Status): its full sign-off run has not ended. Its insertion
+delays, bb_clk window and port slacks, on the parasitics of r48's
+sign-off timing run, are in runs/r48_integration_tables.txt. In function
+mode at the slow corner the insertions are clk_adc 2.830, clk_dec 3.078,
+clk_tx 2.769 and clk_ring 2.570 ns, each inside its window of section
+11.2. Every port group meets its budget; the least margins are output
+setup +1.789 ns (tx_out), input setup +1.483 ns (adc_data) and input
+hold +0.047 ns (adc_data). The note on antenna diodes at the block's
+inputs in section 12.4 holds for 2.2.
